@@ -1,0 +1,189 @@
+Visor-FCP design review
+=======================
+
+The plan was reviewed before design work began, in three passes that were each
+given only the requirements and the plan. Each pass worked concrete cases
+through the design for one kind of failure: ordinary operation, then limits,
+errors and mode changes, then the area, pin, timing and power budgets. The
+passes showed thirteen faults, R1 to R13. All of them are fixed in the plan
+except R13, which stays open as a known risk.
+
+No timing fault was shown. The bank cycles with the derated memory read, the
+port budgets, the tracker loop, the window release loop and the broadcast were
+checked by arithmetic and fit the period with margin. Timing is judged again
+at trial placement.
+
+Cases C1 to C5 were found later by reading the plan against the interface
+note. No run was made for them. Their fixes are part of the design described
+in *Visor-FCP specification* and *Visor-FCP interface*.
+
+Every row stays open until the run that covers it has passed. Bench runs are
+named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 17 8
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+     - state
+   * - R1
+     - With the tracker full, or one flow hashing to one bank, lookups keep
+       coming with no back-pressure on ``lk_*``. A bank queue overflows, a slot
+       never gets its response and the in-order stage hangs. A registered
+       insert ready lets up to four inserts reach a full queue.
+     - high
+     - The top holds credits for each bank, eight for lookups (request queue,
+       pipeline and response FIFO) and two for inserts (insert queue, returned
+       by the bank). Broadcast and intake stall at zero credit.
+     - ``+test=tracker_full``
+     - open
+   * - R2
+     - With mostly new contexts every header costs a pin and later a release,
+       two requests on a port that carries one per cycle, so intake falls to
+       half rate.
+     - high
+     - An entry at count 0 stays pinned and is released only when it is
+       reused. The specification states that at most half of the headers may
+       start a new pin, and the workload states its own share.
+     - ``+test=workload`` (``bench_lookup_mlps`` with its new-pin share),
+       ``+test=new_contexts``
+     - open
+   * - R3
+     - Two inserts to one set on consecutive cycles both see the same invalid
+       way, and the second overwrites the first. A duplicate insert can land in
+       both ways.
+     - high
+     - One insert in flight per bank, with its read, compare and write kept
+       together.
+     - ``+test=inserts``
+     - open
+   * - R4
+     - An insert waiting for a busy bank holds ``upd_ready`` low and blocks
+       every unpin behind it, so the tracker fills and intake stops.
+     - medium
+     - The update stream is split by operation into an insert queue and an
+       unpin queue right after the input register.
+     - ``+test=unpin_flood``
+     - open
+   * - R5
+     - A core reset alone empties the tracker without releases, resets the
+       credit count while credits are in flight and drops acknowledges, so a
+       late acknowledge can mark a new entry.
+     - high
+     - The cache's channel for the engine is reset by the same ``rst_n``.
+       Acknowledges and credit pulses during reset are ignored, and the
+       credits restart as in C1.
+     - ``+test=core_reset`` (mid-traffic with pins outstanding, and a header
+       in the first cycle after reset)
+     - open
+   * - R6
+     - A seed change in traffic, or a ring reset followed by any write, leaves
+       entries stored under the old seed that hit again with stale contexts.
+     - high
+     - Settings cross to the core one register at a time. A new seed takes
+       effect only through a flush with the valid sweep.
+     - ``+test=seed_and_ring_reset``
+     - open
+   * - R7
+     - A parity error in one way turns every lookup of the set into a miss,
+       and the bad way is never replaced.
+     - medium
+     - Parity for each way. A failing way drops out of the compare and counts
+       as invalid for inserts. A ring register injects an error.
+     - ``+test=parity``
+     - open
+   * - R8
+     - A duplicate or stray unpin frees an entry that a window slot still
+       points to, so a descriptor is released as pinned on another context's
+       acknowledge.
+     - high
+     - An unpin that matches no acknowledged entry with a count above 0 is
+       dropped and counted. The head check compares contexts.
+     - ``+test=stray_unpins``
+     - open
+   * - R9
+     - The first die (475 x 237 um) does not hold the stated partitions, spine
+       and channel, and the top's share was taken from the die less the
+       partitions.
+     - high
+     - The die is derived from the partition outline, the spine width and the
+       channel width.
+     - floorplan check in CI
+     - open
+   * - R10
+     - About 416 and 391 wires turn in the two halves of a 12 um channel, which
+       has about 328 usable tracks.
+     - high
+     - Every wide-port pin sits on the north edge over the spine, on M3, M5 and
+       M7, with the buses down the spine. The channel, about 6 um, carries only
+       west-edge and east-edge signals.
+     - global-route overflow map of the top
+     - open
+   * - R11
+     - At about 1.8 W/mm2 the top's share of 1.5% of the drop is below what a
+       fuller grid reached, while the partitions need far less. Ungated memory
+       clocks add 2.86 mW per macro.
+     - high
+     - 0.6% for each partition and 2.4% for the top, memory clocks gated by
+       access, feed points stated in the integration notes.
+     - IR-drop sign-off runs of both levels
+     - open
+   * - R12
+     - The partitions were sized at exactly 46% before scan, the clock tree,
+       repair and the hold buffers on memory inputs, which add 2 to 5 points.
+     - medium
+     - Both levels are sized for their routed cell area.
+     - utilization script on the routed partition
+     - open
+   * - R13
+     - With the spine set by the 948 north pins, the top lands near 42%, below
+       its 48%.
+     - medium
+     - None yet. Trial placement and the measured area set the spine, and a
+       shortfall that remains is listed with its cause.
+     - utilization script on the placed top
+     - open
+   * - C1
+     - Credits that the cache grants while the engine is still in reset are
+       ignored and lost, so the engine could wait for requests it may never
+       send.
+     - high
+     - The engine leaves reset with eight request credits, and the cache grants
+       none at start.
+     - ``+test=core_reset``
+     - open
+   * - C2
+     - A packet count without a bound wraps, and a context still in use looks
+       free and is released.
+     - high
+     - The count is 8 bits, and the in-order stage stalls at 255 until an
+       unpin of that context.
+     - ``+test=count_limit``
+     - open
+   * - C3
+     - Idle pinned entries count as taken, so the later tracker threshold would
+       send new contexts unpinned while entries could be reused.
+     - medium
+     - An entry is free when it is empty or at count 0. An entry at count 0 is
+       reused, release first, before an empty one.
+     - ``+test=new_contexts``
+     - open
+   * - C4
+     - After a core reset alone, old unpins and old cache locks corrupt the new
+       pin state.
+     - high
+     - The cache channel and processing are reset by the same ``rst_n``, as
+       the integration notes require.
+     - integration rule, no test
+     - open
+   * - C5
+     - Settings in the core are undefined after a core reset alone.
+     - medium
+     - The ring sends all settings again after every core reset, and intake
+       waits for them.
+     - ``+test=core_reset``
+     - open

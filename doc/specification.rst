@@ -1,0 +1,509 @@
+Visor-FCP specification
+=======================
+
+Visor-FCP is the receive flow-context prefetch engine of the DPU. For every
+packet header from the receive parser it looks up the flow's context ID in a
+hashed table, pins that context in the context cache before processing needs
+it, and hands the descriptor to processing in arrival order. It takes one
+header per cycle at 1.0625 GHz, which is 1,062.5 M lookups/s against the
+595 Mpps of 400GbE at 64 bytes. The DPU has two engines, one per port.
+
+The ports, fields, registers and the rules seen at them are in the interface
+note, *Visor-FCP interface*. This note is the plan behind them. Every size in
+it is an estimate until trial synthesis.
+
+Design
+------
+
+The block has two levels. Four copies of one hardened bank partition,
+``fcp_bank`` (``u_bank0`` to ``u_bank3``), hold the table with its queues,
+arbiter, compare, insert path and replacement bits. The top, ``visor_fcp``,
+holds everything that is shared, from intake and hashing to the pin tracker,
+the reorder window and the configuration ring.
+
+The partition has a parameter ``WAYS``, planned at 2, which may become 1 or 3
+after trial synthesis. Its default value is the one built, because a hardened
+block is instantiated without overrides.
+
+Header flow
+~~~~~~~~~~~
+
+Cycle 1 is the cycle after the edge that accepts a header. In cycle k the
+register named in the row holds the header or its result.
+
+=====  =====  ================================================================
+cycle  where  work
+=====  =====  ================================================================
+1      top    intake register, window slot allocated, descriptor written to
+              window memories A and B
+2, 3   top    seeded hash of the key in two stages
+4      top    broadcast register drives the lookup bus of all four banks
+5      bank   port register, request queue bypass, arbiter, set address to
+              the memories
+6      bank   memory read, partial compare beside each memory pair
+7      bank   way merge, context select, replacement update
+8      bank   response register drives ``rsp_*``, and the top registers it
+9      top    in-order stage pops the response of the next slot
+10     top    pin tracker matches, counts and allocates
+11     top    request register drives ``ccr_*``
+=====  =====  ================================================================
+
+A header without contention reaches its pin-and-prefetch request in 11 cycles,
+against the specification's limit of 12. The bench measures this figure as
+``bench_pin_latency_cycles``.
+
+Normal operation
+----------------
+
+Intake and hash
+~~~~~~~~~~~~~~~
+
+``hdr_data`` goes straight into the intake register. ``hdr_ready`` comes from
+a flop, so intake keeps a skid register for the header that can arrive in the
+cycle after a stall is decided. Intake stops when the window lacks room for
+the headers already in the hash pipeline, when the broadcast stalls, and
+during reset, sweep, settings reload and flush.
+
+The hash is the seeded CRC of the interface note (section "Lookup and hash").
+Only crc[9:0] is used. Each of those ten bits is an XOR of a fixed set of key
+and seed bits, so the hash is two register stages of XOR trees. The first
+reduces slices of the key to partial parities and the second combines them
+with the seed's share. Inserts have their own copy of the hash, so they never
+take a slot from headers.
+
+Broadcast and credits
+~~~~~~~~~~~~~~~~~~~~~
+
+The broadcast register drives ``lk_key``, ``lk_set`` and ``lk_slot`` to all
+four banks and raises ``lk_valid`` only for the addressed bank. It also tells
+the in-order stage which bank each slot went to. The insert broadcast works in
+the same way on the ``ins_*`` bus.
+
+The top holds credits for each bank, so no queue in a bank can overflow and a
+bank needs no ready signal.
+
+* Eight lookup credits cover the bank's request queue (8 entries), its
+  pipeline and the top's response FIFO for that bank (8 entries). A credit is
+  taken at the broadcast register and returned when the in-order stage pops
+  the response. That loop is shorter than eight cycles, so one flow can run
+  into one bank at one header per cycle.
+* Two insert credits cover the bank's insert queue (2 entries). The bank
+  returns one with ``rsp_insert_credit`` when an insert leaves that queue.
+
+The broadcast stalls, and intake with it, when the addressed bank has no
+credit or its ``sts_sweeping`` is 1.
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+Every partition input goes straight into a port register and every output
+comes from a flop. Since the top registers both sides too, every path across
+the boundary is flop to flop.
+
+A lookup bypasses the request queue when the queue is empty. The arbiter gives
+the memories to the sweep first, then to lookups, then to the insert in
+flight, and the set address reaches the memories in cycle 5. In cycle 6 every
+way and slice of the set is read, with 218 ps from clock to output (240 ps
+with the 10% derate on a typical-only view). Each slice of each way is
+compared with the key next to its own memory, and only the partial match bits,
+the parity results and the context travel on to the merge. The 768 read bits
+therefore never meet in one place. A way hits when it is valid, all three
+partial compares match and its parity is good. A bank returns its lookups in
+the order they arrived, each with its slot.
+
+Memory layout
+~~~~~~~~~~~~~
+
+Each way of a set is one 128-bit word at address = set in each of three
+``fakeram_256x128`` memories, so a bank holds ``3 * WAYS`` macros (six at two
+ways, 24 in the block).
+
+=====  =======  ====================================================
+slice  bits     content
+=====  =======  ====================================================
+0      127:0    key[127:0]
+1      127:0    key[255:128]
+2      63:0     key[319:256]
+2      83:64    context[19:0]
+2      84       valid
+2      85       parity[0], the XOR of key[127:0]
+2      86       parity[1], the XOR of key[255:128]
+2      87       parity[2], the XOR of key[319:256], context and valid
+2      127:88   zero
+=====  =======  ====================================================
+
+A stored parity bit equals the XOR of its field, so the all-zero word that the
+sweep writes checks good. Parity injection inverts parity[0].
+
+Insert path and replacement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An insert takes only slots that no sweep or lookup wants, and it needs two. In
+the first it reads the set and compares every way with its key. In the second
+it writes the three words of one way, chosen in this order:
+
+#. the way that holds the key (valid, parity good),
+#. else the lowest-numbered way that is invalid or fails its parity check,
+#. else the least recently used way.
+
+Lookups may take slots between the read and the write. An insert leaves the
+queue only when its write is granted, so one insert is in flight in a bank at
+a time. Two inserts to one set therefore never pick the same way, and one key
+never lands in both. A sweep sends an insert in flight back to its read.
+
+The replacement bits are flops. At two ways one bit per set (256 x 1) names the
+least recently used way, and at three ways each set keeps a true LRU order. A
+lookup hit and an insert write both make that way the most recently used.
+
+Response collection and in-order stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top registers each bank's ``rsp_*`` into that bank's response FIFO of
+eight entries {hit, context, slot, parity error}. A table of 128 x 2 bits,
+written at the broadcast, holds the bank of each slot. The in-order stage
+follows the slots in arrival order, reads the bank of the next one and pops
+that bank's FIFO once its head carries the slot. Banks may return one response
+each per cycle, since an insert can delay a lookup, while the in-order stage
+handles one slot per cycle. It stalls when the tracker stalls or when the
+request queue of the cache channel lacks room for two requests.
+
+Pin tracker
+~~~~~~~~~~~
+
+The tracker holds 48 entries of {valid, context[19:0], count[7:0],
+acknowledged} and takes one slot per cycle. A miss passes through without
+touching it. A hit on a context that has an entry adds one to its count, and a
+hit on a new context allocates an entry with count 1, not yet acknowledged.
+
+The match, count update and same-context bypass form one single-cycle loop, so
+the next slot sees this cycle's update and back-to-back packets of one flow
+cost one pin. Nothing else is placed in this loop. In the same cycle the
+tracker matches the registered acknowledge and one unpin. The outcome of each
+combination is in the interface note (sections "Pins, counts and releases"
+and "Where requests meet").
+
+Release is lazy. An entry whose count falls to 0 stays pinned and can still be
+matched, so a flow that returns soon costs no request. An entry is free when it
+is empty or at count 0. A new context takes the lowest-numbered entry at count
+0 first, and only then the lowest-numbered empty entry. Taking an entry at
+count 0 sends a release of its old context and then the pin of the new one, on
+consecutive requests. With no free entry the in-order stage stalls until an
+unpin brings a count to 0.
+
+The count is 8 bits. Processing may hold many pinned descriptors of one flow,
+and a count that wrapped would release a context still in use. A hit that
+would take a count past 255 therefore stalls the in-order stage until an unpin
+of that context arrives.
+
+Context-cache channel
+~~~~~~~~~~~~~~~~~~~~~
+
+The tracker pushes up to two requests per cycle (release, then pin) into a
+request queue of at least four entries, which is bypassed when empty to keep
+the 11-cycle latency. One request per cycle leaves through the ``ccr_*``
+output register while the credit counter is above 0. The counter is eight when
+the engine leaves reset, rises by one for each registered ``ccr_credit`` pulse
+and falls by one for each request sent. It never exceeds eight. The cache
+grants no credits at start, so none can be lost while the engine is still in
+reset. ``cca_*`` is registered on input and then matched by the tracker.
+
+Reorder window
+~~~~~~~~~~~~~~
+
+The window has 128 slots in three ``fakeregfile_128x64`` two-port memories.
+Memories A and B hold descriptor[63:0] and descriptor[127:64] and are written
+at allocation. Memory C holds {context, hit, entry index} and is written in
+order by the tracker stage.
+
+The head is released once the tracker stage has passed it and either it is a
+miss or its entry is acknowledged. The head check compares the context in
+memory C with the entry's context before it trusts the acknowledged bit, so a
+descriptor is never released as pinned on another context's acknowledge. Reads
+are registered, so the window reads ahead of the head, and an output skid
+register drives ``dsc_*`` from flops at one descriptor per cycle. A slot is
+freed when its descriptor leaves.
+
+At one header per cycle the window covers a pin that is acknowledged up to
+about 110 cycles after its request. This estimate follows from the cycle
+table.
+
+Update split
+~~~~~~~~~~~~
+
+``upd_data`` goes into an input register and is split by operation right after
+it. Inserts enter the insert queue and unpins the unpin queue, and other codes
+are dropped and counted, so an unpin passes an insert that waits for a bank.
+Unpins go to the tracker one per cycle and are always taken. Inserts pass the
+second hash unit and the insert broadcast register, which sends one when the
+addressed bank has an insert credit. ``upd_ready`` comes from a flop and falls
+when the queue of either operation could overflow in the next cycle.
+
+Special cases
+-------------
+
+Resets
+~~~~~~
+
+Each domain has its own reset port, asserted asynchronously and released
+through a two-flop synchronizer. Every other register has a synchronous reset,
+because the ASAP7 scan flops have no reset pin. The partitions take the core
+reset as a registered input from the top. What each reset does at the ports is
+in the interface note (section "Resets").
+
+A core reset alone empties every core queue, the tracker and the window, sets
+the request credits to eight, and makes every bank clear its 256 sets, one set
+per cycle. At the same time the core asks the ring domain to send ``SEED`` and
+``CONTROL`` again, and intake waits until both the sweep and this reload have
+finished. A seed received during the reload is taken directly, since the sweep
+clears the table anyway. ``PARITY_INJECT`` is a pulse sent once, so a reload
+never arms it again. Pins and counts are lost without releases, so the cache
+channel for this engine and processing are reset by the same ``rst_n``, as
+*Visor-FCP integration notes* requires.
+
+A ring reset alone returns the ring registers to their defaults while the core
+keeps running with the settings it has. Settings cross only after a ring write
+or on a reload, so a ring reset never pushes defaults into the core. The data
+register of a transfer has no reset, and after a reset the sending side waits
+for the acknowledge to fall before it starts again. A reset during a transfer
+therefore either lets the value that was sent arrive or stops the transfer,
+and never delivers a default.
+
+Flush on seed change
+~~~~~~~~~~~~~~~~~~~~
+
+A new seed takes effect only through a flush, in the steps of the interface
+note (section "Seed change and flush"). The control stops intake and the
+insert dequeue and waits until every lookup and insert credit is back. An
+insert stays in its bank's queue until its write is granted, so with every
+insert credit back no insert is in flight. The control then pulses
+``ins_sweep`` to every bank and waits to see ``sts_sweeping`` high and then low
+from all four, since the flag reaches the top some cycles after the pulse.
+Only then does it take the new seed and open intake. Unpins, acknowledges and
+the window keep running throughout.
+
+Parity errors and injection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A way that fails its parity check takes no part in the compare, so the other
+way of the set can still hit. The insert path treats it as invalid, so the next
+insert into the set replaces it. Each valid way that fails on a read, by a
+lookup or an insert, adds one to its bank's counter, and the top sums the four
+counters into ``PARITY_ERRORS``. A write of 1 to ``CONTROL.PARITY_INJECT``
+marks the next insert taken from the insert queue, which the bank stores with
+parity[0] inverted. The bench creates errors this way without reaching inside
+the design.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+Back-pressure moves upstream one queue at a time, and no queue overflows.
+``dsc_ready`` at 0 fills the window and stops intake. A lack of request
+credits, a full tracker or a count at 255 stalls the in-order stage, the
+response FIFOs fill, lookup credits run out and the broadcast stalls.
+
+Lookups always win a bank's memories in the base design. A lookup flood into
+one bank can hold that bank's inserts until the insert queue fills and
+``upd_ready`` falls, which holds unpins too. Once the tracker waits for those
+unpins, the flood stalls on credits, the inserts drain and traffic resumes. The first prepared change bounds this
+wait.
+
+New-pin bound
+-------------
+
+Pins and releases share one credited request port that carries one request per
+cycle. A new context that reuses an entry at count 0 costs two requests, a
+release and a pin. The engine therefore keeps one header per cycle only while
+at most half of the headers start a new pin, and while the cache returns
+credits and acknowledges at that rate. The workload run states its share of
+new pins next to its ``bench_lookup_mlps`` figure, whose goal is 1,060.
+
+Status and ring
+---------------
+
+The configuration ring is a chain of six register nodes, one ``ring_clk``
+stage each, with room for one more. Frames and registers are in the interface
+note (section "Configuration ring"). Settings cross to the core one register at
+a time after each write, and the core sends its counters and state back the
+same way, one register after another, without pause.
+
+Clocking
+--------
+
+======  ============  =======================  ======  ======================
+clock   port          func                     shift   tree
+======  ============  =======================  ======  ======================
+core    ``clk``       941 ps (1.0625 GHz)      10 ns   whole die, partitions
+ring    ``ring_clk``  8 ns, asynchronous       10 ns   top only, west side
+======  ============  =======================  ======  ======================
+
+There are two modes, ``func`` and ``shift``, and capture is not a separate
+mode. Timing is closed at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+The uncertainty is 28 ps for setup and 8 ps for hold. We plan about 800 ps of
+logic and wire for each register-to-register path, and at most 32% of the
+instances may be SLVT.
+
+The core clock enters on the west edge, runs along the horizontal channel to a
+root at the die centre and branches to the four partition clock pins and the
+top's registers. The top's tree balances its leaves against the insertion
+delay that each partition's timing model gives at its ``clk`` pin, so the
+paths across the boundary see little skew. Memory clock pins join the register
+tree through their clock gates.
+
+Every memory clock is gated, because the macros' Liberty charges a full clock
+edge of power in every cycle. The three macros of one way in a bank share one
+gate, opened by that way's access enable, and ``ce_in`` follows the same
+enable. Each window memory has one gate on ``wclk`` and one on ``rclk``.
+``test_mode`` forces every gate open.
+
+Only the settings transfer crosses between the domains. Its request and
+acknowledge bits pass two-flop synchronizers, and its data is held stable while
+the request is up, which makes the data bus a qualified crossing. Gates and
+synchronizers are instances of wrapper modules. The SDC bounds every crossing
+path and the asynchronous reset inputs by a maximum delay of one core period
+(941 ps), ignoring clock latency, and removes only their hold checks.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle. The four partitions sit in two rows and two columns
+around a vertical spine, the top's own region, and a horizontal channel
+separates the rows. The derivation counts 0.09 um2 per logic cell and 0.36 um2
+per scan flop, and sizes both levels for their routed cell area.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+* The cells come to 3,650 um2 after synthesis. Scan, the clock tree and repair
+  grow them by 24% to 4,530 um2.
+* Hold buffers on the 828 memory inputs, about five each at 0.073 um2, add
+  300 um2, so the routed cells come to about 4,830 um2.
+* Six macros of 16.72 x 84.0 um add 8,427 um2.
+* At 46% the core is (4,830 + 8,427) / 0.46 = 28,800 um2.
+
+Die
+~~~
+
+The die is W = 2w + spine wide and H = 2h + channel high, where w x h is the
+partition outline. W = 2H then gives w = 2h + channel - spine / 2.
+
+* The spine is set by the 948 north pins at two-track pitch on M3, M5 and M7
+  (0.072, 0.096 and 0.128 um). That is 32.1 pin slots per um, so the pins need
+  29.5 um, and with spare slots the spine is about 32 um.
+* The channel carries only the west-edge signals (about 104 wires) and the
+  east-edge signals (about 45) on M4 and M6, so it is about 6 um wide, within
+  the limit of 12 um. We apply that limit to the channel between the rows. The
+  spine is a placement region of the top, with its own logic and memories.
+* Then w = 2h - 10 um, and w x h = 28,800 um2 gives a partition of about
+  235 x 122.6 um and a die of about 502 x 251 um (126,100 um2).
+* The top region is 10,860 um2. The top's cells (2,840 um2 after synthesis)
+  grow by 24% and by hold buffers on the window memories to about 3,600 um2.
+  With 843 um2 of macros the top lands near 41%, below its 48%.
+
+The pin slots, not the top's cells, set the spine. A narrower spine would put
+pins over the partitions and overflow the channel, so trial placement and the
+measured top area decide the spine, and a shortfall that remains is listed
+with its cause. The floorplan script snaps every outline to the row and site
+grid.
+
+Placement
+~~~~~~~~~
+
+In its own frame the partition has its port edge on the west side, with the
+lookup, response and clock pins at the south end. The copies face the spine so
+that these pins lie at the corner nearest the die centre.
+
+============  ==========  ===========  =========
+instance      quadrant    orientation  port edge
+============  ==========  ===========  =========
+``u_bank0``   north-west  MY           east
+``u_bank1``   north-east  R0           west
+``u_bank2``   south-west  R180         east
+``u_bank3``   south-east  MX           west
+============  ==========  ===========  =========
+
+The hash units, broadcast registers, response FIFOs, tracker and clock root
+sit at the die centre, with the tracker loop as one cluster next to the
+response FIFOs. The wide-port wires run down the spine on the vertical layers
+and on M7 over the partitions' inner edges. The north pin order follows the
+destination of each bus and is recorded at RTL freeze.
+
+Inside a partition the six memories stand in one row as three pairs, one pair
+for each slice, with the pair of slice 2 nearest the port edge. The macros have
+their pins on the west side, so way 0 of a pair is placed MY with its pins
+facing east and way 1 R0 with its pins facing west. The compare logic and the
+memory input flops of the slice sit in the channel between them, which starts
+at 10 um and is set at trial placement. The row lies against the edge away
+from the die centre. The queues, arbiter, replacement bits and merge sit in a
+column along the port edge.
+
+The three window memories (8.36 x 33.6 um) stand side by side in the spine's
+northern part, under the pin slots of the descriptor fields of ``hdr_data``
+and ``dsc_data``. Every macro blocks M1 to M4, so other wires cross the window
+memories on M5 and M7 and the bank memories on M5 and M6.
+
+Power grid and IR drop
+----------------------
+
+The partitions use M1 to M6, with straps on M5 and M6 and their supply pins on
+M6. The top uses M1 to M7. Its M7 straps cover the whole die and join the
+partitions' M6 straps, and it is fed on M7 at the connection points of the
+chip grid above.
+
+The drops of the two levels add, so the static limit of 3% per rail is shared
+out. Each partition gets 0.6%, since it is fed over all of its M6 pins and its
+paths are short. The top gets 2.4%, since it carries the whole block's current
+from its feed points. The analysis adds 3.5 mW for each 256x128 macro (21 mW
+per partition) and 2.0 mW for each 128x64 macro (6 mW in the top) to their
+Liberty power. The plan estimates up to 1.8 W/mm2 over the die, about 230 mW
+in all.
+
+Scan
+----
+
+Every flop outside the reset synchronizers is a scan flop on a chain of at
+most 800 flops. A chain stays inside one level and one clock domain, so no
+lockup latches are needed. Each partition brings its eight chains out as
+ports, and the top joins them straight to its own scan ports. The top's eight
+chains on bits 7:0 are divided between the core and ring domains. The
+numbering is in the interface note (section "Top-level ports").
+
+Eight chains hold at most 6,400 flops in each level, and trial synthesis
+checks the flop count of both levels against this. During shift both clocks
+run at 10 ns, ``test_mode`` is 1 and both resets are held high. The flops of
+the reset synchronizers have an asynchronous clear and no scan form in the
+kit, so they stay off the chains, and no chain ends on the first stage of a
+synchronizer. A shift simulation passes data through every chain.
+
+Prepared changes
+----------------
+
+Two functional changes follow netlist freeze, each with at most 400 instances
+added or moved in each partition and at the top. The bank arbiter and the pin
+tracker are separate small modules with free space around them, and nearby
+clock leaves keep spare fanout for new flops. The tracker threshold of the
+second change will be a new ring node, compared against the free entries
+(empty or at count 0) that the tracker already reports.
+
+Sizes
+-----
+
+All figures are estimates from the plan and the derivation above. The trial
+synthesis column is filled in once that run has been made.
+
+==================================  ==================  ===============
+item                                estimate            trial synthesis
+==================================  ==================  ===============
+partition instances                 24,000              not run
+partition cells after synthesis     3,650 um2           not run
+partition cells routed              4,830 um2           not run
+partition macros                    6, 8,427 um2        fixed
+partition core at 46%               28,800 um2          not run
+partition outline                   235 x 122.6 um      not run
+top instances                       18,000              not run
+top cells after synthesis           2,840 um2           not run
+top cells routed                    3,600 um2           not run
+top macros                          3, 843 um2          fixed
+die                                 502 x 251 um        not run
+top region (spine and channel)      10,860 um2          not run
+top utilization                     41%                 not run
+==================================  ==================  ===============
