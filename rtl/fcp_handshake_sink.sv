@@ -1,0 +1,54 @@
+// Receiving side of a four-phase request and acknowledge crossing.
+module fcp_handshake_sink #(
+  parameter int WIDTH = 34
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             request_async,
+  input  logic [WIDTH-1:0] data_async,
+  output logic             acknowledge,
+  output logic             receive_valid,
+  output logic [WIDTH-1:0] receive_data,
+  input  logic             receive_ready
+);
+
+  logic request;
+  logic capture;
+
+  fcp_bit_sync u_request_sync (
+    .clk (clk),
+    .d   (request_async),
+    .q   (request)
+  );
+
+  // The source holds its data from the rise of request until acknowledge, so
+  // the bus is stable when the synchronized request lets it into a flop.
+  assign capture = request && !acknowledge && !receive_valid;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      receive_data <= data_async;
+    end
+  end
+
+  // In reset the sink acknowledges whatever arrives and drops it, so a
+  // transfer that was under way never lands twice or after the reset.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      receive_valid <= 1'b0;
+      acknowledge <= request;
+    end else begin
+      if (capture) begin
+        receive_valid <= 1'b1;
+      end else if (receive_ready) begin
+        receive_valid <= 1'b0;
+      end
+      if (receive_valid && receive_ready) begin
+        acknowledge <= 1'b1;
+      end else if (!request) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+endmodule

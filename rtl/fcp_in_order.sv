@@ -1,0 +1,127 @@
+// In-order stage that pops the bank response queues in window slot order.
+module fcp_in_order (
+  input  logic             clk,
+  input  logic             reset,
+
+  // broadcast
+  input  logic             issue_valid,
+  input  logic [6:0]       issue_slot,
+  input  logic [1:0]       issue_bank,
+
+  // bank responses
+  input  logic [3:0]       response_valid,
+  input  logic [3:0]       response_hit,
+  input  logic [3:0][19:0] response_context,
+  input  logic [3:0][6:0]  response_slot,
+  output logic [3:0]       lookup_credit_return,
+
+  // tracker input
+  output logic             track_valid,
+  output logic             track_hit,
+  output logic [19:0]      track_context,
+  output logic [6:0]       track_slot,
+  input  logic             track_stall
+);
+
+  localparam int RESPONSE_BITS = 28;
+
+  // RESPONSE QUEUES
+  // Eight lookup credits per bank cover its queue here, so a push never finds it full.
+  logic [3:0]                    pop;
+  logic [RESPONSE_BITS-1:0]      head [4];
+  logic [3:0]                    count [4];
+  logic [3:0]                    queued;
+  logic [6:0]                    order_slot;
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    fcp_fifo #(
+      .WIDTH (RESPONSE_BITS),
+      .DEPTH (8)
+    ) u_response_queue (
+      .clk       (clk),
+      .rst_n     (!reset),
+      .push      (response_valid[b]),
+      .push_data ({response_hit[b], response_context[b], response_slot[b]}),
+      .pop       (pop[b]),
+      .head      (head[b]),
+      .count     (count[b])
+    );
+
+    assign queued[b] = count[b] != 4'd0;
+  end
+
+  // SLOT TO BANK TABLE
+  logic [1:0] bank_of_slot [128];
+
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      bank_of_slot[issue_slot] <= issue_bank;
+    end
+  end
+
+  // POP IN SLOT ORDER
+  // A bank answers in issue order and slots are issued in arrival order, so the
+  // queue of the next slot's bank can only hold that slot at its head. The stored
+  // slot is checked by an assertion alone. The tracker input has a skid register,
+  // so a pop depends on registered state only and the tracker stall stays out of
+  // the response queue pointers.
+  logic [1:0]               order_bank;
+  logic [3:0]               expected;
+  logic                     take;
+  logic [RESPONSE_BITS-1:0] taken;
+  logic                     skid_valid;
+  logic [RESPONSE_BITS-1:0] skid;
+  logic                     track_accept;
+
+  assign order_bank = bank_of_slot[order_slot];
+  assign taken = head[order_bank];
+
+  for (genvar b = 0; b < 4; b++) begin : g_pop
+    assign expected[b] = order_bank == 2'(b);
+    assign pop[b] = take && expected[b];
+  end
+
+  assign take = (queued & expected) != 4'd0 && !skid_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      order_slot <= '0;
+      lookup_credit_return <= '0;
+    end else begin
+      order_slot <= order_slot + 7'(take);
+      lookup_credit_return <= pop;
+    end
+  end
+
+  // TRACKER INPUT AND SKID
+  assign track_accept = !track_valid || !track_stall;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      track_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (track_accept) begin
+      track_valid <= skid_valid || take;
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid || take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (track_accept) begin
+      {track_hit, track_context, track_slot} <= skid_valid ? skid : {taken[RESPONSE_BITS-1:7], order_slot};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid <= {taken[RESPONSE_BITS-1:7], order_slot};
+    end
+  end
+
+  // RULES
+  assert property (@(posedge clk) disable iff (reset) !take || taken[6:0] == order_slot)
+    else $error("fcp_in_order: popped response is not the next slot");
+
+endmodule
