@@ -47,6 +47,7 @@ module fcp_control (
   } state_t;
 
   state_t      state;
+  state_t      state_next;
   logic        take_seed;
   logic        take_control;
   logic        seed_changes;
@@ -67,6 +68,32 @@ module fcp_control (
   // because the flag reaches the top several cycles after the sweep pulse.
   assign sweep_done = &sweep_seen && bank_sweeping == '0;
 
+  always_comb begin
+    state_next = state;
+    case (state)
+      LOADING: begin
+        if (sweep_done && settings_loaded) begin
+          state_next = READY;
+        end
+      end
+      READY: begin
+        if (seed_changes) begin
+          state_next = DRAIN;
+        end
+      end
+      DRAIN: begin
+        if (drained) begin
+          state_next = SWEEP;
+        end
+      end
+      default: begin
+        if (sweep_done) begin
+          state_next = READY;
+        end
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= LOADING;
@@ -74,33 +101,27 @@ module fcp_control (
       ins_sweep <= 1'b0;
       drained <= 1'b0;
     end else begin
-      ins_sweep <= 1'b0;
+      state <= state_next;
+      ins_sweep <= state == DRAIN && state_next == SWEEP;
       drained <= pipeline_idle && state == DRAIN;
-      sweep_seen <= sweep_seen | bank_sweeping;
-      case (state)
-        LOADING: begin
-          if (sweep_done && settings_loaded) begin
-            state <= READY;
-          end
-        end
-        READY: begin
-          if (seed_changes) begin
-            state <= DRAIN;
-          end
-        end
-        DRAIN: begin
-          if (drained) begin
-            state <= SWEEP;
-            ins_sweep <= 1'b1;
-            sweep_seen <= '0;
-          end
-        end
-        default: begin
-          if (sweep_done) begin
-            state <= READY;
-          end
-        end
-      endcase
+      if (state == DRAIN) begin
+        sweep_seen <= '0;
+      end else begin
+        sweep_seen <= sweep_seen | bank_sweeping;
+      end
+    end
+  end
+
+  // ENABLES
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      intake_enable <= 1'b0;
+      update_enable <= 1'b0;
+      insert_enable <= 1'b0;
+    end else begin
+      intake_enable <= state_next == READY;
+      update_enable <= state_next != LOADING;
+      insert_enable <= state_next == READY;
     end
   end
 
@@ -130,10 +151,6 @@ module fcp_control (
     end
   end
 
-  // ENABLES
-  assign intake_enable = state == READY;
-  assign update_enable = state != LOADING;
-  assign insert_enable = state == READY;
   assign sweep_or_flush = (state == LOADING && !sweep_done) || state == DRAIN || state == SWEEP;
 
 endmodule

@@ -61,8 +61,14 @@ module fcp_update_split #(
   end
 
   // INSERT QUEUE
+  // An insert goes straight to the hash when the queue is empty, so a single
+  // insert never takes a queue entry and never lowers upd_ready.
   logic [COUNT_BITS-1:0] insert_count;
   logic [COUNT_BITS-1:0] insert_count_next;
+  logic [339:0]          insert_head;
+  logic                  insert_queue_empty;
+  logic                  insert_push;
+  logic                  insert_pop;
 
   fcp_fifo #(
     .WIDTH (340),
@@ -70,16 +76,20 @@ module fcp_update_split #(
   ) u_insert_queue (
     .clk       (clk),
     .rst_n     (!reset),
-    .push      (is_insert),
+    .push      (insert_push),
     .push_data ({update_context, update_key}),
-    .pop       (insert_taken),
-    .head      ({insert_context, insert_key}),
+    .pop       (insert_pop),
+    .head      (insert_head),
     .count     (insert_count)
   );
 
-  assign insert_valid = insert_enable && insert_count != '0;
+  assign insert_queue_empty = insert_count == '0;
+  assign insert_valid = insert_enable && (is_insert || !insert_queue_empty);
+  assign {insert_context, insert_key} = insert_queue_empty ? {update_context, update_key} : insert_head;
   assign insert_taken = insert_valid && !insert_hold;
-  assign insert_count_next = insert_count + COUNT_BITS'(is_insert) - COUNT_BITS'(insert_taken);
+  assign insert_push = is_insert && !(insert_taken && insert_queue_empty);
+  assign insert_pop = insert_taken && !insert_queue_empty;
+  assign insert_count_next = insert_count + COUNT_BITS'(insert_push) - COUNT_BITS'(insert_pop);
 
   // UNPIN REGISTER
   // The tracker takes one unpin in every cycle, so the unpin queue never
