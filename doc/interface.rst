@@ -309,13 +309,15 @@ descriptors that are in the engine or held by processing.
 * A valid unpin on ``upd_*`` subtracts one from the count of its context's
   entry.
 * An entry whose count is 0 stays pinned and can be matched again.
-* A new context takes an entry whose count is 0 before it takes an empty one.
-  The engine then sends release for the entry's old context first and
-  pin-and-prefetch for the new one after it, on consecutive requests. Among
-  several candidates the lowest-numbered entry is taken.
+* A new context takes an empty entry while there is one. Only when all 48
+  entries are in use does it take an entry whose count is 0. The engine then
+  sends release for the entry's old context first and pin-and-prefetch for the
+  new one on the next request. Among several candidates the lowest-numbered
+  entry is taken.
 * With no entry empty or at count 0, the release of descriptors stops at that
   hit until an unpin brings a count to 0. Headers are still accepted until the
-  window is full.
+  window is full or the lookup credits of a bank run out, since responses wait
+  in the top for the stalled hit (at least 14 headers are taken in that case).
 * A count never exceeds 255. A hit that would take a count past 255 waits, as
   above, until an unpin of that context arrives.
 
@@ -358,8 +360,13 @@ bank and set that the same hash gives for its key.
 
 Unpins (operation 4'h2) use only the context field. Inserts and unpins are split
 into separate queues right after the port, so an unpin never waits behind an
-insert. ``upd_ready`` falls only when the queue of one of the two operations is
-full.
+insert. The insert queue holds two inserts and the unpin queue is never full,
+since the pin table takes one unpin in every cycle. ``upd_ready`` comes from a
+register. It falls when the insert queue could not take an insert accepted in
+the next cycle, and stays 1 while no insert waits. Unpins never lower it.
+
+With its bank otherwise idle, an insert takes effect within 16 cycles of the
+edge that accepts it.
 
 Performance
 -----------
@@ -375,9 +382,11 @@ Performance
      - at most half of the headers start a new pin, processing takes one
        descriptor per cycle, credits and acknowledges keep up
    * - pin latency
-     - at most 12 cycles (11 in the design) from the edge that accepts a header
-       to the edge at which ``ccr_valid`` carries its pin
-     - no contention: idle banks, a free tracker entry and a request credit
+     - at most 12 cycles from the edge that accepts a header to the edge at
+       which ``ccr_valid`` carries its pin
+     - no contention: idle banks, an empty tracker entry and a request credit.
+       A pin that reuses an entry at count 0 follows its release on the
+       request port and comes one cycle later.
    * - one-flow run
      - one header per cycle
      - every header on one key, hence one bank
@@ -398,16 +407,21 @@ Where requests meet
    * - two inserts to one set
      - Both take effect, one after the other, so they never pick the same way.
    * - insert to a full set
-     - The least recently used way is replaced. Which way that is depends on
-       the order of lookups and inserts inside the bank, so a bench may only
-       expect the key that was just inserted to hit.
+     - The least recently used way is replaced. While lookups and inserts of
+       the set reach the bank at least 16 cycles apart, with no other traffic
+       to that bank in between, recency follows the order in which the engine
+       accepted them. Under load the order inside the bank decides, so a bench
+       may then only expect the key just inserted to hit.
    * - hit and unpin of one context in one cycle
      - Both take effect. The count is unchanged.
    * - hit on a new context and unpin that frees an entry
      - The hit may use the freed entry only in a later cycle.
    * - acknowledge and unpin of one context in one cycle
-     - The acknowledge takes effect and the unpin is dropped, since the entry
-       was not yet acknowledged.
+     - The pin table takes an acknowledge at the second edge after the edge
+       that carries it, and an unpin at the third edge after the edge that
+       accepts it when the unpin queue is empty. Where both reach it at one
+       edge, the acknowledge takes effect and the unpin is dropped, since the
+       entry was not yet acknowledged.
    * - pin and release sharing one entry
      - The release of the old context always goes out before the pin of the
        new one.
@@ -442,9 +456,12 @@ The engine is a chain of register nodes, one register each, every one a
 count of a frame whose count is above 0. A frame that reaches a node with a
 count of 0 addresses that node: a write loads the data into the register, a
 read replaces the data with the register's value, and the node sets bit 7 to
-mark the frame done. A frame leaves on ``ring_out_*`` six ``ring_clk`` cycles
-after it arrived, whether or not it was for this engine, so further blocks can
-follow on the same ring.
+mark the frame done. A write frame keeps its data, and a write to a read-only
+register changes nothing but is marked done as well. A byte sampled on
+``ring_in_*`` at one edge is sampled on ``ring_out_*`` by the next block six
+``ring_clk`` edges later, whether or not its frame was for this engine, so
+further blocks can follow on the same ring. A frame whose count is 6 or more
+leaves with its count reduced by six.
 
 .. list-table::
    :header-rows: 1
@@ -491,8 +508,9 @@ follow on the same ring.
 The settings (``SEED`` and ``CONTROL``) cross to the core one register at a time
 after each ring write, through a request and acknowledge handshake. The status
 registers (3 to 5) are copies of core counters and states that the core sends
-back the same way, one after another, without pause. Each is at most 1 us old
-when read.
+back the same way, one after another, without pause. A setting reaches the core
+within 1 us of the frame that writes it, and each status register is at most
+1 us old when read.
 
 Seed change and flush
 ~~~~~~~~~~~~~~~~~~~~~

@@ -70,6 +70,7 @@ module fcp_pin_tracker #(
   // VICTIM SELECTION
   // The victim depends on the entry state alone, so it settles while the match
   // runs. Both lowest-entry searches run in parallel and the result is picked last.
+  logic                    any_empty;
   logic                    reuse;
   logic [ENTRIES-1:0]      lowest_reusable;
   logic [ENTRIES-1:0]      lowest_empty;
@@ -88,9 +89,12 @@ module fcp_pin_tracker #(
     end
   end
 
-  assign reuse = |reusable;
-  assign victim = reuse ? lowest_reusable : lowest_empty;
-  assign victim_available = reuse || entry_valid != '1;
+  // An empty entry goes first, so an idle context stays pinned until the
+  // table is full and a flow that returns costs no request.
+  assign any_empty = entry_valid != '1;
+  assign reuse = !any_empty && |reusable;
+  assign victim = any_empty ? lowest_empty : lowest_reusable;
+  assign victim_available = any_empty || reuse;
 
   always_comb begin
     victim_index = '0;
