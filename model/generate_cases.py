@@ -1,0 +1,953 @@
+#!/usr/bin/env python3
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import fcp_model as model  # noqa: E402
+
+OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+# COMMAND CODES
+HEADER = 0x01
+INSERT = 0x02
+UPDATE = 0x03
+WAIT = 0x04
+DRAIN = 0x05
+RING_FRAME = 0x06
+MODE = 0x08
+CORE_RESET = 0x09
+CORE_RELEASE = 0x0A
+RING_RESET = 0x0B
+CHECK_GROUP = 0x0C
+RELEASE_UNPINS = 0x0D
+MEASURE = 0x0E
+CHECK_RELEASED = 0x0F
+ACKNOWLEDGE = 0x10
+EXPECT_REQUEST = 0x11
+HOLD_ACKNOWLEDGE = 0x12
+RELEASE_ACKNOWLEDGE = 0x13
+LATENCY = 0x14
+WATCH_UPDATES = 0x15
+MARK = 0x16
+CHECK_REQUESTS_DONE = 0x17
+SYNC = 0x18
+END = 0xFF
+
+# HEADER EXPECTATIONS
+EXACT = 0
+MONOTONIC = 1
+FIXED = 2
+
+# MODE SELECTORS
+DSC_READY = 1
+HOLD_UNPINS = 2
+UNPIN_DELAY = 3
+ACK_DELAY = 4
+CREDIT_DELAY = 5
+HEADER_GAPS = 6
+RESET_PULSES = 7
+
+# WAIT FLAGS
+PLAIN = 1
+
+# UPDATE FLAGS
+UNORDERED = 1
+
+# RING FRAME FLAGS
+CHECK_DATA = 1
+CUT_SHORT = 2
+NO_GAP = 4
+ANY_TIME = 8
+
+# Inserts are taken as settled after this many cycles with no header, since
+# the interface bounds an insert's wait only by the lookups that occupy its bank.
+SETTLE_CYCLES = 128
+# Unpins of released descriptors have reached the tracker after this many
+# cycles with no header.
+UNPIN_CYCLES = 100
+# A setting crosses to the core and a flush with its 256-set sweep ends well
+# within this time, for which the interface gives no figure.
+SETTING_CYCLES = 2500
+# Status registers are at most 1 us old, which is 1063 cycles.
+STATUS_CYCLES = 1200
+
+HIT = 1 << 20
+MISS = 0
+
+
+def result(hit, context):
+    return (HIT | context) if hit else MISS
+
+
+class Scenario:
+    def __init__(self, name, seed_value):
+        self.name = name
+        self.random = random.Random(seed_value)
+        self.keys = []
+        self.key_index = {}
+        self.commands = []
+        self.headers = 0
+        self.engine = model.Engine()
+        self.pending = {}
+        self.uncertain = {}
+        self.last_insert = {}
+        self.flush = None
+        self.ambiguity = 0
+        self.tracking = False
+        self.expect_requests = False
+        self.held = []
+        self.hold_unpins = False
+        self.used_contexts = set()
+
+    @property
+    def table(self):
+        return self.engine.table
+
+    @property
+    def seed(self):
+        return self.engine.seed
+
+    # KEYS AND CONTEXTS
+
+    def new_key(self, want=None):
+        while True:
+            key = self.random.getrandbits(model.KEY_BITS)
+            if key in self.key_index:
+                continue
+            if want is not None and not want(model.bank_and_set(key, self.seed)):
+                continue
+            self.key_index[key] = len(self.keys)
+            self.keys.append(key)
+            return key
+
+    def spread_keys(self, count, bank=None):
+        """Keys of which no three share a set, so no insert among them evicts."""
+        used = {}
+        keys = []
+        while len(keys) < count:
+            key = self.random.getrandbits(model.KEY_BITS)
+            index = model.bank_and_set(key, self.seed)
+            if bank is not None and index[0] != bank:
+                continue
+            if used.get(index, 0) >= 2 or key in self.key_index:
+                continue
+            used[index] = used.get(index, 0) + 1
+            self.key_index[key] = len(self.keys)
+            self.keys.append(key)
+            keys.append(key)
+        return keys
+
+    def new_context(self):
+        while True:
+            context = self.random.randrange(1, 1 << 20)
+            if context not in self.used_contexts:
+                self.used_contexts.add(context)
+                return context
+
+    # COMMANDS
+
+    def emit(self, code, flags=0, a=0, b=0, c=0, d=0, e=0):
+        word = (code << 120) | (flags << 112) | (a << 96) | (b << 64) | (c << 32) | (d << 16) | e
+        self.commands.append(word)
+
+    def header(self, key, group=0):
+        """Queue a header and write the outcomes that the interface allows."""
+        index = model.bank_and_set(key, self.seed)
+        self.last_insert.pop(index, None)
+        hit, context = self.engine.lookup(key)
+        now = result(hit, context)
+        flags, old, new, ambiguity = EXACT, now, now, 0
+        if key in self.pending:
+            old, ambiguity, inserts = self.pending[key]
+            if inserts > 1:
+                raise AssertionError("a lookup between two unsettled inserts of one key")
+            flags, new = MONOTONIC, now
+        elif key in self.uncertain:
+            ambiguity, present, settled = self.uncertain[key]
+            flags, old, new = FIXED if settled else MONOTONIC, present, MISS
+        elif self.flush is not None:
+            old_table, old_seed, ambiguity = self.flush
+            before_hit, before_context = old_table.lookup(key, old_seed)
+            if before_hit:
+                flags, old, new = MONOTONIC, result(True, before_context), MISS
+        if old == new:
+            flags, ambiguity = EXACT, 0
+        self.emit(HEADER, flags, self.key_index[key], old, new, ambiguity, group)
+        self.headers += 1
+        if self.tracking:
+            self.track(old if flags == EXACT else None)
+        return self.headers - 1
+
+    def track(self, outcome):
+        """Follow a header through the settled engine model while it is exact."""
+        if outcome is None:
+            raise AssertionError("an ambiguous lookup inside a tracked phase")
+        requests = len(self.engine.requests)
+        released = len(self.engine.descriptors)
+        self.engine.track(bool(outcome & HIT), outcome & 0xFFFFF, self.headers - 1)
+        if self.expect_requests:
+            for operation, context in self.engine.requests[requests:]:
+                self.emit(EXPECT_REQUEST, 0, 0, (operation << 20) | context)
+        self.collect(released)
+
+    def collect(self, released):
+        for _, hit, context, _ in self.engine.descriptors[released:]:
+            if hit:
+                self.held.append(context)
+
+    def settle_unpins(self, count=None):
+        count = len(self.held) if count is None else count
+        released = len(self.engine.descriptors)
+        for context in self.held[:count]:
+            self.engine.update(2, context)
+        self.held = self.held[count:]
+        self.collect(released)
+
+    def check_released(self):
+        self.emit(CHECK_RELEASED, 0, 0, len(self.engine.descriptors))
+
+    def hold_acknowledge(self, context):
+        self.emit(HOLD_ACKNOWLEDGE, 0, 0, context)
+        self.engine.held_acknowledges.add(context)
+
+    def release_acknowledge(self, context):
+        self.emit(RELEASE_ACKNOWLEDGE, 0, 0, context)
+        released = len(self.engine.descriptors)
+        self.engine.acknowledge(context)
+        self.collect(released)
+
+    def spurious_acknowledge(self, context):
+        self.emit(ACKNOWLEDGE, 0, 0, context)
+        self.engine.acknowledge(context)
+
+    def insert(self, key, context, flags=0):
+        before = result(*self._peek(key))
+        index = model.bank_and_set(key, self.seed)
+        ways = self.table._ways(index)
+        full = all(w.usable() for w in ways) and not any(w.usable() and w.key == key for w in ways)
+        if full:
+            for way in ways:
+                if way.key != self.last_insert.get(index) and way.key not in self.uncertain:
+                    self.ambiguity += 1
+                    self.uncertain[way.key] = (self.ambiguity, result(True, way.context), False)
+        self.uncertain.pop(key, None)
+        self.engine.insert(key, context)
+        if key in self.pending:
+            old, ambiguity, inserts = self.pending[key]
+            self.pending[key] = (old, ambiguity, inserts + 1)
+        else:
+            self.ambiguity += 1
+            self.pending[key] = (before, self.ambiguity, 1)
+        self.last_insert[index] = key
+        if all(w.usable() and w.key not in self.uncertain for w in ways):
+            for other in [k for k in self.uncertain if model.bank_and_set(k, self.seed) == index]:
+                del self.uncertain[other]
+        self.emit(INSERT, flags, self.key_index[key], context)
+
+    def _peek(self, key):
+        for way in self.table._ways(model.bank_and_set(key, self.seed)):
+            if way.usable() and way.key == key:
+                return True, way.context
+        return False, 0
+
+    def update(self, operation, context, key=0):
+        """An unpin or an unknown operation that processing would not send."""
+        if operation == 1:
+            raise AssertionError("inserts go through insert()")
+        released = len(self.engine.descriptors)
+        self.engine.update(operation, context)
+        self.collect(released)
+        self.emit(UPDATE, 0, self.key_index.get(key, 0), operation, context)
+
+    def settle_inserts(self):
+        self.pending = {}
+        self.flush = None
+        for key, (ambiguity, present, _) in self.uncertain.items():
+            self.uncertain[key] = (ambiguity, present, True)
+
+    def wait(self, cycles):
+        self.emit(WAIT, 0, cycles)
+        if cycles >= SETTLE_CYCLES:
+            self.settle_inserts()
+        if cycles >= UNPIN_CYCLES and not self.hold_unpins:
+            self.settle_unpins()
+
+    def pause(self, cycles):
+        self.emit(WAIT, PLAIN, cycles)
+
+    def sync(self, header):
+        self.emit(SYNC, 0, header)
+
+    def drain(self):
+        self.emit(DRAIN)
+        if not self.hold_unpins:
+            self.settle_unpins()
+
+    def mode(self, selector, value):
+        self.emit(MODE, 0, selector, value)
+        if selector == HOLD_UNPINS:
+            self.hold_unpins = bool(value)
+
+    def release_unpins(self, count=0):
+        self.emit(RELEASE_UNPINS, 0, count)
+        self.settle_unpins(None if count == 0 else count)
+
+    def mark(self, phase):
+        self.emit(MARK, 0, phase)
+
+    # RING
+
+    def ring_frame(self, first_byte, data=0, flags=0, expected=0, mask=0xFFFFFFFF):
+        self.emit(RING_FRAME, flags, first_byte, data, expected, mask >> 16, mask & 0xFFFF)
+
+    def ring_write(self, hop, data, flags=0):
+        self.ring_frame((0b01 << 6) | hop, data, flags)
+        if hop == 1:
+            self.change_seed(data)
+        if hop == 2 and data & 1:
+            self.engine.inject_parity = True
+
+    def ring_read(self, hop, expected, mask=0xFFFFFFFF, flags=0):
+        self.ring_frame(hop, 0, flags | CHECK_DATA, expected, mask)
+
+    def change_seed(self, seed):
+        if seed == self.seed:
+            return
+        self.ambiguity += 1
+        old_seed = self.seed
+        self.flush = (self.engine.write_seed(seed), old_seed, self.ambiguity)
+        self.pending = {}
+        self.uncertain = {}
+        self.last_insert = {}
+
+    def read_status(self):
+        """Status registers after the engine has drained, with every count back at 0."""
+        self.wait(STATUS_CYCLES)
+        self.ring_read(3, self.table.parity_errors & 0xFFFF)
+        self.read_dropped()
+        self.ring_read(5, 0x01 | (model.TRACKER_ENTRIES << 8), 0x3F03)
+
+    def read_dropped(self):
+        self.ring_read(4, self.engine.dropped())
+
+    # OUTPUT
+
+    def write(self):
+        self.emit(END)
+        os.makedirs(OUTPUT, exist_ok=True)
+        banner = "// generated by model/generate_cases.py, do not edit\n"
+        with open(os.path.join(OUTPUT, self.name + "_keys.hex"), "w") as handle:
+            handle.write(banner)
+            for key in self.keys:
+                handle.write("%080x\n" % key)
+        with open(os.path.join(OUTPUT, self.name + ".hex"), "w") as handle:
+            handle.write(banner)
+            for word in self.commands:
+                handle.write("%032x\n" % word)
+
+
+def fill(scenario, keys, contexts=None):
+    contexts = contexts if contexts is not None else {}
+    for key in keys:
+        contexts[key] = contexts.get(key) or scenario.new_context()
+        scenario.insert(key, contexts[key])
+    scenario.wait(SETTLE_CYCLES)
+    return contexts
+
+
+# RUNS
+
+def workload():
+    s = Scenario("workload", 101)
+    stored = s.spread_keys(320)
+    misses = [s.new_key() for _ in range(80)]
+    fill(s, stored)
+    s.mode(UNPIN_DELAY, (24 << 16) | 4)
+    s.mode(ACK_DELAY, (12 << 16) | 3)
+    s.mode(CREDIT_DELAY, 4)
+    # About one header in twelve starts a new pin: hot flows keep their
+    # entries, and cold flows and late inserts take zero-count ones.
+    hot = stored[:20]
+    cold = stored[20:]
+    late_inserts = {}
+    total = 10000
+    start, end = 2000, total - 1
+    s.emit(MEASURE, 1, start, end)
+    for number in range(total):
+        draw = s.random.random()
+        if draw < 0.92:
+            key = s.random.choice(hot)
+        elif draw < 0.98:
+            key = s.random.choice(cold)
+        else:
+            key = s.random.choice(misses)
+            if key not in late_inserts and len(late_inserts) < 12 and number < total - 400:
+                late_inserts[key] = number + s.random.randrange(20, 200)
+        s.header(key)
+        for late_key, due in list(late_inserts.items()):
+            if due == number:
+                s.insert(late_key, s.new_context())
+    s.drain()
+    s.wait(SETTLE_CYCLES)
+    for key in late_inserts:
+        s.header(key)
+    s.drain()
+    s.read_status()
+    s.write()
+
+
+def latency():
+    s = Scenario("latency", 102)
+    keys = s.spread_keys(44)
+    fill(s, keys)
+    s.mode(ACK_DELAY, (6 << 16) | 6)
+    s.mode(HOLD_UNPINS, 1)
+    s.tracking = True
+    s.expect_requests = True
+    for key in keys[:24]:
+        s.header(key)
+        s.pause(UNPIN_CYCLES)
+    s.mark(1)
+    for key in keys[24:30]:
+        s.header(key)
+        s.header(key)
+        s.pause(UNPIN_CYCLES)
+    for key in keys[30:34]:
+        for _ in range(4):
+            s.header(key)
+        s.header(keys[0])
+        s.pause(UNPIN_CYCLES)
+    s.mark(2)
+    s.mode(HOLD_UNPINS, 0)
+    s.release_unpins()
+    s.wait(UNPIN_CYCLES)
+    for key in keys[34:44]:
+        s.header(key)
+        s.wait(UNPIN_CYCLES)
+    s.drain()
+    s.emit(CHECK_REQUESTS_DONE)
+    s.emit(LATENCY, 1, 0, 12)
+    s.read_status()
+    s.write()
+
+
+def tracker_full():
+    s = Scenario("tracker_full", 103)
+    keys = s.spread_keys(100, bank=0)
+    misses = [s.new_key(want=lambda index: index[0] == 0) for _ in range(20)]
+    pinned, waiting, late = keys[:48], keys[48:70], list(keys[70:100])
+    fill(s, keys[:70])
+    s.mode(HOLD_UNPINS, 1)
+    s.tracking = True
+    s.expect_requests = True
+    for key in pinned:
+        s.header(key)
+    s.wait(300)
+    s.emit(CHECK_REQUESTS_DONE)
+    s.expect_requests = False
+    s.mark(1)
+    flood = []
+    for number in range(400):
+        draw = s.random.random()
+        if number < 40 or draw < 0.6:
+            flood.append(s.random.choice(pinned))
+        elif draw < 0.8:
+            flood.append(s.random.choice(misses))
+        else:
+            flood.append(s.random.choice(waiting))
+    first_new = next(n for n, key in enumerate(flood) if key in waiting)
+    released = len(s.engine.descriptors)
+    for number, key in enumerate(flood):
+        s.header(key)
+        if number % 13 == 0 and late:
+            s.insert(late.pop(0), s.new_context(), UNORDERED)
+    s.pause(800)
+    if len(s.engine.descriptors) != released + first_new:
+        raise AssertionError("the flood should stop at its first new context")
+    s.check_released()
+    s.mark(2)
+    s.mode(HOLD_UNPINS, 0)
+    s.release_unpins()
+    s.tracking = False
+    s.drain()
+    s.wait(SETTLE_CYCLES)
+    for key in keys[70:100]:
+        s.header(key)
+    s.drain()
+    s.read_status()
+    s.write()
+
+
+def new_contexts():
+    s = Scenario("new_contexts", 104)
+    keys = s.spread_keys(360)
+    fill(s, keys)
+    s.mode(ACK_DELAY, (4 << 16) | 4)
+    s.mode(CREDIT_DELAY, 3)
+    s.mode(UNPIN_DELAY, (3 << 16) | 3)
+    s.tracking = True
+    s.expect_requests = True
+    for key in keys[:10]:
+        s.header(key)
+    s.wait(200)
+    for key in [keys[10], keys[11], keys[5], keys[0], keys[12], keys[1], keys[13]]:
+        s.header(key)
+        s.wait(UNPIN_CYCLES)
+    s.drain()
+    s.emit(CHECK_REQUESTS_DONE)
+    s.tracking = False
+    s.mark(1)
+    first = s.headers
+    for key in keys[20:360]:
+        s.header(key)
+    s.emit(MEASURE, 0, first + 100, s.headers - 1, (400 << 16) | 510)
+    s.drain()
+    s.read_status()
+    s.write()
+
+
+def inserts():
+    s = Scenario("inserts", 105)
+    a = s.new_key()
+    first_set = model.bank_and_set(a, s.seed)
+    b, c = (s.new_key(want=lambda index: index == first_set) for _ in range(2))
+    p1 = s.new_key(want=lambda index: index != first_set)
+    second_set = model.bank_and_set(p1, s.seed)
+    p2, p3, p4 = (s.new_key(want=lambda index: index == second_set) for _ in range(3))
+    e = s.new_key(want=lambda index: index not in (first_set, second_set))
+    third_set = model.bank_and_set(e, s.seed)
+    f, g = (s.new_key(want=lambda index: index == third_set) for _ in range(2))
+    h = s.new_key(want=lambda index: index not in (first_set, second_set, third_set))
+
+    s.mark(1)
+    s.insert(a, s.new_context())
+    s.insert(b, s.new_context())
+    s.wait(SETTLE_CYCLES)
+    for key in (a, b, a, b):
+        s.header(key)
+    s.wait(SETTLE_CYCLES)
+    s.insert(c, s.new_context())
+    s.wait(SETTLE_CYCLES)
+    for key in (c, a, b, c, a, b):
+        s.header(key, group=1)
+    s.drain()
+    s.emit(CHECK_GROUP, 0, 0, 4, 0, 0, 1)
+
+    s.mark(2)
+    s.insert(p1, s.new_context())
+    s.wait(SETTLE_CYCLES)
+    s.insert(p2, s.new_context())
+    s.wait(SETTLE_CYCLES)
+    for key in (p2, p1):
+        s.header(key)
+    s.wait(SETTLE_CYCLES)
+    s.insert(p3, s.new_context())
+    s.insert(p4, s.new_context())
+    s.wait(SETTLE_CYCLES)
+    for key in (p1, p2, p3, p4, p3, p4):
+        s.header(key)
+    s.wait(SETTLE_CYCLES)
+
+    s.mark(3)
+    s.insert(e, s.new_context())
+    s.insert(e, s.new_context())
+    s.insert(e, s.new_context())
+    s.wait(SETTLE_CYCLES)
+    s.header(e)
+    s.wait(SETTLE_CYCLES)
+    s.insert(f, s.new_context())
+    s.wait(SETTLE_CYCLES)
+    for key in (e, f, e, f):
+        s.header(key)
+    s.wait(SETTLE_CYCLES)
+    s.insert(g, s.new_context())
+    s.insert(g, s.new_context())
+    s.wait(SETTLE_CYCLES)
+    for key in (g, e, f, g, e, f):
+        s.header(key, group=2)
+    s.drain()
+    s.emit(CHECK_GROUP, 0, 0, 4, 0, 0, 2)
+
+    s.mark(4)
+    s.insert(h, s.new_context())
+    for _ in range(40):
+        s.header(h)
+    s.wait(SETTLE_CYCLES)
+    s.header(h)
+    s.drain()
+
+    s.mark(5)
+    s.mode(DSC_READY, 2)
+    for number in range(300):
+        s.header((a, p3, p4, e, g, h)[number % 6])
+    s.pause(600)
+    s.mode(DSC_READY, 1)
+    s.drain()
+    s.read_status()
+    s.write()
+
+
+def update_split():
+    s = Scenario("update_split", 106)
+    hot = s.spread_keys(40, bank=1)
+    late = s.spread_keys(8, bank=1)
+    fill(s, hot)
+    s.mode(UNPIN_DELAY, (6 << 16) | 2)
+    s.mode(CREDIT_DELAY, 3)
+    s.mode(ACK_DELAY, (8 << 16) | 3)
+    total = 3000
+    s.emit(MEASURE, 0, 1600, total - 1, (900 << 16) | 1000)
+    for number in range(total):
+        s.header(s.random.choice(hot))
+        if number == 100:
+            s.sync(number)
+            s.emit(WATCH_UPDATES, 4)
+        if number == 290:
+            s.sync(number)
+            s.emit(WATCH_UPDATES, 2)
+        if number == 300:
+            s.emit(WATCH_UPDATES, 1)
+            s.insert(late[0], s.new_context())
+        if number == 1500:
+            s.sync(number)
+            s.emit(WATCH_UPDATES, 2)
+            for key in late[1:]:
+                s.insert(key, s.new_context())
+        if number > 300 and number % 50 == 0:
+            s.header(s.random.choice(late))
+    s.drain()
+    s.wait(SETTLE_CYCLES)
+    for key in late:
+        s.header(key)
+    s.drain()
+    s.read_status()
+    s.write()
+
+
+def core_reset():
+    s = Scenario("core_reset", 107)
+    seed = 0x1EDC6F41
+    other_seed = 0x2F3A9B05
+    s.ring_write(1, seed)
+    s.wait(SETTING_CYCLES)
+    stored = s.spread_keys(40)
+    fresh = s.spread_keys(24)
+    fill(s, stored)
+    s.ring_write(2, 1)
+    s.wait(SETTING_CYCLES)
+    s.insert(stored[39], s.new_context())
+    s.wait(SETTLE_CYCLES)
+    s.mode(HOLD_UNPINS, 1)
+    s.mode(DSC_READY, 1)
+    for _ in range(300):
+        s.header(s.random.choice(stored[:39]))
+    s.sync(150)
+    s.pause(20)
+    s.mark(1)
+    s.mode(RESET_PULSES, 1)
+    s.ring_read(1, seed, flags=ANY_TIME)
+    s.ring_frame((0b01 << 6) | 9, 0x600DCAFE, ANY_TIME | NO_GAP)
+    s.emit(CORE_RESET, 0, 200)
+    s.engine.core_reset()
+    s.pending, s.uncertain, s.last_insert, s.held = {}, {}, {}, []
+    s.hold_unpins = False
+    s.mode(HOLD_UNPINS, 0)
+    s.mode(DSC_READY, 0)
+    s.mode(RESET_PULSES, 0)
+    s.mode(CREDIT_DELAY, 300)
+    s.header(stored[0])
+    s.insert(fresh[0], s.new_context(), UNORDERED)
+    s.emit(CORE_RELEASE, 1)
+    s.wait(SETTLE_CYCLES)
+    s.header(fresh[0])
+    s.wait(SETTLE_CYCLES)
+    s.mark(2)
+    s.mode(ACK_DELAY, (150 << 16) | 20)
+    fill(s, fresh[1:])
+    for key in fresh:
+        s.header(key)
+    s.drain()
+    s.mode(CREDIT_DELAY, 4)
+    s.mode(ACK_DELAY, (10 << 16) | 4)
+    s.mark(3)
+    s.ring_write(1, seed)
+    s.wait(SETTING_CYCLES)
+    for _ in range(200):
+        s.header(s.random.choice(fresh))
+    s.drain()
+    s.mark(4)
+    s.ring_write(1, other_seed)
+    s.wait(SETTING_CYCLES)
+    for key in fresh[:8]:
+        s.header(key)
+    s.drain()
+    s.read_status()
+    s.write()
+
+
+def seed_ring_reset():
+    s = Scenario("seed_ring_reset", 108)
+    seed = 0x0BADF00D
+    stored = s.spread_keys(80)
+    fill(s, stored)
+    s.mode(DSC_READY, 1)
+    for number in range(600):
+        s.header(s.random.choice(stored))
+        if number == 200:
+            s.sync(number)
+            s.emit(WATCH_UPDATES, 4)
+            s.ring_write(1, seed)
+    s.pause(1500)
+    s.emit(WATCH_UPDATES, 2)
+    s.drain()
+    s.wait(SETTING_CYCLES)
+    s.mark(1)
+    for key in stored[:40]:
+        s.header(key)
+    s.drain()
+    fresh = s.spread_keys(40)
+    fill(s, fresh)
+    for key in fresh:
+        s.header(key)
+    s.drain()
+
+    s.mark(2)
+    s.mode(DSC_READY, 0)
+    s.mode(HEADER_GAPS, 30)
+    for number in range(1200):
+        s.header(s.random.choice(fresh))
+        if number == 100:
+            s.ring_frame((0b00 << 6) | 20, 0x12345678)
+            s.sync(number)
+            s.emit(RING_RESET, 0, 3)
+            s.ring_read(1, model.DEFAULT_SEED)
+            s.ring_read(2, 0)
+            s.ring_read(0, model.IDENT)
+        if number == 600:
+            s.ring_write(1, seed)
+            s.ring_read(1, seed)
+    s.drain()
+    s.mode(HEADER_GAPS, 0)
+    s.wait(SETTING_CYCLES)
+    for key in fresh:
+        s.header(key)
+    s.drain()
+    s.read_status()
+    s.write()
+
+
+def parity():
+    s = Scenario("parity", 109)
+    a = s.new_key()
+    first_set = model.bank_and_set(a, s.seed)
+    b, c = (s.new_key(want=lambda index: index == first_set) for _ in range(2))
+    d = s.new_key(want=lambda index: index != first_set)
+    second_set = model.bank_and_set(d, s.seed)
+    e = s.new_key(want=lambda index: index == second_set)
+
+    def check_errors():
+        s.drain()
+        s.wait(STATUS_CYCLES)
+        s.ring_read(3, s.table.parity_errors & 0xFFFF)
+
+    s.insert(b, s.new_context())
+    s.wait(SETTLE_CYCLES)
+    s.ring_write(2, 1)
+    s.ring_read(2, 0)
+    s.wait(SETTING_CYCLES)
+    s.insert(a, s.new_context())
+    s.wait(SETTLE_CYCLES)
+    for key in (a, a):
+        s.header(key)
+    check_errors()
+    s.insert(c, s.new_context())
+    s.wait(SETTLE_CYCLES)
+    for key in (b, c, a, c, b):
+        s.header(key)
+    check_errors()
+
+    s.mark(1)
+    s.ring_write(2, 1)
+    s.wait(SETTING_CYCLES)
+    s.insert(d, s.new_context())
+    s.wait(SETTLE_CYCLES)
+    s.insert(e, s.new_context())
+    check_errors()
+    for key in (d, e, d):
+        s.header(key)
+    check_errors()
+    s.insert(d, s.new_context())
+    s.wait(SETTLE_CYCLES)
+    for key in (d, e):
+        s.header(key)
+    check_errors()
+
+    s.mark(2)
+    s.ring_write(1, 0x13579BDF)
+    s.ring_write(2, 1, NO_GAP)
+    s.wait(SETTING_CYCLES)
+    f = s.new_key()
+    g = s.new_key(want=lambda index: index != model.bank_and_set(f, s.seed))
+    for key in (b, c, d):
+        s.header(key)
+    s.insert(f, s.new_context())
+    s.wait(SETTLE_CYCLES)
+    s.header(f)
+    s.ring_write(2, 0xFFFFFFFE)
+    s.wait(SETTING_CYCLES)
+    s.insert(g, s.new_context())
+    s.insert(f, s.new_context())
+    s.wait(SETTLE_CYCLES)
+    for key in (f, g):
+        s.header(key)
+    check_errors()
+    s.ring_read(2, 0)
+    s.write()
+
+
+def stray_updates():
+    s = Scenario("stray_updates", 110)
+    keys = s.spread_keys(12)
+    contexts = fill(s, keys)
+    s.mode(ACK_DELAY, (5 << 16) | 5)
+    s.tracking = True
+    s.expect_requests = True
+    s.header(keys[0])
+    s.wait(SETTLE_CYCLES)
+    s.mark(1)
+    s.update(2, contexts[keys[0]])
+    s.update(2, contexts[keys[0]])
+    s.update(2, 0xABCDE)
+    s.update(2, contexts[keys[5]])
+    s.wait(SETTLE_CYCLES)
+    s.mark(2)
+    s.hold_acknowledge(contexts[keys[1]])
+    s.header(keys[1])
+    s.pause(80)
+    s.check_released()
+    s.update(2, contexts[keys[1]])
+    s.pause(60)
+    s.check_released()
+    s.release_acknowledge(contexts[keys[1]])
+    s.wait(SETTLE_CYCLES)
+    s.mark(3)
+    s.spurious_acknowledge(0x54321)
+    s.spurious_acknowledge(contexts[keys[0]])
+    s.wait(SETTLE_CYCLES)
+    s.mark(4)
+    for operation in (0x0, 0x3, 0x7, 0xF):
+        s.update(operation, contexts[keys[2]], keys[2])
+    s.wait(SETTLE_CYCLES)
+    for key in keys[:4]:
+        s.header(key)
+    s.wait(SETTLE_CYCLES)
+    s.drain()
+    s.emit(CHECK_REQUESTS_DONE)
+
+    # Every entry of the tracker takes a stray unpin, a repeated acknowledge
+    # and an unpin ahead of its acknowledge, since each entry has its own match.
+    s.mark(5)
+    first = s.spread_keys(model.TRACKER_ENTRIES)
+    second = s.spread_keys(model.TRACKER_ENTRIES)
+    contexts = fill(s, first + second, contexts)
+    s.mode(HOLD_UNPINS, 1)
+    for key in first:
+        s.header(key)
+    s.pause(200)
+    s.mode(HOLD_UNPINS, 0)
+    s.release_unpins()
+    s.wait(SETTLE_CYCLES)
+    for key in first:
+        s.update(2, contexts[key])
+    s.wait(SETTLE_CYCLES)
+    for key in reversed(first):
+        s.spurious_acknowledge(contexts[key])
+    s.wait(SETTLE_CYCLES)
+    s.mark(6)
+    for key in second:
+        s.hold_acknowledge(contexts[key])
+    for key in second:
+        s.header(key)
+    s.pause(200)
+    s.check_released()
+    for key in second:
+        s.update(2, contexts[key])
+    s.pause(100)
+    s.check_released()
+    for key in second:
+        s.release_acknowledge(contexts[key])
+    s.wait(SETTLE_CYCLES)
+    for key in first[::5]:
+        s.header(key)
+        s.wait(UNPIN_CYCLES)
+    s.drain()
+    s.emit(CHECK_REQUESTS_DONE)
+    s.read_status()
+    s.write()
+
+
+def count_limit():
+    s = Scenario("count_limit", 111)
+    keys = s.spread_keys(4)
+    fill(s, keys)
+    s.mode(HOLD_UNPINS, 1)
+    s.tracking = True
+    for _ in range(300):
+        s.header(keys[0])
+    s.pause(900)
+    s.check_released()
+    s.release_unpins(1)
+    s.pause(200)
+    s.check_released()
+    s.release_unpins(3)
+    s.pause(200)
+    s.check_released()
+    s.mode(HOLD_UNPINS, 0)
+    s.release_unpins()
+    s.drain()
+    for key in keys:
+        s.header(key)
+    s.drain()
+    s.read_status()
+    s.write()
+
+
+def ring():
+    s = Scenario("ring", 112)
+    s.ring_read(0, model.IDENT)
+    s.ring_read(1, model.DEFAULT_SEED)
+    s.ring_read(2, 0)
+    s.ring_read(3, 0)
+    s.ring_read(4, 0)
+    s.wait(STATUS_CYCLES)
+    s.ring_read(5, 0x01 | (48 << 8), 0x3F03)
+    s.ring_write(1, 0xA5C30F17)
+    s.ring_read(1, 0xA5C30F17)
+    s.ring_write(2, 0xFFFFFFFE)
+    s.ring_read(2, 0)
+    s.ring_frame((0b01 << 6) | 0, 0x12345678)
+    s.ring_read(0, model.IDENT, flags=NO_GAP)
+    s.ring_read(1, 0xA5C30F17, flags=NO_GAP)
+    for hops in (6, 7, 12, 63):
+        s.ring_frame((0b00 << 6) | hops, 0xDEAD0000 | hops, NO_GAP)
+        s.ring_frame((0b01 << 6) | hops, 0xBEEF0000 | hops)
+    for first in (0x80, 0x85, 0xC1, 0xFF):
+        s.ring_frame(first, 0x0F0F0000 | first, NO_GAP)
+    s.ring_frame((0b01 << 6) | 1, 0x00000001, CUT_SHORT)
+    s.ring_read(1, 0xA5C30F17)
+    s.ring_write(1, model.DEFAULT_SEED, NO_GAP)
+    s.ring_read(1, model.DEFAULT_SEED, NO_GAP)
+    s.wait(SETTING_CYCLES)
+    s.ring_read(5, 0x01, 0x03)
+    s.write()
+
+
+RUNS = [workload, latency, tracker_full, new_contexts, inserts, update_split,
+        core_reset, seed_ring_reset, parity, stray_updates, count_limit, ring]
+
+
+if __name__ == "__main__":
+    for run in RUNS:
+        run()

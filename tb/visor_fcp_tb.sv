@@ -1,0 +1,1289 @@
+`timescale 1ns/1ps
+
+module visor_fcp_tb;
+
+  // COMMAND CODES
+  localparam logic [7:0] HEADER = 8'h01;
+  localparam logic [7:0] INSERT = 8'h02;
+  localparam logic [7:0] UPDATE = 8'h03;
+  localparam logic [7:0] WAIT = 8'h04;
+  localparam logic [7:0] DRAIN = 8'h05;
+  localparam logic [7:0] RING_FRAME = 8'h06;
+  localparam logic [7:0] MODE = 8'h08;
+  localparam logic [7:0] CORE_RESET = 8'h09;
+  localparam logic [7:0] CORE_RELEASE = 8'h0A;
+  localparam logic [7:0] RING_RESET = 8'h0B;
+  localparam logic [7:0] CHECK_GROUP = 8'h0C;
+  localparam logic [7:0] RELEASE_UNPINS = 8'h0D;
+  localparam logic [7:0] MEASURE = 8'h0E;
+  localparam logic [7:0] CHECK_RELEASED = 8'h0F;
+  localparam logic [7:0] ACKNOWLEDGE = 8'h10;
+  localparam logic [7:0] EXPECT_REQUEST = 8'h11;
+  localparam logic [7:0] HOLD_ACKNOWLEDGE = 8'h12;
+  localparam logic [7:0] RELEASE_ACKNOWLEDGE = 8'h13;
+  localparam logic [7:0] LATENCY = 8'h14;
+  localparam logic [7:0] WATCH_UPDATES = 8'h15;
+  localparam logic [7:0] MARK = 8'h16;
+  localparam logic [7:0] CHECK_REQUESTS_DONE = 8'h17;
+  localparam logic [7:0] SYNC = 8'h18;
+  localparam logic [7:0] END = 8'hFF;
+
+  // HEADER EXPECTATIONS
+  localparam int EXACT = 0;
+  localparam int MONOTONIC = 1;
+  localparam int FIXED = 2;
+
+  // MODE SELECTORS
+  localparam int DSC_READY = 1;
+  localparam int HOLD_UNPINS = 2;
+  localparam int UNPIN_DELAY = 3;
+  localparam int ACK_DELAY = 4;
+  localparam int CREDIT_DELAY = 5;
+  localparam int HEADER_GAPS = 6;
+  localparam int RESET_PULSES = 7;
+
+  // UPDATE KINDS
+  localparam int KIND_INSERT = 0;
+  localparam int KIND_UNPIN = 1;
+  localparam int KIND_RAW = 2;
+
+  localparam logic [1:0] PIN = 2'b01;
+  localparam logic [1:0] RELEASE = 2'b10;
+
+  localparam int TRACKER_ENTRIES = 48;
+  localparam int COUNT_LIMIT = 255;
+  localparam int WINDOW_SLOTS = 128;
+  localparam int REQUEST_CREDITS = 8;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int RING_LATENCY = 6;
+  // An unpin taken this long before a header has reached the tracker when
+  // that header's hit is tracked; the interface gives no figure for it.
+  localparam int UNPIN_REACH_CYCLES = 32;
+  localparam int STALL_LIMIT_CYCLES = 20000;
+  localparam longint RUN_LIMIT_CYCLES = 400000;
+  localparam int MAX_KEYS = 4096;
+  localparam int MAX_COMMANDS = 32768;
+  localparam int MAX_ERRORS = 8;
+
+  typedef struct {
+    int id;
+    int key;
+    logic [127:0] descriptor;
+    int kind;
+    logic [20:0] old_result;
+    logic [20:0] new_result;
+    int ambiguity;
+    int group;
+    longint accepted;
+  } header_t;
+
+  typedef struct {
+    logic [3:0] operation;
+    logic [19:0] context_id;
+    int key;
+    int after;
+    int kind;
+  } update_t;
+
+  typedef struct {
+    longint due;
+    logic [19:0] context_id;
+    bit spurious;
+  } timed_t;
+
+  typedef struct {
+    logic [1:0] operation;
+    logic [19:0] context_id;
+    longint cycle;
+  } request_t;
+
+  typedef struct {
+    logic [7:0] first;
+    logic [31:0] data;
+    int flags;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    int after;
+  } frame_t;
+
+  typedef struct {
+    longint due;
+    logic [39:0] bytes;
+    logic [39:0] mask;
+    string name;
+  } ring_expect_t;
+
+  // CLOCKS AND RESETS
+  real period_ns;
+  real high_ns;
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.941;
+    end
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // The ring clock starts at an odd offset so that its edges drift across the core clock.
+  initial begin
+    ring_clk = 1'b0;
+    #3.217;
+    forever #4.0 ring_clk = ~ring_clk;
+  end
+
+  // DUT
+  logic test_mode;
+  logic scan_en;
+  logic [39:0] scan_in;
+  wire [39:0] scan_out;
+  logic hdr_valid;
+  logic [447:0] hdr_data;
+  wire hdr_ready;
+  logic upd_valid;
+  logic [343:0] upd_data;
+  wire upd_ready;
+  wire dsc_valid;
+  wire [149:0] dsc_data;
+  logic dsc_ready;
+  wire ccr_valid;
+  wire [21:0] ccr_data;
+  logic ccr_credit;
+  logic cca_valid;
+  logic [19:0] cca_data;
+  logic ring_in_valid;
+  logic [7:0] ring_in_data;
+  wire ring_out_valid;
+  wire [7:0] ring_out_data;
+
+  visor_fcp dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .hdr_valid(hdr_valid),
+    .hdr_data(hdr_data),
+    .hdr_ready(hdr_ready),
+    .upd_valid(upd_valid),
+    .upd_data(upd_data),
+    .upd_ready(upd_ready),
+    .dsc_valid(dsc_valid),
+    .dsc_data(dsc_data),
+    .dsc_ready(dsc_ready),
+    .ccr_valid(ccr_valid),
+    .ccr_data(ccr_data),
+    .ccr_credit(ccr_credit),
+    .cca_valid(cca_valid),
+    .cca_data(cca_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  // RUN STATE
+  string test_name;
+  logic [319:0] keys [0:MAX_KEYS-1];
+  logic [127:0] commands [0:MAX_COMMANDS-1];
+  longint cycle;
+  longint ring_cycle;
+  longint last_progress;
+  int errors;
+  string first_error;
+  int phase;
+
+  // HEADER AND UPDATE PORTS
+  header_t header_queue[$];
+  header_t window[$];
+  update_t update_queue[$];
+  update_t unpin_queue[$];
+  update_t update_offered;
+  int header_ids;
+  int accepted;
+  int released;
+  int unpins_taken;
+
+  // PROCESSING STATE
+  int dsc_mode;
+  bit hold_unpins;
+  int unpin_min;
+  int unpin_max;
+  int gap_percent;
+  timed_t unpin_schedule[$];
+  logic [19:0] held_unpins[$];
+  bit dsc_waiting;
+  logic [149:0] dsc_last;
+
+  // CONTEXT CACHE STATE
+  int credits;
+  int credit_delay;
+  int ack_min;
+  int ack_max;
+  longint credit_schedule[$];
+  timed_t ack_schedule[$];
+  bit credit_real;
+  bit ack_real;
+  bit reset_pulses;
+  bit pinned [int];
+  bit acknowledged [int];
+  longint acknowledge_cycle [int];
+  bit ack_held [int];
+  int pinned_count;
+  bit pin_must_follow;
+  logic [21:0] expected_requests[$];
+  int pin_total;
+  int release_total;
+
+  // TRACKER MODEL STATE
+  request_t requests[$];
+  bit entry_used [TRACKER_ENTRIES];
+  int entry_context [TRACKER_ENTRIES];
+  int entry_count [TRACKER_ENTRIES];
+  longint entry_unpin [TRACKER_ENTRIES];
+  int entries_allocated;
+  int latency_max;
+  int latency_min;
+  int latency_release_max;
+  int latency_pins;
+  bit verbose;
+
+  // EXPECTATION STATE
+  bit seen_new [int];
+  bit fixed_seen [int];
+  logic [20:0] fixed_value [int];
+  int group_hits [int];
+
+  // MEASUREMENT
+  int measure_start;
+  int measure_end;
+  bit measure_figure;
+  int measure_min;
+  int measure_max;
+  longint measure_start_cycle;
+  int measure_start_pins;
+
+  // RESET CHECKS
+  int reset_edges;
+  bit first_header_check;
+  bit first_update_check;
+  longint release_cycle;
+  bit watch_armed;
+  bit watch_active;
+  int watch_unpins;
+  int watch_low;
+  bit watch_control;
+  longint watch_start;
+
+  // RING STATE
+  frame_t ring_queue[$];
+  ring_expect_t ring_expect[$];
+  bit ring_sending;
+  frame_t ring_current;
+  int ring_byte;
+  int ring_output_byte;
+  int ring_edges_since_release;
+  int ring_reset_edges;
+  longint ring_ignore_until;
+  bit ring_noise;
+  int ring_frames_checked;
+  logic [39:0] ring_received;
+  bit measure_done;
+
+  // CHECKS
+
+  function automatic void fail(string message);
+    string line;
+    line = $sformatf("cycle %0d: %s", cycle, message);
+    $display("ERROR %s", line);
+    if (errors == 0) begin
+      first_error = line;
+    end
+    errors++;
+  endfunction
+
+  function automatic string result_text(logic [20:0] value);
+    if (value[20]) begin
+      return $sformatf("hit %05h", value[19:0]);
+    end
+    return "miss";
+  endfunction
+
+  // TRACKER MODEL
+
+  function automatic int find_entry(int context_id);
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      if (entry_used[i] && entry_context[i] == context_id) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit surely_zero(int entry, longint header_accepted);
+    return entry_used[entry] && entry_count[entry] == 0 && entry_unpin[entry] + UNPIN_REACH_CYCLES < header_accepted;
+  endfunction
+
+  function automatic void clear_tracker();
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      entry_used[i] = 1'b0;
+      entry_context[i] = 0;
+      entry_count[i] = 0;
+      entry_unpin[i] = 0;
+    end
+    entries_allocated = 0;
+    requests.delete();
+  endfunction
+
+  // Hits are tracked here in release order, which is the order in which the
+  // engine tracks them, and every new context consumes the pin request (and
+  // the release before it) that the engine sent for it.
+  function automatic void track_hit(header_t h, int context_id);
+    int entry;
+    int victim;
+    request_t first;
+    request_t pin;
+    entry = find_entry(context_id);
+    if (entry >= 0) begin
+      if (entry_count[entry] >= COUNT_LIMIT) begin
+        fail($sformatf("header %0d: count of context %05h past %0d", h.id, context_id, COUNT_LIMIT));
+      end
+      entry_count[entry]++;
+      return;
+    end
+    if (requests.size() == 0) begin
+      fail($sformatf("header %0d: hit on new context %05h released without a pin request", h.id, context_id));
+      return;
+    end
+    first = requests.pop_front();
+    if (first.operation == RELEASE) begin
+      victim = find_entry(first.context_id);
+      if (victim < 0) begin
+        fail($sformatf("header %0d: release of context %05h, which has no entry", h.id, first.context_id));
+        return;
+      end
+      if (entry_count[victim] != 0 || entry_unpin[victim] >= first.cycle) begin
+        fail($sformatf("header %0d: release of context %05h with %0d pinned descriptors", h.id, first.context_id, entry_count[victim]));
+      end
+      for (int i = 0; i < victim; i++) begin
+        if (surely_zero(i, h.accepted)) begin
+          fail($sformatf("header %0d: entry %0d of context %05h reused while entry %0d was at count 0", h.id, victim, first.context_id, i));
+          break;
+        end
+      end
+      if (requests.size() == 0) begin
+        fail($sformatf("header %0d: release of %05h without the pin after it", h.id, first.context_id));
+        return;
+      end
+      pin = requests.pop_front();
+    end else begin
+      pin = first;
+      if (entries_allocated >= TRACKER_ENTRIES) begin
+        fail($sformatf("header %0d: pin of %05h without a release while all %0d entries are in use", h.id, context_id, TRACKER_ENTRIES));
+        return;
+      end
+      for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+        if (surely_zero(i, h.accepted)) begin
+          fail($sformatf("header %0d: empty entry taken for %05h while entry %0d was at count 0", h.id, context_id, i));
+          break;
+        end
+      end
+      victim = entries_allocated;
+      entries_allocated++;
+    end
+    if (pin.operation != PIN || pin.context_id != context_id) begin
+      fail($sformatf("header %0d: request %0b %05h where the pin of %05h was due", h.id, pin.operation, pin.context_id, context_id));
+    end
+    entry_used[victim] = 1'b1;
+    entry_context[victim] = context_id;
+    entry_count[victim] = 1;
+    entry_unpin[victim] = 0;
+    // A pin behind the release of a reused entry waits for the request port,
+    // so it is kept out of the latency figure and reported on its own.
+    if (first.operation == RELEASE) begin
+      if (pin.cycle - h.accepted > latency_release_max) begin
+        latency_release_max = int'(pin.cycle - h.accepted);
+      end
+    end else begin
+      if (pin.cycle - h.accepted > latency_max) begin
+        latency_max = int'(pin.cycle - h.accepted);
+      end
+      if (latency_min == 0 || pin.cycle - h.accepted < latency_min) begin
+        latency_min = int'(pin.cycle - h.accepted);
+      end
+      latency_pins++;
+    end
+    if (verbose) begin
+      $display("header %0d accepted at cycle %0d, pin of %05h at cycle %0d", h.id, h.accepted, context_id, pin.cycle);
+    end
+  endfunction
+
+  function automatic void track_unpin(int context_id);
+    int entry;
+    entry = find_entry(context_id);
+    if (entry < 0 || entry_count[entry] == 0) begin
+      fail($sformatf("unpin of %05h taken with no pinned descriptor of it in the model", context_id));
+      return;
+    end
+    entry_count[entry]--;
+    entry_unpin[entry] = cycle;
+  endfunction
+
+  // DESCRIPTOR CHECK
+
+  function automatic void check_descriptor(logic [149:0] data);
+    header_t h;
+    logic [20:0] outcome;
+    bit allowed;
+    int context_id;
+    if (window.size() == 0) begin
+      fail($sformatf("descriptor %032h with no header inside the engine", data[127:0]));
+      return;
+    end
+    h = window.pop_front();
+    released++;
+    last_progress = cycle;
+    outcome = {data[148], data[147:128]};
+    context_id = int'(data[147:128]);
+    if (data[127:0] != h.descriptor) begin
+      fail($sformatf("descriptor %032h out of order, header %0d with %032h was due", data[127:0], h.id, h.descriptor));
+      return;
+    end
+    if (data[149] != data[148]) begin
+      fail($sformatf("header %0d: pinned %0b with hit %0b", h.id, data[149], data[148]));
+    end
+    if (!data[148] && data[147:128] != 20'd0) begin
+      fail($sformatf("header %0d: miss with context %05h", h.id, data[147:128]));
+    end
+    allowed = 1'b0;
+    case (h.kind)
+      EXACT: begin
+        allowed = outcome == h.old_result;
+      end
+      MONOTONIC: begin
+        if (outcome == h.new_result) begin
+          allowed = 1'b1;
+          seen_new[h.ambiguity] = 1'b1;
+        end else if (outcome == h.old_result) begin
+          allowed = !seen_new.exists(h.ambiguity);
+        end
+      end
+      FIXED: begin
+        if (seen_new.exists(h.ambiguity)) begin
+          allowed = outcome == h.new_result;
+        end else if (fixed_seen.exists(h.ambiguity)) begin
+          allowed = outcome == fixed_value[h.ambiguity];
+        end else if (outcome == h.old_result || outcome == h.new_result) begin
+          allowed = 1'b1;
+          fixed_seen[h.ambiguity] = 1'b1;
+          fixed_value[h.ambiguity] = outcome;
+        end
+      end
+      default: begin
+        allowed = 1'b0;
+      end
+    endcase
+    if (!allowed) begin
+      if (h.kind == EXACT) begin
+        fail($sformatf("header %0d (key %0d): %s where %s was due", h.id, h.key, result_text(outcome), result_text(h.old_result)));
+      end else begin
+        fail($sformatf("header %0d (key %0d): %s where %s or then %s was allowed", h.id, h.key, result_text(outcome), result_text(h.old_result), result_text(h.new_result)));
+      end
+    end
+    if (h.group != 0 && data[148]) begin
+      if (!group_hits.exists(h.group)) begin
+        group_hits[h.group] = 0;
+      end
+      group_hits[h.group]++;
+    end
+    if (data[148]) begin
+      if (!acknowledged.exists(context_id) || !acknowledged[context_id] || acknowledge_cycle[context_id] >= cycle) begin
+        fail($sformatf("header %0d: released pinned to %05h before the cache acknowledged its pin", h.id, context_id));
+      end
+      track_hit(h, context_id);
+      if (hold_unpins) begin
+        held_unpins.push_back(data[147:128]);
+      end else begin
+        unpin_schedule.push_back('{cycle + longint'(unpin_min + $urandom_range(unpin_max - unpin_min)), data[147:128], 1'b0});
+      end
+    end
+  endfunction
+
+  // CACHE MODEL
+
+  function automatic void take_request(logic [21:0] data);
+    logic [1:0] operation;
+    int context_id;
+    logic [21:0] expected;
+    operation = data[21:20];
+    context_id = int'(data[19:0]);
+    last_progress = cycle;
+    if (credits == 0) begin
+      fail($sformatf("request %06h sent without a credit", data));
+    end else begin
+      credits--;
+    end
+    credit_schedule.push_back(cycle + longint'(credit_delay));
+    if (expected_requests.size() != 0) begin
+      expected = expected_requests.pop_front();
+      if (data != expected) begin
+        fail($sformatf("request %0b %05h where %0b %05h was due", operation, data[19:0], expected[21:20], expected[19:0]));
+      end
+    end
+    requests.push_back('{operation, data[19:0], cycle});
+    if (operation == PIN) begin
+      pin_total++;
+      if (pinned.exists(context_id) && pinned[context_id]) begin
+        fail($sformatf("second pin of %05h while it is pinned", context_id));
+      end
+      pinned[context_id] = 1'b1;
+      acknowledged[context_id] = 1'b0;
+      pinned_count++;
+      if (pinned_count > TRACKER_ENTRIES) begin
+        fail($sformatf("pin of %05h makes %0d pinned contexts", context_id, pinned_count));
+      end
+      pin_must_follow = 1'b0;
+      ack_schedule.push_back('{cycle + longint'(ack_min + $urandom_range(ack_max - ack_min)), data[19:0], 1'b0});
+    end else if (operation == RELEASE) begin
+      release_total++;
+      if (pin_must_follow) begin
+        fail($sformatf("release of %05h where a pin was due after the previous release", context_id));
+      end
+      if (!pinned.exists(context_id) || !pinned[context_id]) begin
+        fail($sformatf("release of %05h, which is not pinned", context_id));
+      end else if (!acknowledged[context_id]) begin
+        fail($sformatf("release of %05h before its pin was acknowledged", context_id));
+      end else begin
+        pinned_count--;
+      end
+      pinned[context_id] = 1'b0;
+      acknowledged[context_id] = 1'b0;
+      pin_must_follow = 1'b1;
+    end else begin
+      fail($sformatf("request with operation %0b", operation));
+    end
+  endfunction
+
+  function automatic void clear_engine_state();
+    header_queue.delete();
+    window.delete();
+    update_queue.delete();
+    unpin_queue.delete();
+    update_offered = '{4'h0, 20'd0, 0, -1, KIND_RAW};
+    unpin_schedule.delete();
+    held_unpins.delete();
+    credit_schedule.delete();
+    ack_schedule.delete();
+    expected_requests.delete();
+    pinned.delete();
+    acknowledged.delete();
+    acknowledge_cycle.delete();
+    ack_held.delete();
+    pinned_count = 0;
+    pin_must_follow = 1'b0;
+    credits = REQUEST_CREDITS;
+    released = 0;
+    dsc_waiting = 1'b0;
+    watch_armed = 1'b0;
+    watch_active = 1'b0;
+    accepted = header_ids;
+    clear_tracker();
+  endfunction
+
+  // CORE CLOCK PORTS
+
+  always @(posedge clk) begin
+    int pick;
+    longint best;
+    update_t u;
+    header_t h;
+    cycle = cycle + 1;
+    if (cycle > RUN_LIMIT_CYCLES) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", RUN_LIMIT_CYCLES));
+      finish_run();
+    end
+    if (errors >= MAX_ERRORS) begin
+      finish_run();
+    end
+    if (cycle - last_progress > STALL_LIMIT_CYCLES) begin
+      fail($sformatf("watchdog: no progress for %0d cycles in phase %0d (%0d headers inside, %0d waiting, %0d updates and %0d unpins waiting)", STALL_LIMIT_CYCLES, phase, window.size(), header_queue.size(), update_queue.size(), unpin_queue.size()));
+      finish_run();
+    end
+
+    if (!rst_n) begin
+      reset_edges++;
+      if (reset_edges >= 2) begin
+        if (hdr_ready || upd_ready || dsc_valid || ccr_valid) begin
+          fail($sformatf("in reset: hdr_ready %0b upd_ready %0b dsc_valid %0b ccr_valid %0b", hdr_ready, upd_ready, dsc_valid, ccr_valid));
+        end
+      end
+    end else begin
+      reset_edges = 0;
+
+      // header port
+      if (first_header_check && hdr_ready) begin
+        first_header_check = 1'b0;
+        if (!hdr_valid) begin
+          fail("no header offered in the first cycle of hdr_ready after reset");
+        end
+        $display("first hdr_ready after reset at cycle %0d, %0d cycles after release, header taken", cycle, cycle - release_cycle);
+        if (cycle - release_cycle < SWEEP_CYCLES) begin
+          fail($sformatf("hdr_ready rose %0d cycles after reset, before a %0d-set sweep could end", cycle - release_cycle, SWEEP_CYCLES));
+        end
+      end
+      if (hdr_valid && hdr_ready) begin
+        h = header_queue.pop_front();
+        h.accepted = cycle;
+        window.push_back(h);
+        accepted++;
+        last_progress = cycle;
+        if (window.size() > WINDOW_SLOTS) begin
+          fail($sformatf("%0d headers inside the engine", window.size()));
+        end
+        if (h.id == measure_start) begin
+          measure_start_cycle = cycle;
+          measure_start_pins = pin_total;
+        end
+        if (h.id == measure_end && measure_end > measure_start) begin
+          report_measure();
+        end
+      end
+
+      // update port
+      if (first_update_check && upd_ready) begin
+        first_update_check = 1'b0;
+        if (!upd_valid) begin
+          fail("no update offered in the first cycle of upd_ready after reset");
+        end
+        $display("first upd_ready after reset at cycle %0d, update taken", cycle);
+      end
+      if (watch_active && !upd_ready) begin
+        watch_low++;
+        if (watch_low == 1 && watch_control) begin
+          fail($sformatf("upd_ready low %0d cycles after the watch began, with only unpins arriving", cycle - watch_start));
+        end
+        if (watch_low == 1 && !watch_control) begin
+          fail($sformatf("upd_ready low %0d cycles after the watch began, with only one insert waiting for its bank", cycle - watch_start));
+        end
+      end
+      if (upd_valid && upd_ready) begin
+        u = update_offered;
+        if (u.kind == KIND_UNPIN) begin
+          void'(unpin_queue.pop_front());
+        end else begin
+          void'(update_queue.pop_front());
+        end
+        last_progress = cycle;
+        if (u.kind == KIND_UNPIN) begin
+          unpins_taken++;
+          if (watch_active) begin
+            watch_unpins++;
+          end
+          track_unpin(int'(u.context_id));
+        end
+        if (u.kind == KIND_INSERT && watch_armed) begin
+          watch_armed = 1'b0;
+          watch_active = 1'b1;
+          watch_start = cycle;
+        end
+      end
+
+      // descriptor port
+      if (dsc_waiting && (!dsc_valid || dsc_data != dsc_last)) begin
+        fail("descriptor changed while dsc_ready was 0");
+      end
+      if (dsc_valid && dsc_ready) begin
+        check_descriptor(dsc_data);
+      end
+      dsc_waiting = dsc_valid && !dsc_ready;
+      dsc_last = dsc_data;
+
+      // request port
+      if (ccr_valid) begin
+        take_request(ccr_data);
+      end
+      if (ccr_credit && credit_real) begin
+        credits++;
+        if (credits > REQUEST_CREDITS) begin
+          fail("bench returned more credits than it took requests");
+        end
+      end
+      if (cca_valid && ack_real) begin
+        if (pinned.exists(int'(cca_data)) && pinned[int'(cca_data)] && !acknowledged[int'(cca_data)]) begin
+          acknowledged[int'(cca_data)] = 1'b1;
+          acknowledge_cycle[int'(cca_data)] = cycle;
+        end
+      end
+    end
+
+    // processing unpins due
+    for (int i = 0; i < unpin_schedule.size(); i++) begin
+      if (unpin_schedule[i].due <= cycle) begin
+        unpin_queue.push_back('{4'h2, unpin_schedule[i].context_id, 0, -1, KIND_UNPIN});
+        unpin_schedule.delete(i);
+        i--;
+      end
+    end
+
+    // drive header
+    if (header_queue.size() != 0 && (hdr_valid && !hdr_ready ? 1'b1 : (gap_percent == 0 || $urandom_range(99) >= gap_percent))) begin
+      hdr_valid <= 1'b1;
+      hdr_data <= {header_queue[0].descriptor, keys[header_queue[0].key]};
+    end else begin
+      hdr_valid <= 1'b0;
+      hdr_data <= '0;
+    end
+
+    // drive update
+    // An offered update stays on the port until it is taken. Processing's
+    // unpins go out whenever no insert is eligible, so an insert that waits
+    // for an earlier header never holds them back.
+    if (!(upd_valid && !upd_ready && rst_n)) begin
+      if (update_queue.size() != 0 && accepted > update_queue[0].after) begin
+        update_offered = update_queue[0];
+        upd_valid <= 1'b1;
+      end else if (unpin_queue.size() != 0) begin
+        update_offered = unpin_queue[0];
+        upd_valid <= 1'b1;
+      end else begin
+        upd_valid <= 1'b0;
+      end
+      upd_data <= {update_offered.operation, update_offered.context_id, update_offered.kind == KIND_UNPIN ? 320'd0 : keys[update_offered.key]};
+    end
+
+    // drive descriptor ready
+    case (dsc_mode)
+      0: dsc_ready <= 1'b1;
+      1: dsc_ready <= $urandom_range(3) != 0;
+      default: dsc_ready <= 1'b0;
+    endcase
+
+    // drive credit and acknowledge
+    credit_real <= 1'b0;
+    ack_real <= 1'b0;
+    ccr_credit <= 1'b0;
+    cca_valid <= 1'b0;
+    cca_data <= '0;
+    if (rst_n) begin
+      for (int i = 0; i < credit_schedule.size(); i++) begin
+        if (credit_schedule[i] <= cycle) begin
+          credit_schedule.delete(i);
+          ccr_credit <= 1'b1;
+          credit_real <= 1'b1;
+          break;
+        end
+      end
+      pick = -1;
+      best = 0;
+      for (int i = 0; i < ack_schedule.size(); i++) begin
+        if (ack_schedule[i].due <= cycle && !(ack_held.exists(int'(ack_schedule[i].context_id)) && ack_held[int'(ack_schedule[i].context_id)])) begin
+          if (pick < 0 || ack_schedule[i].due < best) begin
+            pick = i;
+            best = ack_schedule[i].due;
+          end
+        end
+      end
+      if (pick >= 0) begin
+        cca_valid <= 1'b1;
+        cca_data <= ack_schedule[pick].context_id;
+        ack_real <= !ack_schedule[pick].spurious;
+        ack_schedule.delete(pick);
+      end
+    end else if (reset_pulses) begin
+      ccr_credit <= cycle[0];
+      cca_valid <= !cycle[0];
+      cca_data <= 20'h00001 + 20'(cycle);
+    end
+  end
+
+  function automatic void report_measure();
+    longint cycles;
+    int headers;
+    real rate;
+    real share;
+    cycles = cycle - measure_start_cycle;
+    headers = measure_end - measure_start;
+    measure_done = 1'b1;
+    rate = real'(headers) / real'(cycles);
+    share = 100.0 * real'(pin_total - measure_start_pins) / real'(headers);
+    $display("window of measurement: headers %0d to %0d, accepted at cycles %0d to %0d, %0d headers in %0d cycles, %.4f per cycle, new pins %.1f%% of headers",
+             measure_start, measure_end, measure_start_cycle, cycle, headers, cycles, rate, share);
+    if (measure_figure) begin
+      $display("FIGURE lookup_mlps %.1f", rate * 1062.5);
+    end
+    if (measure_min != 0 || measure_max != 0) begin
+      if (rate * 1000.0 < real'(measure_min) || rate * 1000.0 > real'(measure_max)) begin
+        fail($sformatf("rate %.4f headers per cycle outside %0.3f to %0.3f", rate, measure_min / 1000.0, measure_max / 1000.0));
+      end
+    end
+  endfunction
+
+  // RING PORTS
+
+  function automatic void expect_ring_output(frame_t f);
+    logic [1:0] operation;
+    logic [5:0] hops;
+    ring_expect_t e;
+    operation = f.first[7:6];
+    hops = f.first[5:0];
+    e.due = ring_cycle + RING_LATENCY;
+    case (hops)
+      6'd0: e.name = "IDENT";
+      6'd1: e.name = "SEED";
+      6'd2: e.name = "CONTROL";
+      6'd3: e.name = "PARITY_ERRORS";
+      6'd4: e.name = "DROPPED";
+      6'd5: e.name = "STATE";
+      default: e.name = "a further block";
+    endcase
+    e.mask = {8'hFF, 32'hFFFFFFFF};
+    if (operation[1]) begin
+      e.bytes = {f.first, f.data};
+    end else if (hops >= RING_LATENCY) begin
+      e.bytes = {operation, hops - 6'(RING_LATENCY), f.data};
+    end else if (operation == 2'b01) begin
+      e.bytes = {2'b11, 6'd0, f.data};
+    end else begin
+      e.bytes = {2'b10, 6'd0, f.expected};
+      e.mask = {8'hFF, f.mask};
+    end
+    ring_expect.push_back(e);
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_cycle = ring_cycle + 1;
+    if (!ring_rst_n) begin
+      ring_reset_edges++;
+      ring_edges_since_release = 0;
+      if (ring_reset_edges >= 2 && ring_out_valid) begin
+        fail("ring_out_valid high in ring reset");
+      end
+      ring_in_valid <= ring_noise;
+      ring_in_data <= ring_noise ? 8'($urandom) : 8'd0;
+    end else begin
+      ring_reset_edges = 0;
+      ring_edges_since_release++;
+
+      // byte taken at this edge
+      if (ring_in_valid && ring_sending && ring_byte == 0) begin
+        if (!(ring_current.flags & 2)) begin
+          expect_ring_output(ring_current);
+        end else begin
+          ring_ignore_until = ring_cycle + 16;
+        end
+      end
+
+      // output check
+      if (ring_expect.size() != 0 && ring_cycle == ring_expect[0].due + ring_output_byte) begin
+        if (!ring_out_valid) begin
+          fail($sformatf("ring byte %0d of frame %010h missing at ring cycle %0d", ring_output_byte, ring_expect[0].bytes, ring_cycle));
+        end
+        ring_received[39 - 8 * ring_output_byte -: 8] = ring_out_data;
+        ring_output_byte++;
+        if (ring_output_byte == 5) begin
+          if ((ring_received ^ ring_expect[0].bytes) & ring_expect[0].mask) begin
+            if (ring_expect[0].bytes[39:38] == 2'b10) begin
+              fail($sformatf("ring read of %s returned %08h where %08h was due (mask %08h)", ring_expect[0].name, ring_received[31:0], ring_expect[0].bytes[31:0], ring_expect[0].mask[31:0]));
+            end else begin
+              fail($sformatf("ring frame left as %010h where %010h was due", ring_received, ring_expect[0].bytes));
+            end
+          end
+          ring_output_byte = 0;
+          void'(ring_expect.pop_front());
+          ring_frames_checked++;
+          last_progress = cycle;
+        end
+      end else if (ring_out_valid && ring_cycle > ring_ignore_until) begin
+        fail($sformatf("unexpected ring byte %02h at ring cycle %0d", ring_out_data, ring_cycle));
+      end
+      if (ring_expect.size() != 0 && ring_cycle > ring_expect[0].due + 5) begin
+        fail("ring frame overdue");
+        void'(ring_expect.pop_front());
+        ring_output_byte = 0;
+      end
+
+      // next byte
+      if (ring_in_valid && ring_sending) begin
+        ring_byte++;
+        if (ring_byte == ((ring_current.flags & 2) ? 4 : 5)) begin
+          ring_sending = 1'b0;
+        end
+      end
+      if (!ring_sending && ring_queue.size() != 0 && ring_edges_since_release >= 2 && accepted > ring_queue[0].after
+          && (!ring_in_valid || (ring_queue[0].flags & 4))) begin
+        ring_current = ring_queue.pop_front();
+        ring_sending = 1'b1;
+        ring_byte = 0;
+      end
+      if (ring_sending) begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= ring_byte == 0 ? ring_current.first : ring_current.data[31 - 8 * (ring_byte - 1) -: 8];
+      end else begin
+        ring_in_valid <= 1'b0;
+        ring_in_data <= '0;
+      end
+    end
+  end
+
+  // SEQUENCER
+
+  function automatic bit quiet();
+    return header_queue.size() == 0 && update_queue.size() == 0 && unpin_queue.size() == 0 && ring_queue.size() == 0 && !ring_sending && ring_expect.size() == 0;
+  endfunction
+
+  function automatic bit drained();
+    return quiet() && window.size() == 0 && unpin_schedule.size() == 0 && credit_schedule.size() == 0 && ack_schedule.size() == 0;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_until_quiet();
+    while (!quiet()) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic drain();
+    longint start;
+    start = cycle;
+    while (!drained()) begin
+      @(negedge clk);
+      if (cycle - start > STALL_LIMIT_CYCLES) begin
+        fail($sformatf("drain did not finish: %0d headers inside, %0d waiting, %0d updates, %0d unpins, %0d acknowledges", window.size(), header_queue.size(), update_queue.size(), unpin_queue.size() + unpin_schedule.size(), ack_schedule.size()));
+        finish_run();
+      end
+    end
+    wait_cycles(UNPIN_REACH_CYCLES + 8);
+    if (requests.size() != 0) begin
+      fail($sformatf("%0d requests that no hit accounts for, the first %0b %05h", requests.size(), requests[0].operation, requests[0].context_id));
+      requests.delete();
+    end
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors, first at %s", errors, first_error);
+    end
+    $finish;
+  endtask
+
+  task automatic play();
+    logic [127:0] word;
+    logic [7:0] code;
+    logic [7:0] flags;
+    logic [15:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    logic [15:0] d;
+    logic [15:0] e;
+    header_t h;
+    frame_t f;
+    for (int index = 0; index < MAX_COMMANDS; index++) begin
+      word = commands[index];
+      code = word[127:120];
+      flags = word[119:112];
+      a = word[111:96];
+      b = word[95:64];
+      c = word[63:32];
+      d = word[31:16];
+      e = word[15:0];
+      if (errors >= MAX_ERRORS) begin
+        finish_run();
+      end
+      case (code)
+        HEADER: begin
+          h.id = header_ids;
+          h.key = int'(a);
+          h.descriptor = {32'(header_ids), 32'hF0C0_0000 ^ 32'(header_ids), $urandom, $urandom};
+          h.kind = int'(flags);
+          h.old_result = b[20:0];
+          h.new_result = c[20:0];
+          h.ambiguity = int'(d);
+          h.group = int'(e);
+          h.accepted = 0;
+          header_queue.push_back(h);
+          header_ids++;
+        end
+        INSERT: begin
+          update_queue.push_back('{4'h1, b[19:0], int'(a), flags[0] ? -1 : header_ids - 1, KIND_INSERT});
+        end
+        UPDATE: begin
+          update_queue.push_back('{b[3:0], c[19:0], int'(a), header_ids - 1, KIND_RAW});
+        end
+        WAIT: begin
+          if (!flags[0]) begin
+            wait_until_quiet();
+          end
+          wait_cycles(int'(a));
+        end
+        DRAIN: begin
+          drain();
+        end
+        RING_FRAME: begin
+          f.first = a[7:0];
+          f.data = b;
+          f.flags = int'(flags);
+          f.expected = c;
+          f.mask = {d, e};
+          f.after = flags[3] ? -1 : header_ids - 1;
+          ring_queue.push_back(f);
+        end
+        MODE: begin
+          case (int'(a))
+            DSC_READY: dsc_mode = int'(b);
+            HOLD_UNPINS: hold_unpins = b[0];
+            UNPIN_DELAY: begin
+              unpin_min = int'(b[15:0]);
+              unpin_max = int'(b[31:16]);
+            end
+            ACK_DELAY: begin
+              ack_min = int'(b[15:0]);
+              ack_max = int'(b[31:16]);
+            end
+            CREDIT_DELAY: credit_delay = int'(b);
+            HEADER_GAPS: gap_percent = int'(b);
+            RESET_PULSES: reset_pulses = b[0];
+            default: fail($sformatf("unknown mode %0d", a));
+          endcase
+        end
+        CORE_RESET: begin
+          #(period_ns * 0.31);
+          rst_n = 1'b0;
+          clear_engine_state();
+          $display("core reset asserted at cycle %0d", cycle);
+          wait_cycles(int'(a));
+        end
+        CORE_RELEASE: begin
+          #(period_ns * 0.37);
+          rst_n = 1'b1;
+          release_cycle = cycle;
+          first_header_check = flags[0];
+          first_update_check = flags[0];
+          $display("core reset released at cycle %0d", cycle);
+          @(negedge clk);
+        end
+        RING_RESET: begin
+          wait_until_ring_idle();
+          @(posedge ring_clk);
+          #1.3;
+          ring_rst_n = 1'b0;
+          ring_noise = 1'b1;
+          ring_expect.delete();
+          ring_output_byte = 0;
+          ring_sending = 1'b0;
+          $display("ring reset asserted at ring cycle %0d", ring_cycle);
+          repeat (int'(a)) @(posedge ring_clk);
+          ring_noise = 1'b0;
+          repeat (2) @(posedge ring_clk);
+          #2.9;
+          ring_rst_n = 1'b1;
+          $display("ring reset released after ring cycle %0d", ring_cycle);
+          @(negedge clk);
+        end
+        CHECK_GROUP: begin
+          drain();
+          if (!group_hits.exists(int'(e))) begin
+            group_hits[int'(e)] = 0;
+          end
+          if (group_hits[int'(e)] != int'(b)) begin
+            fail($sformatf("group %0d: %0d hits where %0d were due", e, group_hits[int'(e)], b));
+          end
+        end
+        RELEASE_UNPINS: begin
+          for (int i = 0; (a == 0 || i < int'(a)) && held_unpins.size() != 0; i++) begin
+            unpin_queue.push_back('{4'h2, held_unpins.pop_front(), 0, -1, KIND_UNPIN});
+          end
+        end
+        MEASURE: begin
+          measure_start = int'(a);
+          measure_end = int'(b);
+          measure_figure = flags[0];
+          measure_min = int'(c[31:16]);
+          measure_max = int'(c[15:0]);
+        end
+        CHECK_RELEASED: begin
+          if (released != int'(b)) begin
+            fail($sformatf("%0d descriptors released where %0d were due", released, b));
+          end else begin
+            $display("%0d descriptors released at cycle %0d, as due, with %0d headers inside and %0d waiting", released, cycle, window.size(), header_queue.size());
+          end
+        end
+        ACKNOWLEDGE: begin
+          ack_schedule.push_back('{cycle, b[19:0], 1'b1});
+        end
+        EXPECT_REQUEST: begin
+          expected_requests.push_back(b[21:0]);
+        end
+        HOLD_ACKNOWLEDGE: begin
+          ack_held[int'(b[19:0])] = 1'b1;
+        end
+        RELEASE_ACKNOWLEDGE: begin
+          ack_held[int'(b[19:0])] = 1'b0;
+        end
+        LATENCY: begin
+          $display("pin latency into an empty entry from %0d to %0d cycles over %0d pins", latency_min, latency_max, latency_pins);
+          $display("pin latency behind a release at most %0d cycles", latency_release_max);
+          if (flags[0]) begin
+            $display("FIGURE pin_latency_cycles %0d", latency_max);
+          end
+          if (latency_max > int'(b) || latency_max == 0) begin
+            fail($sformatf("pin latency %0d cycles, limit %0d", latency_max, b));
+          end
+        end
+        WATCH_UPDATES: begin
+          if (flags[0] || flags[2]) begin
+            watch_armed = flags[0];
+            watch_active = flags[2];
+            watch_control = flags[2];
+            watch_start = cycle;
+            watch_unpins = 0;
+            watch_low = 0;
+          end else begin
+            if (!watch_active) begin
+              fail("the watched insert was never taken");
+            end
+            if (watch_control) begin
+              $display("unpins alone: %0d unpins taken in %0d cycles, upd_ready low in %0d of them", watch_unpins, cycle - watch_start, watch_low);
+            end else begin
+              $display("one insert waiting: %0d unpins taken in %0d cycles, upd_ready low in %0d of them", watch_unpins, cycle - watch_start, watch_low);
+            end
+            watch_armed = 1'b0;
+            watch_active = 1'b0;
+          end
+        end
+        MARK: begin
+          phase = int'(a);
+          $display("phase %0d at cycle %0d", phase, cycle);
+        end
+        CHECK_REQUESTS_DONE: begin
+          if (expected_requests.size() != 0) begin
+            fail($sformatf("%0d expected requests never sent, the first %06h", expected_requests.size(), expected_requests[0]));
+            expected_requests.delete();
+          end
+        end
+        SYNC: begin
+          while (accepted <= int'(a)) begin
+            @(negedge clk);
+          end
+        end
+        END: begin
+          wait_until_quiet();
+          drain();
+          if (measure_start >= 0 && !measure_done) begin
+            fail("window of measurement never completed");
+          end
+          $display("%0d headers, %0d unpins, %0d pins, %0d releases, %0d ring frames, %0d cycles", accepted, unpins_taken, pin_total, release_total, ring_frames_checked, cycle);
+          finish_run();
+        end
+        default: begin
+          fail($sformatf("unknown command %02h at line %0d", code, index));
+          finish_run();
+        end
+      endcase
+    end
+    fail("command list without END");
+    finish_run();
+  endtask
+
+  task automatic wait_until_ring_idle();
+    while (ring_queue.size() != 0 || ring_sending) begin
+      @(posedge ring_clk);
+    end
+  endtask
+
+  // START
+  initial begin
+    string keys_file;
+    string commands_file;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    hdr_valid = 1'b0;
+    hdr_data = '0;
+    upd_valid = 1'b0;
+    upd_data = '0;
+    dsc_ready = 1'b0;
+    ccr_credit = 1'b0;
+    cca_valid = 1'b0;
+    cca_data = '0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    cycle = 0;
+    ring_cycle = 0;
+    last_progress = 0;
+    errors = 0;
+    phase = 0;
+    header_ids = 0;
+    accepted = 0;
+    unpins_taken = 0;
+    dsc_mode = 0;
+    hold_unpins = 1'b0;
+    unpin_min = 8;
+    unpin_max = 16;
+    gap_percent = 0;
+    credit_delay = 4;
+    ack_min = 4;
+    ack_max = 10;
+    reset_pulses = 1'b0;
+    pin_total = 0;
+    release_total = 0;
+    latency_max = 0;
+    latency_min = 0;
+    latency_release_max = 0;
+    latency_pins = 0;
+    verbose = $test$plusargs("verbose");
+    measure_start = -1;
+    measure_end = -1;
+    ring_sending = 1'b0;
+    ring_output_byte = 0;
+    ring_ignore_until = 0;
+    ring_noise = 1'b0;
+    ring_frames_checked = 0;
+    measure_done = 1'b0;
+    first_header_check = 1'b0;
+    first_update_check = 1'b0;
+    clear_engine_state();
+    for (int i = 0; i < MAX_COMMANDS; i++) begin
+      commands[i] = {END, 120'd0};
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    keys_file = {"tests/cases/", test_name, "_keys.hex"};
+    commands_file = {"tests/cases/", test_name, ".hex"};
+    $readmemh(keys_file, keys);
+    $readmemh(commands_file, commands);
+    if (commands[0] == {END, 120'd0}) begin
+      $display("BENCH FAIL no commands read from %s", commands_file);
+      $finish;
+    end
+    $display("run %s, clk period %.3f ns", test_name, period_ns);
+    repeat (3) @(posedge ring_clk);
+    #1.1;
+    ring_rst_n = 1'b1;
+    repeat (20) @(negedge clk);
+    #(period_ns * 0.23);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    @(negedge clk);
+    play();
+  end
+
+endmodule
