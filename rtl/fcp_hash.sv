@@ -17,11 +17,11 @@ module fcp_hash #(
   output logic [7:0]              out_set
 );
 
-  localparam int                KEY_BITS   = 320;
-  localparam int                CHUNKS     = 4;
-  localparam int                CHUNK_BITS = KEY_BITS / CHUNKS;
-  localparam int                HASH_BITS  = 10;
-  localparam logic [31:0]       POLYNOMIAL = 32'h04C11DB7;
+  localparam int          KEY_BITS   = 320;
+  localparam int          CHUNKS     = 8;
+  localparam int          CHUNK_BITS = KEY_BITS / CHUNKS;
+  localparam int          HASH_BITS  = 10;
+  localparam logic [31:0] POLYNOMIAL = 32'h04C11DB7;
 
   // Bit k of row j is 1 when CRC bit j depends on key bit k (k < 320) or on
   // seed bit k - 320. The CRC is linear in both, so each output bit is an XOR.
@@ -47,7 +47,7 @@ module fcp_hash #(
 
   localparam logic [HASH_BITS-1:0][KEY_BITS+31:0] DEPENDENCE = dependence();
 
-  // STAGE 1: PARTIAL SUMS OF EACH KEY CHUNK AND OF THE SEED
+  // STAGE 1 PARTIAL SUMS OF KEY CHUNKS AND SEED
   logic [CHUNKS-1:0][HASH_BITS-1:0] chunk_sum;
   logic [HASH_BITS-1:0]             seed_sum;
   logic [CHUNKS-1:0][HASH_BITS-1:0] stage1_chunk_sum;
@@ -72,8 +72,10 @@ module fcp_hash #(
     end
   end
 
+  // Data registers load whenever the pipeline moves, valid or not, so their
+  // enable comes straight from the hold flop.
   always_ff @(posedge clk) begin
-    if (in_valid && !hold) begin
+    if (!hold) begin
       stage1_chunk_sum <= chunk_sum;
       stage1_seed_sum <= seed_sum;
       stage1_key <= in_key;
@@ -81,7 +83,7 @@ module fcp_hash #(
     end
   end
 
-  // STAGE 2: BANK AND SET
+  // STAGE 2 BANK AND SET
   logic [HASH_BITS-1:0] hash;
 
   always_comb begin
@@ -100,7 +102,7 @@ module fcp_hash #(
   end
 
   always_ff @(posedge clk) begin
-    if (stage1_valid && !hold) begin
+    if (!hold) begin
       out_bank <= hash[1:0];
       out_set <= hash[9:2];
       out_key <= stage1_key;

@@ -27,7 +27,11 @@ module fcp_in_order (
 
   // RESPONSE QUEUES
   // Eight lookup credits per bank cover its queue here, so a push never finds it full.
+  logic [3:0]                    served;
   logic [3:0]                    pop;
+  logic [3:0]                    push;
+  logic [3:0]                    bypass;
+  logic [RESPONSE_BITS-1:0]      arriving [4];
   logic [RESPONSE_BITS-1:0]      head [4];
   logic [3:0]                    count [4];
   logic [3:0]                    queued;
@@ -40,14 +44,16 @@ module fcp_in_order (
     ) u_response_queue (
       .clk       (clk),
       .rst_n     (!reset),
-      .push      (response_valid[b]),
-      .push_data ({response_hit[b], response_context[b], response_slot[b]}),
+      .push      (push[b]),
+      .push_data (arriving[b]),
       .pop       (pop[b]),
       .head      (head[b]),
       .count     (count[b])
     );
 
     assign queued[b] = count[b] != 4'd0;
+    assign arriving[b] = {response_hit[b], response_context[b], response_slot[b]};
+    assign push[b] = response_valid[b] && !bypass[b];
   end
 
   // SLOT TO BANK TABLE
@@ -73,15 +79,19 @@ module fcp_in_order (
   logic [RESPONSE_BITS-1:0] skid;
   logic                     track_accept;
 
+  // A response for the next slot that finds its queue empty goes straight to
+  // the tracker input, which saves a cycle of pin latency.
   assign order_bank = bank_of_slot[order_slot];
-  assign taken = head[order_bank];
+  assign taken = queued[order_bank] ? head[order_bank] : arriving[order_bank];
 
   for (genvar b = 0; b < 4; b++) begin : g_pop
     assign expected[b] = order_bank == 2'(b);
-    assign pop[b] = take && expected[b];
+    assign bypass[b] = response_valid[b] && !queued[b] && expected[b] && !skid_valid;
+    assign served[b] = take && expected[b];
+    assign pop[b] = served[b] && queued[b];
   end
 
-  assign take = (queued & expected) != 4'd0 && !skid_valid;
+  assign take = ((queued & expected) != 4'd0 || bypass != 4'd0) && !skid_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -89,7 +99,7 @@ module fcp_in_order (
       lookup_credit_return <= '0;
     end else begin
       order_slot <= order_slot + 7'(take);
-      lookup_credit_return <= pop;
+      lookup_credit_return <= served;
     end
   end
 

@@ -41,8 +41,9 @@ module fcp_intake (
   assign next_slot = alloc_slot + 7'(alloc_valid);
 
   // KEY REGISTER AND SKID
-  // The hash pipeline holds while its lookup waits for a bank credit. A
-  // header accepted in the first cycle of a hold waits in the skid register.
+  // The hash pipeline holds while a lookup waits for a bank credit in the
+  // broadcast skid register. A header accepted in the first cycle of a hold
+  // waits in the skid register here.
   logic         key_free;
   logic         skid_valid;
   logic         skid_next;
@@ -70,8 +71,10 @@ module fcp_intake (
     end
   end
 
+  // While empty the skid register follows the port, so its enable does not
+  // wait for the hold.
   always_ff @(posedge clk) begin
-    if (!key_free && !skid_valid) begin
+    if (!skid_valid) begin
       skid_key <= hdr_data[319:0];
       skid_slot <= next_slot;
     end
@@ -97,5 +100,11 @@ module fcp_intake (
   end
 
   assign idle = !key_valid && !skid_valid && !hdr_ready;
+
+  // SLOT RULE
+  // The newest header sits in the skid register when it is valid, else in
+  // the key register, and it must carry the slot the window allocates now.
+  assert property (@(posedge clk) disable iff (reset) !alloc_valid || (skid_valid ? skid_slot : key_slot) == alloc_slot)
+    else $error("fcp_intake: header slot differs from the window tail");
 
 endmodule

@@ -20,7 +20,9 @@ module fcp_order (
   input  logic [3:0]       response_hit,
   input  logic [3:0][19:0] response_context,
   input  logic [3:0][6:0]  response_slot,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [3:0]       response_parity_error,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [3:0]       lookup_credit_return,
 
   // unpins

@@ -20,8 +20,8 @@ module fcp_ring_node #(
   localparam logic [31:0] STORED_MASK = WRITE_MASK | LOAD_MASK;
 
   // FRAME POSITION
-  // Bytes 0 to 4 of a frame arrive on consecutive cycles; an idle cycle ends
-  // the frame, and a cut frame writes nothing.
+  // Bytes 0 to 4 of a frame arrive on consecutive cycles. An idle cycle ends
+  // the frame, so a cut frame writes nothing.
   logic [2:0] position;
   logic       header;
   logic       last_byte;
@@ -54,8 +54,8 @@ module fcp_ring_node #(
   end
 
   // DATA SHIFT REGISTER
-  // A read takes a copy of the register with the header, so its four bytes
-  // belong to one value; a write collects its bytes here.
+  // A read copies the register when its header passes, so its four bytes
+  // belong to one value. A write collects its bytes here.
   logic [31:0] data_shift;
   logic        data_byte;
 

@@ -27,7 +27,7 @@ module fcp_settings (
   localparam logic [1:0] LAST_STATUS    = 2'd2;
   localparam logic [31:0] CONTROL_PULSES = 32'h0000_0001;
 
-  // RING SIDE: SETTINGS SCHEDULE
+  // RING DOMAIN SETTINGS SCHEDULE
   // Each written register is marked pending and sent with its value at the
   // time of sending. A reload marks every setting pending. Pulse bits of
   // CONTROL are not stored in the ring, so they travel only with the transfer
@@ -96,7 +96,7 @@ module fcp_settings (
     .acknowledge_async (settings_acknowledge)
   );
 
-  // CORE SIDE: SETTINGS
+  // CORE DOMAIN SETTINGS
   logic [33:0] setting_word;
 
   fcp_handshake_sink #(
@@ -114,7 +114,7 @@ module fcp_settings (
 
   assign {setting_select, setting_value} = setting_word;
 
-  // CORE SIDE: RELOAD AFTER RESET
+  // CORE DOMAIN RELOAD AFTER RESET
   // The core first waits for the ring to drop its acknowledge of an earlier
   // reload, then asks for all settings and is loaded once they were taken.
   logic reload_acknowledge_core;
@@ -142,7 +142,7 @@ module fcp_settings (
     end
   end
 
-  // CORE SIDE: STATUS ROUND
+  // CORE DOMAIN STATUS ROUND
   logic [1:0]  status_send_select;
   logic        status_send_ready;
   logic [31:0] status_send_value;
@@ -179,7 +179,7 @@ module fcp_settings (
     .acknowledge_async (status_acknowledge)
   );
 
-  // RING SIDE: STATUS
+  // RING DOMAIN STATUS
   fcp_handshake_sink #(
     .WIDTH (34)
   ) u_status_sink (

@@ -1,6 +1,6 @@
 // Update port register and the split of inserts and unpins into their own queues.
 module fcp_update_split #(
-  parameter int INSERT_DEPTH = 2
+  parameter int INSERT_DEPTH = 3
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -61,14 +61,10 @@ module fcp_update_split #(
   end
 
   // INSERT QUEUE
-  // An insert goes straight to the hash when the queue is empty, so a single
-  // insert never takes a queue entry and never lowers upd_ready.
+  // Every insert passes through the queue, so its load enables come from the
+  // port register alone and not from the broadcast hold.
   logic [COUNT_BITS-1:0] insert_count;
   logic [COUNT_BITS-1:0] insert_count_next;
-  logic [339:0]          insert_head;
-  logic                  insert_queue_empty;
-  logic                  insert_push;
-  logic                  insert_pop;
 
   fcp_fifo #(
     .WIDTH (340),
@@ -76,20 +72,16 @@ module fcp_update_split #(
   ) u_insert_queue (
     .clk       (clk),
     .rst_n     (!reset),
-    .push      (insert_push),
+    .push      (is_insert),
     .push_data ({update_context, update_key}),
-    .pop       (insert_pop),
-    .head      (insert_head),
+    .pop       (insert_taken),
+    .head      ({insert_context, insert_key}),
     .count     (insert_count)
   );
 
-  assign insert_queue_empty = insert_count == '0;
-  assign insert_valid = insert_enable && (is_insert || !insert_queue_empty);
-  assign {insert_context, insert_key} = insert_queue_empty ? {update_context, update_key} : insert_head;
+  assign insert_valid = insert_enable && insert_count != '0;
   assign insert_taken = insert_valid && !insert_hold;
-  assign insert_push = is_insert && !(insert_taken && insert_queue_empty);
-  assign insert_pop = insert_taken && !insert_queue_empty;
-  assign insert_count_next = insert_count + COUNT_BITS'(insert_push) - COUNT_BITS'(insert_pop);
+  assign insert_count_next = insert_count + COUNT_BITS'(is_insert) - COUNT_BITS'(insert_taken);
 
   // UNPIN REGISTER
   // The tracker takes one unpin in every cycle, so the unpin queue never
@@ -108,7 +100,8 @@ module fcp_update_split #(
 
   // UPDATE READY
   // The flop decides one edge ahead, so it leaves room for an update that
-  // may be accepted at this edge and for the next one.
+  // may be accepted at this edge and for the next one. With three entries a
+  // single insert never lowers upd_ready.
   logic [COUNT_BITS:0] insert_need;
 
   assign insert_need = (COUNT_BITS+1)'(insert_count_next) + (COUNT_BITS+1)'(upd_ready) + 1'b1;

@@ -93,7 +93,9 @@ module fcp_window (
   logic [7:0]  tracker_done;
   logic [7:0]  prefetch_slot;
   logic        lookup_read;
+  // verilator lint_off UNUSEDSIGNAL
   logic [63:0] lookup_data;
+  // verilator lint_on UNUSEDSIGNAL
 
   fcp_regfile_128x64 u_lookup (
     .clk           (clk),

@@ -1,4 +1,4 @@
-// Visor-FCP flow-context prefetch engine: shared top with four bank partitions.
+// Top of the Visor-FCP flow-context prefetch engine with its four bank partitions.
 module visor_fcp (
   input  logic         clk,
   input  logic         rst_n,

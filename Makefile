@@ -1,0 +1,47 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+BUILD ?= build
+THREADS ?= 4
+export TMPDIR ?= /tmp
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+MODELS := tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
+
+.PHONY: all ci lint bench mutants coverage model formal cases floorplan-checks early signoff handoff clean
+
+all: ci
+
+# FUNCTION
+
+# The clock gate wrapper instantiates a kit cell, so its model comes from the kit.
+KIT_SEQUENTIAL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME scripts/lint.vlt $(KIT_SEQUENTIAL) $(MODELS) $(RTL_FILES) --top-module visor_fcp
+
+bench:
+	signoff run signoff/visor_fcp.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run signoff/visor_fcp.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+coverage:
+	signoff run signoff/visor_fcp.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/coverage
+
+cases:
+	python3 model/generate_cases.py --check
+
+model:
+	python3 model/fcp_model.py --self-test
+
+formal:
+	sby -f -d $(BUILD)/formal/pin_tracker formal/pin_tracker.sby
+
+# IMPLEMENTATION
+
+include flow/fcp_bank.mk
+include flow/visor_fcp.mk
+
+clean:
+	rm -rf $(BUILD)/*
