@@ -64,13 +64,13 @@ Top-level ports
      - scan shift enable
    * - ``scan_in``
      - in
-     - 40
+     - 48
      - west
      - 
-     - scan chain inputs (bits 7:0 top level, 8n+15:8n+8 partition ``u_bankn``)
+     - scan chain inputs (bits 15:0 top level, 8n+23:8n+16 partition ``u_bankn``)
    * - ``scan_out``
      - out
-     - 40
+     - 48
      - west
      - 
      - scan chain outputs, same numbering

@@ -7,9 +7,9 @@ module visor_fcp (
   input  logic         test_mode,
   input  logic         scan_en,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [39:0]  scan_in,
+  input  logic [47:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [39:0]  scan_out,
+  output logic [47:0]  scan_out,
   input  logic         hdr_valid,
   input  logic [447:0] hdr_data,
   output logic         hdr_ready,
@@ -266,8 +266,8 @@ module visor_fcp (
     .rst_n             (bank_rst_n),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[15:8]),
-    .scan_out          (scan_out[15:8]),
+    .scan_in           (scan_in[23:16]),
+    .scan_out          (scan_out[23:16]),
     .lk_valid          (lk_valid[0]),
     .lk_key            (lk_key),
     .lk_set            (lk_set),
@@ -293,8 +293,8 @@ module visor_fcp (
     .rst_n             (bank_rst_n),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[23:16]),
-    .scan_out          (scan_out[23:16]),
+    .scan_in           (scan_in[31:24]),
+    .scan_out          (scan_out[31:24]),
     .lk_valid          (lk_valid[1]),
     .lk_key            (lk_key),
     .lk_set            (lk_set),
@@ -320,8 +320,8 @@ module visor_fcp (
     .rst_n             (bank_rst_n),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[31:24]),
-    .scan_out          (scan_out[31:24]),
+    .scan_in           (scan_in[39:32]),
+    .scan_out          (scan_out[39:32]),
     .lk_valid          (lk_valid[2]),
     .lk_key            (lk_key),
     .lk_set            (lk_set),
@@ -347,8 +347,8 @@ module visor_fcp (
     .rst_n             (bank_rst_n),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[39:32]),
-    .scan_out          (scan_out[39:32]),
+    .scan_in           (scan_in[47:40]),
+    .scan_out          (scan_out[47:40]),
     .lk_valid          (lk_valid[3]),
     .lk_key            (lk_key),
     .lk_set            (lk_set),
@@ -370,7 +370,7 @@ module visor_fcp (
   );
 
   // Scan chains of the top are stitched in the netlist.
-  assign scan_out[7:0] = '0;
+  assign scan_out[15:0] = '0;
 
   // BANK RESPONSES
   logic [3:0]       response_valid;
