@@ -1,0 +1,80 @@
+{
+  "top": "fcp_bank",
+  "files": [
+    "rtl/fcp_clock_gate.sv",
+    "rtl/fcp_sram_256x128.sv",
+    "rtl/fcp_fifo.sv",
+    "rtl/fcp_bank_arbiter.sv",
+    "rtl/fcp_bank_slice.sv",
+    "rtl/fcp_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "visor_fcp_tb",
+    "files": [
+      "rtl/fcp_bit_sync.sv",
+      "rtl/fcp_reset_sync.sv",
+      "rtl/fcp_regfile_128x64.sv",
+      "rtl/fcp_intake.sv",
+      "rtl/fcp_hash.sv",
+      "rtl/fcp_broadcast.sv",
+      "rtl/fcp_handshake_source.sv",
+      "rtl/fcp_handshake_sink.sv",
+      "rtl/fcp_settings.sv",
+      "rtl/fcp_status.sv",
+      "rtl/fcp_ring_node.sv",
+      "rtl/fcp_ring.sv",
+      "rtl/fcp_control.sv",
+      "rtl/fcp_response_capture.sv",
+      "rtl/fcp_cache_channel.sv",
+      "rtl/fcp_pin_tracker.sv",
+      "rtl/fcp_in_order.sv",
+      "rtl/fcp_order.sv",
+      "rtl/visor_fcp.sv",
+      "tb/visor_fcp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/fcp_bank/config.mk",
+    "sdc": [
+      "constraints/fcp_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

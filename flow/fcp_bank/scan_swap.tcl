@@ -1,0 +1,3 @@
+source $::env(BANK_COMMON)/scan.tcl
+
+scan_swap_flops scan_en

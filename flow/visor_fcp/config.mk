@@ -1,0 +1,76 @@
+export PLATFORM = asap7
+export DESIGN_NAME = visor_fcp
+export DESIGN_NICKNAME = visor_fcp
+
+export TOP_HOME := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export TOP_FLOW := $(TOP_HOME)/flow/visor_fcp
+export TOP_COMMON := $(TOP_HOME)/flow/common
+
+# HARDENED PARTITION
+# The bank's abstract and timing views come from its own flow. BANK_VIEWS may
+# point at an earlier stage's views for a trial of the top.
+export BANK_VIEWS ?= $(TOP_HOME)/build/fcp_bank/views
+export BANK_LEF = $(BANK_VIEWS)/fcp_bank.lef
+export BANK_SLOW_LIB = $(BANK_VIEWS)/fcp_bank_slow.lib
+export BANK_FAST_LIB = $(BANK_VIEWS)/fcp_bank_fast.lib
+
+export WINDOW_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export WINDOW_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# SYNTHESIS
+# The partition is a hardened block: synthesis takes its cell from the slow
+# timing view and reads none of its own RTL, which would bring its parameters
+# onto the instances. Modules that the top shares with it stay.
+export VERILOG_FILES = $(addprefix $(TOP_HOME)/,$(shell python3 $(TOP_FLOW)/top_sources.py $(TOP_HOME)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(TOP_HOME)/constraints/visor_fcp_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+export ADDITIONAL_LEFS = $(BANK_LEF) $(WINDOW_LEF)
+export ADDITIONAL_LIBS = $(BANK_SLOW_LIB) $(WINDOW_LIB)
+
+# Synthesis maps at the slow corner with the partition's settings: no stock
+# adder cells and no ABC pass inside Yosys's synth.
+export CORNER = WC
+export ASAP7_USE_VT ?= LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA ?= 0
+export SYNTH_MEMORY_MAX_BITS = 4096
+
+# TIMING CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_SLOW_LIB) $(WINDOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_FAST_LIB) $(WINDOW_LIB)
+export LAYER_PARASITICS_FILE = $(TOP_COMMON)/parasitics.tcl
+
+# FLOORPLAN
+# The die is derived from the partition's outline in the floorplan hook, and
+# the channel makes it 2:1. The north pins need a 32 um spine at two-track
+# pitch, but the top's measured cells need 40 um to stay under 48%: at 32 um
+# the placed top reached 64% and missed setup by 152 ps.
+export TOP_SPINE_WIDTH ?= 40.0
+export TOP_CHANNEL_LIMIT = 12.0
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW)/io.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY ?= 0.72
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TOP_SDC = $(SDC_FILE)
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

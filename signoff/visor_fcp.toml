@@ -1,0 +1,66 @@
+include = "signoff/visor_fcp.limits.toml"
+design = "design.json"
+
+# The partition's views; a trial of the top may name an earlier stage's with -D bank_views=FOLDER.
+[vars]
+bank_views = "build/fcp_bank/results/asap7/fcp_bank/base"
+
+[files]
+synth = "build/visor_fcp/results/asap7/visor_fcp/base/1_2_yosys.v"
+odb = "build/visor_fcp/results/asap7/visor_fcp/base/6_final.odb"
+gds = "build/visor_fcp/results/asap7/visor_fcp/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/visor_fcp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/visor_fcp_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fcp_bank"
+lef = "$bank_views/fcp_bank.lef"
+gds = "$bank_views/6_final.gds"
+lib = { slow = "$bank_views/fcp_bank_slow.lib", typical = "$bank_views/fcp_bank_typ.lib", fast = "$bank_views/fcp_bank_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "the scan inputs carry data only in shift mode and are held in functional operation"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "each domain's reset is asserted at its pin and released through its own two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings.settings_request", "u_settings.settings_acknowledge", "u_settings.status_request", "u_settings.status_acknowledge", "u_settings.reload_request", "u_settings.reload_acknowledge"]
+reason = "request and acknowledge of the four-phase settings, status and reload handshakes, each a level held until the far side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings.settings_data", "u_settings.status_word"]
+reason = "the handshake source holds its word from the rise of request until acknowledge, and the sink loads it only on its synchronised request"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops and stitches the chains after placement"
