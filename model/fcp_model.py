@@ -15,9 +15,9 @@ IDENT = 0x46435001
 
 # HASH
 
-def crc(key, seed):
+def crc(key, seed, bits=KEY_BITS):
     value = seed & 0xFFFFFFFF
-    for i in range(KEY_BITS - 1, -1, -1):
+    for i in range(bits - 1, -1, -1):
         feedback = ((value >> 31) ^ (key >> i)) & 1
         value = (value << 1) & 0xFFFFFFFF
         if feedback:
@@ -119,7 +119,7 @@ class Entry:
 
 
 class Tracker:
-    """Pinned contexts with counts, lazy release and lowest-numbered reuse."""
+    """Pinned contexts with counts, empty entries first, then lazy release."""
 
     def __init__(self):
         self.reset()
@@ -144,14 +144,14 @@ class Tracker:
                 return None
             entry.count += 1
             return []
-        zero = [n for n, e in enumerate(self.entries) if e.used and e.count == 0]
         empty = [n for n, e in enumerate(self.entries) if not e.used]
+        zero = [n for n, e in enumerate(self.entries) if e.used and e.count == 0]
         requests = []
-        if zero:
+        if empty:
+            number = empty[0]
+        elif zero:
             number = zero[0]
             requests.append((RELEASE, self.entries[number].context))
-        elif empty:
-            number = empty[0]
         else:
             return None
         entry = self.entries[number]
@@ -310,3 +310,52 @@ class Engine:
 
     def dropped(self):
         return (self.unknown_operations << 24) | (self.tracker.ignored_acknowledges << 16) | self.tracker.dropped_unpins
+
+
+# SELF TEST
+
+def self_test():
+    # The hash is CRC-32/MPEG-2 over the key, whose check value is 0x0376E6E7.
+    assert crc(int.from_bytes(b"123456789", "big"), 0xFFFFFFFF, 72) == 0x0376E6E7
+    key = 0x1234_5678_9ABC_DEF0 << 200 | 0x55
+    assert crc(key, DEFAULT_SEED) == crc(key, 0) ^ crc(0, DEFAULT_SEED)
+
+    tracker = Tracker()
+    for context in range(1, TRACKER_ENTRIES + 1):
+        assert tracker.hit(context) == [(PIN, context)]
+        assert tracker.acknowledge(context)
+    assert tracker.unpin(30) and tracker.unpin(7)
+    assert tracker.hit(100) == [(RELEASE, 7), (PIN, 100)]
+    assert tracker.hit(101) == [(RELEASE, 30), (PIN, 101)]
+    assert tracker.hit(102) is None
+    assert not tracker.unpin(101) and tracker.dropped_unpins == 1
+
+    tracker = Tracker()
+    assert tracker.hit(1) == [(PIN, 1)] and tracker.acknowledge(1) and tracker.unpin(1)
+    assert tracker.hit(2) == [(PIN, 2)] and tracker.find(2) == 1
+
+    table = Table()
+    first, second, third = _keys_in_one_set(3)
+    table.insert(first, 1, 0)
+    table.insert(second, 2, 0)
+    assert table.lookup(first, 0) == (True, 1)
+    assert table.insert(third, 3, 0) == second
+    assert table.lookup(second, 0) == (False, 0)
+    print("model self-test passed")
+
+
+def _keys_in_one_set(count):
+    keys = []
+    target = bank_and_set(1, 0)
+    key = 1
+    while len(keys) < count:
+        if bank_and_set(key, 0) == target:
+            keys.append(key)
+        key += 1
+    return keys
+
+
+if __name__ == "__main__":
+    import sys
+    if "--self-test" in sys.argv[1:]:
+        self_test()

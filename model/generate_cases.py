@@ -33,6 +33,8 @@ WATCH_UPDATES = 0x15
 MARK = 0x16
 CHECK_REQUESTS_DONE = 0x17
 SYNC = 0x18
+MEET = 0x19
+CHECK_INSIDE = 0x1A
 END = 0xFF
 
 # HEADER EXPECTATIONS
@@ -48,12 +50,18 @@ ACK_DELAY = 4
 CREDIT_DELAY = 5
 HEADER_GAPS = 6
 RESET_PULSES = 7
+SPACING = 8
+UPD_READY_STRICT = 9
 
 # WAIT FLAGS
 PLAIN = 1
 
 # UPDATE FLAGS
 UNORDERED = 1
+
+# HEADER AND INSERT TAGS
+TAGGED = 0x40
+AFTER_INSERT = 0x80
 
 # RING FRAME FLAGS
 CHECK_DATA = 1
@@ -72,6 +80,10 @@ UNPIN_CYCLES = 100
 SETTING_CYCLES = 2500
 # Status registers are at most 1 us old, which is 1063 cycles.
 STATUS_CYCLES = 1200
+# Lookups and inserts of one bank are accepted this far apart, so that they
+# reach the bank at least 16 cycles apart: an insert reaches it within 16
+# cycles of acceptance and a lookup within 12.
+BANK_SPACING = 32
 
 HIT = 1 << 20
 MISS = 0
@@ -100,6 +112,7 @@ class Scenario:
         self.held = []
         self.hold_unpins = False
         self.used_contexts = set()
+        self.spaced = False
 
     @property
     def table(self):
@@ -152,9 +165,13 @@ class Scenario:
         word = (code << 120) | (flags << 112) | (a << 96) | (b << 64) | (c << 32) | (d << 16) | e
         self.commands.append(word)
 
-    def header(self, key, group=0):
+    def header(self, key, group=0, after_insert=False):
         """Queue a header and write the outcomes that the interface allows."""
         index = model.bank_and_set(key, self.seed)
+        if self.spaced and key in self.pending:
+            raise AssertionError("a spaced lookup while an insert is unsettled")
+        if after_insert:
+            self.pending.pop(key, None)
         self.last_insert.pop(index, None)
         hit, context = self.engine.lookup(key)
         now = result(hit, context)
@@ -174,6 +191,10 @@ class Scenario:
                 flags, old, new = MONOTONIC, result(True, before_context), MISS
         if old == new:
             flags, ambiguity = EXACT, 0
+        if self.spaced:
+            flags |= TAGGED | (index[0] << 4)
+        if after_insert:
+            flags |= AFTER_INSERT
         self.emit(HEADER, flags, self.key_index[key], old, new, ambiguity, group)
         self.headers += 1
         if self.tracking:
@@ -227,6 +248,13 @@ class Scenario:
         index = model.bank_and_set(key, self.seed)
         ways = self.table._ways(index)
         full = all(w.usable() for w in ways) and not any(w.usable() and w.key == key for w in ways)
+        if self.spaced:
+            if any(way.key in self.uncertain for way in ways):
+                raise AssertionError("a spaced insert into a set whose contents are uncertain")
+            self.engine.insert(key, context)
+            self.last_insert[index] = key
+            self.emit(INSERT, flags | TAGGED | (index[0] << 4), self.key_index[key], context)
+            return
         if full:
             for way in ways:
                 if way.key != self.last_insert.get(index) and way.key not in self.uncertain:
@@ -297,6 +325,64 @@ class Scenario:
     def mark(self, phase):
         self.emit(MARK, 0, phase)
 
+    def spacing(self, on):
+        """Lookups and inserts taken one bank at a time, each alone in its bank."""
+        self.wait(SETTLE_CYCLES)
+        self.spaced = on
+        self.emit(MODE, 0, SPACING, BANK_SPACING if on else 0)
+
+    def meet(self, context, offset):
+        """An unpin of context and its acknowledge offset cycles after it."""
+        self.emit(MEET, 0, 0, context, 0, offset & 0xFFFF)
+        released = len(self.engine.descriptors)
+        if offset <= 0:
+            self.engine.acknowledge(context)
+            self.engine.update(2, context)
+        else:
+            self.engine.update(2, context)
+            self.engine.acknowledge(context)
+        self.collect(released)
+
+    def release_unpins_of(self, context):
+        self.emit(RELEASE_UNPINS, 1, 0, context)
+        released = len(self.engine.descriptors)
+        count = self.held.count(context)
+        self.held = [held for held in self.held if held != context]
+        for _ in range(count):
+            self.engine.update(2, context)
+        self.collect(released)
+
+    def check_inside(self, least):
+        self.emit(CHECK_INSIDE, 0, 0, least)
+
+    def small_keys(self, per_set):
+        """Small keys, per_set of them in every set of every bank under the current seed.
+
+        The CRC is linear in the key for a fixed seed, so the bank and set of a
+        small key come from the columns of its set bits.
+        """
+        offset = model.crc(0, self.seed)
+        columns = [model.crc(1 << bit, 0) for bit in range(24)]
+        found = {}
+        candidate = 0
+        while len(found) < 4 * 256 or min(len(keys) for keys in found.values()) < per_set:
+            candidate += 1
+            value = offset
+            for bit in range(candidate.bit_length()):
+                if (candidate >> bit) & 1:
+                    value ^= columns[bit]
+            index = (value & 0x3, (value >> 2) & 0xFF)
+            keys = found.setdefault(index, [])
+            if len(keys) < per_set and candidate not in self.key_index:
+                keys.append(candidate)
+        for index, keys in found.items():
+            for key in keys:
+                if model.bank_and_set(key, self.seed) != index:
+                    raise AssertionError("linear hash disagrees with the model")
+                self.key_index[key] = len(self.keys)
+                self.keys.append(key)
+        return found
+
     # RING
 
     def ring_frame(self, first_byte, data=0, flags=0, expected=0, mask=0xFFFFFFFF):
@@ -332,20 +418,30 @@ class Scenario:
     def read_dropped(self):
         self.ring_read(4, self.engine.dropped())
 
+    def read_free_entries(self):
+        """STATE with the tracker entries that are empty or at count 0."""
+        self.wait(STATUS_CYCLES)
+        free = sum(1 for entry in self.engine.tracker.entries if not entry.used or entry.count == 0)
+        self.ring_read(5, 0x01 | (free << 8), 0x3F01)
+
     # OUTPUT
 
     def write(self):
         self.emit(END)
-        os.makedirs(OUTPUT, exist_ok=True)
         banner = "// generated by model/generate_cases.py, do not edit\n"
-        with open(os.path.join(OUTPUT, self.name + "_keys.hex"), "w") as handle:
-            handle.write(banner)
-            for key in self.keys:
-                handle.write("%080x\n" % key)
-        with open(os.path.join(OUTPUT, self.name + ".hex"), "w") as handle:
-            handle.write(banner)
-            for word in self.commands:
-                handle.write("%032x\n" % word)
+        files = {
+            self.name + "_keys.hex": banner + "".join("%x\n" % key for key in self.keys),
+            self.name + ".hex": banner + "".join("%032x\n" % word for word in self.commands),
+        }
+        for name, text in files.items():
+            path = os.path.join(OUTPUT, name)
+            if CHECK_ONLY:
+                if not os.path.exists(path) or open(path).read() != text:
+                    STALE.append(name)
+                continue
+            os.makedirs(OUTPUT, exist_ok=True)
+            with open(path, "w") as handle:
+                handle.write(text)
 
 
 def fill(scenario, keys, contexts=None):
@@ -400,8 +496,8 @@ def workload():
 
 def latency():
     s = Scenario("latency", 102)
-    keys = s.spread_keys(44)
-    fill(s, keys)
+    keys = s.spread_keys(60)
+    contexts = fill(s, keys)
     s.mode(ACK_DELAY, (6 << 16) | 6)
     s.mode(HOLD_UNPINS, 1)
     s.tracking = True
@@ -419,16 +515,29 @@ def latency():
             s.header(key)
         s.header(keys[0])
         s.pause(UNPIN_CYCLES)
+
+    # Every entry in use, three of them brought to count 0 out of entry order
     s.mark(2)
+    for key in keys[34:48]:
+        s.header(key)
+        s.pause(UNPIN_CYCLES)
+    for key in (keys[40], keys[7], keys[22]):
+        s.release_unpins_of(contexts[key])
+    s.pause(UNPIN_CYCLES)
+    for key in keys[48:51]:
+        s.header(key)
+        s.pause(UNPIN_CYCLES)
+
+    s.mark(3)
     s.mode(HOLD_UNPINS, 0)
     s.release_unpins()
     s.wait(UNPIN_CYCLES)
-    for key in keys[34:44]:
+    for key in keys[51:60]:
         s.header(key)
         s.wait(UNPIN_CYCLES)
     s.drain()
     s.emit(CHECK_REQUESTS_DONE)
-    s.emit(LATENCY, 1, 0, 12)
+    s.emit(LATENCY, 3, 0, 12)
     s.read_status()
     s.write()
 
@@ -467,11 +576,16 @@ def tracker_full():
     if len(s.engine.descriptors) != released + first_new:
         raise AssertionError("the flood should stop at its first new context")
     s.check_released()
+    # The flood is on one bank, so its lookup credits end the intake before
+    # the window is full: the stalled hit and at least 14 headers after it.
+    s.check_inside(15)
     s.mark(2)
+    s.emit(WATCH_UPDATES, 4)
     s.mode(HOLD_UNPINS, 0)
     s.release_unpins()
     s.tracking = False
     s.drain()
+    s.emit(WATCH_UPDATES, 2)
     s.wait(SETTLE_CYCLES)
     for key in keys[70:100]:
         s.header(key)
@@ -585,8 +699,101 @@ def inserts():
     s.pause(600)
     s.mode(DSC_READY, 1)
     s.drain()
+
+    s.mark(6)
+    s.mode(DSC_READY, 0)
+    s.ring_write(1, 0x6A09E667)
+    s.wait(SETTING_CYCLES)
+    insert_effect(s)
+
+    s.mark(7)
+    s.spacing(True)
+    s.mode(UPD_READY_STRICT, 1)
+    lru_cases(s)
+    s.mode(UPD_READY_STRICT, 0)
+    s.spacing(False)
+
+    s.mark(8)
+    s.ring_write(1, 0xBB67AE85)
+    s.wait(SETTING_CYCLES)
+    s.spacing(True)
+    lru_sweep(s)
+    s.spacing(False)
+    s.drain()
     s.read_status()
     s.write()
+
+
+def insert_effect(s):
+    """An insert alone in its bank is seen by a lookup taken 16 cycles after it."""
+    s.mode(UPD_READY_STRICT, 1)
+    first = s.new_key()
+    index = model.bank_and_set(first, s.seed)
+    second, third = (s.new_key(want=lambda other: other == index) for _ in range(2))
+    for key in (first, first, second, third):
+        s.insert(key, s.new_context())
+        s.emit(WAIT, 0, 0)
+        s.header(key, after_insert=True)
+        s.wait(SETTLE_CYCLES)
+    s.mode(UPD_READY_STRICT, 0)
+
+
+def lru_cases(s):
+    """Replacement after lookups and inserts of one set, each alone in its bank."""
+    cases = [
+        "ia ib la ic lb la lc",
+        "ia ib lb ic la lb lc",
+        "ia ib lx ic la lb lc",
+        "ia ib ia ic la lb lc",
+        "ia ib la lb la ic la lb lc",
+        "ia ib ic id la lb lc ld",
+        "ia ib lb la ic ib la lb lc",
+    ]
+    used = set()
+    for case in cases:
+        first = s.new_key(want=lambda index: index[0] == 1 and index not in used)
+        index = model.bank_and_set(first, s.seed)
+        used.add(index)
+        keys = {"a": first}
+        for step in case.split():
+            name = step[1]
+            if name not in keys:
+                keys[name] = s.new_key(want=lambda other: other == index)
+            if step[0] == "i":
+                s.insert(keys[name], s.new_context())
+            else:
+                s.header(keys[name])
+
+
+def lru_sweep(s):
+    """Every set of every bank through a replacement order that reveals a stale bit.
+
+    Rounds take the sets one bank after the other, so each set's turn follows
+    another set's turn in its bank. Keys A and B fill the set, a hit on A
+    makes B least recent, C replaces B, and D replaces A; lookups between
+    the rounds show which way each insert took.
+    """
+    found = s.small_keys(4)
+    ascending = list(range(256))
+    descending = ascending[::-1]
+
+    def turn(position, order, lookup):
+        for number in order:
+            for bank in range(4):
+                key = found[(bank, number)][position]
+                if lookup:
+                    s.header(key)
+                else:
+                    s.insert(key, s.new_context())
+
+    turn(0, ascending, False)
+    turn(1, ascending, False)
+    turn(0, ascending, True)
+    turn(2, ascending, False)
+    turn(1, ascending, True)
+    turn(3, descending, False)
+    turn(0, ascending, True)
+    turn(2, ascending, True)
 
 
 def update_split():
@@ -732,6 +939,38 @@ def seed_ring_reset():
     s.mode(HEADER_GAPS, 0)
     s.wait(SETTING_CYCLES)
     for key in fresh:
+        s.header(key)
+    s.drain()
+
+    # A stalled hit on one bank holds a flush in its drain, so the core leaves
+    # the next seed untaken across a ring reset. The seed written after the
+    # reset must still reach the core: writing it again then starts no flush.
+    s.mark(3)
+    flood = s.spread_keys(60, bank=0)
+    fill(s, flood)
+    s.mode(HOLD_UNPINS, 1)
+    for key in flood[:48]:
+        s.header(key)
+    s.wait(300)
+    for number in range(12):
+        s.header(flood[48] if number == 0 else s.random.choice(flood[:48]))
+    s.pause(300)
+    s.ring_write(1, 0x3C6EF372, ANY_TIME)
+    s.ring_write(1, 0xA54FF53A, ANY_TIME | NO_GAP)
+    s.pause(200)
+    s.emit(RING_RESET, 0, 3)
+    s.ring_write(1, 0x510E527F, ANY_TIME)
+    s.ring_read(1, 0x510E527F, flags=ANY_TIME)
+    s.pause(3000)
+    s.mode(HOLD_UNPINS, 0)
+    s.release_unpins()
+    s.drain()
+    s.wait(SETTING_CYCLES)
+    late = s.spread_keys(16)
+    fill(s, late)
+    s.ring_write(1, 0x510E527F)
+    s.wait(SETTING_CYCLES)
+    for key in late:
         s.header(key)
     s.drain()
     s.read_status()
@@ -884,6 +1123,31 @@ def stray_updates():
         s.wait(UNPIN_CYCLES)
     s.drain()
     s.emit(CHECK_REQUESTS_DONE)
+
+    # An unpin taken at edge n reaches the pin table at n + 3 and an
+    # acknowledge carried at edge n + k at n + k + 2. At k = 0 the acknowledge
+    # comes first and the early unpin is valid; at k = 1 both meet and the
+    # unpin is dropped; at k = 2 the unpin comes first and is dropped.
+    s.mark(7)
+    meeting = s.spread_keys(3)
+    contexts = fill(s, meeting, contexts)
+    s.mode(HOLD_UNPINS, 1)
+    for key, offset in zip(meeting, (0, 1, 2)):
+        s.hold_acknowledge(contexts[key])
+        s.header(key)
+        s.pause(60)
+        s.check_released()
+        s.meet(contexts[key], offset)
+        s.pause(60)
+        s.check_released()
+    s.read_dropped()
+    s.read_free_entries()
+    s.mode(HOLD_UNPINS, 0)
+    s.release_unpins()
+    s.wait(SETTLE_CYCLES)
+    s.emit(CHECK_REQUESTS_DONE)
+    s.read_dropped()
+    s.read_free_entries()
     s.read_status()
     s.write()
 
@@ -929,6 +1193,11 @@ def ring():
     s.ring_read(2, 0)
     s.ring_frame((0b01 << 6) | 0, 0x12345678)
     s.ring_read(0, model.IDENT, flags=NO_GAP)
+    for hop in (3, 4, 5):
+        s.ring_frame((0b01 << 6) | hop, 0xFFFFFFFF, NO_GAP)
+    s.ring_read(3, 0)
+    s.ring_read(4, 0)
+    s.ring_read(5, 0x01 | (48 << 8), 0x3F03)
     s.ring_read(1, 0xA5C30F17, flags=NO_GAP)
     for hops in (6, 7, 12, 63):
         s.ring_frame((0b00 << 6) | hops, 0xDEAD0000 | hops, NO_GAP)
@@ -948,6 +1217,14 @@ RUNS = [workload, latency, tracker_full, new_contexts, inserts, update_split,
         core_reset, seed_ring_reset, parity, stray_updates, count_limit, ring]
 
 
+# With --check the cases are generated and compared with tests/cases, which
+# must then be regenerated if any differs.
+CHECK_ONLY = "--check" in sys.argv[1:]
+STALE = []
+
 if __name__ == "__main__":
     for run in RUNS:
         run()
+    if STALE:
+        print("stale cases, run model/generate_cases.py: " + " ".join(STALE))
+        sys.exit(1)

@@ -14,6 +14,7 @@ module fcp_handshake_sink #(
 
   logic request;
   logic capture;
+  logic live;
 
   fcp_bit_sync u_request_sync (
     .clk (clk),
@@ -33,17 +34,26 @@ module fcp_handshake_sink #(
 
   // In reset the sink acknowledges whatever arrives and drops it, so a
   // transfer that was under way never lands twice or after the reset.
+  // A word whose request fell before it was taken came from a source that was
+  // reset. It is still delivered, but not acknowledged, since the source may
+  // already hold up the request of its next word.
   always_ff @(posedge clk) begin
     if (reset) begin
       receive_valid <= 1'b0;
       acknowledge <= request;
+      live <= 1'b0;
     end else begin
       if (capture) begin
         receive_valid <= 1'b1;
       end else if (receive_ready) begin
         receive_valid <= 1'b0;
       end
-      if (receive_valid && receive_ready) begin
+      if (capture) begin
+        live <= 1'b1;
+      end else if (!request || receive_ready) begin
+        live <= 1'b0;
+      end
+      if (receive_valid && receive_ready && live) begin
         acknowledge <= 1'b1;
       end else if (!request) begin
         acknowledge <= 1'b0;

@@ -26,6 +26,8 @@ module visor_fcp_tb;
   localparam logic [7:0] MARK = 8'h16;
   localparam logic [7:0] CHECK_REQUESTS_DONE = 8'h17;
   localparam logic [7:0] SYNC = 8'h18;
+  localparam logic [7:0] MEET = 8'h19;
+  localparam logic [7:0] CHECK_INSIDE = 8'h1A;
   localparam logic [7:0] END = 8'hFF;
 
   // HEADER EXPECTATIONS
@@ -41,11 +43,14 @@ module visor_fcp_tb;
   localparam int CREDIT_DELAY = 5;
   localparam int HEADER_GAPS = 6;
   localparam int RESET_PULSES = 7;
+  localparam int SPACING = 8;
+  localparam int UPD_READY_STRICT = 9;
 
   // UPDATE KINDS
   localparam int KIND_INSERT = 0;
   localparam int KIND_UNPIN = 1;
   localparam int KIND_RAW = 2;
+  localparam int KIND_MEET = 3;
 
   localparam logic [1:0] PIN = 2'b01;
   localparam logic [1:0] RELEASE = 2'b10;
@@ -56,12 +61,14 @@ module visor_fcp_tb;
   localparam int REQUEST_CREDITS = 8;
   localparam int SWEEP_CYCLES = 256;
   localparam int RING_LATENCY = 6;
+  localparam int INSERT_EFFECT_CYCLES = 16;
+  localparam int BANKS = 4;
   // An unpin taken this long before a header has reached the tracker when
   // that header's hit is tracked; the interface gives no figure for it.
   localparam int UNPIN_REACH_CYCLES = 32;
   localparam int STALL_LIMIT_CYCLES = 20000;
   localparam longint RUN_LIMIT_CYCLES = 400000;
-  localparam int MAX_KEYS = 4096;
+  localparam int MAX_KEYS = 8192;
   localparam int MAX_COMMANDS = 32768;
   localparam int MAX_ERRORS = 8;
 
@@ -74,6 +81,9 @@ module visor_fcp_tb;
     logic [20:0] new_result;
     int ambiguity;
     int group;
+    int bank;
+    int order;
+    bit after_insert;
     longint accepted;
   } header_t;
 
@@ -83,6 +93,8 @@ module visor_fcp_tb;
     int key;
     int after;
     int kind;
+    int bank;
+    int order;
   } update_t;
 
   typedef struct {
@@ -143,8 +155,8 @@ module visor_fcp_tb;
   // DUT
   logic test_mode;
   logic scan_en;
-  logic [39:0] scan_in;
-  wire [39:0] scan_out;
+  logic [47:0] scan_in;
+  wire [47:0] scan_out;
   logic hdr_valid;
   logic [447:0] hdr_data;
   wire hdr_ready;
@@ -252,6 +264,8 @@ module visor_fcp_tb;
   int entry_context [TRACKER_ENTRIES];
   int entry_count [TRACKER_ENTRIES];
   longint entry_unpin [TRACKER_ENTRIES];
+  int early_unpins [int];
+  int late_drops [int];
   int entries_allocated;
   int latency_max;
   int latency_min;
@@ -264,6 +278,21 @@ module visor_fcp_tb;
   bit fixed_seen [int];
   logic [20:0] fixed_value [int];
   int group_hits [int];
+
+  // BANK SPACING
+  int spacing;
+  int tagged_queued;
+  int tagged_accepted;
+  longint bank_accept [BANKS];
+  longint last_insert_accept;
+  bit upd_ready_strict;
+
+  // ACKNOWLEDGE AND UNPIN MEETING
+  int meet_state;
+  logic [19:0] meet_context;
+  longint meet_start;
+  int meet_unpin_delay;
+  int meet_ack_delay;
 
   // MEASUREMENT
   int measure_start;
@@ -343,12 +372,15 @@ module visor_fcp_tb;
       entry_unpin[i] = 0;
     end
     entries_allocated = 0;
+    early_unpins.delete();
+    late_drops.delete();
     requests.delete();
   endfunction
 
   // Hits are tracked here in release order, which is the order in which the
   // engine tracks them, and every new context consumes the pin request (and
-  // the release before it) that the engine sent for it.
+  // the release before it) that the engine sent for it. Entries are never
+  // emptied outside a core reset, so empty entries are taken in entry order.
   function automatic void track_hit(header_t h, int context_id);
     int entry;
     int victim;
@@ -360,6 +392,7 @@ module visor_fcp_tb;
         fail($sformatf("header %0d: count of context %05h past %0d", h.id, context_id, COUNT_LIMIT));
       end
       entry_count[entry]++;
+      take_early_unpin(entry, context_id);
       return;
     end
     if (requests.size() == 0) begin
@@ -375,6 +408,9 @@ module visor_fcp_tb;
       end
       if (entry_count[victim] != 0 || entry_unpin[victim] >= first.cycle) begin
         fail($sformatf("header %0d: release of context %05h with %0d pinned descriptors", h.id, first.context_id, entry_count[victim]));
+      end
+      if (entries_allocated < TRACKER_ENTRIES) begin
+        fail($sformatf("header %0d: entry %0d of context %05h reused while entry %0d was empty", h.id, victim, first.context_id, entries_allocated));
       end
       for (int i = 0; i < victim; i++) begin
         if (surely_zero(i, h.accepted)) begin
@@ -393,12 +429,6 @@ module visor_fcp_tb;
         fail($sformatf("header %0d: pin of %05h without a release while all %0d entries are in use", h.id, context_id, TRACKER_ENTRIES));
         return;
       end
-      for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-        if (surely_zero(i, h.accepted)) begin
-          fail($sformatf("header %0d: empty entry taken for %05h while entry %0d was at count 0", h.id, context_id, i));
-          break;
-        end
-      end
       victim = entries_allocated;
       entries_allocated++;
     end
@@ -409,6 +439,7 @@ module visor_fcp_tb;
     entry_context[victim] = context_id;
     entry_count[victim] = 1;
     entry_unpin[victim] = 0;
+    take_early_unpin(victim, context_id);
     // A pin behind the release of a reused entry waits for the request port,
     // so it is kept out of the latency figure and reported on its own.
     if (first.operation == RELEASE) begin
@@ -429,9 +460,24 @@ module visor_fcp_tb;
     end
   endfunction
 
+  // An unpin that the pin table took ahead of the descriptor's release counts
+  // against that descriptor, and processing's own unpin for it is dropped.
+  function automatic void take_early_unpin(int entry, int context_id);
+    if (early_unpins.exists(context_id) && early_unpins[context_id] > 0) begin
+      early_unpins[context_id]--;
+      entry_count[entry]--;
+      entry_unpin[entry] = cycle;
+      late_drops[context_id] = late_drops.exists(context_id) ? late_drops[context_id] + 1 : 1;
+    end
+  endfunction
+
   function automatic void track_unpin(int context_id);
     int entry;
     entry = find_entry(context_id);
+    if ((entry < 0 || entry_count[entry] == 0) && late_drops.exists(context_id) && late_drops[context_id] > 0) begin
+      late_drops[context_id]--;
+      return;
+    end
     if (entry < 0 || entry_count[entry] == 0) begin
       fail($sformatf("unpin of %05h taken with no pinned descriptor of it in the model", context_id));
       return;
@@ -580,7 +626,7 @@ module visor_fcp_tb;
     window.delete();
     update_queue.delete();
     unpin_queue.delete();
-    update_offered = '{4'h0, 20'd0, 0, -1, KIND_RAW};
+    update_offered = '{4'h0, 20'd0, 0, -1, KIND_RAW, -1, -1};
     unpin_schedule.delete();
     held_unpins.delete();
     credit_schedule.delete();
@@ -598,7 +644,39 @@ module visor_fcp_tb;
     watch_armed = 1'b0;
     watch_active = 1'b0;
     accepted = header_ids;
+    tagged_accepted = tagged_queued;
     clear_tracker();
+  endfunction
+
+  // A header or insert tagged with its bank is offered only after every
+  // earlier tagged one was taken and once the bank's previous tagged transfer
+  // is the spacing behind, so that the lookups and inserts of a set reach the
+  // bank in acceptance order.
+  function automatic bit bank_free(int bank, int order);
+    if (order >= 0 && order != tagged_accepted) begin
+      return 1'b0;
+    end
+    return bank < 0 || spacing == 0 || cycle + 1 >= bank_accept[bank] + longint'(spacing);
+  endfunction
+
+  function automatic bit header_due(header_t h);
+    if (h.after_insert && cycle + 1 < last_insert_accept + INSERT_EFFECT_CYCLES) begin
+      return 1'b0;
+    end
+    return bank_free(h.bank, h.order);
+  endfunction
+
+  function automatic void note_bank(int bank, int order, string what);
+    if (order >= 0) begin
+      tagged_accepted++;
+    end
+    if (bank < 0) begin
+      return;
+    end
+    if (spacing != 0 && cycle - bank_accept[bank] < longint'(spacing)) begin
+      fail($sformatf("%s for bank %0d accepted %0d cycles after the previous one, spacing %0d", what, bank, cycle - bank_accept[bank], spacing));
+    end
+    bank_accept[bank] = cycle;
   endfunction
 
   // CORE CLOCK PORTS
@@ -645,6 +723,10 @@ module visor_fcp_tb;
       if (hdr_valid && hdr_ready) begin
         h = header_queue.pop_front();
         h.accepted = cycle;
+        note_bank(h.bank, h.order, "lookup");
+        if (h.after_insert && cycle < last_insert_accept + INSERT_EFFECT_CYCLES) begin
+          fail($sformatf("header %0d accepted %0d cycles after the insert before it", h.id, cycle - last_insert_accept));
+        end
         window.push_back(h);
         accepted++;
         last_progress = cycle;
@@ -677,11 +759,14 @@ module visor_fcp_tb;
           fail($sformatf("upd_ready low %0d cycles after the watch began, with only one insert waiting for its bank", cycle - watch_start));
         end
       end
+      if (upd_ready_strict && !upd_ready) begin
+        fail("upd_ready low with every insert alone in its bank");
+      end
       if (upd_valid && upd_ready) begin
         u = update_offered;
         if (u.kind == KIND_UNPIN) begin
           void'(unpin_queue.pop_front());
-        end else begin
+        end else if (u.kind != KIND_MEET) begin
           void'(update_queue.pop_front());
         end
         last_progress = cycle;
@@ -691,6 +776,20 @@ module visor_fcp_tb;
             watch_unpins++;
           end
           track_unpin(int'(u.context_id));
+        end
+        if (u.kind == KIND_INSERT) begin
+          last_insert_accept = cycle;
+          note_bank(u.bank, u.order, "insert");
+        end
+        if (u.kind == KIND_MEET) begin
+          if (cycle != meet_start + longint'(meet_unpin_delay) + 1) begin
+            fail($sformatf("meeting unpin of %05h taken at cycle %0d, not at %0d", meet_context, cycle, meet_start + longint'(meet_unpin_delay) + 1));
+          end
+          $display("unpin of %05h taken at cycle %0d, acknowledge carried at cycle %0d", meet_context, cycle, meet_start + longint'(meet_ack_delay) + 1);
+          if (meet_ack_delay <= meet_unpin_delay) begin
+            early_unpins[int'(meet_context)] = early_unpins.exists(int'(meet_context)) ? early_unpins[int'(meet_context)] + 1 : 1;
+          end
+          meet_state = 3;
         end
         if (u.kind == KIND_INSERT && watch_armed) begin
           watch_armed = 1'b0;
@@ -730,14 +829,14 @@ module visor_fcp_tb;
     // processing unpins due
     for (int i = 0; i < unpin_schedule.size(); i++) begin
       if (unpin_schedule[i].due <= cycle) begin
-        unpin_queue.push_back('{4'h2, unpin_schedule[i].context_id, 0, -1, KIND_UNPIN});
+        unpin_queue.push_back('{4'h2, unpin_schedule[i].context_id, 0, -1, KIND_UNPIN, -1, -1});
         unpin_schedule.delete(i);
         i--;
       end
     end
 
     // drive header
-    if (header_queue.size() != 0 && (hdr_valid && !hdr_ready ? 1'b1 : (gap_percent == 0 || $urandom_range(99) >= gap_percent))) begin
+    if (header_queue.size() != 0 && (hdr_valid && !hdr_ready ? 1'b1 : (header_due(header_queue[0]) && (gap_percent == 0 || $urandom_range(99) >= gap_percent)))) begin
       hdr_valid <= 1'b1;
       hdr_data <= {header_queue[0].descriptor, keys[header_queue[0].key]};
     end else begin
@@ -749,8 +848,22 @@ module visor_fcp_tb;
     // An offered update stays on the port until it is taken. Processing's
     // unpins go out whenever no insert is eligible, so an insert that waits
     // for an earlier header never holds them back.
-    if (!(upd_valid && !upd_ready && rst_n)) begin
-      if (update_queue.size() != 0 && accepted > update_queue[0].after) begin
+    if (meet_state == 1 && !upd_valid && update_queue.size() == 0 && unpin_queue.size() == 0 && rst_n) begin
+      meet_state = 2;
+      meet_start = cycle;
+    end
+    if (meet_state == 2) begin
+      if (cycle == meet_start + longint'(meet_unpin_delay)) begin
+        update_offered = '{4'h2, meet_context, 0, -1, KIND_MEET, -1, -1};
+        upd_valid <= 1'b1;
+        upd_data <= {4'h2, meet_context, 320'd0};
+      end else if (cycle > meet_start + longint'(meet_unpin_delay)) begin
+        fail($sformatf("meeting unpin of %05h not taken at once", meet_context));
+        meet_state = 3;
+        upd_valid <= 1'b0;
+      end
+    end else if (!(upd_valid && !upd_ready && rst_n)) begin
+      if (update_queue.size() != 0 && accepted > update_queue[0].after && bank_free(update_queue[0].bank, update_queue[0].order)) begin
         update_offered = update_queue[0];
         upd_valid <= 1'b1;
       end else if (unpin_queue.size() != 0) begin
@@ -786,7 +899,16 @@ module visor_fcp_tb;
       end
       pick = -1;
       best = 0;
-      for (int i = 0; i < ack_schedule.size(); i++) begin
+      if (meet_state >= 2 && cycle == meet_start + longint'(meet_ack_delay)) begin
+        cca_valid <= 1'b1;
+        cca_data <= meet_context;
+        ack_real <= 1'b1;
+        pick = -2;
+      end
+      if (meet_state == 3 && cycle >= meet_start + longint'(meet_ack_delay)) begin
+        meet_state = 0;
+      end
+      for (int i = 0; i < ack_schedule.size() && pick != -2; i++) begin
         if (ack_schedule[i].due <= cycle && !(ack_held.exists(int'(ack_schedule[i].context_id)) && ack_held[int'(ack_schedule[i].context_id)])) begin
           if (pick < 0 || ack_schedule[i].due < best) begin
             pick = i;
@@ -939,7 +1061,7 @@ module visor_fcp_tb;
   // SEQUENCER
 
   function automatic bit quiet();
-    return header_queue.size() == 0 && update_queue.size() == 0 && unpin_queue.size() == 0 && ring_queue.size() == 0 && !ring_sending && ring_expect.size() == 0;
+    return header_queue.size() == 0 && update_queue.size() == 0 && unpin_queue.size() == 0 && ring_queue.size() == 0 && !ring_sending && ring_expect.size() == 0 && meet_state == 0;
   endfunction
 
   function automatic bit drained();
@@ -1010,7 +1132,14 @@ module visor_fcp_tb;
           h.id = header_ids;
           h.key = int'(a);
           h.descriptor = {32'(header_ids), 32'hF0C0_0000 ^ 32'(header_ids), $urandom, $urandom};
-          h.kind = int'(flags);
+          h.kind = int'(flags[3:0]);
+          h.bank = flags[6] ? int'(flags[5:4]) : -1;
+          h.order = -1;
+          if (flags[6]) begin
+            h.order = tagged_queued;
+            tagged_queued++;
+          end
+          h.after_insert = flags[7];
           h.old_result = b[20:0];
           h.new_result = c[20:0];
           h.ambiguity = int'(d);
@@ -1020,10 +1149,13 @@ module visor_fcp_tb;
           header_ids++;
         end
         INSERT: begin
-          update_queue.push_back('{4'h1, b[19:0], int'(a), flags[0] ? -1 : header_ids - 1, KIND_INSERT});
+          update_queue.push_back('{4'h1, b[19:0], int'(a), flags[0] ? -1 : header_ids - 1, KIND_INSERT, flags[6] ? int'(flags[5:4]) : -1, flags[6] ? tagged_queued : -1});
+          if (flags[6]) begin
+            tagged_queued++;
+          end
         end
         UPDATE: begin
-          update_queue.push_back('{b[3:0], c[19:0], int'(a), header_ids - 1, KIND_RAW});
+          update_queue.push_back('{b[3:0], c[19:0], int'(a), header_ids - 1, KIND_RAW, -1, -1});
         end
         WAIT: begin
           if (!flags[0]) begin
@@ -1058,6 +1190,8 @@ module visor_fcp_tb;
             CREDIT_DELAY: credit_delay = int'(b);
             HEADER_GAPS: gap_percent = int'(b);
             RESET_PULSES: reset_pulses = b[0];
+            SPACING: spacing = int'(b);
+            UPD_READY_STRICT: upd_ready_strict = b[0];
             default: fail($sformatf("unknown mode %0d", a));
           endcase
         end
@@ -1105,8 +1239,18 @@ module visor_fcp_tb;
           end
         end
         RELEASE_UNPINS: begin
-          for (int i = 0; (a == 0 || i < int'(a)) && held_unpins.size() != 0; i++) begin
-            unpin_queue.push_back('{4'h2, held_unpins.pop_front(), 0, -1, KIND_UNPIN});
+          if (flags[0]) begin
+            for (int i = 0; i < held_unpins.size(); i++) begin
+              if (held_unpins[i] == b[19:0]) begin
+                unpin_queue.push_back('{4'h2, held_unpins[i], 0, -1, KIND_UNPIN, -1, -1});
+                held_unpins.delete(i);
+                i--;
+              end
+            end
+          end else begin
+            for (int i = 0; (a == 0 || i < int'(a)) && held_unpins.size() != 0; i++) begin
+              unpin_queue.push_back('{4'h2, held_unpins.pop_front(), 0, -1, KIND_UNPIN, -1, -1});
+            end
           end
         end
         MEASURE: begin
@@ -1144,6 +1288,9 @@ module visor_fcp_tb;
           if (latency_max > int'(b) || latency_max == 0) begin
             fail($sformatf("pin latency %0d cycles, limit %0d", latency_max, b));
           end
+          if (flags[1] && (latency_release_max > int'(b) + 1 || latency_release_max == 0)) begin
+            fail($sformatf("pin latency behind a release %0d cycles, limit %0d", latency_release_max, b + 1));
+          end
         end
         WATCH_UPDATES: begin
           if (flags[0] || flags[2]) begin
@@ -1169,6 +1316,29 @@ module visor_fcp_tb;
         MARK: begin
           phase = int'(a);
           $display("phase %0d at cycle %0d", phase, cycle);
+        end
+        MEET: begin
+          meet_context = b[19:0];
+          meet_unpin_delay = $signed(d) < 0 ? -int'($signed(d)) : 0;
+          meet_ack_delay = $signed(d) > 0 ? int'($signed(d)) : 0;
+          for (int i = 0; i < ack_schedule.size(); i++) begin
+            if (ack_schedule[i].context_id == meet_context) begin
+              ack_schedule.delete(i);
+              i--;
+            end
+          end
+          ack_held[int'(meet_context)] = 1'b0;
+          meet_state = 1;
+          while (meet_state != 0) begin
+            @(negedge clk);
+          end
+        end
+        CHECK_INSIDE: begin
+          if (window.size() < int'(b)) begin
+            fail($sformatf("%0d headers inside the engine where at least %0d were due", window.size(), b));
+          end else begin
+            $display("%0d headers inside the engine at cycle %0d, at least %0d due, %0d waiting", window.size(), cycle, b, header_queue.size());
+          end
         end
         CHECK_REQUESTS_DONE: begin
           if (expected_requests.size() != 0) begin
@@ -1257,6 +1427,15 @@ module visor_fcp_tb;
     ring_noise = 1'b0;
     ring_frames_checked = 0;
     measure_done = 1'b0;
+    spacing = 0;
+    tagged_queued = 0;
+    tagged_accepted = 0;
+    for (int i = 0; i < BANKS; i++) begin
+      bank_accept[i] = -1000000;
+    end
+    last_insert_accept = -1000000;
+    upd_ready_strict = 1'b0;
+    meet_state = 0;
     first_header_check = 1'b0;
     first_update_check = 1'b0;
     clear_engine_state();
