@@ -67,7 +67,7 @@ named by their plusargs.
      - medium
      - The update stream is split by operation into an insert queue and an
        unpin queue right after the input register.
-     - ``+test=unpin_flood``
+     - ``+test=update_split``
      - open
    * - R5
      - A core reset alone empties the tracker without releases, resets the
@@ -86,7 +86,7 @@ named by their plusargs.
      - high
      - Settings cross to the core one register at a time. A new seed takes
        effect only through a flush with the valid sweep.
-     - ``+test=seed_and_ring_reset``
+     - ``+test=seed_ring_reset``
      - open
    * - R7
      - A parity error in one way turns every lookup of the set into a miss,
@@ -103,7 +103,7 @@ named by their plusargs.
      - high
      - An unpin that matches no acknowledged entry with a count above 0 is
        dropped and counted. The head check compares contexts.
-     - ``+test=stray_unpins``
+     - ``+test=stray_updates``
      - open
    * - R9
      - The first die (475 x 237 um) does not hold the stated partitions, spine
@@ -168,9 +168,14 @@ named by their plusargs.
      - Idle pinned entries count as taken, so the later tracker threshold would
        send new contexts unpinned while entries could be reused.
      - medium
-     - An entry is free when it is empty or at count 0. An entry at count 0 is
-       reused, release first, before an empty one.
-     - ``+test=new_contexts``
+     - An entry is free when it is empty or at count 0. An empty entry is
+       taken first, and an entry at count 0 is reused, release first, once all
+       48 are in use. Reusing count-0 entries ahead of empty ones was tried
+       first and made each new context release an idle one (711 pins for 48
+       contexts in ``+test=update_split``), which defeats the lazy release. The
+       threshold change will take an empty entry only while at least the
+       threshold number of entries are empty.
+     - ``+test=new_contexts``, ``+test=latency``
      - open
    * - C4
      - After a core reset alone, old unpins and old cache locks corrupt the new
@@ -186,4 +191,41 @@ named by their plusargs.
      - The ring sends all settings again after every core reset, and intake
        waits for them.
      - ``+test=core_reset``
+     - open
+   * - C6
+     - The seed does not change which keys collide. The CRC is linear in its
+       start value, so under any seed every key's bank and set move by the
+       same XOR constant, and a group of flows that collides in one set
+       collides under every seed.
+     - medium
+     - None yet. A seed-dependent step after the CRC, such as a multiplication
+       by the seed in GF(2^32), is planned for the last RTL change before
+       freeze, together with the model and the generated cases.
+     - found while writing ``+test=core_reset``, which can't tell seeds apart
+       by collisions
+     - open
+   * - C7
+     - A ``SEED`` written after a ring reset was lost while the core still held
+       a setting from before the reset. The settings sink acknowledged the old
+       word, and the reset source took that as the acknowledge of its new one.
+     - high
+     - The sink delivers a word whose request fell before it was taken, and
+       does not acknowledge it.
+     - ``+test=seed_ring_reset`` (phase 3)
+     - open
+   * - C8
+     - The pin latency measured 12 cycles against the plan's 11, so a pin that
+       follows a release took 13.
+     - medium
+     - A response for the slot that the in-order stage waits for goes straight
+       to the tracker input when its bank queue is empty.
+     - ``+test=latency``
+     - open
+   * - C9
+     - With the tracker stalled, intake stops once a bank's lookup credits run
+       out, about 14 headers after the stall, not when the window is full.
+     - low
+     - The interface states it. Responses wait in the top's queues, which the
+       credits cover.
+     - ``+test=tracker_full``
      - open

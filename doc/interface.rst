@@ -407,11 +407,12 @@ Where requests meet
    * - two inserts to one set
      - Both take effect, one after the other, so they never pick the same way.
    * - insert to a full set
-     - The least recently used way is replaced. While lookups and inserts of
-       the set reach the bank at least 16 cycles apart, with no other traffic
-       to that bank in between, recency follows the order in which the engine
-       accepted them. Under load the order inside the bank decides, so a bench
-       may then only expect the key just inserted to hit.
+     - The least recently used way is replaced. Recency is kept for each set.
+       While the lookups and inserts of a set reach the bank at least 16
+       cycles apart, and no insert of that bank waits behind lookups, recency
+       follows the order in which the engine accepted them. Under load the
+       order inside the bank decides, so a bench may then only expect the key
+       just inserted to hit.
    * - hit and unpin of one context in one cycle
      - Both take effect. The count is unchanged.
    * - hit on a new context and unpin that frees an entry
@@ -509,8 +510,8 @@ The settings (``SEED`` and ``CONTROL``) cross to the core one register at a time
 after each ring write, through a request and acknowledge handshake. The status
 registers (3 to 5) are copies of core counters and states that the core sends
 back the same way, one after another, without pause. A setting reaches the core
-within 1 us of the frame that writes it, and each status register is at most
-1 us old when read.
+within 1 us of the frame that writes it, unless a flush that waits for its
+drain holds it, and each status register is at most 1 us old when read.
 
 Seed change and flush
 ~~~~~~~~~~~~~~~~~~~~~
