@@ -8,9 +8,14 @@ export TMPDIR ?= /tmp
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 MODELS := tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
 
-.PHONY: all ci lint bench mutants coverage model formal cases floorplan-checks early signoff handoff clean
+.PHONY: all ci ci-function lint bench mutants coverage model formal formal-full cases clean
 
 all: ci
+
+JOBS ?= 4
+
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh
 
 # FUNCTION
 
@@ -24,10 +29,13 @@ bench:
 	signoff run signoff/visor_fcp.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run signoff/visor_fcp.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+	signoff run signoff/visor_fcp.toml --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/signoff/mutants
 
 coverage:
-	signoff run signoff/visor_fcp.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/coverage
+	signoff run signoff/visor_fcp.toml --only lock,design,bench,coverage -j $(JOBS) --out $(BUILD)/signoff/coverage
+
+ci-function:
+	signoff run signoff/visor_fcp.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD)/signoff/ci
 
 cases:
 	python3 model/generate_cases.py --check
@@ -36,7 +44,10 @@ model:
 	python3 model/fcp_model.py --self-test
 
 formal:
-	sby -f -d $(BUILD)/formal/pin_tracker formal/pin_tracker.sby
+	sby -f -d $(BUILD)/formal/pin_tracker formal/pin_tracker.sby prove
+
+formal-full:
+	sby -f -d $(BUILD)/formal/pin_tracker_full formal/pin_tracker.sby full
 
 # IMPLEMENTATION
 

@@ -162,7 +162,9 @@ The top registers each bank's ``rsp_*`` into that bank's response FIFO of
 eight entries {hit, context, slot, parity error}. A table of 128 x 2 bits,
 written at the broadcast, holds the bank of each slot. The in-order stage
 follows the slots in arrival order, reads the bank of the next one and pops
-that bank's FIFO once its head carries the slot. Banks may return one response
+that bank's FIFO once its head carries the slot. A response for the slot that
+the stage waits for goes straight to the tracker input when its FIFO is empty,
+which keeps the pin latency at 11 cycles. Banks may return one response
 each per cycle, since an insert can delay a lookup, while the in-order stage
 handles one slot per cycle. It stalls when the tracker stalls or when the
 request queue of the cache channel lacks room for two requests.
@@ -184,11 +186,17 @@ and "Where requests meet").
 
 Release is lazy. An entry whose count falls to 0 stays pinned and can still be
 matched, so a flow that returns soon costs no request. An entry is free when it
-is empty or at count 0. A new context takes the lowest-numbered entry at count
-0 first, and only then the lowest-numbered empty entry. Taking an entry at
-count 0 sends a release of its old context and then the pin of the new one, on
-consecutive requests. With no free entry the in-order stage stalls until an
-unpin brings a count to 0.
+is empty or at count 0. A new context takes the lowest-numbered empty entry
+while there is one, and only when all 48 entries are in use the lowest-numbered
+entry at count 0. Taking an entry at count 0 sends a release of its old context
+and then the pin of the new one, on consecutive requests. With no free entry
+the in-order stage stalls until an unpin brings a count to 0.
+
+We first reused entries at count 0 ahead of empty ones, so that the later
+tracker threshold would see idle entries as free. In the bench that made every
+new context release an idle one, and 48 contexts cost 711 pins in one run,
+which defeats the lazy release. The threshold change will instead take an empty
+entry only while at least the threshold number of entries are empty.
 
 The count is 8 bits. Processing may hold many pinned descriptors of one flow,
 and a count that wrapped would release a context still in use. A hit that

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+half=$(( threads / 2 > 0 ? threads / 2 : 1 ))
+logs=build/ci
+mkdir -p "$logs"
+rm -f "$logs"/*.status
+
+# One step: a make target, its log and its verdict
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    if "$@" >"$logs/$name.log" 2>&1; then
+        echo "PASS $name ($(( SECONDS - started )) s)" | tee "$logs/$name.status"
+    else
+        echo "FAIL $name ($(( SECONDS - started )) s), see $logs/$name.log" | tee "$logs/$name.status"
+        tail -20 "$logs/$name.log"
+    fi
+}
+
+# FUNCTION LANE
+function_lane() {
+    step lock signoff lock
+    step lint make lint
+    step model make model
+    step cases make cases
+    step formal make formal
+    step bench-mutants-coverage make ci-function JOBS=$half
+}
+
+# FLOW LANE
+# The partition through placement, its checks, then the top's floorplan on
+# the abstract of the placed partition.
+flow_lane() {
+    step bank-place make bank-place THREADS=$half
+    step bank-floorplan-check make bank-floorplan-check THREADS=$half
+    step bank-floorplan-check-case make bank-floorplan-check-case THREADS=$half
+    step bank-early make bank-early THREADS=$half
+    step top-floorplan make top-trial-floorplan THREADS=$half
+    step top-floorplan-check make top-trial-check THREADS=$half
+    step top-early make top-trial-early THREADS=$half
+}
+
+function_lane &
+flow_lane &
+wait
+
+passed=$(grep -l '^PASS' "$logs"/*.status | wc -l)
+failed=$(grep -l '^FAIL' "$logs"/*.status | wc -l)
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
