@@ -29,6 +29,7 @@
       "rtl/fcp_regfile_128x64.sv",
       "rtl/fcp_intake.sv",
       "rtl/fcp_hash.sv",
+      "rtl/fcp_update_split.sv",
       "rtl/fcp_broadcast.sv",
       "rtl/fcp_handshake_source.sv",
       "rtl/fcp_handshake_sink.sv",
@@ -41,6 +42,7 @@
       "rtl/fcp_cache_channel.sv",
       "rtl/fcp_pin_tracker.sv",
       "rtl/fcp_in_order.sv",
+      "rtl/fcp_window.sv",
       "rtl/fcp_order.sv",
       "rtl/visor_fcp.sv",
       "tb/visor_fcp_tb.sv"
@@ -53,7 +55,17 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=tracker_full",
+      "+test=new_contexts",
+      "+test=inserts",
+      "+test=update_split",
+      "+test=core_reset",
+      "+test=seed_ring_reset",
+      "+test=parity",
+      "+test=stray_updates",
+      "+test=count_limit",
+      "+test=ring"
     ]
   },
   "spec": "doc/interface.rst",

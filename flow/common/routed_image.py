@@ -27,7 +27,7 @@ layout.read(args.gds)
 top = layout.top_cell()
 
 # The memories are black boxes in the GDS, so their outlines come from the
-# database.
+# database. They are drawn last, as frames.
 memories = layout.layer(*memory_layer)
 with open(args.boxes) as boxes:
     for line in boxes:
@@ -39,13 +39,16 @@ with open(args.boxes) as boxes:
 view = lay.LayoutView()
 view.show_layout(layout, False)
 view.clear_layers()
-for (number, datatype), colour in [(memory_layer, 0xb0b0b0)] + list(metals.items()):
+for (number, datatype), colour in list(metals.items()) + [(memory_layer, 0x202020)]:
     node = lay.LayerPropertiesNode()
     node.source = f"{number}/{datatype}@1"
     node.fill_color = colour
     node.frame_color = colour
-    node.dither_pattern = 0 if (number, datatype) == memory_layer else 1
+    node.width = 2 if (number, datatype) == memory_layer else 0
+    node.dither_pattern = 1 if (number, datatype) == memory_layer else 0
+    node.transparent = (number, datatype) != memory_layer
     view.insert_layer(view.end_layers(), node)
+view.set_config("text-visible", "false")
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.max_hier()

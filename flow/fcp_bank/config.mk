@@ -48,7 +48,11 @@ export PDN_TCL = $(BANK_FLOW)/pdn.tcl
 export PLACE_DENSITY ?= 0.60
 export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(BANK_FLOW)/place_repair.tcl
-export SETUP_SLACK_MARGIN = 0
+# Repairs aim 15 ps and 10% of slew past the limits. The detailed route
+# took 8 ps of setup from the global route and pushed four pins of the
+# lookup queue's select tree 2% over the slew limit.
+export SETUP_SLACK_MARGIN = 15
+export SLEW_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
