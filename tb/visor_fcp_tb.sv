@@ -152,6 +152,16 @@ module visor_fcp_tb;
     forever #4.0 ring_clk = ~ring_clk;
   end
 
+  // Both resets start high and fall before the first edge of either clock, so
+  // that the asynchronous assertion acts on any state the registers start in.
+  initial begin
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #0.1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+  end
+
   // DUT
   logic test_mode;
   logic scan_en;
@@ -1380,8 +1390,6 @@ module visor_fcp_tb;
   initial begin
     string keys_file;
     string commands_file;
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -1397,6 +1405,17 @@ module visor_fcp_tb;
     ring_in_data = '0;
     cycle = 0;
     ring_cycle = 0;
+    reset_edges = 0;
+    ring_reset_edges = 0;
+    ring_edges_since_release = 0;
+    ring_byte = 0;
+    ring_received = '0;
+    watch_control = 1'b0;
+    watch_start = 0;
+    watch_unpins = 0;
+    watch_low = 0;
+    release_cycle = 0;
+    dsc_last = '0;
     last_progress = 0;
     errors = 0;
     phase = 0;
