@@ -56,3 +56,28 @@ include flow/visor_fcp.mk
 
 clean:
 	rm -rf $(BUILD)/*
+
+# FOUR-STATE RESET CHECK
+
+XCHECK_FLAGS := -g2012 -gsupported-assertions
+XCHECK_BENCH := tests/xcheck/visor_fcp_xcheck.sv
+XCHECK_FAULT := $(BUILD)/xcheck/fault
+
+.PHONY: xcheck xcheck-fault
+
+xcheck:
+	mkdir -p $(BUILD)/xcheck
+	iverilog $(XCHECK_FLAGS) -s visor_fcp_xcheck -o $(BUILD)/xcheck/visor_fcp_xcheck.vvp $(KIT_SEQUENTIAL) $(MODELS) $(RTL_FILES) $(XCHECK_BENCH)
+	vvp -n $(BUILD)/xcheck/visor_fcp_xcheck.vvp | tee $(BUILD)/xcheck/xcheck.log
+	grep -q '^XCHECK PASS' $(BUILD)/xcheck/xcheck.log
+
+# The fault run passes only when the bench reports the missing reset.
+xcheck-fault:
+	rm -rf $(XCHECK_FAULT)
+	mkdir -p $(XCHECK_FAULT)
+	cp -r rtl $(XCHECK_FAULT)/rtl
+	patch -p1 -d $(XCHECK_FAULT) < tests/faults/xcheck_no_reset.patch
+	iverilog $(XCHECK_FLAGS) -s visor_fcp_xcheck -o $(XCHECK_FAULT)/visor_fcp_xcheck.vvp $(KIT_SEQUENTIAL) $(MODELS) $(addprefix $(XCHECK_FAULT)/,$(RTL_FILES)) $(XCHECK_BENCH)
+	! vvp -n $(XCHECK_FAULT)/visor_fcp_xcheck.vvp > $(XCHECK_FAULT)/xcheck.log
+	grep '^XCHECK FAIL' $(XCHECK_FAULT)/xcheck.log
+	@echo "xcheck-fault: the check failed on the missing reset, as it should"

@@ -46,17 +46,33 @@ set_output_delay {*}$outside -max 4000 $ring_outputs
 set_output_delay {*}$outside -min 0 $ring_outputs
 
 # SCAN PORTS
-# A chain stays in one clock domain, and the tester shifts both clocks from one source, so each scan port takes a delay
-# against both clocks.
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-foreach clock {clk ring_clk} {
-    set outside [at_mean_arrival $clock]
-    set_input_delay {*}$outside -max 4000 -add_delay $scan_inputs
-    set_input_delay {*}$outside -min 0 -add_delay $scan_inputs
-    set_output_delay {*}$outside -max 4000 -add_delay $scan_outputs
-    set_output_delay {*}$outside -min 0 -add_delay $scan_outputs
+# Each chain shifts the flops of one clock. Top chain 15 holds the ring_clk
+# flops, and every other chain, the partitions' too, holds clk flops, so each
+# scan port takes its delay against its own chain's clock.
+set ring_scan_inputs [get_ports {scan_in[15]}]
+set ring_scan_outputs [get_ports {scan_out[15]}]
+set core_scan_input_names {}
+set core_scan_output_names {}
+for {set bit 0} {$bit < 48} {incr bit} {
+    if {$bit != 15} {
+        lappend core_scan_input_names "scan_in\[$bit\]"
+        lappend core_scan_output_names "scan_out\[$bit\]"
+    }
 }
+set core_scan_inputs [get_ports $core_scan_input_names]
+set core_scan_outputs [get_ports $core_scan_output_names]
+
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 4000 $core_scan_inputs
+set_input_delay {*}$outside -min 0 $core_scan_inputs
+set_output_delay {*}$outside -max 4000 $core_scan_outputs
+set_output_delay {*}$outside -min 0 $core_scan_outputs
+
+set outside [at_mean_arrival ring_clk]
+set_input_delay {*}$outside -max 4000 $ring_scan_inputs
+set_input_delay {*}$outside -min 0 $ring_scan_inputs
+set_output_delay {*}$outside -max 4000 $ring_scan_outputs
+set_output_delay {*}$outside -min 0 $ring_scan_outputs
 
 # RESETS
 # Both resets are asserted asynchronously and reach only their two-flop synchronisers. One core period bounds the wire to them.

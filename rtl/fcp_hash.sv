@@ -25,12 +25,11 @@ module fcp_hash #(
 
   // Bit k of row j is 1 when CRC bit j depends on key bit k (k < 320) or on
   // seed bit k - 320. The CRC is linear in both, so each output bit is an XOR.
-  function automatic logic [HASH_BITS-1:0][KEY_BITS+31:0] dependence();
+  function automatic logic [HASH_BITS*(KEY_BITS+32)-1:0] dependence();
     logic [31:0][KEY_BITS+31:0] state;
     logic [KEY_BITS+31:0]       feedback;
     for (int j = 0; j < 32; j++) begin
-      state[j] = '0;
-      state[j][KEY_BITS + j] = 1'b1;
+      state[j] = (KEY_BITS + 32)'(1) << (KEY_BITS + j);
     end
     for (int i = KEY_BITS - 1; i >= 0; i--) begin
       feedback = state[31];
@@ -41,13 +40,14 @@ module fcp_hash #(
       state[0] = POLYNOMIAL[0] ? feedback : '0;
     end
     for (int j = 0; j < HASH_BITS; j++) begin
-      dependence[j] = state[j];
+      dependence[j * (KEY_BITS + 32) +: KEY_BITS + 32] = state[j];
     end
   endfunction
 
-  localparam logic [HASH_BITS-1:0][KEY_BITS+31:0] DEPENDENCE = dependence();
+  localparam logic [HASH_BITS*(KEY_BITS+32)-1:0] DEPENDENCE = dependence();
 
   // STAGE 1 PARTIAL SUMS OF KEY CHUNKS AND SEED
+  logic [HASH_BITS-1:0]             chunk_bits;
   logic [CHUNKS-1:0][HASH_BITS-1:0] chunk_sum;
   logic [HASH_BITS-1:0]             seed_sum;
   logic [CHUNKS-1:0][HASH_BITS-1:0] stage1_chunk_sum;
@@ -56,11 +56,14 @@ module fcp_hash #(
   logic [PAYLOAD_BITS-1:0]          stage1_payload;
 
   always_comb begin
-    for (int j = 0; j < HASH_BITS; j++) begin
-      for (int c = 0; c < CHUNKS; c++) begin
-        chunk_sum[c][j] = ^(in_key[c * CHUNK_BITS +: CHUNK_BITS] & DEPENDENCE[j][c * CHUNK_BITS +: CHUNK_BITS]);
+    for (int c = 0; c < CHUNKS; c++) begin
+      for (int j = 0; j < HASH_BITS; j++) begin
+        chunk_bits[j] = ^(in_key[c * CHUNK_BITS +: CHUNK_BITS] & DEPENDENCE[j * (KEY_BITS + 32) + c * CHUNK_BITS +: CHUNK_BITS]);
       end
-      seed_sum[j] = ^(seed & DEPENDENCE[j][KEY_BITS +: 32]);
+      chunk_sum[c] = chunk_bits;
+    end
+    for (int j = 0; j < HASH_BITS; j++) begin
+      seed_sum[j] = ^(seed & DEPENDENCE[j * (KEY_BITS + 32) + KEY_BITS +: 32]);
     end
   end
 

@@ -24,7 +24,7 @@ module fcp_ring (
   localparam int CONTROL       = 2;
   localparam int PARITY_ERRORS = 3;
 
-  localparam logic [NODES-1:0][31:0] RESET_VALUES = {
+  localparam logic [NODES*32-1:0] RESET_VALUES = {
     32'h0000_0000,   // STATE
     32'h0000_0000,   // DROPPED
     32'h0000_0000,   // PARITY_ERRORS
@@ -34,7 +34,7 @@ module fcp_ring (
   };
 
   // CONTROL.PARITY_INJECT is a pulse and is not stored, so it reads 0.
-  localparam logic [NODES-1:0][31:0] WRITE_MASKS = {
+  localparam logic [NODES*32-1:0] WRITE_MASKS = {
     32'h0000_0000,
     32'h0000_0000,
     32'h0000_0000,
@@ -43,7 +43,7 @@ module fcp_ring (
     32'h0000_0000
   };
 
-  localparam logic [NODES-1:0][31:0] LOAD_MASKS = {
+  localparam logic [NODES*32-1:0] LOAD_MASKS = {
     32'h0000_3F03,
     32'hFFFF_FFFF,
     32'h0000_FFFF,
@@ -67,9 +67,9 @@ module fcp_ring (
     assign node_load[node] = status_load && 32'(status_select) + PARITY_ERRORS == node;
 
     fcp_ring_node #(
-      .RESET_VALUE (RESET_VALUES[node]),
-      .WRITE_MASK  (WRITE_MASKS[node]),
-      .LOAD_MASK   (LOAD_MASKS[node])
+      .RESET_VALUE (RESET_VALUES[node * 32 +: 32]),
+      .WRITE_MASK  (WRITE_MASKS[node * 32 +: 32]),
+      .LOAD_MASK   (LOAD_MASKS[node * 32 +: 32])
     ) u_node (
       .ring_clk     (ring_clk),
       .reset        (reset),

@@ -16,6 +16,8 @@ NORTH_LAYERS = {"M3", "M5", "M7"}
 WEST_PREFIXES = ("clk", "rst_n", "ring_", "test_mode", "scan_")
 EAST_PREFIXES = ("ccr_", "cca_")
 TOP_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
+TOP_CHAINS = 16
+CHAIN_MAX_FLOPS = 800
 
 
 # FACTS FROM THE DATABASE
@@ -70,7 +72,71 @@ def read_facts(path):
     facts["pitch"] = {}
     for name in NORTH_LAYERS:
         facts["pitch"][name] = tech.findLayer(name).getPitchX() / um
+    facts["scan_flops"] = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH"))
+    facts["chains"] = read_chains(block)
     return facts
+
+
+# SCAN CHAINS
+def next_in_chain(net, output_name):
+    """The scan input or scan output that a net reaches, past buffers and inverters."""
+    queue = [net]
+    visited = set()
+    while queue:
+        net = queue.pop(0)
+        if net is None or net.getName() in visited:
+            continue
+        visited.add(net.getName())
+        if any(bterm.getName() == output_name for bterm in net.getBTerms()):
+            return "output"
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "SI":
+                return inst
+            if inst.getMaster().getName().startswith(("BUF", "HB", "INV")):
+                queue.append(inst.findITerm("Y").getNet())
+    return None
+
+
+def clock_port(inst):
+    net = inst.findITerm("CLK").getNet()
+    while net is not None:
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None:
+            return None
+        source = driver.getInst().findITerm("CLK") or driver.getInst().findITerm("A")
+        net = source.getNet() if source else None
+    return None
+
+
+def read_chains(block):
+    """Each top chain from scan_in[i] to scan_out[i], or None where no stitched chain starts."""
+    chains = {}
+    for chain in range(TOP_CHAINS):
+        bterm = block.findBTerm(f"scan_in[{chain}]")
+        net = bterm.getNet() if bterm else None
+        flops = []
+        seen = set()
+        found = next_in_chain(net, f"scan_out[{chain}]") if net else None
+        while found is not None and not isinstance(found, str) and found.getName() not in seen:
+            seen.add(found.getName())
+            flops.append(found)
+            output = found.findITerm("QN").getNet()
+            found = next_in_chain(output, f"scan_out[{chain}]") if output else None
+        if not flops:
+            chains[str(chain)] = None
+            continue
+        chains[str(chain)] = {
+            "flops": len(flops),
+            "clocks": sorted({str(clock_port(inst)) for inst in flops}),
+            "last": flops[-1].getName(),
+            "reaches_output": found == "output",
+        }
+    return chains
 
 
 # RULES
@@ -162,6 +228,31 @@ def judge(facts):
         for (left, left_name), (right, right_name) in zip(pins, pins[1:]):
             if right - left < 2 * pitch - 0.001:
                 failures.append(f"pins {left_name} and {right_name} on {layer} are closer than two tracks")
+
+    # Scan chains, once stitched
+    chains = facts.get("chains") or {}
+    if not any(chains.values()):
+        notes.append("scan chains are not stitched yet, so they are not judged")
+    else:
+        stitched = 0
+        for chain, found in sorted(chains.items(), key=lambda item: int(item[0])):
+            if found is None:
+                failures.append(f"scan_in[{chain}] starts no chain")
+                continue
+            stitched += found["flops"]
+            if not found["reaches_output"]:
+                failures.append(f"chain {chain} does not reach scan_out[{chain}]")
+            if found["flops"] > CHAIN_MAX_FLOPS:
+                failures.append(f"chain {chain} holds {found['flops']} flops, over {CHAIN_MAX_FLOPS}")
+            if len(found["clocks"]) != 1:
+                failures.append(f"chain {chain} mixes the clocks {' and '.join(found['clocks'])}")
+            elif found["clocks"][0] not in ("clk", "ring_clk"):
+                failures.append(f"chain {chain} is clocked by {found['clocks'][0]}, neither clk nor ring_clk")
+            if ".first_stage" in found["last"]:
+                failures.append(f"chain {chain} ends on the synchronizer stage {found['last']}")
+        notes.append(f"{len(chains)} chains hold {stitched} of {facts['scan_flops']} scan flops")
+        if stitched != facts["scan_flops"]:
+            failures.append(f"the chains hold {stitched} scan flops, the top has {facts['scan_flops']}")
 
     # Utilization of the top over its own region
     partition_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes.values())

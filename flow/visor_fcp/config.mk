@@ -24,6 +24,7 @@ export WINDOW_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export VERILOG_FILES = $(addprefix $(TOP_HOME)/,$(shell python3 $(TOP_FLOW)/top_sources.py $(TOP_HOME)))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(TOP_HOME)/constraints/visor_fcp_func.sdc
+export TOP_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
 export ADDITIONAL_LEFS = $(BANK_LEF) $(WINDOW_LEF)
@@ -47,9 +48,11 @@ export LAYER_PARASITICS_FILE = $(TOP_COMMON)/parasitics.tcl
 # FLOORPLAN
 # The die is derived from the partition's outline in the floorplan hook, and
 # the channel makes it 2:1. The north pins need a 32 um spine at two-track
-# pitch, but the top's measured cells need 40 um to stay under 48%: at 32 um
-# the placed top reached 64% and missed setup by 152 ps.
-export TOP_SPINE_WIDTH ?= 40.0
+# pitch, but the top's measured cells need about 43.6 um to stay under 48%
+# with scan: at 32 um the placed top reached 64% and missed setup by 152 ps,
+# and at 42.56 um it reached 49.2% once scan was in. The 12 um channel limit
+# caps the spine near 44 um.
+export TOP_SPINE_WIDTH ?= 43.5
 export TOP_CHANNEL_LIMIT = 12.0
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/io.tcl
@@ -58,13 +61,14 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
 
 # PLACEMENT
 export PLACE_DENSITY ?= 0.72
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
-export TOP_SDC = $(SDC_FILE)
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1

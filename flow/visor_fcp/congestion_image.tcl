@@ -1,5 +1,5 @@
 set block [ord::get_db_block]
-set resolution [expr {[ord::dbu_to_microns [[$block getBBox] getDY]] / 450.0}]
+set resolution [expr {[ord::dbu_to_microns [[$block getBBox] getDY]] / 320.0}]
 
 gui::fit
 gui::set_display_controls "*" visible false
