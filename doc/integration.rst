@@ -135,7 +135,9 @@ the context cache lies east of it and the clock, ring and test signals come
 from the west.
 
 For scan test ``test_mode`` is 1, both resets are held high during shift, and
-the 40 chains on ``scan_in`` and ``scan_out`` hold at most 800 flops each.
+the 48 chains on ``scan_in`` and ``scan_out`` hold at most 800 flops each.
+Bits 14:0 are chains of the ``clk`` domain at the top level, bit 15 the
+top's ``ring_clk`` chain, and bits 8n+23:8n+16 the chains of ``u_bankn``.
 
 Power
 -----
@@ -147,21 +149,29 @@ drop, 2.4% at its top level and 0.6% in each partition, counts from those
 connection points. The partitions are fed inside the block, over their M6
 pins. The supply nets are ``VDD`` and ``VSS``.
 
+The sign-off of the top assumes a connection on every fourth M7 strap of each
+net, 43.2 um apart, at six heights 43.2 um apart starting 21.6 um above the
+south edge, which gives 72 points a net. The points are listed in the top's
+sign-off configuration. A chip grid with fewer or farther points must be
+checked again.
+
 Hand-off views
 --------------
 
 Every view is built by make from a checkout, for the base revision and for
 each revision with a functional change.
 
-=========  ==================================================  =================
-view       contents                                            make target
-=========  ==================================================  =================
-GDS        layout of the whole block                           ``make gds``
-LEF        abstract with pins, obstructions and supply pins    ``make lef``
-Liberty    timing model, one file per corner (SS and FF)       ``make lib``
-netlist    Verilog netlist after routing                       ``make netlist``
-SPEF       parasitics, one file per corner                     ``make spef``
-SDC        constraints at the boundary, one file per mode      ``make sdc``
-=========  ==================================================  =================
+=========  ==================================================
+view       contents
+=========  ==================================================
+GDS        layout of the whole block
+LEF        abstract with pins, obstructions and supply pins
+Liberty    timing model, one file per corner (SS, TT and FF)
+netlist    Verilog netlist after routing
+SPEF       parasitics of the routed layout
+SDC        constraints at the boundary, one file per mode
+=========  ==================================================
 
-``make views`` builds all of them, together with the pin-order record.
+For the partition ``make bank-views`` builds all of them into
+``build/fcp_bank/views/``. The same set for the top, with the pin-order
+record, follows once the top is routed.

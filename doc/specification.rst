@@ -471,12 +471,12 @@ Scan
 Every flop outside the reset synchronizers is a scan flop on a chain of at
 most 800 flops. A chain stays inside one level and one clock domain, so no
 lockup latches are needed. Each partition brings its eight chains out as
-ports, and the top joins them straight to its own scan ports. The top's eight
-chains on bits 7:0 are divided between the core and ring domains. The
-numbering is in the interface note (section "Top-level ports").
+ports, and the top joins them straight to its own scan ports. The numbering
+is in the interface note (section "Top-level ports").
 
-Eight chains hold at most 6,400 flops in each level, and trial synthesis
-checks the flop count of both levels against this. During shift both clocks
+Eight chains hold the partition's 5,157 flops in chains of at most 645. The
+top has 8,380 flops, more than eight chains can hold, so it has fifteen chains
+in the ``clk`` domain and one in the ``ring_clk`` domain on bits 15:0. During shift both clocks
 run at 10 ns, ``test_mode`` is 1 and both resets are held high. The flops of
 the reset synchronizers have an asynchronous clear and no scan form in the
 kit, so they stay off the chains, and no chain ends on the first stage of a
@@ -495,23 +495,31 @@ second change will be a new ring node, compared against the free entries
 Sizes
 -----
 
-All figures are estimates from the plan and the derivation above. The trial
-synthesis column is filled in once that run has been made.
+The estimates come from the plan and the derivation above. The measured
+column names the run of ``runs/runs.rst`` that gave each figure. Figures that
+rest on the memories' typical-only views are estimates too.
 
-==================================  ==================  ===============
-item                                estimate            trial synthesis
-==================================  ==================  ===============
-partition instances                 24,000              not run
-partition cells after synthesis     3,650 um2           not run
-partition cells routed              4,830 um2           not run
-partition macros                    6, 8,427 um2        fixed
-partition core at 46%               28,800 um2          not run
-partition outline                   235 x 122.6 um      not run
-top instances                       18,000              not run
-top cells after synthesis           2,840 um2           not run
-top cells routed                    3,600 um2           not run
-top macros                          3, 843 um2          fixed
-die                                 502 x 251 um        not run
-top region (spine and channel)      10,860 um2          not run
-top utilization                     41%                 not run
-==================================  ==================  ===============
+==================================  ==================  ============================
+item                                estimate            measured
+==================================  ==================  ============================
+partition cells after synthesis     3,650 um2           3,400 um2, 25,264 cells (1)
+partition instances                 24,000              29,603 placed and routed (3b)
+partition cells routed              4,830 um2           4,136 um2 (3b)
+partition macros                    6, 8,427 um2        6, 8,427 um2
+partition core                      28,800 um2 at 46%   28,322 um2, 44.7% (3b)
+partition outline                   235 x 122.6 um      236.3 x 123.15 um
+top instances                       18,000              51,766 placed with scan (4d)
+top cells after placement           3,600 um2           7,170 um2 (4d)
+top macros                          3, 843 um2          3, 843 um2
+spine and channel                   32 and 6 um         42.56 and 11.21 um (4d)
+die                                 502 x 251 um        515.2 x 257.6 um (4d)
+top utilization                     41%                 49.2% (4d)
+==================================  ==================  ============================
+
+The top is far above its estimate. The pin tracker alone takes about 14,000
+cells, since each of its 48 entries matches a hit, an acknowledge and an
+unpin in one cycle, and the two hash units, the insert queue and the broadcast
+registers take 3,000 to 4,500 each. The spine was therefore widened from the
+32 um that the pins need to what the top's cells need, and it now defaults to
+43.5 um with a channel of 11.82 um, still within 12 um. At the plan's spine
+the placed top reached 64% and missed setup by 152 ps.
