@@ -17,8 +17,8 @@ Cases C1 to C5 were found later by reading the plan against the interface
 note. No run was made for them. Their fixes are part of the design described
 in *Visor-FCP specification* and *Visor-FCP interface*.
 
-Every row stays open until the run that covers it has passed. Bench runs are
-named by their plusargs.
+A row is closed once the run that covers it has passed. Bench runs are named
+by their plusargs, and runs of the flow by their number in ``runs/runs.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ named by their plusargs.
        pipeline and response FIFO) and two for inserts (insert queue, returned
        by the bank). Broadcast and intake stall at zero credit.
      - ``+test=tracker_full``
-     - open
+     - closed, passes
    * - R2
      - With mostly new contexts every header costs a pin and later a release,
        two requests on a port that carries one per cycle, so intake falls to
@@ -51,7 +51,7 @@ named by their plusargs.
        start a new pin, and the workload states its own share.
      - ``+test=workload`` (``bench_lookup_mlps`` with its new-pin share),
        ``+test=new_contexts``
-     - open
+     - closed, 1,062.2 M lookups/s at 8.4% new pins
    * - R3
      - Two inserts to one set on consecutive cycles both see the same invalid
        way, and the second overwrites the first. A duplicate insert can land in
@@ -60,7 +60,7 @@ named by their plusargs.
      - One insert in flight per bank, with its read, compare and write kept
        together.
      - ``+test=inserts``
-     - open
+     - closed, passes
    * - R4
      - An insert waiting for a busy bank holds ``upd_ready`` low and blocks
        every unpin behind it, so the tracker fills and intake stops.
@@ -68,7 +68,7 @@ named by their plusargs.
      - The update stream is split by operation into an insert queue and an
        unpin queue right after the input register.
      - ``+test=update_split``
-     - open
+     - closed, passes
    * - R5
      - A core reset alone empties the tracker without releases, resets the
        credit count while credits are in flight and drops acknowledges, so a
@@ -79,7 +79,7 @@ named by their plusargs.
        credits restart as in C1.
      - ``+test=core_reset`` (mid-traffic with pins outstanding, and a header
        in the first cycle after reset)
-     - open
+     - closed, passes
    * - R6
      - A seed change in traffic, or a ring reset followed by any write, leaves
        entries stored under the old seed that hit again with stale contexts.
@@ -87,7 +87,7 @@ named by their plusargs.
      - Settings cross to the core one register at a time. A new seed takes
        effect only through a flush with the valid sweep.
      - ``+test=seed_ring_reset``
-     - open
+     - closed, passes
    * - R7
      - A parity error in one way turns every lookup of the set into a miss,
        and the bad way is never replaced.
@@ -95,7 +95,7 @@ named by their plusargs.
      - Parity for each way. A failing way drops out of the compare and counts
        as invalid for inserts. A ring register injects an error.
      - ``+test=parity``
-     - open
+     - closed, passes
    * - R8
      - A duplicate or stray unpin frees an entry that a window slot still
        points to, so a descriptor is released as pinned on another context's
@@ -104,7 +104,7 @@ named by their plusargs.
      - An unpin that matches no acknowledged entry with a count above 0 is
        dropped and counted. The head check compares contexts.
      - ``+test=stray_updates``
-     - open
+     - closed, passes
    * - R9
      - The first die (475 x 237 um) does not hold the stated partitions, spine
        and channel, and the top's share was taken from the die less the
@@ -113,7 +113,7 @@ named by their plusargs.
      - The die is derived from the partition outline, the spine width and the
        channel width.
      - floorplan check in CI
-     - open
+     - closed, the floorplan checks pass in CI
    * - R10
      - About 416 and 391 wires turn in the two halves of a 12 um channel, which
        has about 328 usable tracks.
@@ -122,7 +122,7 @@ named by their plusargs.
        M7, with the buses down the spine. The channel, about 6 um, carries only
        west-edge and east-edge signals.
      - global-route overflow map of the top
-     - open
+     - open, overflow 25 at placement (run 4d), routing not run
    * - R11
      - At about 1.8 W/mm2 the top's share of 1.5% of the drop is below what a
        fuller grid reached, while the partitions need far less. Ungated memory
@@ -131,14 +131,14 @@ named by their plusargs.
      - 0.6% for each partition and 2.4% for the top, memory clocks gated by
        access, feed points stated in the integration notes.
      - IR-drop sign-off runs of both levels
-     - open
+     - open, partition VSS 0.633% (run 3b), top not run
    * - R12
      - The partitions were sized at exactly 46% before scan, the clock tree,
        repair and the hold buffers on memory inputs, which add 2 to 5 points.
      - medium
      - Both levels are sized for their routed cell area.
      - utilization script on the routed partition
-     - open
+     - closed, 44.7% routed (run 3b)
    * - R13
      - With the spine set by the 948 north pins, the top lands near 42%, below
        its 48%.
@@ -146,7 +146,7 @@ named by their plusargs.
      - None yet. Trial placement and the measured area set the spine, and a
        shortfall that remains is listed with its cause.
      - utilization script on the placed top
-     - open
+     - open, now 49.2% above 48% with scan (run 4d), spine widened
    * - C1
      - Credits that the cache grants while the engine is still in reset are
        ignored and lost, so the engine could wait for requests it may never
@@ -155,7 +155,7 @@ named by their plusargs.
      - The engine leaves reset with eight request credits, and the cache grants
        none at start.
      - ``+test=core_reset``
-     - open
+     - closed, passes
    * - C2
      - A packet count without a bound wraps, and a context still in use looks
        free and is released.
@@ -163,7 +163,7 @@ named by their plusargs.
      - The count is 8 bits, and the in-order stage stalls at 255 until an
        unpin of that context.
      - ``+test=count_limit``
-     - open
+     - closed, passes
    * - C3
      - Idle pinned entries count as taken, so the later tracker threshold would
        send new contexts unpinned while entries could be reused.
@@ -176,7 +176,7 @@ named by their plusargs.
        threshold change will take an empty entry only while at least the
        threshold number of entries are empty.
      - ``+test=new_contexts``, ``+test=latency``
-     - open
+     - closed for the base design, the threshold rule awaits its change
    * - C4
      - After a core reset alone, old unpins and old cache locks corrupt the new
        pin state.
@@ -184,14 +184,14 @@ named by their plusargs.
      - The cache channel and processing are reset by the same ``rst_n``, as
        the integration notes require.
      - integration rule, no test
-     - open
+     - open, an integration rule with no test
    * - C5
      - Settings in the core are undefined after a core reset alone.
      - medium
      - The ring sends all settings again after every core reset, and intake
        waits for them.
      - ``+test=core_reset``
-     - open
+     - closed, passes
    * - C6
      - The seed does not change which keys collide. The CRC is linear in its
        start value, so under any seed every key's bank and set move by the
@@ -212,7 +212,7 @@ named by their plusargs.
      - The sink delivers a word whose request fell before it was taken, and
        does not acknowledge it.
      - ``+test=seed_ring_reset`` (phase 3)
-     - open
+     - closed, passes
    * - C8
      - The pin latency measured 12 cycles against the plan's 11, so a pin that
        follows a release took 13.
@@ -220,7 +220,7 @@ named by their plusargs.
      - A response for the slot that the in-order stage waits for goes straight
        to the tracker input when its bank queue is empty.
      - ``+test=latency``
-     - open
+     - closed, 11 cycles
    * - C9
      - With the tracker stalled, intake stops once a bank's lookup credits run
        out, about 14 headers after the stall, not when the window is full.
@@ -228,4 +228,14 @@ named by their plusargs.
      - The interface states it. Responses wait in the top's queues, which the
        credits cover.
      - ``+test=tracker_full``
-     - open
+     - closed, passes
+   * - C10
+     - The top's cells came to 7,170 um2 with scan, about 2.5 times the
+       estimate. At the plan's 32 um spine the placed top reached 64% and
+       missed setup by 152 ps.
+     - high
+     - The spine is set by the top's cells instead of the north pins: 43.5 um
+       by default, which leaves an 11.82 um channel within the 12 um limit.
+       This changes the plan's floorplan and has not had a review of its own.
+     - runs 4a to 4d, and the floorplan check
+     - open, the placement at 43.5 um is not yet recorded
