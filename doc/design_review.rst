@@ -146,7 +146,7 @@ by their plusargs, and runs of the flow by their number in ``runs/runs.rst``.
      - None yet. Trial placement and the measured area set the spine, and a
        shortfall that remains is listed with its cause.
      - utilization script on the placed top
-     - open, now 49.2% above 48% with scan (run 4d), spine widened
+     - closed, 47.5% placed at a 43.64 um spine (run 4e)
    * - C1
      - Credits that the cache grants while the engine is still in reset are
        ignored and lost, so the engine could wait for requests it may never
@@ -235,7 +235,7 @@ by their plusargs, and runs of the flow by their number in ``runs/runs.rst``.
        missed setup by 152 ps.
      - high
      - The spine is set by the top's cells instead of the north pins: 43.5 um
-       by default, which leaves an 11.82 um channel within the 12 um limit.
+       by default (43.64 um after rounding), which leaves an 11.74 um channel.
        This changes the plan's floorplan and has not had a review of its own.
      - runs 4a to 4d, and the floorplan check
-     - open, the placement at 43.5 um is not yet recorded
+     - open, placed at 43.64 um with 47.5% and -2.1 ps (run 4e), no review yet

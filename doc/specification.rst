@@ -508,12 +508,12 @@ partition cells routed              4,830 um2           4,136 um2 (3b)
 partition macros                    6, 8,427 um2        6, 8,427 um2
 partition core                      28,800 um2 at 46%   28,322 um2, 44.7% (3b)
 partition outline                   235 x 122.6 um      236.3 x 123.15 um
-top instances                       18,000              51,766 placed with scan (4d)
-top cells after placement           3,600 um2           7,170 um2 (4d)
+top instances                       18,000              51,770 placed with scan (4e)
+top cells after placement           3,600 um2           7,167 um2 (4e)
 top macros                          3, 843 um2          3, 843 um2
-spine and channel                   32 and 6 um         42.56 and 11.21 um (4d)
-die                                 502 x 251 um        515.2 x 257.6 um (4d)
-top utilization                     41%                 49.2% (4d)
+spine and channel                   32 and 6 um         43.64 and 11.74 um (4e)
+die                                 502 x 251 um        516.2 x 258.1 um (4e)
+top utilization                     41%                 47.5% (4e)
 ==================================  ==================  ============================
 
 The top is far above its estimate. The pin tracker alone takes about 14,000
@@ -521,5 +521,6 @@ cells, since each of its 48 entries matches a hit, an acknowledge and an
 unpin in one cycle, and the two hash units, the insert queue and the broadcast
 registers take 3,000 to 4,500 each. The spine was therefore widened from the
 32 um that the pins need to what the top's cells need, and it now defaults to
-43.5 um with a channel of 11.82 um, still within 12 um. At the plan's spine
+43.5 um, which the outline rounds to 43.64 um with a channel of 11.74 um,
+still within 12 um. At the plan's spine
 the placed top reached 64% and missed setup by 152 ps.

@@ -22,6 +22,7 @@ spine / channel (um)   die (um)         top util.   setup WNS / TNS   floorplan 
 40.4 / 10.15           513.0 x 256.5    48.8%       -2.6 / -19.2 ps   fail (util)
 42.56 / 11.21          515.2 x 257.6    45.1%       +2.2 / 0          pass
 42.56 / 11.21, scan    515.2 x 257.6    49.2%       -1.4 / -3.3 ps    fail (util)
+43.64 / 11.74, scan    516.2 x 258.1    47.5%       -2.1 / -8.6 ps    pass
 =====================  ===============  ==========  ================  ==============
 
 The worst path of the last row runs from the tracker input register
@@ -31,10 +32,22 @@ had an overflow of 25 (M2 11, M6 8, M4 4, M3 2) at 38% usage, against 10,160
 at the 40.4 um spine before the window memories and buses moved.
 
 Scan added about 3.3 points of utilization. The spine now defaults to 43.5 um,
-which rounds to 43.64 um with an 11.82 um channel, under the 12 um limit, and
-should bring the top to about 47.6%. That run was started when this record
-was written. The 12 um channel caps the spine near 44 um, so the clock tree
-and the hold buffers of the next pass must fit in what is left.
+which the outline script rounds to 43.64 um with an 11.74 um channel, under
+the 12 um limit. The last row is that placement: 51,770 cells, 47.5% of the
+16,850 um2 top region, 8.7% SLVT, and 16 chains that hold all 8,376 scan
+flops. Its worst paths end at the cache channel's request queue and at the
+read enable of a window memory:
+
+.. code-block:: text
+
+   u_order.u_window.u_lookup.u_regfile/ren_in       863.00  865.07   -2.07 (VIOLATED)
+   u_order.u_cache_channel.entries[0][9]$_DFFE_PP_/D 890.02  892.05   -2.04 (VIOLATED)
+   FLOORPLAN PASS
+   note: spine 43.640 um, channel 11.736 um
+   note: 16 chains hold 8376 of 8376 scan flops
+
+The 12 um channel caps the spine near 44 um, so the clock tree and the hold
+buffers of the next pass must fit in what is left.
 
 The flow's own report of the last row said -140.3 ps, because the scan swap
 recreates every flop and the flow's working SDC loses the exceptions that

@@ -18,6 +18,7 @@ run   level      stage reached           WNS (ps)  TNS (ps)     hold (ps)  overf
 4b    visor_fcp  placement, 40.4 spine   -2.6      -19.2        -16.0      10,160                        04
 4c    visor_fcp  placement, 42.56 spine  +2.2      0            -15.1                       6,500        04
 4d    visor_fcp  placement with scan     -1.4      -3.3         -10.8      25                 7,170        04
+4e    visor_fcp  placement, 43.64 spine  -2.1      -8.6         -11.2                         7,167        04
 5     visor_fcp  bench, mutants, proofs                                                                  05
 ====  =========  ======================  ========  ===========  =========  ========  =====  ===========  ======
 

@@ -27,16 +27,16 @@ named there.
 | lookup rate | at least 1,060 M lookups/s | 1,062.2 (8.4% new pins) | 5, bench `test=workload` |
 | pin latency | at most 12 cycles | 11 (12 behind a release) | 5, bench `test=latency` |
 | core clock, partition | 941 ps at SS with OCV | setup -2.7 ps routed, hold +7.6 ps | 3b |
-| core clock, top | 941 ps at SS with OCV | setup -1.4 ps placed, ideal clock | 4d |
+| core clock, top | 941 ps at SS with OCV | setup -2.1 ps placed, ideal clock | 4e |
 | utilization, partition | 46% | 44.7% routed | 3b |
-| utilization, top | 48% | 49.2% placed with a 42.56 um spine | 4d |
-| outline | 2:1 | 2.0 (about 516 x 258 um) | 4d |
-| channel between partition rows | at most 12 um | 11.21 um (11.82 um at the new spine) | 4d |
+| utilization, top | 48% | 47.5% placed with a 43.64 um spine | 4e |
+| outline | 2:1 | 2.0 (516.2 x 258.1 um) | 4e |
+| channel between partition rows | at most 12 um | 11.74 um | 4e |
 | routing layers | partitions M1-M6, top M1-M7 | partition routed within M1-M6 | 3b |
-| SLVT share | at most 32% | partition 12.6%, top 10.5% | 2b, 4d |
+| SLVT share | at most 32% | partition 12.6%, top 8.7% | 2b, 4e |
 | static IR drop | 0.6% partition, 2.4% top | partition VSS 0.633% (0.338% estimated with the new grid), top not run | 3b |
-| scan chains | at most 800 flops | partition 8 chains of at most 645, top 16 of at most 527 | 2b, 4d |
-| instances | about 24,000 per partition, 18,000 top | 29,603 placed per partition, 51,766 top | 3b, 4d |
+| scan chains | at most 800 flops | partition 8 chains of at most 645, top 16 of at most 527 | 2b, 4e |
+| instances | about 24,000 per partition, 18,000 top | 29,603 placed per partition, 51,770 top | 3b, 4e |
 | mutants | 85% and 70% | top 30/30 and 19/20, partition 27/30 and 19/20 | 5 |
 | coverage | 90% lines and branches | 100% and 100% | 5 |
 
@@ -49,8 +49,9 @@ named there.
   straps. The rebuild and its second sign-off run are under way.
 - Gate-level simulation fails from random starts, because assertions in the
   partition's RTL sample its registered reset before a reset has reached it.
-- The top's utilization is 49.2% with scan at a 42.56 um spine; the spine is
-  now 43.5 um, whose placement is not yet recorded.
+- The top's spine is 43.64 um instead of the plan's 32 um, since the top's
+  cells are about 2.5 times the estimate (review case C10). This change of the
+  floorplan has had no review of its own.
 - The top's flow loses the flop-named crossing exceptions after the scan swap,
   so its own repair chases false paths between `clk` and `ring_clk`.
 - The seed does not change which keys collide, since the CRC is linear in its
