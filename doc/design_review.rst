@@ -1,7 +1,7 @@
 Visor-FCP design review
 =======================
 
-The plan was reviewed before design work began, in three passes that were each
+Before design work began, the plan went through three review passes, each
 given only the requirements and the plan. Each pass worked concrete cases
 through the design for one kind of failure: ordinary operation, then limits,
 errors and mode changes, then the area, pin, timing and power budgets. The
