@@ -14,6 +14,7 @@ run   level      stage reached           WNS (ps)  TNS (ps)     hold (ps)  overf
 2b    fcp_bank   placement               +30.0     0            -6.4                        3,905        02
 3a    fcp_bank   clock tree (trial)      -35.0     -891.5       +6.0                                     03
 3b    fcp_bank   routed, signed off      -2.7      -8.4         +7.6       0         0      4,136        03
+3c    fcp_bank   rebuilt, signed off     -3.1                   +0.9       0         0                   06
 4a    visor_fcp  placement, 32.84 spine  -152.2    -131,139     -13.6                                    04
 4b    visor_fcp  placement, 40.4 spine   -2.6      -19.2        -16.0      10,160                        04
 4c    visor_fcp  placement, 42.56 spine  +2.2      0            -15.1                       6,500        04

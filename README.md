@@ -26,7 +26,7 @@ named there.
 |---|---|---|---|
 | lookup rate | at least 1,060 M lookups/s | 1,062.2 (8.4% new pins) | 5, bench `test=workload` |
 | pin latency | at most 12 cycles | 11 (12 behind a release) | 5, bench `test=latency` |
-| core clock, partition | 941 ps at SS with OCV | setup -2.7 ps routed, hold +7.6 ps | 3b |
+| core clock, partition | 941 ps at SS with OCV | setup -3.1 ps routed, hold +0.9 ps | 3c |
 | core clock, top | 941 ps at SS with OCV | setup -2.1 ps placed, ideal clock | 4e |
 | utilization, partition | 46% | 44.7% routed | 3b |
 | utilization, top | 48% | 47.5% placed with a 43.64 um spine | 4e |
@@ -34,21 +34,21 @@ named there.
 | channel between partition rows | at most 12 um | 11.74 um | 4e |
 | routing layers | partitions M1-M6, top M1-M7 | partition routed within M1-M6 | 3b |
 | SLVT share | at most 32% | partition 12.6%, top 8.7% | 2b, 4e |
-| static IR drop | 0.6% partition, 2.4% top | partition VSS 0.633% (0.338% estimated with the new grid), top not run | 3b |
+| static IR drop | 0.6% partition, 2.4% top | partition VSS 0.348%, VDD 0.221%; top not run | 3c |
 | scan chains | at most 800 flops | partition 8 chains of at most 645, top 16 of at most 527 | 2b, 4e |
 | instances | about 24,000 per partition, 18,000 top | 29,603 placed per partition, 51,770 top | 3b, 4e |
-| mutants | 85% and 70% | top 30/30 and 19/20, partition 27/30 and 19/20 | 5 |
+| mutants | 85% and 70% | top 30/30 and 19/20, partition 90% and 95% | 5, 3c |
 | coverage | 90% lines and branches | 100% and 100% | 5 |
 
 ## What is open
 
-- Partition sign-off (run 3b): setup misses by 2.7 ps on four endpoints, four
-  pins exceed the 320 ps slew limit by up to 7 ps, six scan outputs have no
-  port buffer, and the VSS drop is 0.633% against 0.6%. The flow now carries
-  a setup and slew margin, buffers every scan output and doubles the M5
-  straps. The rebuild and its second sign-off run are under way.
-- Gate-level simulation fails from random starts, because assertions in the
-  partition's RTL sample its registered reset before a reset has reached it.
+- Partition sign-off (run 3c, record 06): setup misses by 3.1 ps on three
+  endpoints of the lookup queue head, and one net of 100 loads breaks the
+  slew limit (29 pins at FF, worst 331 ps). IR, scan buffers, mutants and the
+  partition's gate-level runs now pass. Hold is +0.9 ps at FF.
+- The top's gate-level runs will fail from random starts, because assertions
+  in the partition's RTL sample its registered reset before a reset has
+  reached it while the partition runs as RTL under the top.
 - The top's spine is 43.64 um instead of the plan's 32 um, since the top's
   cells are about 2.5 times the estimate (review case C10). This change of the
   floorplan has had no review of its own.
