@@ -18,11 +18,18 @@ BANK_VIEWS ?= $(abspath $(BUILD))/fcp_bank/results/asap7/fcp_bank/eco
 # line. DFFHQx4 has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# From the clock tree on, the platform's HB delay cells (HB1xp67 to HB4xp67)
+# are free for hold repair. With BUFx2 alone, the wide input ports took 3,748
+# hold buffers, 2,045 of them in the 18 um under the north pins, and the band
+# did not route.
+TOP_BACKEND_DONT_USE := *x1p*_ASAP7* SDF* ICG* DFFHQx4*
+
 BANK_GDS ?= $(BANK_VIEWS)/6_final.gds
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' BANK_VIEWS=$(BANK_VIEWS) BANK_GDS=$(BANK_GDS)
+TOP_BACKEND_ORFS = $(TOP_ORFS) DONT_USE_CELLS='$(TOP_BACKEND_DONT_USE)'
 
 # STAGE KEYS
 # A stage is named by a hash of its inputs' content and of the key of the
@@ -36,8 +43,8 @@ TOP_SYNTH_KEY := $(call top_key,$(TOP_DONT_USE),design.json designs/fcp_bank.jso
 TOP_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
 TOP_FLOORPLAN_KEY := $(call top_key,$(TOP_DONT_USE),$(TOP_NETLIST) constraints/visor_fcp_func.sdc flow/visor_fcp/config.mk $(BANK_VIEWS)/fcp_bank.lef $(BANK_VIEWS)/fcp_bank_slow.lib $(BANK_VIEWS)/fcp_bank_fast.lib flow/visor_fcp/outline.tcl flow/visor_fcp/io.tcl flow/visor_fcp/floorplan.tcl flow/visor_fcp/pdn.tcl flow/visor_fcp/scan_swap.tcl flow/visor_fcp/query.tcl flow/common/query.tcl flow/common/scan.tcl flow/common/parasitics.tcl)
 TOP_PLACE_KEY := $(call top_key,$(TOP_FLOORPLAN_KEY),flow/visor_fcp/scan_stitch.tcl flow/visor_fcp/place_repair.tcl flow/visor_fcp/report.tcl)
-TOP_CTS_KEY := $(call top_key,$(TOP_PLACE_KEY),flow/visor_fcp/backend.mk flow/visor_fcp/pre_cts.tcl flow/visor_fcp/post_cts.tcl flow/common/clock.tcl)
-TOP_ROUTE_KEY := $(call top_key,$(TOP_CTS_KEY),/dev/null)
+TOP_CTS_KEY := $(call top_key,$(TOP_PLACE_KEY) $(TOP_BACKEND_DONT_USE),flow/visor_fcp/backend.mk flow/visor_fcp/pre_cts.tcl flow/visor_fcp/post_cts.tcl flow/common/clock.tcl)
+TOP_ROUTE_KEY := $(call top_key,$(TOP_CTS_KEY),flow/visor_fcp/route.mk flow/visor_fcp/pre_global_route.tcl)
 TOP_FINAL_KEY := $(call top_key,$(TOP_ROUTE_KEY),/dev/null)
 TOP_GDS_KEY := $(call top_key,$(TOP_FINAL_KEY),$(BANK_GDS))
 
@@ -84,26 +91,26 @@ $(TOP_STAMPS)/place.$(TOP_PLACE_KEY): | $(TOP_STAMPS)/floorplan.$(TOP_FLOORPLAN_
 
 $(TOP_STAMPS)/cts.$(TOP_CTS_KEY): | $(TOP_STAMPS)/place.$(TOP_PLACE_KEY)
 	$(call top_clear,4)
-	$(TOP_ORFS) do-cts
+	$(TOP_BACKEND_ORFS) do-cts
 	touch $@
 
 $(TOP_STAMPS)/route.$(TOP_ROUTE_KEY): | $(TOP_STAMPS)/cts.$(TOP_CTS_KEY)
 	$(call top_clear,5)
-	$(TOP_ORFS) do-5_1_grt
-	$(TOP_ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route
-	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_BACKEND_ORFS) do-5_1_grt
+	$(TOP_BACKEND_ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route
+	$(TOP_BACKEND_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(TOP_STAMPS)/final.$(TOP_FINAL_KEY): | $(TOP_STAMPS)/route.$(TOP_ROUTE_KEY)
 	$(call top_clear,6)
-	$(TOP_ORFS) do-finish
+	$(TOP_BACKEND_ORFS) do-finish
 	touch $@
 
 # The window memories have no layout of their own, and the partitions come
 # from their own GDS.
 $(TOP_STAMPS)/gds.$(TOP_GDS_KEY): | $(TOP_STAMPS)/final.$(TOP_FINAL_KEY)
 	rm -f $(TOP_STAMPS)/gds.*
-	$(TOP_ORFS) GDS_ALLOW_EMPTY='fake.*' ADDITIONAL_GDS=$(BANK_GDS) do-gds
+	$(TOP_BACKEND_ORFS) GDS_ALLOW_EMPTY='fake.*' ADDITIONAL_GDS=$(BANK_GDS) do-gds
 	touch $@
 
 # PLACEMENT VIEWS
@@ -120,7 +127,7 @@ top-image: top-place
 # CLOCK TREE REPORT
 # Insertion delay and skew over the registers, memories and partitions, with
 # each partition's own tree from its view added to the arrival at its pin.
-TOP_CLOCK_REPORT_ORFS = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/clock_tree_report.tcl) \
+TOP_CLOCK_REPORT_ORFS = $(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(abspath flow/common/clock_tree_report.tcl) \
 	CLOCK_REPORT_BLOCK=fcp_bank CLOCK_REPORT_BLOCK_LIBS='slow $(BANK_VIEWS)/fcp_bank_slow.lib fast $(BANK_VIEWS)/fcp_bank_fast.lib' \
 	CLOCK_REPORT_CONSTRAINTS=$(abspath constraints/visor_fcp_func.sdc)
 

@@ -7,3 +7,13 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 25
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+
+# HOLD REPAIR
+# Hold repair begins at the tree, so its margin is set here and replaces the
+# one of the earlier stages. With the HB delay cells, a margin of 4 ps took
+# 1,194 cells where 10 ps with BUFx2 took 3,748.
+export HOLD_SLACK_MARGIN = 4
+
+# The routing settings follow in their own file, so that the stamp of the
+# tree does not depend on them.
+include $(TOP_FLOW)/route.mk
