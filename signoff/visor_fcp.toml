@@ -50,12 +50,12 @@ reason = "each domain's reset is asserted at its pin and released through its ow
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_settings.settings_request", "u_settings.settings_acknowledge", "u_settings.status_request", "u_settings.status_acknowledge", "u_settings.reload_request", "u_settings.reload_acknowledge"]
+from = ["u_settings.u_settings_source.request", "u_settings.u_settings_sink.acknowledge", "u_settings.u_status_source.request", "u_settings.u_status_sink.acknowledge", "u_settings.reload_request", "u_settings.reload_acknowledge"]
 reason = "request and acknowledge of the four-phase settings, status and reload handshakes, each a level held until the far side answers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_settings.settings_data", "u_settings.status_word"]
+from = ["u_settings.u_settings_source.data", "u_settings.u_status_source.data"]
 reason = "the handshake source holds its word from the rise of request until acknowledge, and the sink loads it only on its synchronised request"
 
 # SCAN
