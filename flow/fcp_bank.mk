@@ -159,12 +159,12 @@ bank-trial-route: bank-place
 	$(BANK_ORFS) run RUN_SCRIPT=$(abspath flow/fcp_bank/trial_route.tcl) RUN_LOG_NAME_STEM=bank_trial_route
 
 bank-image: bank-place
-	BANK_ODB=$(BANK_RESULTS)/3_place.odb BANK_BOXES=$(BANK_WORK)/3_place.boxes \
+	LAYOUT_ODB=$(BANK_RESULTS)/3_place.odb LAYOUT_BOXES=$(BANK_WORK)/3_place.boxes \
 		openroad -no_init -no_splash -threads 1 -exit flow/common/placement_boxes.tcl
 	$(PYTHON_EXE) flow/common/layout_image.py $(BANK_WORK)/3_place.boxes $(BANK_WORK)/fcp_bank_placed.png
 
 bank-routed-image: bank-gds
-	BANK_ODB=$(BANK_RESULTS)/6_final.odb BANK_BOXES=$(BANK_WORK)/6_final.boxes \
+	LAYOUT_ODB=$(BANK_RESULTS)/6_final.odb LAYOUT_BOXES=$(BANK_WORK)/6_final.boxes \
 		openroad -no_init -no_splash -threads 1 -exit flow/common/placement_boxes.tcl
 	$(PYTHON_EXE) flow/common/routed_image.py $(BANK_RESULTS)/6_final.gds $(BANK_WORK)/6_final.boxes $(BANK_WORK)/fcp_bank_routed.png
 

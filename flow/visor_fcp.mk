@@ -53,7 +53,7 @@ TOP_STAGES := synth floorplan place cts route final gds
 # Clear the stamps of a stage and of every stage after it
 top_clear = rm -f $(foreach stage,$(wordlist $(1),99,$(TOP_STAGES)),$(TOP_STAMPS)/$(stage).*)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-congestion top-image top-check top-early
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-congestion top-image top-routed-image top-check top-early
 
 top-synth: $(TOP_STAMPS)/synth.$(TOP_SYNTH_KEY)
 
@@ -123,6 +123,11 @@ top-congestion: top-place
 top-image: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/visor_fcp/image.tcl) RUN_LOG_NAME_STEM=top_image
 	cp $(TOP_REPORTS)/top_placement.png $(TOP_WORK)/top_placed.png
+
+top-routed-image: top-gds
+	LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb LAYOUT_BOXES=$(TOP_WORK)/6_final.boxes \
+		openroad -no_init -no_splash -threads 1 -exit flow/common/placement_boxes.tcl
+	$(PYTHON_EXE) flow/common/routed_image.py $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/6_final.boxes $(TOP_WORK)/visor_fcp_routed.png
 
 # CLOCK TREE REPORT
 # Insertion delay and skew over the registers, memories and partitions, with
@@ -197,3 +202,42 @@ top-flat:
 		FLAT_REPORTS=$(TOP_REPORTS) sta -no_splash -exit scripts/flat_timing.tcl || failed=1; \
 	done; done; exit $$failed
 
+# ECO
+# Slew, setup and hold repair of the routed top on its extraction, against
+# the partition's final views, in a flow variant of its own, so that the
+# routed base stays as the flow left it. The clock tree, the partitions and
+# the memories stay where they are. The ECO database is the top's final
+# result for sign-off and hand-off.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/visor_fcp/eco
+TOP_ECO_STAMPS := $(TOP_WORK)/stamps/eco
+TOP_ECO_ORFS = $(TOP_BACKEND_ORFS) FLOW_VARIANT=eco BANK_VIEWS=$(BANK_ECO_RESULTS)
+
+TOP_ECO_KEY := $(call top_key,$(TOP_FINAL_KEY),flow/visor_fcp/eco.tcl flow/visor_fcp/report.tcl flow/visor_fcp/query.tcl flow/common/query.tcl constraints/visor_fcp_func.sdc $(BANK_ECO_RESULTS)/fcp_bank.lef $(BANK_ECO_RESULTS)/fcp_bank_slow.lib $(BANK_ECO_RESULTS)/fcp_bank_fast.lib)
+TOP_ECO_GDS_KEY := $(call top_key,$(TOP_ECO_KEY),$(BANK_ECO_RESULTS)/6_final.gds)
+
+.PHONY: top-eco top-eco-gds top-eco-stamp top-eco-gds-stamp
+
+top-eco top-eco-gds: top-synth bank-synth
+	@$(MAKE) --no-print-directory $@-stamp
+
+top-eco-stamp: $(TOP_ECO_STAMPS)/eco.$(TOP_ECO_KEY)
+top-eco-gds-stamp: $(TOP_ECO_STAMPS)/gds.$(TOP_ECO_GDS_KEY)
+
+# The flow's final report extracts the ECO database and writes its netlist
+# and DEF. The constraints are written by the ECO session, with the port
+# budgets counted from the routed tree.
+$(TOP_ECO_STAMPS)/eco.$(TOP_ECO_KEY): | $(TOP_STAMPS)/final.$(TOP_FINAL_KEY) $(BANK_STAMPS)/eco_lef.$(BANK_ECO_LEF_KEY) $(BANK_STAMPS)/eco_lib.$(BANK_ECO_LIB_KEY)
+	rm -f $(TOP_ECO_STAMPS)/eco.* $(TOP_ECO_STAMPS)/gds.*
+	rm -rf $(TOP_ECO_RESULTS)
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/visor_fcp/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+		TOP_BASE_RESULTS=$(TOP_RESULTS) ROUTE_THREADS=$(ROUTE_THREADS)
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ECO_ORFS) do-6_report
+	mkdir -p $(TOP_ECO_STAMPS) && touch $@
+
+# The window memories have no layout of their own, and the partitions come
+# from their final GDS.
+$(TOP_ECO_STAMPS)/gds.$(TOP_ECO_GDS_KEY): | $(TOP_ECO_STAMPS)/eco.$(TOP_ECO_KEY) $(BANK_STAMPS)/eco.$(BANK_ECO_KEY)
+	rm -f $(TOP_ECO_STAMPS)/gds.*
+	$(TOP_ECO_ORFS) GDS_ALLOW_EMPTY='fake.*' ADDITIONAL_GDS=$(BANK_ECO_RESULTS)/6_final.gds do-gds
+	touch $@

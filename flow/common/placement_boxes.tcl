@@ -1,8 +1,8 @@
-read_db $::env(BANK_ODB)
+read_db $::env(LAYOUT_ODB)
 
 # One line per placed object: kind and box in microns
 set block [ord::get_db_block]
-set out [open $::env(BANK_BOXES) w]
+set out [open $::env(LAYOUT_BOXES) w]
 set die [$block getDieArea]
 puts $out "die [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]"
 foreach inst [$block getInsts] {

@@ -1,0 +1,247 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(TOP_FLOW)/report.tcl
+
+# ROUTED DATABASE
+# The partition's final views come in through BANK_VIEWS, so the Liberty read
+# here carries the partition's own ECO.
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set base $::env(TOP_BASE_RESULTS)
+read_db $base/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# STATE BEFORE THE EDITS
+set block [ord::get_db_block]
+remove_fillers
+
+set masters [dict create]
+set locations [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set locations [$inst getName] [$inst getLocation]
+}
+
+set pins [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+
+# The memory clock gates drive their macros on signal nets, so the gates are
+# counted with the tree by their master.
+set frozen_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+        dict set frozen_cells [$inst getName] 1
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set frozen_cells [[$iterm getInst] getName] 1
+        }
+    }
+}
+
+global_route -start_incremental
+
+# PARASITICS
+# The placement estimate serves only the nets that the repairs below create or
+# change. Every other net keeps the routed extraction, read after it, at both
+# corners.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $base/6_final.spef
+}
+
+# CONSTRAINTS
+# The committed constraints are read once the extraction stands, so that the
+# port budgets count from the routed tree's mean arrival, as in sign-off.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+report_stage eco_before
+report_check_types -max_slew -max_capacitance -violators
+
+# SLEW
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# SETUP AND HOLD
+# The setup margin covers the change from the placement estimate to the
+# extraction on the repaired nets. Only the worst fifth of the endpoints under
+# the margin is repaired: on the placed top that took 13 minutes, and every
+# endpoint took 25 for the same slack. Flat timing reads hold inside a
+# partition 4 to 6 ps worse than its view, hence the hold margin on the paths
+# into the partition pins.
+repair_timing -setup -setup_margin 10 -repair_tns 20 -verbose
+repair_timing -hold -hold_margin 8 -verbose
+
+# REMAINING HOLD
+# Hold repair leaves the endpoints where its buffers would break setup, such
+# as the acknowledge registers on a late leaf of the tree. Each gets one
+# HB1xp67 at its data pin, which adds about 20 ps at FF, if its setup slack
+# at SS covers the cell's delay there. The endpoints are listed first, since
+# an insertion invalidates the timer's paths.
+set hold_cell HB1xp67_ASAP7_75t_R
+set hold_pins {}
+foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+    lappend hold_pins [get_full_name [$path_end pin]] [$path_end slack]
+}
+
+set hold_count 0
+foreach {name slack} $hold_pins {
+    set pin [get_pins $name]
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack < 80} {
+        puts "ECO hold at $name: [format %.1f $slack] ps, setup slack [format %.1f $setup_slack] ps too small for $hold_cell"
+        continue
+    }
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count
+    incr hold_count
+}
+puts "ECO hold cells at data pins: $hold_count of [expr {[llength $hold_pins] / 2}] endpoints"
+
+# LEGALIZATION
+# A cell that only changed its threshold voltage keeps its footprint and its
+# pins, so it stays locked with the unchanged cells and keeps its wires. Only
+# new and resized cells may move. Buffers that repair_design puts on a wire
+# over a partition go to the nearest free row, up to about 70 um away, which
+# is beyond the placer's default reach.
+proc footprint {master} {
+    regsub {_(L|R|SL)$} $master {} footprint
+    return $footprint
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [footprint [dict get $masters $name]] ne [footprint [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement {2000 400}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED CELLS AND NETS
+set added 0
+set resized 0
+set swapped 0
+set moved 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $frozen_cells $name] && ([dict get $masters $name] ne $master || [dict get $locations $name] ne [$inst getLocation])} {
+        error "eco.tcl: $name of the clock tree, a partition or a memory changed"
+    }
+    if {![dict exists $masters $name]} {
+        incr added
+    } elseif {[footprint [dict get $masters $name]] ne [footprint $master]} {
+        incr resized
+    } elseif {[dict get $locations $name] ne [$inst getLocation]} {
+        incr moved
+    } else {
+        if {[dict get $masters $name] ne $master} {
+            incr swapped
+        }
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $added)}]
+foreach name [dict keys $frozen_cells] {
+    if {[$block findInst $name] eq "NULL"} {
+        error "eco.tcl: $name of the clock tree, a partition or a memory was removed"
+    }
+}
+
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $touched $name]} {
+        continue
+    }
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+        dict set touched $name 1
+    }
+}
+puts "ECO cells added $added, resized $resized, threshold swapped $swapped, moved $moved, removed $removed, nets rerouted [dict size $touched]"
+report_stage eco_placed
+report_check_types -max_slew -max_capacitance -violators
+
+# ROUTING
+foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1
+
+# The router can stop on a pin without an access point (DRT-1231), also on a
+# net that the edits did not touch. That net loses its wires and the route
+# runs again.
+set_thread_count $::env(ROUTE_THREADS)
+set route_log $::env(LOG_DIR)/eco_detailed_route.log
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
+        break
+    }
+    set channel [open $route_log]
+    set text [read $channel]
+    close $channel
+    set stuck [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$attempt == 3 || $stuck eq ""} {
+        error "eco.tcl: detailed route failed: $message"
+    }
+    foreach {line pin} $stuck {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco.tcl: no net on $pin"
+        }
+        set net [$iterm getNet]
+        puts "ECO pin $pin without access, net [$net getName] routed again"
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+set_thread_count $::env(NUM_CORES)
+
+if {![design_is_routed]} {
+    error "eco.tcl: the design has unrouted nets"
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
