@@ -161,8 +161,10 @@ Response collection and in-order stage
 The top registers each bank's ``rsp_*`` into that bank's response FIFO of
 eight entries {hit, context, slot, parity error}. A table of 128 x 2 bits,
 written at the broadcast, holds the bank of each slot. The in-order stage
-follows the slots in arrival order, reads the bank of the next one and pops
-that bank's FIFO once its head carries the slot. A response for the slot that
+follows the slots in arrival order and pops the FIFO of the next slot's bank
+once its head carries the slot. It keeps that bank in a register, which it
+loads a cycle ahead from the table at the slot that comes next, or from the
+broadcast when that slot is written in the same cycle. A response for the slot that
 the stage waits for goes straight to the tracker input when its FIFO is empty,
 which keeps the pin latency at 11 cycles. Banks may return one response
 each per cycle, since an insert can delay a lookup, while the in-order stage
@@ -531,15 +533,17 @@ setup by 152 ps.
 Built sizes and pin order
 -------------------------
 
-RTL freeze waits for the top's first routed pass, since that pass may still
-call for an RTL change. The RTL last changed at commit 98cfd75, and the
-figures below are those of the design built from it.
+RTL freeze is not declared. The top's first routed pass (run 7a) missed
+setup by 68.2 ps on paths through the in-order stage's read of its slot to
+bank table, and the stage now reads the table a cycle ahead. Freeze waits for
+a routed top with that change. The figures below are those of the design
+built from the RTL before it.
 
 ==========================  ==================================================
 item                        built design
 ==========================  ==================================================
 partition cells             25,264 after synthesis, 29,534 routed (run 3d)
-top cells                   45,604 after synthesis
+top cells                   45,604 after synthesis, 50,988 routed (run 7a)
 partition outline           236.3 x 123.15 um, core 234.144 x 120.96 um
 die                         516.24 x 258.12 um, spine 43.64 um, channel
                             11.74 um
@@ -550,5 +554,5 @@ north pins                  948 wide-port pins on M3, M5 and M7 over the spine
 interface, and the partition that each wide-port pin serves. ``make
 pin-order`` writes it from the top's database and fails on a wide-port pin off
 the north edge or on two pins on one track. The pins are placed at the
-floorplan and do not move after it, so the record of the placed top (run 6c)
-stands until the pin placement changes.
+floorplan and do not move after it. The record is now written from the routed
+top of run 7a, with the same positions as that of the placed top.

@@ -81,7 +81,6 @@ module fcp_in_order (
 
   // A response for the next slot that finds its queue empty goes straight to
   // the tracker input, which saves a cycle of pin latency.
-  assign order_bank = bank_of_slot[order_slot];
   assign taken = queued[order_bank] ? head[order_bank] : arriving[order_bank];
 
   for (genvar b = 0; b < 4; b++) begin : g_pop
@@ -100,6 +99,28 @@ module fcp_in_order (
     end else begin
       order_slot <= order_slot + 7'(take);
       lookup_credit_return <= served;
+    end
+  end
+
+  // NEXT SLOT'S BANK
+  // The bank of the next slot is read from the table a cycle ahead, for the
+  // slot that order_slot will hold, so that the pops do not wait for a read
+  // of 128 entries. Both candidate slots are read from the registered slot,
+  // and take only selects between them. An issue at this edge to that slot is
+  // forwarded, so order_bank always equals bank_of_slot[order_slot].
+  logic [6:0] slot_next;
+  logic [1:0] bank_here;
+  logic [1:0] bank_next;
+
+  assign slot_next = order_slot + 7'd1;
+  assign bank_here = issue_valid && issue_slot == order_slot ? issue_bank : bank_of_slot[order_slot];
+  assign bank_next = issue_valid && issue_slot == slot_next ? issue_bank : bank_of_slot[slot_next];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      order_bank <= issue_valid && issue_slot == 7'd0 ? issue_bank : bank_of_slot[0];
+    end else begin
+      order_bank <= take ? bank_next : bank_here;
     end
   end
 
@@ -133,5 +154,23 @@ module fcp_in_order (
   // RULES
   assert property (@(posedge clk) disable iff (reset) !take || taken[6:0] == order_slot)
     else $error("fcp_in_order: popped response is not the next slot");
+
+`ifndef SYNTHESIS
+  // The bank register stands for a read of the table at the current slot.
+  // Before the first reset, and for a slot never issued, both hold random or
+  // unknown state.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || $isunknown(bank_of_slot[order_slot])) order_bank == bank_of_slot[order_slot])
+    else $error("fcp_in_order: bank register differs from the table");
+`endif
 
 endmodule
