@@ -123,11 +123,10 @@ by their plusargs, and runs of the flow by their number in ``runs/runs.rst``.
        M7, with the buses down the spine. The channel, about 6 um, carries only
        west-edge and east-edge signals.
      - global-route overflow map of the top
-     - open, the first route with the clock tree overflowed under the north
-       pins, where the window memories left M3 wires 4 um to turn (run 6a).
-       With the memories 24 um down, a trial route overflows in 81 gcells,
-       but after the tree the hold buffers of the wide inputs fill the band
-       under the pins and the route overflows by 2,064 (run 6c)
+     - closed, with the memories 24 um down, HB delay cells for hold and
+       M3 to M7 derated 0.15, the global route has no overflow and the
+       detailed route no violation (run 7a). Runs 6a to 6c overflowed under
+       the north pins
    * - R11
      - At about 1.8 W/mm2 the top's share of 1.5% of the drop is below what a
        fuller grid reached, while the partitions need far less. Ungated memory
@@ -137,7 +136,8 @@ by their plusargs, and runs of the flow by their number in ``runs/runs.rst``.
        access, feed points stated in the integration notes.
      - IR-drop sign-off runs of both levels
      - open, the partition passes with VSS 0.348% and VDD 0.221% (run 3d),
-       the top's run waits for its route (run 6c)
+       the routed top reads 13.9% on VDD and 11.1% on VSS, worst in the
+       spine's northern half (run 7a)
    * - R12
      - The partitions were sized at exactly 46% before scan, the clock tree,
        repair and the hold buffers on memory inputs, which add 2 to 5 points.
@@ -152,8 +152,8 @@ by their plusargs, and runs of the flow by their number in ``runs/runs.rst``.
      - None yet. Trial placement and the measured area set the spine, and a
        shortfall that remains is listed with its cause.
      - utilization script on the routed top
-     - open, 47.9% placed at a 43.64 um spine (run 6c), the routed top is
-       not measured yet
+     - open, 47.9% placed at a 43.64 um spine (run 6c) and 49.73% routed
+       (run 7a), over the 48% by the hold cells and repairs after placement
    * - C1
      - Credits that the cache grants while the engine is still in reset are
        ignored and lost, so the engine could wait for requests it may never

@@ -27,6 +27,7 @@ run   level      stage reached           WNS (ps)  TNS (ps)     hold (ps)  overf
 6c    visor_fcp  global route, stopped   -8.9      -182.1       +9.3       2,064                           08
 6d    visor_fcp  placement, failed                                                                       08
 6e    visor_fcp  global route (trial)    -9.5      -399.8       -6.7       112                             08
+7a    visor_fcp  routed, full sign-off   -68.2     -32,480      -29.3      0         0      7,537        09
 ====  =========  ======================  ========  ===========  =========  ========  =====  ===========  ======
 
 Cell areas leave out the memories (8,427 um2 in a partition, 843 um2 at the
@@ -36,4 +37,6 @@ partition's ECO and its passing sign-off run, whose figures stand in
 ``runs/signoff.csv``. For runs 6a to 6c the slacks are those after the clock
 tree and its repair, with estimated parasitics, and the overflow is the
 global route's count of gcells over capacity when the run stopped (6a after
-15 extra iterations, 6b after 5, 6c after 10).
+15 extra iterations, 6b after 5, 6c after 10). Run 7a's slacks come from its
+full ``signoff run`` on the routed top, and its DRC count from the detailed
+router.

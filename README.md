@@ -7,16 +7,19 @@ context cache ahead of processing, and hands every descriptor to processing in
 arrival order. The block is built on ASAP7 as four hardened copies of the bank
 partition `fcp_bank` and the top `visor_fcp`, with 27 SRAM macros.
 
-![routed fcp_bank](runs/fcp_bank_routed.png)
+![routed visor_fcp](runs/visor_fcp_routed.png)
 
-*The routed partition after its ECO (run 3d): six table memories in three
-slice pairs along the north edge, the port column on the west edge.*
+*The routed top (run 7a): the four partitions with their own routing, the
+spine between the partition columns with the window memories in its northern
+half, and the channel between the partition rows.*
 
 The design is **not signed off**. The partition `fcp_bank` gives
-`SIGNOFF PASS` (run 3d). The top is placed with its clock tree on the
-partition's final views, but its global route still overflows under the north
-pins (run 6c), so the top has no routed GDS and no full `signoff` run yet, and
-RTL freeze is not declared.
+`SIGNOFF PASS` (run 3d). The top routes without a violation on the
+partition's final views (run 7a), and its first full `signoff` run fails in
+setup (-68.2 ps), hold, port skew, slew, scan port buffers, IR drop and the
+netlist's match with the RTL (record 09). DRC and LVS pass.
+The worst setup path calls for an RTL change in the in-order stage, which is
+in the RTL but not yet built into the layout, so RTL freeze is not declared.
 
 ## Targets and results
 
@@ -28,38 +31,56 @@ named there.
 | lookup rate | at least 1,060 M lookups/s | 1,062.2 (8.4% new pins) | 5, bench `test=workload` |
 | pin latency | at most 12 cycles | 11 (12 behind a release) | 5, bench `test=latency` |
 | core clock, partition | 941 ps at SS with OCV | setup +22.5 ps, hold +6.4 ps at FF, routed | 3d |
-| core clock, top | 941 ps at SS with OCV | setup -8.9 ps after the clock tree, estimated parasitics | 6c |
+| core clock, top | 941 ps at SS with OCV | setup -68.2 ps, hold -29.3 ps at FF, routed | 7a |
 | utilization, partition | 46% | 44.7% routed | 3d |
-| utilization, top | 48% | 47.9% placed | 6c |
-| outline | 2:1 | 2.0 (516.24 x 258.12 um) | 6c |
-| channel between partition rows | at most 12 um | 11.74 um | 6c |
-| routing layers | partitions M1-M6, top M1-M7 | partition signal wires M2-M6; top not routed | 3d |
-| SLVT share | at most 32% | partition 12.6%, top 9.5%, whole block 11.7% | 3d, 6c |
-| static IR drop | 0.6% partition, 2.4% top | partition VSS 0.348%, VDD 0.221%; top not run | 3d |
-| scan chains | at most 800 flops | partition 8 of at most 645, top 16 of at most 527 | 3d, 6c |
-| instances | about 24,000 per partition, 18,000 top | 29,534 routed per partition, 48,825 placed top | 3d, 6c |
+| utilization, top | 48% | 49.73% routed | 7a |
+| outline | 2:1 | 2.0 (516.24 x 258.12 um) | 7a |
+| channel between partition rows | at most 12 um | 11.74 um | 7a |
+| routing layers | partitions M1-M6, top M1-M7 | partition signal wires M2-M6, top M2-M7 | 3d, 7a |
+| SLVT share | at most 32% | partition 12.6%, top 11.1%, whole block 12.1% | 3d, 7a |
+| static IR drop | 0.6% partition, 2.4% top | partition VSS 0.348%, VDD 0.221%; top VDD 13.9%, VSS 11.1% | 3d, 7a |
+| scan chains | at most 800 flops | partition 8 of at most 645, top 16 of at most 527 | 3d, 7a |
+| instances | about 24,000 per partition, 18,000 top | 29,534 routed per partition, 50,988 routed top | 3d, 7a |
 | mutants | 85% and 70% | top 30/30 and 19/20, partition 90% and 95% | 5, 3d |
 | coverage | 90% lines and branches | 100% and 100% | 5 |
 
-The scan figures come from `make scan-chains-bank` on the routed partition's
-netlist and from the same trace on the placed top. The partition's clock
-tree has 312.6 ps of insertion delay and 72.5 ps of skew over registers and
-memories at SS (`make bank-clock-report`).
+The scan figures come from `make scan-chains-bank` and `make scan-chains-top`
+on the routed netlists, and `make scan-shift-top` shifted all 48 chains of the
+routed top. The partition's clock tree has 312.6 ps of insertion delay and
+72.5 ps of skew over registers and memories at SS (`make bank-clock-report`).
+The top's tree has up to 590.2 ps of insertion and 136 ps of skew over its
+registers at SS (`make top-clock-report`, run 7a).
 
 ## What is open
 
-- The top's global route overflows under the north pins (2,064 after ten
-  extra iterations, record 08). The band there carries the wires of 948 pins,
-  the wide ports' input registers and 2,045 of the 3,748 hold buffers, at 83%
-  cell density. A trial with the kit's delay cells for hold and a 4 ps hold
-  margin (run 6e) cut the overflow to 112 but left hold at -6.7 ps. The top's
-  detailed
-  routing, GDS, full `signoff` run, IR drop, flat timing, gate-level runs on
-  its netlist and the scan shift simulation of the routed top wait for it.
-- The top misses setup by 8.9 ps after its clock tree (TNS -182 ps). Repair
-  after routing, as the partition's ECO does, has not run at the top.
-- RTL freeze, and the pin-order record of the routed top. `doc/pin_order.rst`
-  is generated from the placed top, whose pins do not move later.
+- The top's setup misses by 68.2 ps at SS in 1,148 endpoints (run 7a). The
+  worst paths run from the in-order stage's slot register through a read of
+  the 128-entry slot to bank table into the response queues, 32 ps too long
+  even with an ideal clock. The in-order stage now keeps the next slot's bank
+  in a register, read a cycle ahead, with an assertion that it equals the
+  table (`rtl/fcp_in_order.sv`). The bench, coverage and mutant runs pass on
+  it, but no layout of it has been built.
+- The top's clock tree has 111 ps of skew over its registers at FF and
+  136 ps at SS. Some leaves hang behind wire buffers that repair put on the
+  clock nets, and hold misses at the acknowledge and credit inputs, whose
+  registers sit on such a leaf, come from it.
+- Hold in shift mode misses at the scan inputs by up to 100 ps, and four scan
+  inputs have no port buffer. Slew misses the SDC's 320 ps at 63 pins at SS.
+- The top's static IR drop is 13.9% on VDD and 11.1% on VSS against 2.4%,
+  worst in the spine's northern half, with the planned straps in place. The
+  cause has not been found.
+- The top's utilization is 49.73% against its 48% (review case R13).
+- The top's ECO stage (`make top-eco`) ran on run 7a and was stopped in its
+  setup repair at -63.8 ps, since repair cannot mend a path that is too long
+  by itself. It has not run through.
+- Flat timing (`make top-flat`) fails on run 7a with the top's own setup
+  miss and hold misses of -54.5 ps at the acknowledge inputs and -102.7 ps
+  at the scan inputs. No path inside a partition is among the worst.
+- The `rtl` check of the top finds 1,110 of 9,101 registers whose next state
+  differs from the RTL, while the routed netlist's equivalence with synthesis
+  passes. The cause is not found.
+- RTL freeze, which waits for a layout of the changed in-order stage.
+  `doc/pin_order.rst` is generated from the routed top.
 - The top's spine is 43.64 um instead of the plan's 32 um, since the top's
   cells are about 2.5 times the estimate (review case C10). This change of the
   floorplan has had no review of its own.
@@ -119,6 +140,8 @@ with Yices, OpenSTA and KLayout. Python 3 runs the model and the checks.
 | `make bank-place`, `make top-place` | each level through detailed placement |
 | `make bank-eco-views` | the partition to GDS, its ECO, and LEF, Liberty per corner, netlist, SPEF and SDC of the ECO'd database |
 | `make top-gds` | the top to GDS on the partition's final views |
+| `make top-eco` | slew, setup and hold repair of the routed top, rerouted, as a variant of its own |
+| `make top-routed-image` | the layout picture of the routed top |
 | `make bank-signoff`, `make top-signoff` | the full `signoff run` of each level, failing unless `SIGNOFF PASS` |
 | `make signoff` | all of the above from a clean build, then the project's checks below, closing with `N passed, N failed` |
 | `make bank-level-check`, `make top-level-check` | utilization, outline, channels, SLVT share and routing layers of each routed level |
@@ -140,8 +163,10 @@ changed. `THREADS` sets the thread count of every flow step (default 4), and
 `ROUTE_THREADS` that of detailed routing (default 8). At these counts the
 partition took about 90 minutes to GDS, its ECO with new views 54 minutes and
 its full `signoff` run 29 minutes. The top took 30 minutes to placement and
-about 40 minutes for its clock tree. A whole `make signoff` has not yet run
-through, since the top does not route, so its total time is not known.
+about 20 minutes for its clock tree, and in run 7a 45 minutes for its global
+route with repair, 2 hours 43 minutes for its detailed route, 8 minutes to
+GDS, and 65 minutes for its full `signoff` run at 8 jobs, most of it in DRC. A whole
+`make signoff` has not yet run through, so its total time is not known.
 
 ## Test command
 
