@@ -97,7 +97,8 @@ ideal clock. Its capture register is clocked 74 ps ahead of its launch
 register, which makes the rest. The logic is the read of the 128-entry slot
 to bank table at the registered slot, then the pop decision and the queues'
 shift. This calls for an RTL change: the in-order stage now reads the table
-a cycle ahead and keeps the next slot's bank in a register (see below).
+a cycle ahead and keeps the next slot's bank in a register (commit
+d2af7f3), which no layout has yet.
 
 The tree itself is the second cause. The project's clock report of the
 routed top reads 111 ps of skew over the top's registers at FF and 136 ps at
@@ -105,7 +106,7 @@ SS, with insertion delays from 291 to 402 ps at FF. Some leaves hang behind
 wire buffers that repair put on the clock nets. The three acknowledge
 registers that hold repair could not mend sit on such a leaf, 109 ps after
 the mean arrival at which their port budget counts. A smaller hold miss at
-the credit input has the same cause. The sign-off run's clock check finds 27
+the credit input may have the same cause, but we have not traced it. The sign-off run's clock check finds 27
 of 1,316 port registers further from the mean arrival than 5% of the period:
 
 .. code-block:: text
