@@ -56,12 +56,13 @@ set acknowledge_inputs [get_ports {cca_valid cca_data[*]}]
 set_input_delay {*}$outside -max 515 $acknowledge_inputs
 set_input_delay {*}$outside -min 0 $acknowledge_inputs
 
-# The flow repairs hold at the context-cache inputs against a budget 20 ps
-# tighter than sign-off's. On run 8 sign-off read their hold 8 ps short of the
-# flow's repair, and flat timing, whose mean arrival takes in the partitions'
-# registers, 18 ps short.
+# The flow repairs hold at the context-cache inputs against a budget 10 ps
+# tighter than sign-off's, for the change from the placement estimate to the
+# extraction (sign-off read them 8 ps short of the flow's repair on run 8).
+# With 20 ps, each acknowledge input took two HB4 cells, 292 ps at SS, and
+# missed setup by 9 ps after the tree (run 9).
 if {![info exists ::env(SIGNOFF_MODE)]} {
-    set_input_delay {*}$outside -min -20 [get_ports {cca_valid cca_data[*] ccr_credit}]
+    set_input_delay {*}$outside -min -10 [get_ports {cca_valid cca_data[*] ccr_credit}]
 }
 
 # RING PORTS
