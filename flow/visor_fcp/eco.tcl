@@ -232,6 +232,15 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
         }
     }
 }
+
+# ANTENNAS
+# Rerouted long nets can break the antenna rule again, so diodes go in and
+# the router runs again, for up to three rounds.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    tee -append -file $route_log [list detailed_route {*}$route_args]
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 set_thread_count $::env(NUM_CORES)
 
 if {![design_is_routed]} {
