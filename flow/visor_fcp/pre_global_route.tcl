@@ -7,7 +7,5 @@ set_global_routing_layer_adjustment M3-M7 0.15
 set ::env(SETUP_SLACK_MARGIN) 25
 
 # A few gcells of overflow go on to detailed routing, which must clear
-# them. Run 9 kept 56 at the channel's mouth beside the eastern partitions'
-# corner pins, under the channel's M5 straps at 2.7 um, which now stand at
-# 5.4 um.
+# them.
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose"
