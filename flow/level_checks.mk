@@ -2,7 +2,7 @@ LEVEL_WORK := $(abspath $(BUILD))/level_checks
 LEVEL_CASES := $(LEVEL_WORK)/cases
 
 BANK_ODB ?= $(BANK_ECO_RESULTS)/6_final.odb
-TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+TOP_ODB ?= $(TOP_ECO_RESULTS)/6_final.odb
 PIN_ORDER ?= doc/pin_order.rst
 
 ODB_PYTHON := openroad -python -no_splash -threads 1 -exit

@@ -1,8 +1,8 @@
 SCAN_WORK := $(abspath $(BUILD))/scan_checks
 
-# Netlists under check: the partition after its ECO, and the routed top
+# Netlists under check: both levels after their ECOs
 SCAN_BANK_NETLIST ?= $(BANK_ECO_RESULTS)/6_final.v
-SCAN_TOP_NETLIST ?= $(abspath $(BUILD))/visor_fcp/results/asap7/visor_fcp/base/6_final.v
+SCAN_TOP_NETLIST ?= $(TOP_ECO_RESULTS)/6_final.v
 
 # The top's placed database, for a netlist to check before routing
 TOP_PLACED_ODB ?= $(abspath $(BUILD))/visor_fcp/results/asap7/visor_fcp/base/3_place.odb

@@ -124,10 +124,10 @@ top-image: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/visor_fcp/image.tcl) RUN_LOG_NAME_STEM=top_image
 	cp $(TOP_REPORTS)/top_placement.png $(TOP_WORK)/top_placed.png
 
-top-routed-image: top-gds
-	LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb LAYOUT_BOXES=$(TOP_WORK)/6_final.boxes \
+top-routed-image: top-eco-gds
+	LAYOUT_ODB=$(TOP_ECO_RESULTS)/6_final.odb LAYOUT_BOXES=$(TOP_WORK)/6_final.boxes \
 		openroad -no_init -no_splash -threads 1 -exit flow/common/placement_boxes.tcl
-	$(PYTHON_EXE) flow/common/routed_image.py $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/6_final.boxes $(TOP_WORK)/visor_fcp_routed.png
+	$(PYTHON_EXE) flow/common/routed_image.py $(TOP_ECO_RESULTS)/6_final.gds $(TOP_WORK)/6_final.boxes $(TOP_WORK)/visor_fcp_routed.png
 
 # CLOCK TREE REPORT
 # Insertion delay and skew over the registers, memories and partitions, with
@@ -137,9 +137,9 @@ TOP_CLOCK_REPORT_ORFS = $(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(abspath flow/common
 	CLOCK_REPORT_CONSTRAINTS=$(abspath constraints/visor_fcp_func.sdc)
 
 .PHONY: top-clock-report top-cts-clock-report
-top-clock-report: top-final
-	$(TOP_CLOCK_REPORT_ORFS) RUN_LOG_NAME_STEM=clock_tree_final CLOCK_REPORT_DB=6_final.odb CLOCK_REPORT_SDC=6_final.sdc \
-		CLOCK_REPORT_SPEF=$(TOP_RESULTS)/6_final.spef CLOCK_REPORT_FILE=$(TOP_REPORTS)/clock_tree_final.txt
+top-clock-report: top-eco
+	$(TOP_CLOCK_REPORT_ORFS) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=clock_tree_final CLOCK_REPORT_DB=6_final.odb CLOCK_REPORT_SDC=6_final.sdc \
+		CLOCK_REPORT_SPEF=$(TOP_ECO_RESULTS)/6_final.spef CLOCK_REPORT_FILE=$(TOP_ECO_REPORTS)/clock_tree_final.txt
 
 top-cts-clock-report: top-cts
 	$(TOP_CLOCK_REPORT_ORFS) RUN_LOG_NAME_STEM=clock_tree_cts CLOCK_REPORT_DB=4_cts.odb CLOCK_REPORT_SDC=4_cts.sdc \
@@ -209,6 +209,7 @@ top-flat:
 # the memories stay where they are. The ECO database is the top's final
 # result for sign-off and hand-off.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/visor_fcp/eco
+TOP_ECO_REPORTS := $(TOP_WORK)/reports/asap7/visor_fcp/eco
 TOP_ECO_STAMPS := $(TOP_WORK)/stamps/eco
 TOP_ECO_ORFS = $(TOP_BACKEND_ORFS) FLOW_VARIANT=eco BANK_VIEWS=$(BANK_ECO_RESULTS)
 

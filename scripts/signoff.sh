@@ -22,10 +22,10 @@ step() {
 }
 
 # LAYOUT
-# The partition to its ECO'd views, then the top to GDS on the partition's
-# views.
+# Both levels to GDS through their ECO stages, the top on the partition's
+# final views.
 step bank-layout make bank-eco-views THREADS=$threads
-step top-layout make top-gds THREADS=$threads
+step top-layout make top-eco-gds THREADS=$threads
 
 # SIGN-OFF RUNS
 # The partition's run comes first, since the top's check of its levels reads

@@ -7,8 +7,8 @@ bank_views = "build/fcp_bank/results/asap7/fcp_bank/eco"
 
 [files]
 synth = "build/visor_fcp/results/asap7/visor_fcp/base/1_2_yosys.v"
-odb = "build/visor_fcp/results/asap7/visor_fcp/base/6_final.odb"
-gds = "build/visor_fcp/results/asap7/visor_fcp/base/6_final.gds"
+odb = "build/visor_fcp/results/asap7/visor_fcp/eco/6_final.odb"
+gds = "build/visor_fcp/results/asap7/visor_fcp/eco/6_final.gds"
 
 # MODES
 [[mode]]
