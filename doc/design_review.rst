@@ -135,13 +135,12 @@ by their plusargs, and runs of the flow by their number in ``runs/runs.rst``.
      - 0.6% for each partition and 2.4% for the top, memory clocks gated by
        access, feed points stated in the integration notes.
      - IR-drop sign-off runs of both levels
-     - open, the partition passes with VSS 0.348% and VDD 0.221% (run 3d),
-       the routed top reads 14.8% on VDD and 11.1% on VSS (run 8). Run 9
-       empties the row under the north pins, puts the spine's M5 straps at
-       2.7 um, and takes the chip grid's crossings with every M7 strap,
-       21.6 um apart, as feed points. On a quickly routed copy of its tree
-       database the ``ir`` check passes at 2.07% on VDD and 1.97% on VSS.
-       The routed run 9 has not been signed off (record 11)
+     - closed, the partition passes with VSS 0.348% and VDD 0.221% (run 3d)
+       and the routed top with VDD 2.07% and VSS 1.97% (run 11 after its
+       ECO, record 12), fed at the chip grid's crossings with every M7
+       strap, 21.6 um apart, with the row under the north pins empty and
+       the spine's M5 straps at 5.4 um. Run 8 read 14.8% and 11.1% with
+       the feed points first stated
    * - R12
      - The partitions were sized at exactly 46% before scan, the clock tree,
        repair and the hold buffers on memory inputs, which add 2 to 5 points.
@@ -156,9 +155,9 @@ by their plusargs, and runs of the flow by their number in ``runs/runs.rst``.
      - None yet. Trial placement and the measured area set the spine, and a
        shortfall that remains is listed with its cause.
      - utilization script on the routed top
-     - open, 47.1% placed and 48.72% routed at a 43.64 um spine (run 8),
-       over the 48% by the hold cells and repairs after placement. Run 7a
-       routed at 49.73%, and run 9 read 48.8% after its tree
+     - open, 49.08% routed at a 43.64 um spine (run 11 after its ECO),
+       over the 48% by the hold cells and repairs after placement (47.2%
+       placed). Run 8 routed at 48.72% and run 7a at 49.73%
    * - C1
      - Credits that the cache grants while the engine is still in reset are
        ignored and lost, so the engine could wait for requests it may never

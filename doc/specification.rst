@@ -460,9 +460,12 @@ Power grid and IR drop
 The partitions use M1 to M6, with straps on M5 and M6 at a 5.4 um pitch and
 their supply pins on M6. The top uses M1 to M7. Its M7 straps, 0.544 um wide
 at a 10.8 um pitch for each net, cover the whole die and join the partitions'
-M6 straps. The spine and the channel carry M6 straps at 5.4 um and M5 straps
-at 2.7 um, half the partitions' pitch, because the spine's cells draw more
-than twice the partitions' current density. The top is fed on M7 where the
+M6 straps. The spine and the channel carry M5 and M6 straps at 5.4 um, as the
+partitions do. Runs 9 and 10 set the spine's M5 straps at 2.7 um, since the
+spine's cells draw more than twice the partitions' current density, but
+their via stacks took the horizontal tracks where the channel meets the spine
+beside the eastern partitions' corner pins, and the global route overflowed
+there (record 12). The top is fed on M7 where the
 chip grid's M8 straps cross its M7 straps (see the integration notes,
 section "Power").
 

@@ -31,6 +31,8 @@ run   level      stage reached           WNS (ps)  TNS (ps)     hold (ps)  overf
 8     visor_fcp  rebuilt, full sign-off  -54.5     -12,990      -7.9       0         0      7,366        10
 9a    visor_fcp  placement, M6 2.7 um    -474.1    -424,185     -14.7                       7,640        11
 9     visor_fcp  global route, stopped   -12.2     -91.3        -6.9       56               7,388        11
+10    visor_fcp  global route, stopped   -11.8     -25.3        +4.0       248              7,394        12
+11    visor_fcp  ECO, full sign-off      -59.5     -8,852       +6.9       0         0      7,428        12
 ====  =========  ======================  ========  ===========  =========  ========  =====  ===========  ======
 
 Cell areas leave out the memories (8,427 um2 in a partition, 843 um2 at the
@@ -46,3 +48,7 @@ router. Run 8 is the top rebuilt from synthesis on the frozen RTL, with its
 slacks from its full ``signoff run`` and its area from ``make top-level-check``.
 Run 9's slacks and area are the flow's after the clock tree, with the hold
 budget at the context-cache inputs 20 ps tighter than sign-off's.
+Run 10's slacks and area are the flow's after the clock tree, and its
+overflow the global route's after ten iterations. Run 11's slacks come from
+its full ``signoff run`` after the first ECO, its area from
+``make top-level-check``, and its DRC count from the detailed router.

@@ -54,23 +54,7 @@ global_route -start_incremental
 # PARASITICS
 # The placement estimate serves only the nets that the repairs below create or
 # change. Every other net keeps the routed extraction, read after it, at both
-# corners. On run 11 the platform's wire capacitance made the worst setup path
-# -4.4 ps against -59.5 ps on the extraction, and 1.35 times that capacitance
-# made it -56.3 ps, so the estimate here takes 1.4 times the platform's
-# capacitance. Without it, the first ECO of run 11 read +3.2 ps after its
-# repairs and -59.5 ps once extracted.
-set wire_capacitance_scale 1.4
-foreach {layer resistance capacitance} {
-    M2 4.62311E-02 1.84542E-01
-    M3 3.63251E-02 1.53955E-01
-    M4 2.03083E-02 1.89434E-01
-    M5 1.93005E-02 1.71593E-01
-    M6 1.18619E-02 1.76146E-01
-    M7 1.25311E-02 1.47030E-01
-} {
-    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $wire_capacitance_scale}]
-}
-set_wire_rc -signal -resistance 3.23151E-02 -capacitance [expr {1.73323E-01 * $wire_capacitance_scale}]
+# corners.
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $base/6_final.spef
@@ -87,16 +71,15 @@ report_stage eco_before
 report_check_types -max_slew -max_capacitance -violators
 
 # SLEW
-# A margin of 10% left six placement buffers of run 11 between 320 and 328 ps.
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 
 # SETUP AND HOLD
-# The setup margin covers what the scaled estimate still misses on the
-# repaired nets. Only the worst fifth of the endpoints under the margin is
-# repaired. With every endpoint, the repair on run 11 stalled at -10.4 ps on
-# a window memory's clock gate and then stopped with GRT-0703 in the
-# incremental route. Flat timing reads hold inside a partition 4 to 6 ps worse
-# than its view, hence the hold margin on the paths into the partition pins.
+# The setup margin covers the change from the placement estimate to the
+# extraction on the repaired nets. Only the worst fifth of the endpoints under
+# the margin is repaired: on the placed top that took 13 minutes, and every
+# endpoint took 25 for the same slack. Flat timing reads hold inside a
+# partition 4 to 6 ps worse than its view, hence the hold margin on the paths
+# into the partition pins.
 repair_timing -setup -setup_margin 10 -repair_tns 20 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 

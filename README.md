@@ -9,20 +9,16 @@ partition `fcp_bank` and the top `visor_fcp`, with 27 SRAM macros.
 
 ![routed visor_fcp](runs/visor_fcp_routed.png)
 
-*The routed top (run 8): the four partitions with their own routing, the
-spine between the partition columns with the window memories in its northern
-half, and the channel between the partition rows.*
+*The routed top (run 11 before its ECO): the four partitions with their own
+routing, the spine between the partition columns with the window memories
+in its northern half, and the channel between the partition rows.*
 
 The design is **not signed off**. The partition `fcp_bank` gives
-`SIGNOFF PASS` (run 3d, and again on the frozen RTL). The top, rebuilt on the
-frozen RTL (run 8), routes without a violation, and its full `signoff` run
-fails in setup (-54.5 ps), hold (-7.9 ps), slew, IR drop and utilization
-(record 10). DRC, LVS, equivalence and the netlist's match with the RTL
-pass. Run 9 rebuilds the top with a new power grid in the spine, the feed
-points that the integration notes now ask of the chip grid, and fixes for
-run 8's slew, clock-slew, setup and hold items. It has been taken through
-its global route, where it kept 56 gcells of overflow and was stopped
-(record 11).
+`SIGNOFF PASS` (run 3d, and again on the frozen RTL). The top (run 11,
+rebuilt on the frozen RTL, routed without a violation and repaired by its
+ECO stage) gives `SIGNOFF OPEN` with two open items, setup at SS and slew at
+six pins. DRC, LVS, equivalence, the netlist's match with the RTL, IR drop,
+hold and the clock checks pass (record 12).
 
 ## RTL freeze
 
@@ -47,16 +43,16 @@ named there.
 | lookup rate | at least 1,060 M lookups/s | 1,062.2 (8.4% new pins) | 5, bench `test=workload` |
 | pin latency | at most 12 cycles | 11 (12 behind a release) | 5, bench `test=latency` |
 | core clock, partition | 941 ps at SS with OCV | setup +22.5 ps, hold +6.4 ps at FF, routed | 3d |
-| core clock, top | 941 ps at SS with OCV | setup -54.5 ps, hold -7.9 ps at FF, routed | 8 |
+| core clock, top | 941 ps at SS with OCV | setup -59.5 ps, hold +6.9 ps at FF, routed | 11 |
 | utilization, partition | 46% | 44.7% routed | 3d |
-| utilization, top | 48% | 48.72% routed | 8 |
-| outline | 2:1 | 2.0 (516.24 x 258.12 um) | 8 |
-| channel between partition rows | at most 12 um | 11.74 um | 8 |
-| routing layers | partitions M1-M6, top M1-M7 | partition signal wires M2-M6, top M2-M7 | 3d, 8 |
-| SLVT share | at most 32% | partition 12.6%, top 7.7%, whole block 11.1% | 3d, 8 |
-| static IR drop | 0.6% partition, 2.4% top | partition VSS 0.348%, VDD 0.221%; top VDD 14.8%, VSS 11.1% routed, VDD 2.07%, VSS 1.97% on run 9's tree with a quick route | 3d, 8, 9 |
-| scan chains | at most 800 flops | partition 8 of at most 645, top 16 of at most 527 | 3d, 8 |
-| instances | about 24,000 per partition, 18,000 top | 29,534 routed per partition, 49,282 routed top | 3d, 8 |
+| utilization, top | 48% | 49.08% routed | 11 |
+| outline | 2:1 | 2.0 (516.24 x 258.12 um) | 11 |
+| channel between partition rows | at most 12 um | 11.74 um | 11 |
+| routing layers | partitions M1-M6, top M1-M7 | partition signal wires M2-M6, top M2-M7 | 3d, 11 |
+| SLVT share | at most 32% | partition 12.6%, top 8.1%, whole block 11.2% | 3d, 11 |
+| static IR drop | 0.6% partition, 2.4% top | partition VSS 0.348%, VDD 0.221%; top VDD 2.07%, VSS 1.97% | 3d, 11 |
+| scan chains | at most 800 flops | partition 8 of at most 645, top 16 of at most 527 | 3d, 11 |
+| instances | about 24,000 per partition, 18,000 top | 29,534 routed per partition, 49,813 routed top | 3d, 11 |
 | mutants | 85% and 70% | top 30/30 and 19/20, partition 90% and 95% | 5, 3d |
 | coverage | 90% lines and branches | 100% and 100% | 5 |
 
@@ -69,32 +65,26 @@ registers at SS, and 63.5 ps at FF (`make top-clock-report`, run 8).
 
 ## What is open
 
-- The top's setup misses by 54.5 ps at SS in 686 endpoints (run 8). The
-  flow closed setup with 10 ps to spare after its global route, and the
-  extraction of the routed top reads it 65 ps worse. The ECO stage
-  (`make top-eco`) repairs on that extraction, but it has not run through to
-  a signed-off database.
-- Hold misses by 7.9 ps at FF at the acknowledge inputs `cca_data`, and by
-  17.8 ps there in flat timing (`make top-flat`). In run 9 the flow repaired
-  their hold against a budget 20 ps tighter, and their setup then missed by
-  9.0 ps after the tree. The cache channel's registers are clocked up to
-  69 ps ahead of the in-order registers that feed them, so their clocks need
-  a change rather than a wider budget (record 11).
-- Slew misses the SDC's 320 ps at 92 pins at SS, worst at two scan output
-  buffers. The ring reset synchroniser's first stage has 92.9 ps of clock
-  slew at TT against 60 ps, since it hangs on a first-level net of the
-  ring_clk tree, 90 um away.
-- The top's static IR drop was 14.8% on VDD and 11.1% on VSS against 2.4%
-  on the routed run 8. Run 9 answers its three causes: a VDD rail under the
-  north pins with one via stack across the spine, feed points too far apart
-  on the M7 straps, and the partitions' strap pitch in the spine. On a
-  quickly routed copy of run 9's tree database the `ir` check passes at
-  2.07% on VDD and 1.97% on VSS (record 11). A routed run 9 has not been
-  signed off.
+- The top's setup misses at SS by 59.5 ps in 512 of 19,751 endpoints (run 11). The worst paths run from the
+  in-order stage's `track_context` through the pin tracker's compare into
+  its entries and the cache channel, with 939 ps of logic and wire in a
+  941 ps cycle on run 11. The flow's estimates before routing take the
+  platform's wire capacitance, which the extraction exceeds by 32 to 43% on
+  those nets, so placement, the tree and the global route close setup about
+  80 ps short of sign-off. A second ECO that estimated with 1.4 times that
+  capacitance and repaired slew at 80% of the limit made it worse, -121.7 ps
+  on the flow's extraction, and was taken back (record 12). Closing the rest
+  needs either a calibrated estimate in every stage of the top or a register
+  in the in-order match, which is an RTL change after freeze.
+- Slew is over the SDC's 320 ps at six placement buffers at SS, up to
+  327.5 ps (run 11), on long nets that the ECO's repair at 90% of the limit
+  left.
+- Flat timing (`make top-flat`) fails on the same setup paths. Hold in
+  flat timing passes at +4.6 ps in both modes on run 11's first ECO.
 - The integration notes now ask the chip grid for M8 straps every 21.6 um
   that join every M7 strap of their net. Chip integration has to confirm
   that its grid can give this.
-- The top's utilization is 48.72% against its 48% (review case R13).
+- The top's utilization is 49.08% against its 48% (review case R13).
 - The top's spine is 43.64 um instead of the plan's 32 um, since the top's
   cells are about 2.5 times the estimate (review case C10). This change of the
   floorplan has had no review of its own.
@@ -153,8 +143,8 @@ with Yices, OpenSTA and KLayout. Python 3 runs the model and the checks.
 | `make xcheck`, `make xcheck-fault` | the four-state reset check, and the same check on a planted fault |
 | `make bank-place`, `make top-place` | each level through detailed placement |
 | `make bank-eco-views` | the partition to GDS, its ECO, and LEF, Liberty per corner, netlist, SPEF and SDC of the ECO'd database |
-| `make top-gds` | the top to GDS on the partition's final views |
-| `make top-eco` | slew, setup and hold repair of the routed top, rerouted, as a variant of its own |
+| `make top-gds` | the top to GDS on the partition's final views, before its ECO |
+| `make top-eco`, `make top-eco-gds` | slew, setup and hold repair of the routed top on its extraction, rerouted, as the variant `eco`, and its GDS. This is the top's final database for sign-off and the checks |
 | `make top-routed-image` | the layout picture of the routed top |
 | `make bank-signoff`, `make top-signoff` | the full `signoff run` of each level, failing unless `SIGNOFF PASS` |
 | `make signoff` | all of the above from a clean build, then the project's checks below, closing with `N passed, N failed` |
@@ -179,12 +169,13 @@ partition took about 90 minutes to GDS, its ECO with new views 54 minutes and
 its full `signoff` run 29 minutes. On the build machine of run 9 the
 partition, rebuilt from a clean build folder at these counts, took 36 minutes
 to GDS, 24 for its ECO with new views and 30 for its `signoff` run at 4 jobs,
-and came out as in run 3d. In run 8 the top took 30 minutes to
-placement, 12 minutes for its clock tree, 30 minutes for its global route
-with repair, 1 hour 49 minutes for its detailed route at 11 threads and
-15 minutes to GDS, and its full `signoff` run took 67 minutes at 8 jobs,
-most of it in DRC. A whole `make signoff` has not yet run through, so its
-total time is not known.
+and came out as in run 3d. Run 11 took the top from synthesis to GDS in
+74 minutes at 8 threads with 12 for detailed routing (9 minutes to
+placement, 5 for the tree, 11 for the global route with its repairs and 44
+for the detailed route). Its ECO with its GDS took 32 minutes, and the full
+`signoff` run of the top 21 minutes at 12 jobs, a third of it in DRC. A
+whole `make signoff` has not yet run through, so its total time is not
+known.
 
 ## Test command
 
