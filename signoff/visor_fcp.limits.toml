@@ -87,3 +87,7 @@ min = 1060
 [[goal]]
 figure = "bench_pin_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 132000
