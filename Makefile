@@ -59,6 +59,7 @@ include flow/fcp_bank.mk
 include flow/visor_fcp.mk
 include flow/level_checks.mk
 include flow/scan_checks.mk
+include flow/wire_fit.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -25,7 +25,7 @@ bank_key = $(shell (echo '$(1)'; cat $(2) 2>/dev/null) | sha1sum | cut -c1-16)
 
 BANK_SYNTH_KEY := $(call bank_key,$(BANK_DONT_USE),designs/fcp_bank.json $(BANK_RTL) constraints/fcp_bank.sdc flow/fcp_bank/config.mk)
 BANK_NETLIST := $(BANK_RESULTS)/1_2_yosys.v
-BANK_FLOORPLAN_KEY := $(call bank_key,$(BANK_DONT_USE),$(BANK_NETLIST) constraints/fcp_bank.sdc flow/fcp_bank/config.mk flow/fcp_bank/io.tcl flow/fcp_bank/floorplan.tcl flow/fcp_bank/scan_swap.tcl flow/fcp_bank/pdn.tcl flow/common/query.tcl flow/common/scan.tcl flow/common/parasitics.tcl)
+BANK_FLOORPLAN_KEY := $(call bank_key,$(BANK_DONT_USE),$(BANK_NETLIST) constraints/fcp_bank.sdc flow/fcp_bank/config.mk flow/fcp_bank/io.tcl flow/fcp_bank/floorplan.tcl flow/fcp_bank/scan_swap.tcl flow/fcp_bank/pdn.tcl flow/common/query.tcl flow/common/scan.tcl flow/common/parasitics.tcl flow/fcp_bank/wire_rc.tcl)
 BANK_PLACE_KEY := $(call bank_key,$(BANK_FLOORPLAN_KEY),flow/fcp_bank/scan_stitch.tcl flow/fcp_bank/place_repair.tcl flow/common/report.tcl)
 BANK_CTS_KEY := $(call bank_key,$(BANK_PLACE_KEY),flow/fcp_bank/backend.mk flow/fcp_bank/pre_cts.tcl flow/fcp_bank/post_cts.tcl flow/common/clock.tcl)
 BANK_ROUTE_KEY := $(call bank_key,$(BANK_CTS_KEY),/dev/null)

@@ -41,7 +41,7 @@ top_key = $(shell (echo '$(1)'; cat $(2) 2>/dev/null) | sha1sum | cut -c1-16)
 
 TOP_SYNTH_KEY := $(call top_key,$(TOP_DONT_USE),design.json designs/fcp_bank.json $(TOP_RTL) $(BANK_VIEWS)/fcp_bank_slow.lib constraints/visor_fcp_func.sdc flow/visor_fcp/config.mk flow/visor_fcp/top_sources.py)
 TOP_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
-TOP_FLOORPLAN_KEY := $(call top_key,$(TOP_DONT_USE),$(TOP_NETLIST) constraints/visor_fcp_func.sdc flow/visor_fcp/config.mk $(BANK_VIEWS)/fcp_bank.lef $(BANK_VIEWS)/fcp_bank_slow.lib $(BANK_VIEWS)/fcp_bank_fast.lib flow/visor_fcp/outline.tcl flow/visor_fcp/io.tcl flow/visor_fcp/floorplan.tcl flow/visor_fcp/pdn.tcl flow/visor_fcp/scan_swap.tcl flow/visor_fcp/query.tcl flow/common/query.tcl flow/common/scan.tcl flow/common/parasitics.tcl)
+TOP_FLOORPLAN_KEY := $(call top_key,$(TOP_DONT_USE),$(TOP_NETLIST) constraints/visor_fcp_func.sdc flow/visor_fcp/config.mk $(BANK_VIEWS)/fcp_bank.lef $(BANK_VIEWS)/fcp_bank_slow.lib $(BANK_VIEWS)/fcp_bank_fast.lib flow/visor_fcp/outline.tcl flow/visor_fcp/io.tcl flow/visor_fcp/floorplan.tcl flow/visor_fcp/tracker_region.tcl flow/visor_fcp/pdn.tcl flow/visor_fcp/scan_swap.tcl flow/visor_fcp/query.tcl flow/common/query.tcl flow/common/scan.tcl flow/common/parasitics.tcl flow/visor_fcp/wire_rc.tcl)
 TOP_PLACE_KEY := $(call top_key,$(TOP_FLOORPLAN_KEY),flow/visor_fcp/scan_stitch.tcl flow/visor_fcp/place_repair.tcl flow/visor_fcp/report.tcl)
 TOP_CTS_KEY := $(call top_key,$(TOP_PLACE_KEY) $(TOP_BACKEND_DONT_USE),flow/visor_fcp/backend.mk flow/visor_fcp/pre_cts.tcl flow/visor_fcp/post_cts.tcl flow/common/clock.tcl)
 TOP_ROUTE_KEY := $(call top_key,$(TOP_CTS_KEY),flow/visor_fcp/route.mk flow/visor_fcp/pre_global_route.tcl)

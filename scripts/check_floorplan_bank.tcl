@@ -23,15 +23,17 @@ proc layer_number {name} {
 }
 
 # OUTLINE
-# The top's die is 2w + 32 by 2h + 6 and must be 2:1, so w = 2h - 10.
+# Four partitions, a spine of about 51 um and a channel of at most 12 um
+# make the top's 2:1 die, and the partition stays within 28,700 um2.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-judge [expr {abs($die_width - (2 * $die_height - 10)) < 0.2}] outline \
-    [format "%.2f x %.2f um, 2h - 10 = %.2f" $die_width $die_height [expr {2 * $die_height - 10}]]
-judge [expr {abs($die_width - 236) < 2 && abs($die_height - 123) < 2}] outline_size \
-    [format "%.2f x %.2f um against about 236 x 123" $die_width $die_height]
+set die_area [expr {$die_width * $die_height}]
+judge [expr {abs($die_width - 230.5) < 0.5 && abs($die_height - 122.04) < 0.5}] outline_size \
+    [format "%.2f x %.2f um against 230.5 x 122.04" $die_width $die_height]
+judge [expr {$die_area <= 28700.0}] outline \
+    [format "%.0f um2 against at most 28,700 um2" $die_area]
 
 # UTILIZATION
 # The plan is 46% once routed. Placement lacks the clock tree and the hold

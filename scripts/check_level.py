@@ -209,9 +209,15 @@ def judge_utilization(level, facts, judge):
               f"{facts['macro_area_um2']:.0f} um2, core {area(facts['core']):.0f} um2")
     if footprint:
         detail += f" less partitions {footprint:.0f} um2"
-    judge(utilization <= limit, "utilization", f"{detail}), limit {limit}%")
-    if utilization < limit - 2.0:
-        judge.note(f"utilization is {limit - utilization:.1f} points below the plan's {limit}%")
+    # A partition is sized to its routed area, so it must land within one
+    # point of its target. The top's region is set by the partition outline
+    # and the 2:1 die, so only its ceiling counts.
+    if facts["partitions"]:
+        judge(utilization <= limit, "utilization", f"{detail}), limit {limit}%")
+        if utilization < limit - 2.0:
+            judge.note(f"utilization is {limit - utilization:.1f} points below the plan's {limit}%")
+    else:
+        judge(abs(utilization - limit) <= 1.0, "utilization", f"{detail}), target {limit}% within one point")
 
 
 def judge_threshold(facts, judge, item, name):

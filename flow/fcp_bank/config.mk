@@ -31,12 +31,14 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(BANK_COMMON)/parasitics.tcl
+export WIRE_RC_FILE = $(BANK_FLOW)/wire_rc.tcl
 
 # FLOORPLAN
-# Outline of the plan: w = 2h - 10 um, so that four partitions, the 32 um
-# spine and the 6 um channel make a 2:1 die.
-export DIE_AREA = 0 0 236.3 123.15
-export CORE_AREA = 1.08 1.08 235.224 122.04
+# The core holds the routed cells and memories of run 3d (12,664 um2) at
+# 46.3%, in 444 rows and 4,229 sites. The top's 2:1 die then takes a
+# 50.9 um spine and an 11.88 um channel.
+export DIE_AREA = 0 0 230.5 122.04
+export CORE_AREA = 1.08 1.08 229.446 120.96
 export FOOTPRINT_TCL = $(BANK_FLOW)/io.tcl
 export MACRO_PLACEMENT_TCL = $(BANK_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(BANK_FLOW)/scan_swap.tcl

@@ -25,7 +25,7 @@ set memory_height [microns [$master getHeight]]
 # Each channel is 28 um, which leaves 24 um of rows inside the 2 um halos for
 # the compare logic, the write data flops and about five hold buffers on each
 # memory input. The pairs fill the core from its east edge, and the port
-# column keeps the rest (about 50 um).
+# column keeps the rest (about 44 um).
 set channel 28.0
 set pair_width [expr {2 * $memory_width + $channel}]
 set row_y [expr {[microns [$core yMax]] - $memory_height}]

@@ -48,19 +48,22 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_SLOW_LIB) $(WINDOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_FAST_LIB) $(WINDOW_LIB)
 export LAYER_PARASITICS_FILE = $(TOP_COMMON)/parasitics.tcl
+export WIRE_RC_FILE = $(TOP_FLOW)/wire_rc.tcl
 
 # FLOORPLAN
 # The die is derived from the partition's outline in the floorplan hook, and
 # the channel makes it 2:1. The north pins need a 32 um spine at two-track
-# pitch, but the top's measured cells need about 43.6 um to stay under 48%
-# with scan: at 32 um the placed top reached 64% and missed setup by 152 ps,
-# and at 42.56 um it reached 49.2% once scan was in. The 12 um channel limit
-# caps the spine near 44 um.
-export TOP_SPINE_WIDTH ?= 43.5
+# pitch, but the top's cells need more: run 11 reached 49.08% routed at a
+# 43.64 um spine. With the partition at 46%, a 50.5 um spine rounds to
+# 50.92 um with an 11.88 um channel, a die of 131,031 um2, and leaves the
+# top about 18,500 um2 of its own.
+export TOP_SPINE_WIDTH ?= 50.5
 export TOP_CHANNEL_LIMIT = 12.0
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/io.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
+export TRACKER_REGION_DENSITY ?= 0.75
+export TRACKER_REGION_WEST_SHIFT ?= 6.0
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1

@@ -89,3 +89,5 @@ foreach row [$block getRows] {
         odb::dbRow_destroy $row
     }
 }
+
+source $::env(TOP_FLOW)/tracker_region.tcl
