@@ -8,7 +8,7 @@ export TMPDIR ?= /tmp
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 MODELS := tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
 
-.PHONY: all ci ci-function lint bench mutants coverage model formal formal-full feed-points cases clean
+.PHONY: all ci ci-function lint bench mutants coverage model formal formal-full formal-bank-queue feed-points cases clean
 
 all: ci
 
@@ -48,6 +48,10 @@ formal:
 
 formal-full:
 	sby -f -d $(BUILD)/formal/pin_tracker_full formal/pin_tracker.sby full
+
+formal-bank-queue:
+	sby -f -d $(BUILD)/formal/bank_queue_induction formal/bank_queue.sby induction
+	sby -f -d $(BUILD)/formal/bank_queue_pdr formal/bank_queue.sby pdr
 
 # The top's feed points follow its M7 straps and the chip grid's M8 pitch.
 feed-points:
