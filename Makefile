@@ -8,7 +8,7 @@ export TMPDIR ?= /tmp
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 MODELS := tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
 
-.PHONY: all ci ci-function lint bench mutants coverage model formal formal-full formal-bank-queue feed-points cases clean
+.PHONY: all ci ci-function lint bench mutants coverage model formal formal-full formal-bank-queue formal-bank-queue-fault feed-points cases clean
 
 all: ci
 
@@ -52,6 +52,24 @@ formal-full:
 formal-bank-queue:
 	sby -f -d $(BUILD)/formal/bank_queue_induction formal/bank_queue.sby induction
 	sby -f -d $(BUILD)/formal/bank_queue_pdr formal/bank_queue.sby pdr
+
+# The fault run passes only when the proof fails on an arbiter that lets the
+# insert win. Induction can only fail to close there, so pdr must also find
+# the trace from reset that fills the queue.
+BANK_QUEUE_FAULT := $(BUILD)/formal/bank_queue_fault
+
+formal-bank-queue-fault:
+	rm -rf $(BANK_QUEUE_FAULT)
+	mkdir -p $(BANK_QUEUE_FAULT)/tb/models
+	cp -r rtl formal $(BANK_QUEUE_FAULT)/
+	cp tb/models/fakeram_256x128.sv $(BANK_QUEUE_FAULT)/tb/models/
+	patch -p1 -d $(BANK_QUEUE_FAULT) < tests/faults/bank_insert_wins.patch
+	! (cd $(BANK_QUEUE_FAULT) && sby -f -d induction formal/bank_queue.sby induction > induction.log)
+	! (cd $(BANK_QUEUE_FAULT) && sby -f -d pdr formal/bank_queue.sby pdr > pdr.log)
+	grep -E 'DONE \((UNKNOWN|FAIL)' $(BANK_QUEUE_FAULT)/induction.log
+	grep 'DONE (FAIL' $(BANK_QUEUE_FAULT)/pdr.log
+	grep 'failed assertion' $(BANK_QUEUE_FAULT)/pdr.log
+	@echo "formal-bank-queue-fault: the proof failed on the insert-first arbiter, as it should"
 
 # The top's feed points follow its M7 straps and the chip grid's M8 pitch.
 feed-points:
