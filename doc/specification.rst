@@ -498,6 +498,51 @@ the reset synchronizers have an asynchronous clear and no scan form in the
 kit, so they stay off the chains, and no chain ends on the first stage of a
 synchronizer. A shift simulation passes data through every chain.
 
+Verification
+------------
+
+Lookup request queue
+~~~~~~~~~~~~~~~~~~~~
+
+In the base revision the partition's lookup request queue never holds an
+entry. A lookup takes the memories in the cycle that its port register holds
+it unless the sweep has them, and the top sends no lookup into a sweep. ``make
+formal-bank-queue`` proves this for ``fcp_bank`` from reset, once by
+k-induction and once by PDR. It checks that the queue's count stays 0 and that
+the queue is never pushed or popped.
+
+Every input of the partition is free in the proof except ``lk_valid``, which
+is held low while ``sts_sweeping`` is 1 and in the cycle after an
+``ins_sweep`` pulse. A lookup in that cycle meets the sweep in the bank while
+``sts_sweeping`` is still 0. The top keeps the rule, because it stops intake
+and waits for its credits before the pulse (see "Flush on seed change"). The
+six memories and their clock gates are cut, so their read data is free in
+every cycle, which only widens what the bank can do. ``make
+formal-bank-queue-fault`` lets an insert win over a lookup in a copy of the
+arbiter and passes only when the proof fails there. PDR then reports a trace
+from reset that puts a lookup in the queue at cycle 260, right after the reset
+sweep.
+
+Three mutants of the partition's mutant draw survive in this queue. Each acts
+only through a push, a pop or a stored entry, and the bank uses the queue's
+head only while the queue holds an entry, so all three are unreachable in the
+base revision.
+
+======  ===========================================  ===============================
+mutant  change in ``u_lookup_queue``                 shows only when
+======  ===========================================  ===============================
+3       ``!pop`` inverted in the count update        a push occurs
+21      bit 328 of entry 5 inverted on its hold      entry 5 holds a lookup
+        path
+34      entry 5 loaded at count 7 instead of 6 on    a push and a pop meet at
+        a push with a pop                            count 6 or 7
+======  ===========================================  ===============================
+
+The first functional change, arbiter aging, lets an aged insert take a slot
+while a lookup waits, as the fault run does. The queue then holds entries, the
+proof no longer applies, and the bench of that revision must kill mutants 3,
+21 and 34. Mutants 21 and 34 need six lookups in the queue.
+
 Prepared changes
 ----------------
 
