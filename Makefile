@@ -53,6 +53,24 @@ formal-full:
 feed-points:
 	python3 scripts/feed_points.py > signoff/visor_fcp.feeds.toml
 
+# REVISIONS
+# A revision's RTL is a copy of rtl/ with the revision's own patch applied, so
+# the frozen rtl/ never changes. Fuzz is refused because a patch that only
+# applies loosely no longer matches the netlist it was written against.
+.PHONY: rev-rtl rev-lint
+
+REV ?= base
+REV_DIR := $(BUILD)/rev/$(REV)
+
+rev-rtl:
+	rm -rf $(REV_DIR)
+	mkdir -p $(REV_DIR)
+	cp -r rtl $(REV_DIR)/rtl
+	if [ "$(REV)" != base ]; then patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(REV_DIR) < eco/$(REV)/rtl.patch; fi
+
+rev-lint: rev-rtl
+	verilator --lint-only -Wall -Wno-DECLFILENAME scripts/lint.vlt $(KIT_SEQUENTIAL) $(MODELS) $(addprefix $(REV_DIR)/,$(RTL_FILES)) --top-module visor_fcp
+
 # IMPLEMENTATION
 
 include flow/fcp_bank.mk
