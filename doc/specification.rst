@@ -508,6 +508,67 @@ clock leaves keep spare fanout for new flops. The tracker threshold of the
 second change will be a new ring node, compared against the free entries
 (empty or at count 0) that the tracker already reports.
 
+Each revision is the frozen RTL with one patch, ``eco/REV/rtl.patch``.
+``make rev-rtl REV=eco1`` copies ``rtl/`` to ``build/rev/eco1/rtl`` and
+applies the patch there without fuzz, so ``rtl/`` itself never changes, and
+``make rev-lint REV=eco1`` lints the copy.
+
+Arbiter aging (eco1)
+~~~~~~~~~~~~~~~~~~~~
+
+In the base design a lookup flood into one bank can hold that bank's insert
+for as long as the flood lasts. The first change bounds the wait in all four
+partitions.
+
+Each bank arbiter keeps a 5-bit wait count for the insert at the head of the
+insert queue. The count is 0 in the insert's first cycle at the head, grows by
+one in every later cycle until it reaches 16, and clears when the insert's
+write is granted. Below 16 lookups win every slot they ask for, as in the base
+design. At 16 the insert is aged and takes the next slot for its read and then
+for its write, ahead of waiting lookups. A sweep still comes first.
+
+The count does not clear at the read, so a flood cannot hold the write for
+another 16 cycles after it. The bound therefore runs from the insert's arrival
+at the head to its write. With lookups asking for every slot, the events fall
+in these cycles, counted from the insert's first cycle at the head:
+
+=============================  =====
+event                          cycle
+=============================  =====
+read granted                   16
+write granted                  19
+``rsp_insert_credit`` is 1     20
+next insert at the head        20
+=============================  =====
+
+An aged insert read can now be granted while a lookup waits, so the key that
+the slices compare follows the granted operation. The select is
+``lookup_request && !insert_aged``, where ``insert_aged`` is the count's top
+bit and comes straight from a flop, which keeps the select of the 320-bit
+multiplexer short. Selecting by ``lookup_request`` alone would compare an aged
+insert with the lookup's key, and the insert would then store a second copy of
+its key or overwrite a way that holds a key of the flood's set.
+
+Because the select does not look at the grant, an aged insert also keeps
+lookups off in the two cycles between its read and its write, and those two
+slots stay idle. A sustained flood into one bank with inserts queued behind it
+therefore keeps 16 lookups in every 20 cycles. Two assertions in the bank
+check that every granted lookup and every granted insert read registers its
+own key.
+
+A lookup that an aged insert holds back waits in the bank's lookup queue. The
+eight lookup credits of a bank cover every lookup from the broadcast register
+to the in-order stage's pop, so at most eight are ever inside the bank and the
+queue of eight entries holds them all. The credits and the queue stay as they
+are.
+
+The change adds the count's five flops and the aging logic to each partition.
+In a quick Yosys mapping to the kit's cells the arbiter grows from 4 to 27
+cells, and the partition's generic gate count from 12,580 to 12,597, far
+within the 400 instances that the change may add or move. The bound of 19
+cycles from the head to the write still awaits the approval of the processing
+cluster's owner.
+
 Sizes
 -----
 
