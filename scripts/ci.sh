@@ -28,6 +28,8 @@ function_lane() {
     step model make model
     step cases make cases
     step formal make formal
+    step formal-bank-queue make formal-bank-queue
+    step formal-bank-queue-fault make formal-bank-queue-fault
     step xcheck make xcheck
     step xcheck-fault make xcheck-fault
     step bench-mutants-coverage make ci-function JOBS=$half
