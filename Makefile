@@ -8,7 +8,7 @@ export TMPDIR ?= /tmp
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 MODELS := tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
 
-.PHONY: all ci ci-function lint bench mutants coverage model formal formal-full feed-points cases clean
+.PHONY: all ci ci-function lint bench mutants coverage model model-fault formal formal-full feed-points cases clean
 
 all: ci
 
@@ -40,8 +40,17 @@ ci-function:
 cases:
 	python3 model/generate_cases.py --check
 
-model:
+model: model-fault
 	python3 model/fcp_model.py --self-test
+	python3 model/fcp_model.py --collisions
+
+# The fault run passes only when the collision test rejects the frozen hash,
+# a CRC that starts from the seed.
+model-fault:
+	mkdir -p $(BUILD)/model
+	! python3 model/fcp_model.py --collisions --frozen > $(BUILD)/model/frozen_hash.log
+	grep '^COLLISIONS FAIL' $(BUILD)/model/frozen_hash.log
+	@echo "model-fault: the collision test failed on the frozen hash, as it should"
 
 formal:
 	sby -f -d $(BUILD)/formal/pin_tracker formal/pin_tracker.sby prove

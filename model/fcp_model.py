@@ -1,6 +1,13 @@
+import collections
+import functools
+import math
+import random
+
 POLYNOMIAL = 0x04C11DB7
-DEFAULT_SEED = 0xFFFFFFFF
+DEFAULT_SEED = 0x00200000
 KEY_BITS = 320
+CRC_BITS = 22
+HASH_BITS = 10
 WAYS = 2
 TRACKER_ENTRIES = 48
 COUNT_LIMIT = 255
@@ -15,8 +22,8 @@ IDENT = 0x46435001
 
 # HASH
 
-def crc(key, seed, bits=KEY_BITS):
-    value = seed & 0xFFFFFFFF
+def crc(key, bits=KEY_BITS, start=0):
+    value = start
     for i in range(bits - 1, -1, -1):
         feedback = ((value >> 31) ^ (key >> i)) & 1
         value = (value << 1) & 0xFFFFFFFF
@@ -25,8 +32,52 @@ def crc(key, seed, bits=KEY_BITS):
     return value
 
 
+@functools.lru_cache(maxsize=64)
+def seed_matrix(seed):
+    """Rows of T(seed) as 22-bit masks: row r, column c holds seed[r - c + 21]."""
+    rows = []
+    for r in range(HASH_BITS):
+        row = 0
+        for c in range(CRC_BITS):
+            row |= ((seed >> (r - c + CRC_BITS - 1)) & 1) << c
+        rows.append(row)
+    return tuple(rows)
+
+
+def rank(rows):
+    """Rank over GF(2) of a matrix given as row masks."""
+    pivots = {}
+    for row in rows:
+        while row:
+            top = row.bit_length() - 1
+            if top not in pivots:
+                pivots[top] = row
+                break
+            row ^= pivots[top]
+    return len(pivots)
+
+
+def keyed_hash(value, seed):
+    """T(seed) times the low 22 bits of a CRC value."""
+    value &= (1 << CRC_BITS) - 1
+    result = 0
+    for r, row in enumerate(seed_matrix(seed)):
+        result |= (bin(row & value).count("1") & 1) << r
+    return result
+
+
+def hash_value(key, seed):
+    return keyed_hash(crc(key), seed)
+
+
 def bank_and_set(key, seed):
-    value = crc(key, seed)
+    value = hash_value(key, seed)
+    return value & 0x3, (value >> 2) & 0xFF
+
+
+def frozen_bank_and_set(key, seed):
+    """The frozen design's hash, a CRC that starts from the seed."""
+    value = crc(key, start=seed)
     return value & 0x3, (value >> 2) & 0xFF
 
 
@@ -315,10 +366,23 @@ class Engine:
 # SELF TEST
 
 def self_test():
-    # The hash is CRC-32/MPEG-2 over the key, whose check value is 0x0376E6E7.
-    assert crc(int.from_bytes(b"123456789", "big"), 0xFFFFFFFF, 72) == 0x0376E6E7
+    # With start value 0 this is CRC-32/CKSUM before its final inversion, and
+    # from all ones it is CRC-32/MPEG-2. Both catalogue check values hold.
+    message = int.from_bytes(b"123456789", "big")
+    assert crc(message, 72) ^ 0xFFFFFFFF == 0x765E7680
+    assert crc(message, 72, start=0xFFFFFFFF) == 0x0376E6E7
     key = 0x1234_5678_9ABC_DEF0 << 200 | 0x55
-    assert crc(key, DEFAULT_SEED) == crc(key, 0) ^ crc(0, DEFAULT_SEED)
+    other = 0x0FED_CBA9 << 100 | 0xAA
+    assert crc(key ^ other) == crc(key) ^ crc(other)
+    assert hash_value(key ^ other, 0x1EDC6F41) == hash_value(key, 0x1EDC6F41) ^ hash_value(other, 0x1EDC6F41)
+
+    # The reset seed is the identity, and crowding seeds have low rank.
+    assert hash_value(key, DEFAULT_SEED) == crc(key) & 0x3FF
+    assert rank(seed_matrix(DEFAULT_SEED)) == HASH_BITS
+    assert [rank(seed_matrix(seed)) for seed in (0, 0xFFFFFFFF, 0xAAAAAAAA, 0xCCCCCCCC)] == [0, 1, 2, 3]
+    values = {bank_and_set(key * 7919 + n, 0xFFFFFFFF) for n in range(64)}
+    assert values == {(0, 0), (3, 255)}
+    assert {bank_and_set(key + n, 0) for n in range(64)} == {(0, 0)}
 
     tracker = Tracker()
     for context in range(1, TRACKER_ENTRIES + 1):
@@ -336,26 +400,103 @@ def self_test():
 
     table = Table()
     first, second, third = _keys_in_one_set(3)
-    table.insert(first, 1, 0)
-    table.insert(second, 2, 0)
-    assert table.lookup(first, 0) == (True, 1)
-    assert table.insert(third, 3, 0) == second
-    assert table.lookup(second, 0) == (False, 0)
+    table.insert(first, 1, DEFAULT_SEED)
+    table.insert(second, 2, DEFAULT_SEED)
+    assert table.lookup(first, DEFAULT_SEED) == (True, 1)
+    assert table.insert(third, 3, DEFAULT_SEED) == second
+    assert table.lookup(second, DEFAULT_SEED) == (False, 0)
     print("model self-test passed")
 
 
 def _keys_in_one_set(count):
     keys = []
-    target = bank_and_set(1, 0)
+    target = bank_and_set(1, DEFAULT_SEED)
     key = 1
     while len(keys) < count:
-        if bank_and_set(key, 0) == target:
+        if bank_and_set(key, DEFAULT_SEED) == target:
             keys.append(key)
         key += 1
     return keys
+
+
+# COLLISION TEST
+
+COLLISION_KEYS = 4096
+SPREAD_KEYS = 16384
+DEVIATIONS = 6
+
+
+def _colliding_pairs(indices):
+    return sum(n * (n - 1) // 2 for n in collections.Counter(indices).values())
+
+
+def collision_test(frozen=False):
+    """Colliding pairs that two random seeds share, and the reset seed's spread.
+
+    A pair of keys whose crc[21:0] differ by d != 0 collides under a random
+    seed with chance 2^-10, and a pair with d = 0 under every seed. Of the
+    pairs that collide under the first seed, n_d with difference d, a random
+    second seed therefore shares on average
+        expected = n_0 + (pairs - n_0) * 2^-10.
+    Pairs with one difference collide together, so counting the differences
+    as independent gives the variance 2^-10 * (1 - 2^-10) * sum(n_d^2, d != 0).
+    The test allows the expected count plus six such standard deviations.
+
+    The Toeplitz matrix also ties differences that are shifts of each other,
+    so the true spread is wider. With these keys and first seed, 400 random
+    second seeds of full rank shared 10.6 pairs on average, with a standard
+    deviation of 6.2, and two of them exceeded the bound of 40.
+    """
+    index_of = frozen_bank_and_set if frozen else bank_and_set
+    generator = random.Random(6)
+    keys = [generator.getrandbits(KEY_BITS) for _ in range(COLLISION_KEYS)]
+    seeds = []
+    while len(seeds) < 2:
+        seed = generator.getrandbits(32)
+        if rank(seed_matrix(seed)) == HASH_BITS and seed not in seeds:
+            seeds.append(seed)
+    first = [index_of(key, seeds[0]) for key in keys]
+    second = [index_of(key, seeds[1]) for key in keys]
+    pairs = _colliding_pairs(first)
+    shared = _colliding_pairs(list(zip(first, second)))
+
+    mask = (1 << CRC_BITS) - 1
+    buckets = collections.defaultdict(list)
+    for key, index in zip(keys, first):
+        buckets[index].append(crc(key) & mask)
+    differences = collections.Counter()
+    for values in buckets.values():
+        for i in range(len(values)):
+            for j in range(i + 1, len(values)):
+                differences[values[i] ^ values[j]] += 1
+    chance = 2.0 ** -HASH_BITS
+    same = differences[0]
+    expected = same + (pairs - same) * chance
+    deviation = math.sqrt(chance * (1 - chance) * sum(n * n for d, n in differences.items() if d))
+    bound = expected + DEVIATIONS * deviation
+    joint = rank(seed_matrix(seeds[0]) + seed_matrix(seeds[1]))
+    shared_ok = shared <= bound
+
+    spread_keys = [generator.getrandbits(KEY_BITS) for _ in range(SPREAD_KEYS)]
+    reached = len({index_of(key, DEFAULT_SEED) for key in spread_keys})
+    spread_ok = reached == 4 * 256
+
+    name = "frozen hash (CRC from the seed)" if frozen else "keyed hash"
+    print(f"{name}: {COLLISION_KEYS} keys, seeds 0x{seeds[0]:08X} and 0x{seeds[1]:08X}, joint rank {joint} of 20")
+    print(f"{name}: {pairs} pairs collide under the first seed, {same} of them with equal crc[21:0]")
+    print(f"{name}: shared pairs {shared}, expected {expected:.1f}, standard deviation {deviation:.1f}, "
+          f"bound {bound:.1f}: {'pass' if shared_ok else 'FAIL'}")
+    print(f"{name}: reset seed 0x{DEFAULT_SEED:08X} reaches {reached} of 1024 bank-and-set values "
+          f"with {SPREAD_KEYS} keys: {'pass' if spread_ok else 'FAIL'}")
+    passed = shared_ok and spread_ok
+    print("COLLISIONS PASS" if passed else "COLLISIONS FAIL")
+    return passed
 
 
 if __name__ == "__main__":
     import sys
     if "--self-test" in sys.argv[1:]:
         self_test()
+    if "--collisions" in sys.argv[1:]:
+        if not collision_test(frozen="--frozen" in sys.argv[1:]):
+            sys.exit(1)

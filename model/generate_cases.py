@@ -358,11 +358,11 @@ class Scenario:
     def small_keys(self, per_set):
         """Small keys, per_set of them in every set of every bank under the current seed.
 
-        The CRC is linear in the key for a fixed seed, so the bank and set of a
-        small key come from the columns of its set bits.
+        The hash is linear in the key for a fixed seed, so the bank and set of
+        a small key come from the columns of its set bits.
         """
-        offset = model.crc(0, self.seed)
-        columns = [model.crc(1 << bit, 0) for bit in range(24)]
+        offset = model.hash_value(0, self.seed)
+        columns = [model.hash_value(1 << bit, self.seed) for bit in range(24)]
         found = {}
         candidate = 0
         while len(found) < 4 * 256 or min(len(keys) for keys in found.values()) < per_set:

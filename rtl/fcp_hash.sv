@@ -1,4 +1,4 @@
-// Seeded CRC-32 of a 320-bit key in two register stages, giving bank and set.
+// Keyed hash of a 320-bit key in two register stages, giving bank and set.
 module fcp_hash #(
   parameter int PAYLOAD_BITS = 7
 ) (
@@ -20,16 +20,17 @@ module fcp_hash #(
   localparam int          KEY_BITS   = 320;
   localparam int          CHUNKS     = 8;
   localparam int          CHUNK_BITS = KEY_BITS / CHUNKS;
+  localparam int          CRC_BITS   = 22;
   localparam int          HASH_BITS  = 10;
   localparam logic [31:0] POLYNOMIAL = 32'h04C11DB7;
 
-  // Bit k of row j is 1 when CRC bit j depends on key bit k (k < 320) or on
-  // seed bit k - 320. The CRC is linear in both, so each output bit is an XOR.
-  function automatic logic [HASH_BITS*(KEY_BITS+32)-1:0] dependence();
-    logic [31:0][KEY_BITS+31:0] state;
-    logic [KEY_BITS+31:0]       feedback;
+  // Bit k of row j is 1 when CRC bit j depends on key bit k. The CRC starts
+  // from 0, so each of its bits is an XOR of key bits alone.
+  function automatic logic [CRC_BITS*KEY_BITS-1:0] dependence();
+    logic [31:0][KEY_BITS-1:0] state;
+    logic [KEY_BITS-1:0]       feedback;
     for (int j = 0; j < 32; j++) begin
-      state[j] = (KEY_BITS + 32)'(1) << (KEY_BITS + j);
+      state[j] = '0;
     end
     for (int i = KEY_BITS - 1; i >= 0; i--) begin
       feedback = state[31];
@@ -39,31 +40,26 @@ module fcp_hash #(
       end
       state[0] = POLYNOMIAL[0] ? feedback : '0;
     end
-    for (int j = 0; j < HASH_BITS; j++) begin
-      dependence[j * (KEY_BITS + 32) +: KEY_BITS + 32] = state[j];
+    for (int j = 0; j < CRC_BITS; j++) begin
+      dependence[j * KEY_BITS +: KEY_BITS] = state[j];
     end
   endfunction
 
-  localparam logic [HASH_BITS*(KEY_BITS+32)-1:0] DEPENDENCE = dependence();
+  localparam logic [CRC_BITS*KEY_BITS-1:0] DEPENDENCE = dependence();
 
-  // STAGE 1 PARTIAL SUMS OF KEY CHUNKS AND SEED
-  logic [HASH_BITS-1:0]             chunk_bits;
-  logic [CHUNKS-1:0][HASH_BITS-1:0] chunk_sum;
-  logic [HASH_BITS-1:0]             seed_sum;
-  logic [CHUNKS-1:0][HASH_BITS-1:0] stage1_chunk_sum;
-  logic [HASH_BITS-1:0]             stage1_seed_sum;
-  logic [319:0]                     stage1_key;
-  logic [PAYLOAD_BITS-1:0]          stage1_payload;
+  // STAGE 1 PARTIAL CRC OF KEY CHUNKS
+  logic [CRC_BITS-1:0]             chunk_bits;
+  logic [CHUNKS-1:0][CRC_BITS-1:0] chunk_sum;
+  logic [CHUNKS-1:0][CRC_BITS-1:0] stage1_chunk_sum;
+  logic [319:0]                    stage1_key;
+  logic [PAYLOAD_BITS-1:0]         stage1_payload;
 
   always_comb begin
     for (int c = 0; c < CHUNKS; c++) begin
-      for (int j = 0; j < HASH_BITS; j++) begin
-        chunk_bits[j] = ^(in_key[c * CHUNK_BITS +: CHUNK_BITS] & DEPENDENCE[j * (KEY_BITS + 32) + c * CHUNK_BITS +: CHUNK_BITS]);
+      for (int j = 0; j < CRC_BITS; j++) begin
+        chunk_bits[j] = ^(in_key[c * CHUNK_BITS +: CHUNK_BITS] & DEPENDENCE[j * KEY_BITS + c * CHUNK_BITS +: CHUNK_BITS]);
       end
       chunk_sum[c] = chunk_bits;
-    end
-    for (int j = 0; j < HASH_BITS; j++) begin
-      seed_sum[j] = ^(seed & DEPENDENCE[j * (KEY_BITS + 32) + KEY_BITS +: 32]);
     end
   end
 
@@ -80,19 +76,29 @@ module fcp_hash #(
   always_ff @(posedge clk) begin
     if (!hold) begin
       stage1_chunk_sum <= chunk_sum;
-      stage1_seed_sum <= seed_sum;
       stage1_key <= in_key;
       stage1_payload <= in_payload;
     end
   end
 
-  // STAGE 2 BANK AND SET
+  // STAGE 2 CRC AND SEED MATRIX
+  // Row r of the 10 x 22 Toeplitz matrix takes seed[r - c + 21] in column c,
+  // so seed[31] is unused. The seed changes only after a flush has drained
+  // both stages, so it needs no register of its own here.
+  logic [CRC_BITS-1:0]  crc;
+  logic [CRC_BITS-1:0]  row;
   logic [HASH_BITS-1:0] hash;
 
   always_comb begin
-    hash = stage1_seed_sum;
+    crc = '0;
     for (int c = 0; c < CHUNKS; c++) begin
-      hash = hash ^ stage1_chunk_sum[c];
+      crc = crc ^ stage1_chunk_sum[c];
+    end
+    for (int r = 0; r < HASH_BITS; r++) begin
+      for (int c = 0; c < CRC_BITS; c++) begin
+        row[c] = seed[r - c + CRC_BITS - 1];
+      end
+      hash[r] = ^(row & crc);
     end
   end
 

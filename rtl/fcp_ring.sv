@@ -29,7 +29,7 @@ module fcp_ring (
     32'h0000_0000,   // DROPPED
     32'h0000_0000,   // PARITY_ERRORS
     32'h0000_0000,   // CONTROL
-    32'hFFFF_FFFF,   // SEED
+    32'h0020_0000,   // SEED
     32'h4643_5001    // IDENT
   };
 
