@@ -261,17 +261,26 @@ Normal operation
 Lookup and hash
 ~~~~~~~~~~~~~~~
 
-The bank and set of a key come from a CRC-32 with the polynomial 0x04C11DB7,
-computed most significant key bit first with the 32-bit ``SEED`` register as
-the initial value and no final inversion::
+The bank and set of a key come from a keyed hash in two steps. A CRC-32 with
+the polynomial 0x04C11DB7 is computed over the key, most significant key bit
+first, from the initial value 0 and with no final inversion. Its low 22 bits
+are then multiplied over GF(2) by the 10 x 22 Toeplitz matrix T(``SEED``), in
+which row r, column c holds bit r - c + 21 of ``SEED``. Bit 31 is not used::
 
-    crc = SEED
+    crc = 0
     for i in 319 down to 0:
         feedback = crc[31] xor key[i]
         crc = (crc << 1) mod 2**32
         if feedback: crc = crc xor 0x04C11DB7
-    bank = crc[1:0]
-    set  = crc[9:2]
+    for r in 0 to 9:
+        hash[r] = xor over c in 0 to 21 of (SEED[r - c + 21] and crc[c])
+    bank = hash[1:0]
+    set  = hash[9:2]
+
+Two keys whose crc[21:0] differ collide (same bank and set) under a randomly
+drawn seed with a chance of 2^-10, so a new seed separates flows that collided
+under the old one. At the reset value 0x00200000 the matrix is the identity
+and the hash is crc[9:0].
 
 Each bank holds 256 sets of two ways. A way stores the full 320-bit key and a
 20-bit context ID, so a lookup hits only on an exact key match.
@@ -480,8 +489,8 @@ leaves with its count reduced by six.
    * - 1
      - ``SEED``
      - read, write
-     - 0xFFFFFFFF
-     - hash seed
+     - 0x00200000
+     - 30:0 hash matrix (section "Lookup and hash"), 31 unused
    * - 2
      - ``CONTROL``
      - read, write
@@ -512,6 +521,22 @@ registers (3 to 5) are copies of core counters and states that the core sends
 back the same way, one after another, without pause. A setting reaches the core
 within 1 us of the frame that writes it, unless a flush that waits for its
 drain holds it, and each status register is at most 1 us old when read.
+
+Choosing a seed
+~~~~~~~~~~~~~~~
+
+Software must write a seed whose matrix has rank 10 over GF(2). At a lower
+rank k only 2^k of the 1,024 bank-and-set values occur, so the table crowds
+into fewer sets and keys evict each other.
+
+* All ones gives rank 1. Every key lands in bank 0 set 0 or in bank 3 set 255,
+  so the whole table holds four keys.
+* All zeros gives rank 0 and puts every key in bank 0 set 0.
+* 0xAAAAAAAA (rank 2) and 0xCCCCCCCC (rank 3) are as bad.
+
+The engine does not check the rank. Few random seeds fall short (17 of
+200,000 drawn with the reference model), so software draws a random seed,
+computes the rank of its matrix and draws again if the rank is below 10.
 
 Seed change and flush
 ~~~~~~~~~~~~~~~~~~~~~

@@ -36,7 +36,7 @@ cycle  where  work
 =====  =====  ================================================================
 1      top    intake register, window slot allocated, descriptor written to
               window memories A and B
-2, 3   top    seeded hash of the key in two stages
+2, 3   top    keyed hash of the key in two stages
 4      top    broadcast register drives the lookup bus of all four banks
 5      bank   port register, request queue bypass, arbiter, set address to
               the memories
@@ -64,12 +64,41 @@ cycle after a stall is decided. Intake stops when the window lacks room for
 the headers already in the hash pipeline, when the broadcast stalls, and
 during reset, sweep, settings reload and flush.
 
-The hash is the seeded CRC of the interface note (section "Lookup and hash").
-Only crc[9:0] is used. Each of those ten bits is an XOR of a fixed set of key
-and seed bits, so the hash is two register stages of XOR trees. The first
-reduces slices of the key to partial parities and the second combines them
-with the seed's share. Inserts have their own copy of the hash, so they never
-take a slot from headers.
+The hash is the keyed hash of the interface note (section "Lookup and hash").
+We compute crc[21:0] of the key from the initial value 0 and multiply it by the
+seed's Toeplitz matrix. The frozen RTL started the CRC from the seed instead.
+The CRC is linear in its start value, so every seed moved all keys by the same
+XOR constant, and a group of flows that collided in one set collided under
+every seed (review case C6). With the matrix, two keys whose crc[21:0] differ
+collide under a random seed with a chance of 2^-10.
+
+Each CRC bit is an XOR of a fixed set of key bits, so the hash is two register
+stages of XOR trees. The first reduces each 40-bit slice of the key to a
+22-bit partial CRC, which takes 176 flops in each unit. The second XORs the
+eight partial CRCs and forms each hash bit as the parity of crc[21:0] under one
+row of the matrix. The seed changes only in a flush, after both stages have
+drained, so the second stage reads the core's seed register directly. In a
+generic Yosys synthesis of the hash unit alone the change adds 86 flops and
+about 1,300 logic cells to each unit. Inserts have their own copy of the hash,
+so they never take a slot from headers.
+
+The reference model checks the hash statistically. Over 4,096 random keys and
+two random seeds of rank 10, it counts the pairs of keys that collide under
+both seeds and allows the expected count plus six standard deviations, both
+derived from the pairs that collide under the first seed. It also requires the
+reset seed to reach all 1,024 bank-and-set values with 16,384 random keys.
+
+==============================  ============  ============
+figure                          keyed hash    frozen hash
+==============================  ============  ============
+pairs colliding, first seed     8,083         8,278
+shared by both seeds            10            8,278
+expected and bound              10.9 and 40   11.1 and 41
+reset seed reaches              1,024 values  1,024 values
+==============================  ============  ============
+
+``make model`` runs this test on the keyed hash, and ``make model-fault``
+passes only when the same test rejects the frozen hash.
 
 Broadcast and credits
 ~~~~~~~~~~~~~~~~~~~~~
