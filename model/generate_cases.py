@@ -35,6 +35,7 @@ CHECK_REQUESTS_DONE = 0x17
 SYNC = 0x18
 MEET = 0x19
 CHECK_INSIDE = 0x1A
+LATENCY_START = 0x1B
 END = 0xFF
 
 # HEADER EXPECTATIONS
@@ -52,6 +53,11 @@ HEADER_GAPS = 6
 RESET_PULSES = 7
 SPACING = 8
 UPD_READY_STRICT = 9
+
+# LATENCY FLAGS
+LATENCY_FIGURE = 1
+RELEASE_ONE_MORE = 2
+BEHIND_RELEASE = 4
 
 # WAIT FLAGS
 PLAIN = 1
@@ -149,6 +155,17 @@ class Scenario:
             used[index] = used.get(index, 0) + 1
             self.key_index[key] = len(self.keys)
             self.keys.append(key)
+            keys.append(key)
+        return keys
+
+    def empty_set_keys(self, count):
+        """Keys each in a set of its own that holds no valid way yet."""
+        taken = set()
+        keys = []
+        while len(keys) < count:
+            key = self.new_key(want=lambda index: index not in taken and not any(
+                way.valid for way in self.table._ways(index)))
+            taken.add(model.bank_and_set(key, self.seed))
             keys.append(key)
         return keys
 
@@ -537,7 +554,7 @@ def latency():
         s.wait(UNPIN_CYCLES)
     s.drain()
     s.emit(CHECK_REQUESTS_DONE)
-    s.emit(LATENCY, 3, 0, 12)
+    s.emit(LATENCY, LATENCY_FIGURE | RELEASE_ONE_MORE, 0, 12)
     s.read_status()
     s.write()
 
@@ -590,6 +607,19 @@ def tracker_full():
     for key in keys[70:100]:
         s.header(key)
     s.drain()
+
+    # Every entry is in use and at count 0, so each new context reuses one and
+    # its pin follows the release of that entry's old context. The headers are
+    # spaced so that banks, tracker and credits are idle when each arrives.
+    s.mark(3)
+    fresh = s.empty_set_keys(12)
+    fill(s, fresh)
+    s.emit(LATENCY_START)
+    for key in fresh:
+        s.header(key)
+        s.wait(UNPIN_CYCLES)
+    s.drain()
+    s.emit(LATENCY, LATENCY_FIGURE | BEHIND_RELEASE, 0, 12, len(fresh))
     s.read_status()
     s.write()
 

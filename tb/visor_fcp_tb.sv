@@ -28,6 +28,7 @@ module visor_fcp_tb;
   localparam logic [7:0] SYNC = 8'h18;
   localparam logic [7:0] MEET = 8'h19;
   localparam logic [7:0] CHECK_INSIDE = 8'h1A;
+  localparam logic [7:0] LATENCY_START = 8'h1B;
   localparam logic [7:0] END = 8'hFF;
 
   // HEADER EXPECTATIONS
@@ -280,7 +281,9 @@ module visor_fcp_tb;
   int latency_max;
   int latency_min;
   int latency_release_max;
+  int latency_release_min;
   int latency_pins;
+  int latency_release_pins;
   bit verbose;
 
   // EXPECTATION STATE
@@ -456,6 +459,10 @@ module visor_fcp_tb;
       if (pin.cycle - h.accepted > latency_release_max) begin
         latency_release_max = int'(pin.cycle - h.accepted);
       end
+      if (latency_release_min == 0 || pin.cycle - h.accepted < latency_release_min) begin
+        latency_release_min = int'(pin.cycle - h.accepted);
+      end
+      latency_release_pins++;
     end else begin
       if (pin.cycle - h.accepted > latency_max) begin
         latency_max = int'(pin.cycle - h.accepted);
@@ -1291,16 +1298,38 @@ module visor_fcp_tb;
         end
         LATENCY: begin
           $display("pin latency into an empty entry from %0d to %0d cycles over %0d pins", latency_min, latency_max, latency_pins);
-          $display("pin latency behind a release at most %0d cycles", latency_release_max);
-          if (flags[0]) begin
-            $display("FIGURE pin_latency_cycles %0d", latency_max);
+          $display("pin latency behind a release from %0d to %0d cycles over %0d pins", latency_release_min, latency_release_max, latency_release_pins);
+          // With the tracker full every pin since LATENCY_START follows its
+          // release, so the figure and the limit apply to those pins alone.
+          if (flags[2]) begin
+            if (flags[0]) begin
+              $display("FIGURE pin_latency_cycles %0d", latency_release_max);
+            end
+            if (latency_release_max > int'(b) || latency_release_max == 0) begin
+              fail($sformatf("pin latency behind a release %0d cycles, limit %0d", latency_release_max, b));
+            end
+            if (latency_release_pins != int'(c) || latency_pins != 0) begin
+              fail($sformatf("%0d pins behind a release and %0d into an empty entry, where %0d behind a release were due", latency_release_pins, latency_pins, c));
+            end
+          end else begin
+            if (flags[0]) begin
+              $display("FIGURE pin_latency_cycles %0d", latency_max);
+            end
+            if (latency_max > int'(b) || latency_max == 0) begin
+              fail($sformatf("pin latency %0d cycles, limit %0d", latency_max, b));
+            end
+            if (flags[1] && (latency_release_max > int'(b) + 1 || latency_release_max == 0)) begin
+              fail($sformatf("pin latency behind a release %0d cycles, limit %0d", latency_release_max, b + 1));
+            end
           end
-          if (latency_max > int'(b) || latency_max == 0) begin
-            fail($sformatf("pin latency %0d cycles, limit %0d", latency_max, b));
-          end
-          if (flags[1] && (latency_release_max > int'(b) + 1 || latency_release_max == 0)) begin
-            fail($sformatf("pin latency behind a release %0d cycles, limit %0d", latency_release_max, b + 1));
-          end
+        end
+        LATENCY_START: begin
+          latency_max = 0;
+          latency_min = 0;
+          latency_release_max = 0;
+          latency_release_min = 0;
+          latency_pins = 0;
+          latency_release_pins = 0;
         end
         WATCH_UPDATES: begin
           if (flags[0] || flags[2]) begin
@@ -1436,7 +1465,9 @@ module visor_fcp_tb;
     latency_max = 0;
     latency_min = 0;
     latency_release_max = 0;
+    latency_release_min = 0;
     latency_pins = 0;
+    latency_release_pins = 0;
     verbose = $test$plusargs("verbose");
     measure_start = -1;
     measure_end = -1;
