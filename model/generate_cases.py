@@ -53,6 +53,8 @@ HEADER_GAPS = 6
 RESET_PULSES = 7
 SPACING = 8
 UPD_READY_STRICT = 9
+HOLD_CREDITS = 10
+CREDIT_SPACING = 11
 
 # LATENCY FLAGS
 LATENCY_FIGURE = 1
@@ -641,8 +643,51 @@ def new_contexts():
         s.wait(UNPIN_CYCLES)
     s.drain()
     s.emit(CHECK_REQUESTS_DONE)
-    s.tracking = False
+
     s.mark(1)
+    empty = sum(1 for entry in s.engine.tracker.entries if not entry.used)
+    filler = s.empty_set_keys(empty)
+    burst = s.empty_set_keys(40)
+    fill(s, filler + burst)
+    for key in filler:
+        s.header(key)
+    s.drain()
+    s.emit(CHECK_REQUESTS_DONE)
+
+    # The cache holds its credits back while new contexts arrive back to back,
+    # each reusing an entry at count 0 with a release and a pin. Unpins are
+    # held, so the entries taken follow from arrival order alone.
+    s.mark(2)
+    s.mode(HOLD_UNPINS, 1)
+    s.mode(CREDIT_DELAY, 20)
+    s.mode(HOLD_CREDITS, 1)
+    requests = len(s.engine.requests)
+    released = len(s.engine.descriptors)
+    for key in burst:
+        s.header(key)
+    s.pause(400)
+    sent = s.engine.requests[requests:requests + model.REQUEST_CREDITS]
+    pinned = {context for operation, context in sent if operation == model.PIN}
+    waiting = next(n for n, descriptor in enumerate(s.engine.descriptors[released:])
+                   if descriptor[2] not in pinned)
+    s.emit(CHECK_RELEASED, 0, 0, released + waiting)
+    s.emit(CHECK_REQUESTS_DONE, 0, 0, len(s.engine.requests) - requests - model.REQUEST_CREDITS)
+
+    # Credits come back one at a time, so the engine sends each request at
+    # the edge of zero credits while release and pin pairs wait.
+    s.mode(CREDIT_SPACING, 5)
+    s.mode(HOLD_CREDITS, 0)
+    s.pause(800)
+    s.check_released()
+    s.emit(CHECK_REQUESTS_DONE)
+    s.mode(HOLD_UNPINS, 0)
+    s.release_unpins()
+    s.drain()
+    s.mode(CREDIT_SPACING, 0)
+    s.mode(CREDIT_DELAY, 3)
+    s.tracking = False
+
+    s.mark(3)
     first = s.headers
     for key in keys[20:360]:
         s.header(key)

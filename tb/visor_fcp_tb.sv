@@ -46,6 +46,8 @@ module visor_fcp_tb;
   localparam int RESET_PULSES = 7;
   localparam int SPACING = 8;
   localparam int UPD_READY_STRICT = 9;
+  localparam int HOLD_CREDITS = 10;
+  localparam int CREDIT_SPACING = 11;
 
   // UPDATE KINDS
   localparam int KIND_INSERT = 0;
@@ -259,6 +261,9 @@ module visor_fcp_tb;
   bit credit_real;
   bit ack_real;
   bit reset_pulses;
+  bit hold_credits;
+  int credit_spacing;
+  longint last_credit;
   bit pinned [int];
   bit acknowledged [int];
   longint acknowledge_cycle [int];
@@ -906,11 +911,12 @@ module visor_fcp_tb;
     cca_valid <= 1'b0;
     cca_data <= '0;
     if (rst_n) begin
-      for (int i = 0; i < credit_schedule.size(); i++) begin
+      for (int i = 0; i < credit_schedule.size() && !hold_credits && cycle >= last_credit + longint'(credit_spacing); i++) begin
         if (credit_schedule[i] <= cycle) begin
           credit_schedule.delete(i);
           ccr_credit <= 1'b1;
           credit_real <= 1'b1;
+          last_credit = cycle;
           break;
         end
       end
@@ -1209,6 +1215,8 @@ module visor_fcp_tb;
             RESET_PULSES: reset_pulses = b[0];
             SPACING: spacing = int'(b);
             UPD_READY_STRICT: upd_ready_strict = b[0];
+            HOLD_CREDITS: hold_credits = b[0];
+            CREDIT_SPACING: credit_spacing = int'(b);
             default: fail($sformatf("unknown mode %0d", a));
           endcase
         end
@@ -1380,7 +1388,13 @@ module visor_fcp_tb;
           end
         end
         CHECK_REQUESTS_DONE: begin
-          if (expected_requests.size() != 0) begin
+          if (b != 0) begin
+            if (expected_requests.size() != int'(b)) begin
+              fail($sformatf("%0d expected requests not yet sent where %0d were due to wait", expected_requests.size(), b));
+            end else begin
+              $display("%0d expected requests not yet sent at cycle %0d, as due, with %0d credits", b, cycle, credits);
+            end
+          end else if (expected_requests.size() != 0) begin
             fail($sformatf("%0d expected requests never sent, the first %06h", expected_requests.size(), expected_requests[0]));
             expected_requests.delete();
           end
@@ -1460,6 +1474,9 @@ module visor_fcp_tb;
     ack_min = 4;
     ack_max = 10;
     reset_pulses = 1'b0;
+    hold_credits = 1'b0;
+    credit_spacing = 0;
+    last_credit = 0;
     pin_total = 0;
     release_total = 0;
     latency_max = 0;
