@@ -171,6 +171,29 @@ class Scenario:
             keys.append(key)
         return keys
 
+    def keys_in_every_bank(self, per_bank, tries=20000):
+        """per_bank keys in each bank, each in a set of its own.
+
+        The search is bounded, so a seed that crowds the keys into a few sets
+        stops the generator instead of producing a case that can't spread.
+        """
+        found = {bank: [] for bank in range(4)}
+        taken = set()
+        for _ in range(tries):
+            key = self.random.getrandbits(model.KEY_BITS)
+            index = model.bank_and_set(key, self.seed)
+            if key in self.key_index or index in taken or len(found[index[0]]) >= per_bank:
+                continue
+            taken.add(index)
+            found[index[0]].append(key)
+            self.key_index[key] = len(self.keys)
+            self.keys.append(key)
+            if all(len(keys) == per_bank for keys in found.values()):
+                return found
+        short = [bank for bank, keys in found.items() if len(keys) < per_bank]
+        raise AssertionError("seed %08x leaves banks %s short of %d keys in sets of their own"
+                             % (self.seed, short, per_bank))
+
     def new_context(self):
         while True:
             context = self.random.randrange(1, 1 << 20)
@@ -965,6 +988,28 @@ def core_reset():
     for key in fresh[:8]:
         s.header(key)
     s.drain()
+    s.read_status()
+
+    # A ring reset returns SEED to its reset value and the core reset after it
+    # loads that value, so the keys below are placed by the reset seed.
+    s.mark(5)
+    s.wait(0)
+    s.emit(RING_RESET, 0, 3)
+    s.ring_read(1, model.DEFAULT_SEED)
+    s.wait(0)
+    s.emit(CORE_RESET, 0, 200)
+    s.engine.core_reset()
+    s.engine.seed = model.DEFAULT_SEED
+    s.pending, s.uncertain, s.last_insert, s.held, s.flush = {}, {}, {}, [], None
+    s.emit(CORE_RELEASE)
+    spread = s.keys_in_every_bank(16)
+    fill(s, [key for bank in range(4) for key in spread[bank]])
+    for number in range(16):
+        for bank in range(4):
+            s.header(spread[bank][number], group=bank + 1)
+    s.drain()
+    for bank in range(4):
+        s.emit(CHECK_GROUP, 0, 0, len(spread[bank]), 0, 0, bank + 1)
     s.read_status()
     s.write()
 

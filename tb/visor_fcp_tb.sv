@@ -1261,6 +1261,8 @@ module visor_fcp_tb;
           end
           if (group_hits[int'(e)] != int'(b)) begin
             fail($sformatf("group %0d: %0d hits where %0d were due", e, group_hits[int'(e)], b));
+          end else begin
+            $display("group %0d: %0d hits, as due", e, b);
           end
         end
         RELEASE_UNPINS: begin
