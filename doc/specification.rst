@@ -336,6 +336,38 @@ note (section "Configuration ring"). Settings cross to the core one register at
 a time after each write, and the core sends its counters and state back the
 same way, one register after another, without pause.
 
+Verification
+------------
+
+The self-checking testbench sees only the top's ports. It replays cases that
+``model/generate_cases.py`` writes from the reference model, and its runs are
+named by their plusargs, as in *Visor-FCP design review*. Keys are chosen
+through the model's own hash, so a change of the hash only needs the cases to
+be generated again. Three phases cover the pin latency behind a release, the
+request port at zero credits and the reset seed.
+
+* ``+test=tracker_full``, phase 3. All 48 entries are in use and at count 0
+  when twelve new contexts arrive one at a time on idle banks. Each pin must
+  be the request right after the release of the reused entry's old context.
+  The run reports the worst latency of these pins as ``pin_latency_cycles``,
+  which must stay within the specification's limit. Together with
+  ``+test=latency`` the figure reads 11 at its lowest and 12 at its highest.
+* ``+test=new_contexts``, phases 1 and 2. Phase 1 fills the tracker. In
+  phase 2 the cache holds back its credits while 40 new contexts arrive back
+  to back, each costing a release and a pin. Once the eight credits in hand
+  are spent, the bench checks that exactly the descriptors whose pins went
+  out have left and that no further request was sent. The cache then returns
+  one credit every five cycles, so every request leaves at zero credits while
+  release and pin pairs wait in the queue. Every request must arrive exactly
+  once and in the model's order, no descriptor may leave before its
+  acknowledge, and intake must resume until every header has left.
+* ``+test=core_reset``, phase 5. A ring reset returns ``SEED`` to its reset
+  value, and a core reset then loads it into the core. Sixteen keys for each
+  bank, each in a set of its own under that seed, are inserted and looked up,
+  and every lookup must hit with its own context. The generator stops when
+  the seed can't place that many keys in every bank, so a reset seed that
+  crowds the table never yields a case.
+
 Clocking
 --------
 
