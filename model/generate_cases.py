@@ -35,6 +35,7 @@ CHECK_REQUESTS_DONE = 0x17
 SYNC = 0x18
 MEET = 0x19
 CHECK_INSIDE = 0x1A
+LATENCY_START = 0x1B
 END = 0xFF
 
 # HEADER EXPECTATIONS
@@ -52,6 +53,13 @@ HEADER_GAPS = 6
 RESET_PULSES = 7
 SPACING = 8
 UPD_READY_STRICT = 9
+HOLD_CREDITS = 10
+CREDIT_SPACING = 11
+
+# LATENCY FLAGS
+LATENCY_FIGURE = 1
+RELEASE_ONE_MORE = 2
+BEHIND_RELEASE = 4
 
 # WAIT FLAGS
 PLAIN = 1
@@ -151,6 +159,40 @@ class Scenario:
             self.keys.append(key)
             keys.append(key)
         return keys
+
+    def empty_set_keys(self, count):
+        """Keys each in a set of its own that holds no valid way yet."""
+        taken = set()
+        keys = []
+        while len(keys) < count:
+            key = self.new_key(want=lambda index: index not in taken and not any(
+                way.valid for way in self.table._ways(index)))
+            taken.add(model.bank_and_set(key, self.seed))
+            keys.append(key)
+        return keys
+
+    def keys_in_every_bank(self, per_bank, tries=20000):
+        """per_bank keys in each bank, each in a set of its own.
+
+        The search is bounded, so a seed that crowds the keys into a few sets
+        stops the generator instead of producing a case that can't spread.
+        """
+        found = {bank: [] for bank in range(4)}
+        taken = set()
+        for _ in range(tries):
+            key = self.random.getrandbits(model.KEY_BITS)
+            index = model.bank_and_set(key, self.seed)
+            if key in self.key_index or index in taken or len(found[index[0]]) >= per_bank:
+                continue
+            taken.add(index)
+            found[index[0]].append(key)
+            self.key_index[key] = len(self.keys)
+            self.keys.append(key)
+            if all(len(keys) == per_bank for keys in found.values()):
+                return found
+        short = [bank for bank, keys in found.items() if len(keys) < per_bank]
+        raise AssertionError("seed %08x leaves banks %s short of %d keys in sets of their own"
+                             % (self.seed, short, per_bank))
 
     def new_context(self):
         while True:
@@ -537,7 +579,7 @@ def latency():
         s.wait(UNPIN_CYCLES)
     s.drain()
     s.emit(CHECK_REQUESTS_DONE)
-    s.emit(LATENCY, 3, 0, 12)
+    s.emit(LATENCY, LATENCY_FIGURE | RELEASE_ONE_MORE, 0, 12)
     s.read_status()
     s.write()
 
@@ -590,6 +632,19 @@ def tracker_full():
     for key in keys[70:100]:
         s.header(key)
     s.drain()
+
+    # Every entry is in use and at count 0, so each new context reuses one and
+    # its pin follows the release of that entry's old context. The headers are
+    # spaced so that banks, tracker and credits are idle when each arrives.
+    s.mark(3)
+    fresh = s.empty_set_keys(12)
+    fill(s, fresh)
+    s.emit(LATENCY_START)
+    for key in fresh:
+        s.header(key)
+        s.wait(UNPIN_CYCLES)
+    s.drain()
+    s.emit(LATENCY, LATENCY_FIGURE | BEHIND_RELEASE, 0, 12, len(fresh))
     s.read_status()
     s.write()
 
@@ -611,8 +666,51 @@ def new_contexts():
         s.wait(UNPIN_CYCLES)
     s.drain()
     s.emit(CHECK_REQUESTS_DONE)
-    s.tracking = False
+
     s.mark(1)
+    empty = sum(1 for entry in s.engine.tracker.entries if not entry.used)
+    filler = s.empty_set_keys(empty)
+    burst = s.empty_set_keys(40)
+    fill(s, filler + burst)
+    for key in filler:
+        s.header(key)
+    s.drain()
+    s.emit(CHECK_REQUESTS_DONE)
+
+    # The cache holds its credits back while new contexts arrive back to back,
+    # each reusing an entry at count 0 with a release and a pin. Unpins are
+    # held, so the entries taken follow from arrival order alone.
+    s.mark(2)
+    s.mode(HOLD_UNPINS, 1)
+    s.mode(CREDIT_DELAY, 20)
+    s.mode(HOLD_CREDITS, 1)
+    requests = len(s.engine.requests)
+    released = len(s.engine.descriptors)
+    for key in burst:
+        s.header(key)
+    s.pause(400)
+    sent = s.engine.requests[requests:requests + model.REQUEST_CREDITS]
+    pinned = {context for operation, context in sent if operation == model.PIN}
+    waiting = next(n for n, descriptor in enumerate(s.engine.descriptors[released:])
+                   if descriptor[2] not in pinned)
+    s.emit(CHECK_RELEASED, 0, 0, released + waiting)
+    s.emit(CHECK_REQUESTS_DONE, 0, 0, len(s.engine.requests) - requests - model.REQUEST_CREDITS)
+
+    # Credits come back one at a time, so the engine sends each request at
+    # the edge of zero credits while release and pin pairs wait.
+    s.mode(CREDIT_SPACING, 5)
+    s.mode(HOLD_CREDITS, 0)
+    s.pause(800)
+    s.check_released()
+    s.emit(CHECK_REQUESTS_DONE)
+    s.mode(HOLD_UNPINS, 0)
+    s.release_unpins()
+    s.drain()
+    s.mode(CREDIT_SPACING, 0)
+    s.mode(CREDIT_DELAY, 3)
+    s.tracking = False
+
+    s.mark(3)
     first = s.headers
     for key in keys[20:360]:
         s.header(key)
@@ -890,6 +988,28 @@ def core_reset():
     for key in fresh[:8]:
         s.header(key)
     s.drain()
+    s.read_status()
+
+    # A ring reset returns SEED to its reset value and the core reset after it
+    # loads that value, so the keys below are placed by the reset seed.
+    s.mark(5)
+    s.wait(0)
+    s.emit(RING_RESET, 0, 3)
+    s.ring_read(1, model.DEFAULT_SEED)
+    s.wait(0)
+    s.emit(CORE_RESET, 0, 200)
+    s.engine.core_reset()
+    s.engine.seed = model.DEFAULT_SEED
+    s.pending, s.uncertain, s.last_insert, s.held, s.flush = {}, {}, {}, [], None
+    s.emit(CORE_RELEASE)
+    spread = s.keys_in_every_bank(16)
+    fill(s, [key for bank in range(4) for key in spread[bank]])
+    for number in range(16):
+        for bank in range(4):
+            s.header(spread[bank][number], group=bank + 1)
+    s.drain()
+    for bank in range(4):
+        s.emit(CHECK_GROUP, 0, 0, len(spread[bank]), 0, 0, bank + 1)
     s.read_status()
     s.write()
 

@@ -28,6 +28,7 @@ module visor_fcp_tb;
   localparam logic [7:0] SYNC = 8'h18;
   localparam logic [7:0] MEET = 8'h19;
   localparam logic [7:0] CHECK_INSIDE = 8'h1A;
+  localparam logic [7:0] LATENCY_START = 8'h1B;
   localparam logic [7:0] END = 8'hFF;
 
   // HEADER EXPECTATIONS
@@ -45,6 +46,8 @@ module visor_fcp_tb;
   localparam int RESET_PULSES = 7;
   localparam int SPACING = 8;
   localparam int UPD_READY_STRICT = 9;
+  localparam int HOLD_CREDITS = 10;
+  localparam int CREDIT_SPACING = 11;
 
   // UPDATE KINDS
   localparam int KIND_INSERT = 0;
@@ -258,6 +261,9 @@ module visor_fcp_tb;
   bit credit_real;
   bit ack_real;
   bit reset_pulses;
+  bit hold_credits;
+  int credit_spacing;
+  longint last_credit;
   bit pinned [int];
   bit acknowledged [int];
   longint acknowledge_cycle [int];
@@ -280,7 +286,9 @@ module visor_fcp_tb;
   int latency_max;
   int latency_min;
   int latency_release_max;
+  int latency_release_min;
   int latency_pins;
+  int latency_release_pins;
   bit verbose;
 
   // EXPECTATION STATE
@@ -456,6 +464,10 @@ module visor_fcp_tb;
       if (pin.cycle - h.accepted > latency_release_max) begin
         latency_release_max = int'(pin.cycle - h.accepted);
       end
+      if (latency_release_min == 0 || pin.cycle - h.accepted < latency_release_min) begin
+        latency_release_min = int'(pin.cycle - h.accepted);
+      end
+      latency_release_pins++;
     end else begin
       if (pin.cycle - h.accepted > latency_max) begin
         latency_max = int'(pin.cycle - h.accepted);
@@ -899,11 +911,12 @@ module visor_fcp_tb;
     cca_valid <= 1'b0;
     cca_data <= '0;
     if (rst_n) begin
-      for (int i = 0; i < credit_schedule.size(); i++) begin
+      for (int i = 0; i < credit_schedule.size() && !hold_credits && cycle >= last_credit + longint'(credit_spacing); i++) begin
         if (credit_schedule[i] <= cycle) begin
           credit_schedule.delete(i);
           ccr_credit <= 1'b1;
           credit_real <= 1'b1;
+          last_credit = cycle;
           break;
         end
       end
@@ -1202,6 +1215,8 @@ module visor_fcp_tb;
             RESET_PULSES: reset_pulses = b[0];
             SPACING: spacing = int'(b);
             UPD_READY_STRICT: upd_ready_strict = b[0];
+            HOLD_CREDITS: hold_credits = b[0];
+            CREDIT_SPACING: credit_spacing = int'(b);
             default: fail($sformatf("unknown mode %0d", a));
           endcase
         end
@@ -1246,6 +1261,8 @@ module visor_fcp_tb;
           end
           if (group_hits[int'(e)] != int'(b)) begin
             fail($sformatf("group %0d: %0d hits where %0d were due", e, group_hits[int'(e)], b));
+          end else begin
+            $display("group %0d: %0d hits, as due", e, b);
           end
         end
         RELEASE_UNPINS: begin
@@ -1291,16 +1308,38 @@ module visor_fcp_tb;
         end
         LATENCY: begin
           $display("pin latency into an empty entry from %0d to %0d cycles over %0d pins", latency_min, latency_max, latency_pins);
-          $display("pin latency behind a release at most %0d cycles", latency_release_max);
-          if (flags[0]) begin
-            $display("FIGURE pin_latency_cycles %0d", latency_max);
+          $display("pin latency behind a release from %0d to %0d cycles over %0d pins", latency_release_min, latency_release_max, latency_release_pins);
+          // With the tracker full every pin since LATENCY_START follows its
+          // release, so the figure and the limit apply to those pins alone.
+          if (flags[2]) begin
+            if (flags[0]) begin
+              $display("FIGURE pin_latency_cycles %0d", latency_release_max);
+            end
+            if (latency_release_max > int'(b) || latency_release_max == 0) begin
+              fail($sformatf("pin latency behind a release %0d cycles, limit %0d", latency_release_max, b));
+            end
+            if (latency_release_pins != int'(c) || latency_pins != 0) begin
+              fail($sformatf("%0d pins behind a release and %0d into an empty entry, where %0d behind a release were due", latency_release_pins, latency_pins, c));
+            end
+          end else begin
+            if (flags[0]) begin
+              $display("FIGURE pin_latency_cycles %0d", latency_max);
+            end
+            if (latency_max > int'(b) || latency_max == 0) begin
+              fail($sformatf("pin latency %0d cycles, limit %0d", latency_max, b));
+            end
+            if (flags[1] && (latency_release_max > int'(b) + 1 || latency_release_max == 0)) begin
+              fail($sformatf("pin latency behind a release %0d cycles, limit %0d", latency_release_max, b + 1));
+            end
           end
-          if (latency_max > int'(b) || latency_max == 0) begin
-            fail($sformatf("pin latency %0d cycles, limit %0d", latency_max, b));
-          end
-          if (flags[1] && (latency_release_max > int'(b) + 1 || latency_release_max == 0)) begin
-            fail($sformatf("pin latency behind a release %0d cycles, limit %0d", latency_release_max, b + 1));
-          end
+        end
+        LATENCY_START: begin
+          latency_max = 0;
+          latency_min = 0;
+          latency_release_max = 0;
+          latency_release_min = 0;
+          latency_pins = 0;
+          latency_release_pins = 0;
         end
         WATCH_UPDATES: begin
           if (flags[0] || flags[2]) begin
@@ -1351,7 +1390,13 @@ module visor_fcp_tb;
           end
         end
         CHECK_REQUESTS_DONE: begin
-          if (expected_requests.size() != 0) begin
+          if (b != 0) begin
+            if (expected_requests.size() != int'(b)) begin
+              fail($sformatf("%0d expected requests not yet sent where %0d were due to wait", expected_requests.size(), b));
+            end else begin
+              $display("%0d expected requests not yet sent at cycle %0d, as due, with %0d credits", b, cycle, credits);
+            end
+          end else if (expected_requests.size() != 0) begin
             fail($sformatf("%0d expected requests never sent, the first %06h", expected_requests.size(), expected_requests[0]));
             expected_requests.delete();
           end
@@ -1431,12 +1476,17 @@ module visor_fcp_tb;
     ack_min = 4;
     ack_max = 10;
     reset_pulses = 1'b0;
+    hold_credits = 1'b0;
+    credit_spacing = 0;
+    last_credit = 0;
     pin_total = 0;
     release_total = 0;
     latency_max = 0;
     latency_min = 0;
     latency_release_max = 0;
+    latency_release_min = 0;
     latency_pins = 0;
+    latency_release_pins = 0;
     verbose = $test$plusargs("verbose");
     measure_start = -1;
     measure_end = -1;
