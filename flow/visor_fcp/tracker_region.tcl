@@ -86,10 +86,20 @@ set region_north [expr {[microns [$lookup_box yMin]] - 1.0}]
 set region_height [expr {$cluster_area / $density / ($region_east - $region_west)}]
 set region_south [expr {$region_north - $region_height}]
 
+# The box lies on whole sites and rows, or cells on its edge count as
+# outside it in the placement check.
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+set box {}
+foreach {value step} [list $region_west $site_width $region_south $row_height \
+    $region_east $site_width $region_north $row_height] {
+    lappend box [expr {int(floor([microns_to_dbu $value] / double($step))) * $step}]
+}
+
 set region [odb::dbRegion_create $block tracker_cluster]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [microns_to_dbu $region_west] [microns_to_dbu $region_south] \
-    [microns_to_dbu $region_east] [microns_to_dbu $region_north]
+odb::dbBox_create $region {*}$box
 set group [odb::dbGroup_create $region tracker_cluster]
 dict for {name inst} $members {
     $group addInst $inst
