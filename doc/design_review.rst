@@ -209,13 +209,13 @@ by their plusargs, and runs of the flow by their number in ``runs/runs.rst``.
        same XOR constant, and a group of flows that collides in one set
        collides under every seed.
      - medium
-     - None yet. A seed-dependent step after the CRC, such as a multiplication
-       by the seed in GF(2^32), would change the plan's hash and the model,
-       so it needs a review of its own. It is not part of the RTL freeze, and
-       a later change needs that review as its reason.
-     - found while writing ``+test=core_reset``, which can't tell seeds apart
-       by collisions
-     - open, not in the frozen RTL
+     - The CRC no longer takes the seed. Bank and set are the product of the
+       seed's 10 x 22 Toeplitz matrix and ``crc[21:0]``, so two keys whose
+       CRC bits differ collide with a chance of 2^-10 over the seeds.
+     - ``make model`` (collision test, and its failure on the old hash in
+       ``make model-fault``), ``+test=core_reset`` phase 5
+     - closed, two seeds share 10 colliding pairs of 4,096 keys against a
+       bound of 40, where the old hash shares all 8,278
    * - C7
      - A ``SEED`` written after a ring reset was lost while the core still held
        a setting from before the reset. The settings sink acknowledged the old
@@ -246,8 +246,88 @@ by their plusargs, and runs of the flow by their number in ``runs/runs.rst``.
        estimate. At the plan's 32 um spine the placed top reached 64% and
        missed setup by 152 ps.
      - high
-     - The spine is set by the top's cells instead of the north pins: 43.5 um
-       by default (43.64 um after rounding), which leaves an 11.74 um channel.
-       This changes the plan's floorplan and has not had a review of its own.
-     - runs 4a to 4d, and the floorplan check
-     - open, placed at 43.64 um with 47.9% (run 6c), no review yet
+     - The partition is sized to 46% of its routed cells and memories, and
+       the spine takes what the 2:1 die and a channel of at most 12 um leave,
+       50.92 um with an 11.88 um channel. The outline arithmetic was checked
+       in the review of the changes for closure below.
+     - top level check on the routed top
+     - open until the routed top of run 12 passes the level check
+
+Review of the changes for closure and the ECO plans
+---------------------------------------------------
+
+After the first full pass the plan gained the changes for closure and the
+plans of both functional changes. One more review pass, given the
+requirements, the plan and the design as it stood, worked cases through
+them. It showed five faults, RF1 to RF5, all fixed before the changes were
+made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 17 8
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+     - status
+   * - RF1
+     - ``SEED`` reset to all ones makes the Toeplitz matrix rank 1, so every
+       key lands in bank 0 set 0 or bank 3 set 255 after a core reset, and
+       the table shrinks from 2,048 ways to 4.
+     - high
+     - ``SEED`` resets to 0x00200000, the identity matrix, so the hash at
+       reset is ``crc[9:0]``. The interface note warns that a seed of rank
+       below 10 crowds the table.
+     - ``make model`` (spread of the reset seed), ``+test=core_reset``
+       phase 5
+     - closed, the reset seed reaches all 1,024 bank and set values and
+       phase 5 hits in all four banks
+   * - RF2
+     - A register between the tracker and ``ccr_*`` puts every steady-state
+       pin at cycle 13, and holds a release and pin pair that the queue's
+       room check cannot see, so two new contexts at zero credits overwrite
+       queue entries.
+     - high
+     - The path from the tracker to ``ccr_*`` stays one cycle. The output
+       registers and the credit count stand in the tracker's placement
+       region, and the 398 ps output budget carries the wire to the east
+       edge.
+     - ``+test=tracker_full`` phase 3, ``+test=new_contexts`` phase 2,
+       routed setup of the ``ccr_*`` outputs
+     - bench passes (12 cycles behind a release), routed timing in run 12
+   * - RF3
+     - Recomputing the early match from the held context on a stall puts the
+       stall back in front of the compare, so most of the 939 ps path
+       remains.
+     - high
+     - The match register holds on a stall, enabled by the in-order stage's
+       accept, and only a candidate from registered state is compared.
+     - sequential miter against the frozen tracker, routed setup at SS
+     - proof and routed timing in run 12
+   * - RF4
+     - With arbiter aging an insert read can be granted while a lookup
+       waits, but the compare key still follows the lookup, so the insert
+       misses its stored key and writes a second copy. Clearing the count at
+       the read grant lets the write wait another 16 cycles.
+     - high
+     - The compare key follows ``lookup_request && !insert_aged`` with
+       ``insert_aged`` from a flop, inside the patch, and the count clears at
+       the write grant.
+     - directed ``eco1`` runs with the insert's key already stored and with
+       a key in the flood's set
+     - open until the ``eco1`` revision
+   * - RF5
+     - A threshold compared with entries that are empty or at count 0 bounds
+       nothing under lazy release, so a cache that locks 32 lines never
+       acknowledges a pin and the window head hangs. A seventh ring node
+       changes the ring's hop latency.
+     - high
+     - Free means empty. A new context takes an empty entry only while at
+       least the threshold number are empty, else reuses an entry at count 0
+       with its release first, else passes unpinned. The threshold rides in
+       spare ``CONTROL`` bits.
+     - directed ``eco2`` runs at thresholds 0, 17 and 48, a threshold
+       written in traffic, a cache that locks at most 32 lines
+     - open until the ``eco2`` revision
