@@ -20,6 +20,7 @@ module fcp_in_order (
   output logic             track_hit,
   output logic [19:0]      track_context,
   output logic [6:0]       track_slot,
+  output logic [19:0]      next_context,
   input  logic             track_stall
 );
 
@@ -125,7 +126,13 @@ module fcp_in_order (
   end
 
   // TRACKER INPUT AND SKID
+  // The tracker compares next_context with its entries a cycle ahead, so it
+  // must be exactly the context that the tracker register loads on accept.
+  logic [RESPONSE_BITS-1:0] track_next;
+
   assign track_accept = !track_valid || !track_stall;
+  assign track_next = skid_valid ? skid : {taken[RESPONSE_BITS-1:7], order_slot};
+  assign next_context = track_next[26:7];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -141,7 +148,7 @@ module fcp_in_order (
 
   always_ff @(posedge clk) begin
     if (track_accept) begin
-      {track_hit, track_context, track_slot} <= skid_valid ? skid : {taken[RESPONSE_BITS-1:7], order_slot};
+      {track_hit, track_context, track_slot} <= track_next;
     end
   end
 

@@ -51,6 +51,7 @@ module fcp_order (
   logic        track_hit;
   logic [19:0] track_context;
   logic [6:0]  track_slot;
+  logic [19:0] next_context;
   logic        track_stall;
   logic        request_room;
   logic        done_valid;
@@ -86,6 +87,7 @@ module fcp_order (
     .track_hit            (track_hit),
     .track_context        (track_context),
     .track_slot           (track_slot),
+    .next_context         (next_context),
     .track_stall          (track_stall)
   );
 
@@ -97,6 +99,7 @@ module fcp_order (
     .track_hit           (track_hit),
     .track_context       (track_context),
     .track_slot          (track_slot),
+    .next_context        (next_context),
     .request_room        (request_room),
     .track_stall         (track_stall),
     .done_valid          (done_valid),

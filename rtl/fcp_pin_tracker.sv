@@ -13,6 +13,7 @@ module fcp_pin_tracker #(
   input  logic                    track_hit,
   input  logic [CONTEXT_BITS-1:0] track_context,
   input  logic [6:0]              track_slot,
+  input  logic [CONTEXT_BITS-1:0] next_context,
   input  logic                    request_room,
   output logic                    track_stall,
 
@@ -60,7 +61,6 @@ module fcp_pin_tracker #(
 
   // ENTRY MATCHES
   for (genvar i = 0; i < ENTRIES; i++) begin : g_match
-    assign hit_match[i] = entry_valid[i] && entry_context[i] == track_context;
     assign acknowledge_match[i] = acknowledge_valid && entry_valid[i] && !entry_acknowledged[i] && entry_context[i] == acknowledge_context;
     assign unpin_match[i] = unpin_valid && entry_valid[i] && entry_acknowledged[i] && !entry_zero[i] && entry_context[i] == unpin_context;
     assign saturated[i] = entry_count[i] == 8'd255;
@@ -111,6 +111,14 @@ module fcp_pin_tracker #(
   logic                  found_saturated;
   logic                  allocate;
   logic [ENTRY_BITS-1:0] match_index;
+  logic [ENTRIES-1:0]    early_match;
+  logic [ENTRIES-1:0]    last_victim;    // entry allocated in the last accepted cycle
+  logic                  same_context;   // track_context equals the context allocated then
+
+  // The registered match was taken before the last accepted cycle's allocation.
+  // That victim drops out of it, and matches again when the context is the one
+  // allocated then (same-context bypass).
+  assign hit_match = (early_match & ~last_victim) | (last_victim & {ENTRIES{same_context}});
 
   assign hit_request = track_valid && track_hit;
   assign found = |hit_match;
@@ -123,6 +131,36 @@ module fcp_pin_tracker #(
     match_index = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       match_index = match_index | ({ENTRY_BITS{hit_match[i]}} & ENTRY_BITS'(i));
+    end
+  end
+
+  // EARLY MATCH
+  // The context that the in-order stage loads next is compared with the entries
+  // a cycle ahead, and the match is registered with that stage's accept. A stall
+  // excludes allocation, so the entries do not change while the match is held,
+  // and the stall never reaches the compare's input.
+  logic               accept;
+  logic [ENTRIES-1:0] next_match;
+
+  assign accept = !track_valid || !track_stall;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_early
+    assign next_match[i] = entry_valid[i] && entry_context[i] == next_context;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      early_match <= '0;
+      last_victim <= '0;
+    end else if (accept) begin
+      early_match <= next_match;
+      last_victim <= {ENTRIES{allocate}} & victim;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      same_context <= next_context == track_context;
     end
   end
 
