@@ -11,7 +11,6 @@ set patterns {
     u_order.u_cache_channel.*
     u_order.u_in_order.track_*
     u_order.u_in_order.skid*
-    u_order.u_in_order.match*
 }
 set seeds {}
 foreach inst [$block getInsts] {
