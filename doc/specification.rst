@@ -476,6 +476,26 @@ measured top area decide the spine, and a shortfall that remains is listed
 with its cause. The floorplan script snaps every outline to the row and site
 grid.
 
+Outline for closure
+~~~~~~~~~~~~~~~~~~~
+
+The first full pass measured what the derivation above estimated, and the
+outline now follows the measured areas.
+
+* The routed partition of run 3d holds 4,237 um2 of cells and 8,427 um2 of
+  memories, 12,664 um2 in all. At 46% its core would be 27,530 um2. We take
+  444 rows and 4,229 sites, a core of 228.366 x 119.88 um (27,376 um2, 46.3%)
+  and an outline of 230.5 x 122.04 um (28,130 um2).
+* The top needs about 8,500 um2 of cells and memories once the keyed hash and
+  the early match are in (8,270 um2 routed in run 11). At 48% that is a region
+  of 17,700 um2.
+* With w = 230.5 um and h = 122.04 um, W = 2H gives a spine of
+  2 x channel + 27.16 um. A channel of 11.88 um, the largest that keeps the
+  die height on an even number of rows within 12 um, gives a spine of
+  50.92 um and a die of 511.92 x 255.96 um (131,031 um2).
+* The top's region is then 131,031 - 4 x 28,130 = 18,510 um2, so the top lands
+  near 46% with room for its repairs.
+
 Placement
 ~~~~~~~~~
 
