@@ -62,7 +62,9 @@ export TOP_CHANNEL_LIMIT = 12.0
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/io.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
-export TRACKER_REGION_DENSITY ?= 0.75
+# At 75% the region had no room left for the repair buffers that the placer
+# also put inside it, and detailed placement failed on two cells.
+export TRACKER_REGION_DENSITY ?= 0.60
 export TRACKER_REGION_WEST_SHIFT ?= 6.0
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
