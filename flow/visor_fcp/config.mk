@@ -62,9 +62,7 @@ export TOP_CHANNEL_LIMIT = 12.0
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/io.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
-# At 75% the region had no room left for the repair buffers that the placer
-# also put inside it, and detailed placement failed on two cells.
-export TRACKER_REGION_DENSITY ?= 0.60
+export TRACKER_REGION_DENSITY ?= 0.75
 export TRACKER_REGION_WEST_SHIFT ?= 6.0
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
@@ -79,6 +77,7 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
 # against 81 at 0.72).
 export PLACE_DENSITY ?= 0.72
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/release_region.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10

@@ -1,5 +1,9 @@
 source $::env(TOP_FLOW)/report.tcl
 
+# The flow's detailed placement step sources the platform's wire values
+# after loading the design, so the fitted estimate is set again here.
+source $::env(LAYER_PARASITICS_FILE)
+
 # The constraints that the flow writes after the floorplan lack the crossing
 # exceptions, which name registers by clock. The committed constraints are
 # read again, so that repair leaves the crossings alone.
