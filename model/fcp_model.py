@@ -14,6 +14,14 @@ COUNT_LIMIT = 255
 WINDOW_SLOTS = 128
 REQUEST_CREDITS = 8
 
+# An insert into an otherwise idle bank takes effect within this many cycles of
+# the edge that accepts it.
+INSERT_EFFECT_CYCLES = 16
+# An insert writes its way this many slots after its read, once the compare is done.
+WRITE_AFTER_READ = 3
+# Wait at the head of the insert queue after which the eco1 arbiter grants the insert.
+AGING_CYCLES = 16
+
 PIN = 0b01
 RELEASE = 0b10
 
@@ -157,6 +165,49 @@ class Table:
         way.bad_parity = bad_parity
         self._touch(index, number)
         return evicted
+
+
+# BANK ARBITER
+
+class Arbiter:
+    """Memory slots of one bank as the insert at the head of its queue sees them.
+
+    With aging=None lookups win every slot they ask for, as in the base
+    revision. With aging=N (eco1) the insert's wait count starts at 0 in its
+    first cycle at the head and the insert takes the next slot for its read
+    and then for its write once the count has reached N. The count clears
+    only at the write grant.
+    """
+
+    def __init__(self, aging=None):
+        self.aging = aging
+
+    def insert_grants(self, lookup_wants, limit=1000):
+        """Read and write cycles counted from the first cycle at the head, or None within limit."""
+        read = None
+        for cycle in range(limit):
+            aged = self.aging is not None and cycle >= self.aging
+            free = aged or not lookup_wants(cycle)
+            if read is None:
+                if free:
+                    read = cycle
+            elif cycle >= read + WRITE_AFTER_READ and free:
+                return read, cycle
+        return None
+
+    def flood_effect_cycles(self):
+        """Cycles from an insert's acceptance to the first header that must see it, with every slot asked for.
+
+        A flood delays the write by the difference between its grants with
+        lookups in every cycle and with none, and a header accepted later
+        reaches its bank at least that much later too. None when the flood
+        holds the insert for as long as it lasts.
+        """
+        idle = self.insert_grants(lambda cycle: False)
+        flood = self.insert_grants(lambda cycle: True)
+        if flood is None:
+            return None
+        return INSERT_EFFECT_CYCLES + flood[1] - idle[1]
 
 
 # PIN TRACKER
@@ -405,6 +456,15 @@ def self_test():
     assert table.lookup(first, DEFAULT_SEED) == (True, 1)
     assert table.insert(third, 3, DEFAULT_SEED) == second
     assert table.lookup(second, DEFAULT_SEED) == (False, 0)
+    # Aging: with lookups in every slot the read comes at 16 and the write at
+    # 19, and the base arbiter holds the insert for the whole flood.
+    flood = lambda cycle: True
+    assert Arbiter().insert_grants(lambda cycle: False) == (0, 3)
+    assert Arbiter().insert_grants(flood) is None
+    assert Arbiter(AGING_CYCLES).insert_grants(flood) == (16, 19)
+    assert Arbiter(AGING_CYCLES).insert_grants(lambda cycle: cycle != 5) == (5, 16)
+    assert Arbiter(AGING_CYCLES).flood_effect_cycles() == 32
+    assert Arbiter().flood_effect_cycles() is None
     print("model self-test passed")
 
 
