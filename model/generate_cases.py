@@ -121,6 +121,7 @@ class Scenario:
         self.hold_unpins = False
         self.used_contexts = set()
         self.spaced = False
+        self.bounded = {}
 
     @property
     def table(self):
@@ -194,6 +195,17 @@ class Scenario:
         raise AssertionError("seed %08x leaves banks %s short of %d keys in sets of their own"
                              % (self.seed, short, per_bank))
 
+    def free_set_keys(self, count, bank):
+        """Keys of one bank, each in a set of its own that holds no valid way yet."""
+        taken = set()
+        keys = []
+        while len(keys) < count:
+            key = self.new_key(want=lambda index: index[0] == bank and index not in taken and not any(
+                way.valid for way in self.table._ways(index)))
+            taken.add(model.bank_and_set(key, self.seed))
+            keys.append(key)
+        return keys
+
     def new_context(self):
         while True:
             context = self.random.randrange(1, 1 << 20)
@@ -214,6 +226,10 @@ class Scenario:
             raise AssertionError("a spaced lookup while an insert is unsettled")
         if after_insert:
             self.pending.pop(key, None)
+        bounded = self.bounded.get(key)
+        if bounded is not None and self.headers - bounded[0] > bounded[1]:
+            self.pending.pop(key, None)
+            del self.bounded[key]
         self.last_insert.pop(index, None)
         hit, context = self.engine.lookup(key)
         now = result(hit, context)
@@ -316,6 +332,19 @@ class Scenario:
                 del self.uncertain[other]
         self.emit(INSERT, flags, self.key_index[key], context)
 
+    def bounded_insert(self, key, context, bound):
+        """An insert that every header accepted bound cycles after it must see.
+
+        No other insert waits, so upd_ready is 1 and the insert is taken in
+        the cycle after the header before it. Headers are taken at most one
+        per cycle, so the header bound + 1 places after that one comes at
+        least bound cycles after the insert.
+        """
+        if self.pending or self.spaced:
+            raise AssertionError("a bounded insert behind unsettled inserts or in spaced mode")
+        self.insert(key, context)
+        self.bounded[key] = (self.headers - 1, bound)
+
     def _peek(self, key):
         for way in self.table._ways(model.bank_and_set(key, self.seed)):
             if way.usable() and way.key == key:
@@ -333,6 +362,7 @@ class Scenario:
 
     def settle_inserts(self):
         self.pending = {}
+        self.bounded = {}
         self.flush = None
         for key, (ambiguity, present, _) in self.uncertain.items():
             self.uncertain[key] = (ambiguity, present, True)
@@ -896,6 +926,11 @@ def lru_sweep(s):
 
 def update_split():
     s = Scenario("update_split", 106)
+    update_split_phases(s)
+    s.write()
+
+
+def update_split_phases(s):
     hot = s.spread_keys(40, bank=1)
     late = s.spread_keys(8, bank=1)
     fill(s, hot)
@@ -928,7 +963,110 @@ def update_split():
         s.header(key)
     s.drain()
     s.read_status()
+
+
+# ECO1 AGING
+# Headers of the flood's own keys ahead of the insert under test, so that its
+# bank is asked for every slot once the insert reaches the head of its queue.
+FLOOD_LEAD = 12
+# Headers after the insert under test, all on its bank
+FLOOD_HEADERS = 160
+# Inserts into other sets of the bank right behind the insert under test keep
+# an insert at the head of the bank's queue through the flood. Every aged
+# insert holds lookups back for four slots, which fills the lookup queue.
+FLOOD_FOLLOWERS = 6
+
+
+# The eco1 bench runs this case in place of update_split, so it starts with
+# the same scenario from the same seed and its commands begin with that case's.
+def eco1_aging():
+    s = Scenario("eco1_aging", 106)
+    update_split_phases(s)
+    bound = model.Arbiter(model.AGING_CYCLES).flood_effect_cycles()
+    if bound is None:
+        raise AssertionError("the flood runs need the aging arbiter")
+    phase = 1
+    for bank in range(4):
+        for flood in (stored_beside_flood, stored_apart_from_flood, new_beside_flood):
+            s.mark(phase)
+            flood(s, bank, bound)
+            phase += 1
+    s.drain()
+    s.read_status()
     s.write()
+
+
+def aging_flood(s, bank, key, early, late, bound):
+    """A lookup flood on one bank with the insert of key waiting at the head of its queue.
+
+    Until the insert is bound cycles old the flood takes its keys from early,
+    so that any compare it meets uses their keys. From then on every header
+    must see the insert, and every other header is a lookup of key, the
+    first at exactly the bound.
+    """
+    followers = s.free_set_keys(FLOOD_FOLLOWERS, bank)
+    for _ in range(FLOOD_LEAD):
+        s.header(s.random.choice(early))
+    s.bounded_insert(key, s.new_context(), bound)
+    for follower in followers:
+        s.insert(follower, s.new_context())
+    for number in range(FLOOD_HEADERS):
+        if number < bound:
+            s.header(s.random.choice(early))
+        elif (number - bound) % 2 == 0:
+            s.header(key)
+        else:
+            s.header(s.random.choice(late))
+    s.wait(SETTLE_CYCLES)
+    for follower in followers:
+        s.header(follower)
+    s.wait(SETTLE_CYCLES)
+
+
+def evict(s, key, other):
+    """With key least recent in its full set, an insert must replace key and only key."""
+    index = model.bank_and_set(key, s.seed)
+    s.spacing(True)
+    s.header(key)
+    s.header(other)
+    intruder = s.new_key(want=lambda candidate: candidate == index)
+    s.insert(intruder, s.new_context())
+    for probe in (key, other, intruder):
+        s.header(probe)
+    s.spacing(False)
+
+
+def stored_beside_flood(s, bank, bound):
+    """The insert's key is stored, and the flood looks up the other key of its set."""
+    key = s.free_set_keys(1, bank)[0]
+    index = model.bank_and_set(key, s.seed)
+    neighbour = s.new_key(want=lambda candidate: candidate == index)
+    fill(s, [key, neighbour])
+    aging_flood(s, bank, key, [neighbour], [neighbour], bound)
+    evict(s, key, neighbour)
+
+
+def stored_apart_from_flood(s, bank, bound):
+    """The insert's key is stored alone in its set, and the flood hits other sets of the bank."""
+    key, *others = s.free_set_keys(5, bank)
+    fill(s, [key] + others)
+    aging_flood(s, bank, key, others, others, bound)
+    index = model.bank_and_set(key, s.seed)
+    partner = s.new_key(want=lambda candidate: candidate == index)
+    s.spacing(True)
+    s.insert(partner, s.new_context())
+    s.spacing(False)
+    evict(s, key, partner)
+
+
+def new_beside_flood(s, bank, bound):
+    """A new key goes into the set of the flood's key, whose other way is empty."""
+    flooded = s.free_set_keys(1, bank)[0]
+    index = model.bank_and_set(flooded, s.seed)
+    key = s.new_key(want=lambda candidate: candidate == index)
+    fill(s, [flooded])
+    aging_flood(s, bank, key, [flooded], [flooded], bound)
+    evict(s, key, flooded)
 
 
 def core_reset():
@@ -1334,7 +1472,8 @@ def ring():
 
 
 RUNS = [workload, latency, tracker_full, new_contexts, inserts, update_split,
-        core_reset, seed_ring_reset, parity, stray_updates, count_limit, ring]
+        core_reset, seed_ring_reset, parity, stray_updates, count_limit, ring,
+        eco1_aging]
 
 
 # With --check the cases are generated and compared with tests/cases, which
