@@ -624,6 +624,71 @@ while a lookup waits, as the fault run does. The queue then holds entries, the
 proof no longer applies, and the bench of that revision must kill mutants 3,
 21 and 34. Mutants 21 and 34 need six lookups in the queue.
 
+Arbiter aging runs
+~~~~~~~~~~~~~~~~~~
+
+The bench of the eco1 revision is the base bench, run by
+``signoff/visor_fcp_eco1.toml`` on the RTL copy that ``make rev-rtl REV=eco1``
+writes. Its case ``eco1_aging`` takes the place of ``update_split``, because a
+bench has at most twelve runs, and it begins with the commands of
+``update_split`` unchanged. The case language already expresses a lookup flood,
+an insert taken after a given header and the outcome that each header must
+see, so the bench itself needs no patch and the base bench can replay the
+case.
+
+The case floods each bank in turn, three times, each time with an insert
+waiting in that bank:
+
+* the insert's key is stored, and the flood looks up the other key of its set
+* the insert's key is stored alone in its set, and the flood hits other sets
+* a new key goes into the set of the flood's key, whose other way is empty
+
+Until the insert is aged the flood looks up keys other than the insert's, so
+an aged insert read that compared a waiting lookup's key would store a second
+copy of the insert's key or overwrite the flood key's way. Six more inserts
+into other sets of the bank follow the first at once, so an insert waits at
+the head of the bank's insert queue through the whole flood.
+
+An insert into an idle bank takes effect within 16 cycles of the edge that
+accepts it. Under a flood, aging moves its write from cycle 3 to cycle 19 after
+it reaches the head, and a later header reaches the bank no earlier than it
+would in an idle bank. A header accepted 32 or more cycles after the insert
+must therefore see it. The reference model's arbiter option for aging gives
+this figure, and the generator turns it into header positions. The insert is
+taken in the cycle after the header before it, since ``upd_ready`` is 1 while
+no insert waits, and headers are taken at most one per cycle, so the 33rd
+header after that one comes at least 32 cycles after the insert. From there on
+every other header looks up the insert's key and must return its new context.
+
+After each flood, spaced lookups must return the new context and the flood
+key's own, and an eviction test then makes the insert's key least recent and
+inserts a third key into the set, after which the insert's key must miss, so
+no second copy of it survives. Every header's descriptor is checked in order
+with its hit and context, and the bank's assertions stay on.
+
+==========================================  ===================================
+RTL                                         ``+test=eco1_aging``
+==========================================  ===================================
+eco1                                        passes
+base                                        fails at the first lookup of the
+                                            insert's key after the bound, which
+                                            returns the old context
+eco1 with the compare key selected by       fails in each of the three kinds
+``lookup_request`` alone, bank              of flood, each run alone, at the
+assertions removed                          ports
+==========================================  ===================================
+
+In these floods a bank's lookup queue holds at most five lookups, which a
+probe of the queue's count, added to a scratch copy of the eco1 RTL, showed in
+every bank. The queue grows only in the four slots that an aged insert keeps
+from lookups, since the top sends no lookup into a sweep. At one lookup per
+cycle the rest of the credit loop holds seven of the bank's eight lookup
+credits, so one lookup is left waiting from the previous aged insert when four
+more join it. By this count no traffic at the top's ports queues six, so
+mutants 21 and 34 stay unreachable in eco1 as in the base revision. The count
+is argued, not proved. The signoff mutant run of the partition on the eco1 RTL
+catches mutant 3 and leaves 21 and 34 as survivors.
+
 Prepared changes
 ----------------
 
