@@ -631,8 +631,9 @@ Two functional changes follow netlist freeze, each with at most 400 instances
 added or moved in each partition and at the top. The bank arbiter and the pin
 tracker are separate small modules with free space around them, and nearby
 clock leaves keep spare fanout for new flops. The tracker threshold of the
-second change will be a new ring node, compared against the free entries
-(empty or at count 0) that the tracker already reports.
+second change rides in spare bits of the existing ``CONTROL`` register, so the
+ring keeps its six nodes and its hop latency, and it is compared with the
+tracker's empty entries alone.
 
 Each revision is the frozen RTL with one patch, ``eco/REV/rtl.patch``.
 ``make rev-rtl REV=eco1`` copies ``rtl/`` to ``build/rev/eco1/rtl`` and
@@ -694,6 +695,63 @@ cells, and the partition's generic gate count from 12,580 to 12,597, far
 within the 400 instances that the change may add or move. The bound of 19
 cycles from the head to the write still awaits the approval of the processing
 cluster's owner.
+
+Tracker threshold (eco2)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The next stepping of the context cache locks fewer lines, while the base
+tracker keeps up to 48 of them and stalls the in-order stage when no entry is
+at count 0. The second change bounds the locked lines by a 6-bit threshold T,
+``CONTROL.PIN_THRESHOLD`` in bits 13:8, which resets to 0.
+
+Free entries are the empty ones, those not taken since the last core reset.
+They hold no locked line. A hit whose context has no entry is handled as
+follows:
+
+* While at least T entries are empty, it takes the lowest empty entry.
+* Otherwise it takes the lowest entry at count 0, with the release of its old
+  context first, as in the base design.
+* With no entry at count 0 it passes unpinned when T is above 0. It takes no
+  entry and sends no request, and the window releases it without waiting for
+  an acknowledge, with hit 1, its context and pinned 0. At T = 0 it waits as
+  in the base design, so at T = 0 the revision behaves as the base.
+
+An entry at count above 0 is never taken, so no context is released while a
+descriptor uses it. Entries become empty again only at a core reset, so at
+most 49 - T entries are ever taken (48 for T up to 1, none from 49 on). A
+release reaches the cache ahead of the pin that reuses its entry, so the cache
+never holds more than 49 - T lines for the engine. At T = 17 that is 32.
+
+The threshold is compared with a registered count of the empty entries, which
+is 48 after reset and falls by one with each allocation of an empty entry, so
+the compare runs from flops beside the match. The tracker's loop gains only
+the choice between waiting and passing unpinned. Memory C of the window gains
+a pinned bit next to the hit bit, and the head waits for an acknowledge only
+when that bit is 1. The ring stores the field in its ``CONTROL`` node, and the
+core takes its copy from the ``CONTROL`` transfer like ``PARITY_INJECT``,
+also with the reload after a core reset. A ring reset alone leaves the core's
+copy as it is.
+
+A threshold written in traffic takes effect at its transfer. Raising it stops
+further empty entries from being taken, but it releases no line, so the locked
+lines fall to 49 - T only after the next core reset. Software therefore writes
+the threshold before traffic starts. A write of ``CONTROL`` sets every field,
+so a write that arms ``PARITY_INJECT`` carries the current threshold too.
+
+The change adds 21 flops at the top: six for the count of empty entries, six
+for the core's copy, six in the ring node and three for the pinned bit in the
+window. In a quick Yosys mapping to the kit's cells, module by module, the
+tracker's new decision logic with its count takes 54 cells against 7 for the
+logic it replaces, the ring grows by 41 cells, the core control by 27 and the
+window by 5, about 120 cells in all. A mapping of the whole top instead
+differs from the base by 754 cells, because the mapper restructures the
+tracker (alone it maps to 119 fewer cells with the change), so the change must
+be made on the frozen netlist rather than by a new synthesis.
+
+The base bench's ring and parity runs write all ones to the bits of
+``CONTROL`` above ``PARITY_INJECT`` and expect them to read 0 and to change
+nothing, so both fail on this revision, where that write sets T to 63. With
+the field forced to 0 in the ring node, all twelve runs pass.
 
 Sizes
 -----
