@@ -244,7 +244,8 @@ Field layouts
      - hit
    * - 
      - 149
-     - pinned: the context is pinned in the context cache for this descriptor
+     - pinned: the context is pinned in the context cache for this descriptor,
+       0 on a miss and on a hit that passed unpinned (revision eco2)
    * - ``ccr_data``
      - 19:0
      - context ID
@@ -296,6 +297,9 @@ order the headers were accepted.
 * A hit is released with hit 1, its context and pinned 1, once every earlier
   descriptor has been released and the context cache has acknowledged the pin
   of its context.
+* In revision eco2 a hit that passes the pin table unpinned (section "Tracker
+  threshold") is released with hit 1, its context and pinned 0, as soon as
+  every earlier descriptor has been released.
 
 ``dsc_valid`` and ``dsc_data`` stay unchanged while ``dsc_valid`` is 1 and
 ``dsc_ready`` is 0. Processing may hold ``dsc_ready`` low for any time. At most
@@ -334,6 +338,20 @@ An unpin is valid only when its context has an entry that the cache has
 acknowledged and whose count is above 0. Any other unpin is dropped and counted
 in ``DROPPED``. Processing must send exactly one unpin for each descriptor that
 it received with pinned 1, and none for others.
+
+Tracker threshold
+~~~~~~~~~~~~~~~~~
+
+Revision eco2 adds a threshold T, ``CONTROL.PIN_THRESHOLD``. An entry is
+empty when no context has taken it since the last core reset. A hit whose
+context has no entry takes the lowest-numbered empty entry only while at
+least T entries are empty, and otherwise the lowest-numbered entry at count 0,
+with its release first. With no entry at count 0 and T above 0 the hit passes
+unpinned: it takes no entry, sends no request and is released as a descriptor
+with pinned 0. At T = 0 it waits as described above, which is the base
+behaviour. At most 49 - T entries are taken between two core resets (48 for T
+up to 1, none from 49 on), and entries taken before a threshold write stay
+taken.
 
 Context-cache channel
 ~~~~~~~~~~~~~~~~~~~~~
@@ -496,7 +514,9 @@ leaves with its count reduced by six.
      - read, write
      - 0x00000000
      - bit 0 ``PARITY_INJECT``: writing 1 stores the next insert with a parity
-       error. The bit reads 0. Other bits read 0.
+       error. The bit reads 0. 13:8 ``PIN_THRESHOLD`` (revision eco2), the
+       tracker threshold T (section "Tracker threshold"), stored and read
+       back. A write sets both fields. Other bits read 0.
    * - 3
      - ``PARITY_ERRORS``
      - read
