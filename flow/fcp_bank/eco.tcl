@@ -56,18 +56,22 @@ report_stage eco_before
 report_check_types -max_slew -max_capacitance -violators
 
 # SLEW
-# Every net whose slew comes within 10% of the limit at either corner is
+# Every net whose slew comes within 30% of the limit at either corner is
 # buffered again. On the routed partition that is the wide AO21 select net of
-# the lookup queue, where the wire dominates and no driver size helps.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# the lookup queue, where the wire dominates and no driver size helps. At a
+# 10% margin run 12's ECO buffered 15 such nets from 395 ps, and sign-off
+# still read 341 ps on 22 pins once the new buffers' wires were routed.
+repair_design -slew_margin 30 -cap_margin 10 -verbose
 
 # SETUP AND HOLD
 # Extraction after the detailed route has cost up to 25 ps against the flow's
 # estimate on the lookup queue's head select, hence the setup margin. Flat
 # timing reads hold inside the partition 4 to 6 ps worse than alone, hence
-# the hold margin.
+# the hold margin. Sign-off's 5% derate on the clock path adds about 10 ps
+# more at the scan inputs, where run 12 missed hold by 4.5 ps at +8 ps in
+# the flow, so the margin is 20 ps.
 repair_timing -setup -setup_margin 15 -verbose
-repair_timing -hold -hold_margin 8 -verbose
+repair_timing -hold -hold_margin 20 -verbose
 
 # LEGALIZATION
 # Only new and resized cells may move: every other cell is locked around the

@@ -33,6 +33,17 @@ reason from a report, a review or a failing test.
 | die | 516.24 x 258.12 um, spine 43.64 um, channel 11.74 um |
 | pin order | `doc/pin_order.rst`, written by `make pin-order` from the routed top of run 8 |
 
+### Changes after freeze
+
+| change | reason | checked by |
+|---|---|---|
+| Tracker match one stage earlier: the in-order stage's next context is compared with the entries and the match registered on its accept, and the tracker cycle corrects it for the last allocation | setup at SS of run 11, -59.5 ps in 512 endpoints on the paths from `track_context` through the 48-entry compare | sequential miter against the frozen tracker (`make formal-miter`), the tracker proof at 16 and 48 entries, bench unchanged cycle for cycle |
+| Keyed hash step: bank and set are the seed's Toeplitz matrix times `crc[21:0]` of an unseeded CRC, `SEED` resets to 0x00200000 | review case C6 (the seed did not change which keys collide) and RF1 | `make model` collision and spread tests, `make model-fault`, `+test=core_reset` phase 5 |
+| Partition outline 230.5 x 122.04 um, spine 50.92 um, channel 11.88 um | utilization of run 3d (44.7%) and run 11 (49.08%), review case C10 | level checks and the `die_area_um2` goals |
+| Tracker, in-order tracker registers and cache channel in one placement region | setup of run 11 and review RF2 | routed setup of the tracker and `ccr_*` paths |
+
+The partition's RTL is unchanged since the freeze.
+
 ## Targets and results
 
 Run numbers refer to `runs/runs.rst`; the figures were made on the commits
