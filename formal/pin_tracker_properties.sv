@@ -7,10 +7,10 @@ module pin_tracker_properties #(
 ) (
   input logic                    clk,
   input logic                    reset,
-  input logic                    track_valid,
-  input logic                    track_hit,
-  input logic [CONTEXT_BITS-1:0] track_context,
-  input logic [6:0]              track_slot,
+  input logic                    next_valid,
+  input logic                    next_hit,
+  input logic [CONTEXT_BITS-1:0] next_context,
+  input logic [6:0]              next_slot,
   input logic                    request_room,
   input logic                    acknowledge_valid,
   input logic [CONTEXT_BITS-1:0] acknowledge_context,
@@ -19,6 +19,10 @@ module pin_tracker_properties #(
   input logic [ENTRY_BITS-1:0]   check_entry
 );
 
+  logic                    track_valid;
+  logic                    track_hit;
+  logic [CONTEXT_BITS-1:0] track_context;
+  logic [6:0]              track_slot;
   logic                    track_stall;
   logic                    done_valid;
   logic [6:0]              done_slot;
@@ -45,6 +49,7 @@ module pin_tracker_properties #(
     .track_hit           (track_hit),
     .track_context       (track_context),
     .track_slot          (track_slot),
+    .next_context        (next_context),
     .request_room        (request_room),
     .track_stall         (track_stall),
     .done_valid          (done_valid),
@@ -67,6 +72,28 @@ module pin_tracker_properties #(
     .check_context       (check_context),
     .tracker_free        (tracker_free)
   );
+
+  // IN-ORDER REGISTER
+  // The tracker compares next_context a cycle ahead, so its input register is
+  // modelled as the in-order stage has it: loaded with a free candidate on
+  // accept and held on a stall.
+  logic accept;
+
+  assign accept = !track_valid || !track_stall;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      track_valid <= 1'b0;
+    end else if (accept) begin
+      track_valid <= next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      {track_hit, track_context, track_slot} <= {next_hit, next_context, next_slot};
+    end
+  end
 
   // RESET FIRST
   logic seen_reset = 1'b0;
@@ -158,6 +185,16 @@ module pin_tracker_properties #(
       end else begin
         assert (!acknowledged_a);
       end
+    end
+  end
+
+  // REGISTERED MATCH
+  // The corrected match equals the compare of track_context with each entry.
+  // The induction needs this, since the registered match is state of its own.
+  always_comb begin
+    if (seen_reset && !reset) begin
+      assert (dut.hit_match[entry_a] == (valid_a && context_a == track_context));
+      assert (dut.hit_match[entry_b] == (valid_b && context_b == track_context));
     end
   end
 
