@@ -8,7 +8,7 @@ export TMPDIR ?= /tmp
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 MODELS := tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
 
-.PHONY: all ci ci-function lint bench mutants coverage model formal formal-full feed-points cases clean
+.PHONY: all ci ci-function lint bench mutants coverage model formal formal-full formal-miter formal-miter-full formal-miter-fault frozen-tracker feed-points cases clean
 
 all: ci
 
@@ -48,6 +48,29 @@ formal:
 
 formal-full:
 	sby -f -d $(BUILD)/formal/pin_tracker_full formal/pin_tracker.sby full
+
+formal-miter:
+	sby -f -d $(BUILD)/formal/pin_tracker_miter formal/pin_tracker_miter.sby miter
+
+formal-miter-full:
+	sby -f -d $(BUILD)/formal/pin_tracker_miter_full formal/pin_tracker_miter.sby full
+
+# The fault run passes only when the miter finds the missing same-context bypass.
+MITER_FAULT := $(BUILD)/formal/miter_fault
+
+formal-miter-fault:
+	rm -rf $(MITER_FAULT)
+	mkdir -p $(MITER_FAULT)/rtl
+	cp rtl/fcp_pin_tracker.sv $(MITER_FAULT)/rtl/
+	cp -r formal $(MITER_FAULT)/formal
+	patch -p1 -d $(MITER_FAULT) < tests/faults/tracker_no_bypass.patch
+	cd $(MITER_FAULT) && ! sby -f -d run formal/pin_tracker_miter.sby bmc
+	grep '^FAIL' $(MITER_FAULT)/run/status
+	@echo "formal-miter-fault: the miter failed on the missing bypass, as it should"
+
+# The miter's reference is the tracker at the RTL freeze, renamed.
+frozen-tracker:
+	( echo '// Pin tracker as frozen at commit f713958, written by make frozen-tracker from that commit with the module renamed.' ; git show f713958:rtl/fcp_pin_tracker.sv | sed -e '1d' -e 's/^module fcp_pin_tracker /module fcp_pin_tracker_frozen /' ) > formal/fcp_pin_tracker_frozen.sv
 
 # The top's feed points follow its M7 straps and the chip grid's M8 pitch.
 feed-points:
