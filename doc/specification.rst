@@ -43,8 +43,9 @@ cycle  where  work
 6      bank   memory read, partial compare beside each memory pair
 7      bank   way merge, context select, replacement update
 8      bank   response register drives ``rsp_*``, and the top registers it
-9      top    in-order stage pops the response of the next slot
-10     top    pin tracker matches, counts and allocates
+9      top    in-order stage pops the response of the next slot, and its
+              context is compared with the tracker entries
+10     top    pin tracker corrects the registered match, counts and allocates
 11     top    request register drives ``ccr_*``
 =====  =====  ================================================================
 
@@ -185,6 +186,51 @@ cost one pin. Nothing else is placed in this loop. In the same cycle the
 tracker matches the registered acknowledge and one unpin. The outcome of each
 combination is in the interface note (sections "Pins, counts and releases"
 and "Where requests meet").
+
+The compare of a context with the 48 entries runs one cycle ahead, in the
+in-order stage's cycle. We moved it there after the setup report of run 11,
+which missed by 59.5 ps at SS in 512 endpoints on paths from the in-order
+stage's context register through the 48-entry compare, the hit decision and
+the victim's write enables.
+
+The in-order stage offers ``next_context``, the context that its tracker
+register loads on its next accept. It comes from the skid register, the head
+of the next slot's response FIFO or the arriving response, so it depends on
+registered state alone. The tracker compares it with the entries as they
+stand. Three registers load on the stage's accept, when its tracker register
+is empty or not stalled, and hold otherwise.
+
+================  ====  ==================================================
+register          bits  loaded on accept with
+================  ====  ==================================================
+``early_match``   48    the compare of ``next_context`` with the valid
+                        entries
+``last_victim``   48    the entry allocated in this cycle, one-hot, or none
+``same_context``  1     whether ``next_context`` equals the current
+                        ``track_context``
+================  ====  ==================================================
+
+In the tracker cycle the match is ``early_match`` with the last victim taken
+out, and that victim matches when ``same_context`` is set. This is one AND-OR
+level behind flops. A core reset clears ``early_match`` and
+``last_victim`` together with the valid bits.
+
+Holding the match on a stall is exact. Entry contexts and valid bits change
+only at an allocation, and a stall excludes allocation, so the held match
+still describes the entries, and the stall never reaches the compare's
+input. Counts, acknowledges and unpins leave the match alone, so a count at
+255, which stalls, and an acknowledge or unpin in the same cycle behave as
+before. For back-to-back packets of one flow the second packet's match is
+taken before the first packet's allocation, and ``same_context`` gives it the
+new entry. The pin latency stays at 11 cycles, and at 12 for a pin behind
+its own release.
+
+A sequential miter proves the tracker equivalent at its ports, in every cycle,
+to the tracker of the RTL freeze, with both fed by one model of the in-order
+register that loads a free candidate on accept. ``make formal-miter`` proves
+it at 16 entries and ``make formal-miter-full`` at 48, and ``make
+formal-miter-fault`` shows the miter failing on a tracker without the
+same-context bypass.
 
 Release is lazy. An entry whose count falls to 0 stays pinned and can still be
 matched, so a flow that returns soon costs no request. An entry is free when it
