@@ -28,6 +28,11 @@ function_lane() {
     step model make model
     step cases make cases
     step formal make formal
+    step formal-full make formal-full
+    step formal-miter make formal-miter
+    step formal-miter-full make formal-miter-full
+    step formal-miter-fault make formal-miter-fault
+    step model-fault make model-fault
     step formal-bank-queue make formal-bank-queue
     step formal-bank-queue-fault make formal-bank-queue-fault
     step xcheck make xcheck
