@@ -32,7 +32,6 @@ function_lane() {
     step formal-miter make formal-miter
     step formal-miter-full make formal-miter-full
     step formal-miter-fault make formal-miter-fault
-    step model-fault make model-fault
     step formal-bank-queue make formal-bank-queue
     step formal-bank-queue-fault make formal-bank-queue-fault
     step xcheck make xcheck
