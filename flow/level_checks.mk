@@ -54,3 +54,12 @@ pin-order-case: $(LEVEL_CASES)/visor_fcp_bad.odb
 	grep "hdr_data\[0\] is on the south edge" $(LEVEL_CASES)/pin_order_bad.log
 	grep "share one M5 track" $(LEVEL_CASES)/pin_order_bad.log
 	@echo "pin-order-case: the record rejected the moved pins, as it must"
+
+# TEN WORST PATHS OF THE PARTITION
+# The partition's sign-off netlist and extraction, setup at SS and hold at FF
+.PHONY: bank-paths
+bank-paths:
+	for corner in slow fast; do \
+		PATHS_CORNER=$$corner BANK_OUT=$(abspath $(BUILD))/signoff/fcp_bank PATHS_REPORTS=$(abspath $(BUILD))/signoff \
+		sta -no_splash -exit scripts/bank_paths.tcl || exit 1; \
+	done
