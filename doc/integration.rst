@@ -110,9 +110,8 @@ the register table are in the interface note (section "Configuration ring").
 The engine holds six register nodes, so a frame leaves it six ``ring_clk``
 cycles after it arrived. A frame for register r of this engine must reach it
 with a hop count of r, so the ring master adds the number of nodes ahead of the
-engine. The revision with the tracker threshold adds a seventh node. Its
-latency then becomes seven cycles, and blocks after the engine on the ring move
-by one hop.
+engine. The revision with the tracker threshold keeps the six nodes and their
+latency, since the threshold rides in spare bits of ``CONTROL``.
 
 Pins and placement
 ------------------

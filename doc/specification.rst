@@ -406,7 +406,7 @@ Status and ring
 ---------------
 
 The configuration ring is a chain of six register nodes, one ``ring_clk``
-stage each, with room for one more. Frames and registers are in the interface
+stage each. Frames and registers are in the interface
 note (section "Configuration ring"). Settings cross to the core one register at
 a time after each write, and the core sends its counters and state back the
 same way, one register after another, without pause.

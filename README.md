@@ -151,6 +151,12 @@ with Yices, OpenSTA and KLayout. Python 3 runs the model and the checks.
 | `make bench` | `signoff` design and bench checks at the top, all twelve runs |
 | `make mutants`, `make coverage` | the bench against drawn mutants, and its coverage |
 | `make formal`, `make formal-full` | the pin tracker's proof at 16 and at 48 entries |
+| `make formal-miter`, `make formal-miter-full`, `make formal-miter-fault` | the sequential miter of the retimed tracker against the frozen one at 16 and 48 entries, and the miter on a tracker without its same-context bypass |
+| `make formal-bank-queue`, `make formal-bank-queue-fault` | the proof that the partition's lookup request queue stays empty in the base design, and the same proof on an arbiter that lets inserts win |
+| `make model`, `make model-fault` | the model's self-test, collision and spread tests of the keyed hash, and the collision test on the frozen hash |
+| `make rev-rtl REV=...`, `make rev-lint REV=...` | a revision's RTL (`base`, `eco1`, `eco2`), a copy of `rtl/` with its patch from `eco/`, and its lint |
+| `make wire-fit`, `make wire-correlation-top` | the fit of the pre-route wire estimate to the routed databases of both levels, and setup of a routed top with the platform's estimate, the fit and the extraction |
+| `make bank-paths` | the partition's ten worst setup paths at SS and hold paths at FF from its sign-off netlist and extraction |
 | `make xcheck`, `make xcheck-fault` | the four-state reset check, and the same check on a planted fault |
 | `make bank-place`, `make top-place` | each level through detailed placement |
 | `make bank-eco-views` | the partition to GDS, its ECO, and LEF, Liberty per corner, netlist, SPEF and SDC of the ECO'd database |
