@@ -62,6 +62,7 @@ export TOP_CHANNEL_LIMIT = 12.0
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/io.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
+export TRACKER_REGION ?= 0
 export TRACKER_REGION_DENSITY ?= 0.75
 export TRACKER_REGION_WEST_SHIFT ?= 6.0
 export MACRO_PLACE_HALO = 1 1

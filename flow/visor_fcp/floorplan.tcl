@@ -90,4 +90,10 @@ foreach row [$block getRows] {
     }
 }
 
-source $::env(TOP_FLOW)/tracker_region.tcl
+# TRACKER REGION
+# Off by default. In run 13 the region stood against the spine's east edge,
+# beside the east partitions' lookup and insert pins, and the global route
+# overflowed there (2,790 gcells after 20 iterations, 10,143 after 25).
+if {$::env(TRACKER_REGION)} {
+    source $::env(TOP_FLOW)/tracker_region.tcl
+}

@@ -7,7 +7,10 @@
 set block [ord::get_db_block]
 set region [$block findRegion tracker_cluster]
 if {$region eq "NULL"} {
-    error "release_region.tcl: no tracker region"
+    if {$::env(TRACKER_REGION)} {
+        error "release_region.tcl: no tracker region"
+    }
+    return
 }
 set box [lindex [$region getBoundaries] 0]
 set group [$block findGroup tracker_cluster]
