@@ -67,11 +67,26 @@ repair_design -slew_margin 30 -cap_margin 10 -verbose
 # Extraction after the detailed route has cost up to 25 ps against the flow's
 # estimate on the lookup queue's head select, hence the setup margin. Flat
 # timing reads hold inside the partition 4 to 6 ps worse than alone, hence
-# the hold margin. Sign-off's 5% derate on the clock path adds about 10 ps
-# more at the scan inputs, where run 12 missed hold by 4.5 ps at +8 ps in
-# the flow, so the margin is 20 ps.
+# the hold margin.
 repair_timing -setup -setup_margin 15 -verbose
-repair_timing -hold -hold_margin 20 -verbose
+repair_timing -hold -hold_margin 8 -verbose
+
+# SCAN INPUT HOLD
+# Sign-off read hold at the scan inputs of run 12 at -4.5 ps where the flow
+# read +8 ps, since their budget counts from the tree's mean arrival, which
+# each extraction places differently. A 20 ps hold margin everywhere instead
+# added about 4,000 cells. Each scan input's first flop with less than 15 ps
+# of hold at FF gets one more BUFx2 at its data pin, about 17 ps there.
+set scan_pins {}
+foreach path_end [find_timing_paths -path_delay min -corner fast -from [get_ports scan_in*] -slack_max 15 -group_path_count 100 -endpoint_path_count 1] {
+    lappend scan_pins [get_full_name [$path_end pin]]
+}
+set scan_count 0
+foreach name $scan_pins {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] -buffer_name eco_scan_hold_$scan_count -net_name eco_scan_hold_net_$scan_count
+    incr scan_count
+}
+puts "ECO hold cells at scan inputs: $scan_count"
 
 # LEGALIZATION
 # Only new and resized cells may move: every other cell is locked around the
