@@ -78,7 +78,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     if {![dict size $cone]} continue
     for {set level 0} {$level < 3} {incr level} {
-        set late [expr {([tcl::mathfunc::max {*}[fast_arrivals $cone]] - $register_mean) * 1e12}]
+        # A wire buffer that feeds only memories and clock gates has no
+        # register arrival of its own, and stays where the tree put it.
+        set cone_arrivals [fast_arrivals $cone]
+        if {![llength $cone_arrivals]} break
+        set late [expr {([tcl::mathfunc::max {*}$cone_arrivals] - $register_mean) * 1e12}]
         set driver [clock_driver [$input getNet]]
         if {$late <= 40 || $driver eq "" || ![string match clkbuf_* [$driver getName]]} break
         set net [[clock_input $driver] getNet]
