@@ -559,8 +559,14 @@ instance      quadrant    orientation  port edge
 ============  ==========  ===========  =========
 
 The hash units, broadcast registers, response FIFOs, tracker and clock root
-sit at the die centre, with the tracker loop as one cluster next to the
-response FIFOs. The wide-port wires run down the spine on the vertical layers
+sit at the die centre. The tracker's loop, the in-order stage's tracker
+registers and the cache channel with its ``ccr_*`` registers form one
+cluster of about 14,800 cells (2,077 um2), found from their registers back to
+other registers. The flow can hold the cluster in a placement region of the
+spine's east half under the lookup memory (``TRACKER_REGION``). Against the
+spine's east edge that region overflowed the global route beside the east
+partitions' lookup and insert pins (run 13), so it is off, and the placer
+keeps the cluster together by timing alone. The wide-port wires run down the spine on the vertical layers
 and on M7 over the partitions' inner edges. The north pin order follows the
 destination of each bus and is recorded at RTL freeze.
 
