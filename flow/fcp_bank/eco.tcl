@@ -71,22 +71,33 @@ repair_design -slew_margin 30 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 15 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 
-# SCAN INPUT HOLD
-# Sign-off read hold at the scan inputs of run 12 at -4.5 ps where the flow
-# read +8 ps, since their budget counts from the tree's mean arrival, which
-# each extraction places differently. A 20 ps hold margin everywhere instead
-# added about 4,000 cells. Each scan input's first flop with less than 15 ps
-# of hold at FF gets one more BUFx2 at its data pin, about 17 ps there.
-set scan_pins {}
-foreach path_end [find_timing_paths -path_delay min -corner fast -from [get_ports scan_in*] -slack_max 15 -group_path_count 100 -endpoint_path_count 1] {
-    lappend scan_pins [get_full_name [$path_end pin]]
+# PORT AND MEMORY INPUT HOLD
+# Sign-off read hold at the input ports' first flops of run 12 up to 12.5 ps
+# worse than the flow (-4.5 ps at scan_in[2] where the flow read +8 ps),
+# since their budget counts from the tree's mean arrival, which each
+# extraction places differently, and up to 11 ps worse at the memories' data
+# inputs. A 20 ps hold margin everywhere instead added about 4,000 cells.
+# Each such endpoint with less than 15 ps of hold at FF gets one BUFx2 at its
+# data pin, about 17 ps there, where its setup slack at SS covers the cell.
+set hold_pins {}
+foreach path_end [find_timing_paths -path_delay min -corner fast -from [all_inputs -no_clocks] -slack_max 15 -group_path_count 2000 -endpoint_path_count 1] {
+    lappend hold_pins [get_full_name [$path_end pin]]
 }
-set scan_count 0
-foreach name $scan_pins {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] -buffer_name eco_scan_hold_$scan_count -net_name eco_scan_hold_net_$scan_count
-    incr scan_count
+foreach path_end [find_timing_paths -path_delay min -corner fast -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] -filter "direction == input"] -slack_max 15 -group_path_count 2000 -endpoint_path_count 1] {
+    lappend hold_pins [get_full_name [$path_end pin]]
 }
-puts "ECO hold cells at scan inputs: $scan_count"
+set hold_count 0
+set hold_skipped 0
+foreach name [lsort -unique $hold_pins] {
+    set pin [get_pins $name]
+    if {[get_property $pin slack_max] < 60} {
+        incr hold_skipped
+        continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name eco_input_hold_$hold_count -net_name eco_input_hold_net_$hold_count
+    incr hold_count
+}
+puts "ECO hold cells at port and memory inputs: $hold_count, $hold_skipped left for lack of setup slack"
 
 # LEGALIZATION
 # Only new and resized cells may move: every other cell is locked around the
