@@ -52,27 +52,49 @@ Partition (run 12)
 ------------------
 
 The partition is rebuilt at 230.5 x 122.04 um (28,130 um2, core 27,376 um2)
-on the fitted estimate. Its RTL is unchanged.
+on the fitted estimate. Its RTL is unchanged. Its first ECO failed sign-off
+on slew (22 pins up to 340.9 ps at SS on the lookup queue's wide select
+nets, which the ECO had buffered at a 10% margin from 395 ps) and on hold
+(-4.5 ps from ``scan_in[2]`` and -3.6 ps at a memory data input). Sign-off
+reads hold at the input ports up to 12.5 ps worse than the flow, since their
+budget counts from the tree's mean arrival, which each extraction places
+differently. The ECO was rerun four times on the same routed database:
+
+=====================================  ==============  ==============
+partition ECO                          slew at SS      hold at FF
+=====================================  ==============  ==============
+1: slew 90%, hold margin 8 ps          341 ps, 22 pins -4.5 ps, 3
+2: hold margin 20 ps                   stopped, about 4,000 cells added
+3: slew 70%, buffers at scan inputs    passes          -3.2 ps, 4
+4: buffers at input ports and memory   passes          -0.7 ps, 3
+   inputs under 15 ps (129 cells)
+=====================================  ==============  ==============
 
 ===========================  ===========  ============
 figure                       run 3d       run 12
 ===========================  ===========  ============
 outline                      236.3 x      230.5 x
                              123.15 um    122.04 um
-utilization, after its ECO   44.7%        46.3%
-setup at sign-off            +22.5 ps     +15.2 ps
-hold at sign-off             +6.4 ps      -4.5 ps
-slew over 320 ps at SS       0 pins       22 pins, 340.9 ps
+utilization, routed          44.7%        46.37%
+setup at sign-off            +22.5 ps     +26.6 ps
+hold at sign-off             +6.4 ps      -0.7 ps
+SLVT share                   12.6%        12.43%
 ===========================  ===========  ============
 
-The full ``signoff run`` of run 12 failed on three items: slew (22 pins up to
-340.9 ps at SS on the lookup queue's wide select nets, which the ECO had
-buffered at a 10% margin from 395 ps), hold (-4.5 ps from ``scan_in[2]`` and
--3.6 ps at a memory data input) and the record of figures. A second ECO with
-a 20 ps hold margin added about 4,000 cells and was stopped. The third
-repairs slew at 70% of the limit, keeps the 8 ps hold margin and adds one
-buffer at each scan input's first flop with less than 15 ps of hold.
+The full ``signoff run`` after the fourth ECO is ``SIGNOFF FAIL`` on the
+record of figures (``runs/signoff.csv`` still held run 3d's outline, now
+updated) and open on hold, -0.7 ps at ``lk_key[250]`` into
+``lookup_key[250]`` in 3 of 11,068 endpoints. Every other check passes,
+DRC, LVS, equivalence, the RTL match, IR drop, slew and mutants among them.
+``make bank-level-check`` passes (46.37%), and so do the chain trace and the
+shift simulation of its netlist.
 
+The partition's final database was lost after its sign-off. The top's make,
+started before the fourth ECO's script was saved, had keyed that stage on
+the third version, and a later make saw the stage as out of date and
+cleared its results. The views of the fourth ECO at four threads were put
+back from the hand-off copy. A clean make rebuilds the partition from the
+committed files.
 Top placement region (run 13)
 -----------------------------
 
@@ -96,3 +118,32 @@ buffers that the resizer had put on the cluster's nets inside it could not be
 legalized. Run 13 therefore released the region before legalization. The
 region is off by default (``TRACKER_REGION``), and placing the cluster
 away from the partitions' pins is open.
+
+Top without the region (run 14)
+-------------------------------
+
+Run 14 is the top with the keyed hash, the early tracker match and no
+region, on the fitted estimate, placed from commit 7fcaf84 and built from 214433b on at 8
+threads on the partition views of run 12's first ECO, with its own ECO on the
+fourth ECO's views. The global route had no overflow (33.36% of the derated
+tracks) and the detailed route ended with no violation.
+
+===============================  ===========  ===========
+figure                           run 11       run 14
+===============================  ===========  ===========
+setup, placed (estimate)         -1.6 ps      -0.8 ps
+setup after the tree             +9.8 ps      -1.9 ps
+setup after the global route     +25.1 ps     +14.3 ps
+setup, flow's extraction         -57.5 ps     -20.3 ps
+setup TNS, flow's extraction     -11,748 ps   -546 ps
+utilization before the ECO       48.6%        47.7%
+===============================  ===========  ===========
+
+The gap between the last estimate and the extraction fell from 83 ps to
+35 ps. The worst endpoints after routing are the ``ccr_data`` registers and
+the insert queue's first entry, -20.3 ps. The ECO stage estimated +10.0 ps
+and +5.3 ps of hold at 47.9% after its repairs (414 cells added).
+
+Not run on run 14 in this session: the top's full ``signoff run``, flat
+timing, the top's level and scan checks, its clock report, the pin-order
+record and its picture.

@@ -33,6 +33,9 @@ run   level      stage reached           WNS (ps)  TNS (ps)     hold (ps)  overf
 9     visor_fcp  global route, stopped   -12.2     -91.3        -6.9       56               7,388        11
 10    visor_fcp  global route, stopped   -11.8     -25.3        +4.0       248              7,394        12
 11    visor_fcp  ECO, full sign-off      -59.5     -8,852       +6.9       0         0      7,428        12
+12    fcp_bank   4th ECO, sign-off open  +26.6     0            -0.7       0         0      4,165        13
+13    visor_fcp  global route, stopped   -20.9                  +4.0       2,790                7,978        13
+14    visor_fcp  ECO, not signed off     -20.3     -546         -14.1      0         0      7,986        13
 ====  =========  ======================  ========  ===========  =========  ========  =====  ===========  ======
 
 Cell areas leave out the memories (8,427 um2 in a partition, 843 um2 at the
@@ -52,3 +55,10 @@ Run 10's slacks and area are the flow's after the clock tree, and its
 overflow the global route's after ten iterations. Run 11's slacks come from
 its full ``signoff run`` after the first ECO, its area from
 ``make top-level-check``, and its DRC count from the detailed router.
+
+
+Run 12 is the partition at its closure outline, with the slacks of its full
+``signoff run`` after the fourth ECO. Run 13's slacks are the flow's after
+the tree, and its overflow the global route's after 20 iterations. Run 14's
+slacks are the flow's extraction of the routed top before its ECO, and its
+area the flow's figure before the ECO.

@@ -13,12 +13,15 @@ partition `fcp_bank` and the top `visor_fcp`, with 27 SRAM macros.
 routing, the spine between the partition columns with the window memories
 in its northern half, and the channel between the partition rows.*
 
-The design is **not signed off**. The partition `fcp_bank` gives
-`SIGNOFF PASS` (run 3d, and again on the frozen RTL). The top (run 11,
-rebuilt on the frozen RTL, routed without a violation and repaired by its
-ECO stage) gives `SIGNOFF OPEN` with two open items, setup at SS and slew at
-six pins. DRC, LVS, equivalence, the netlist's match with the RTL, IR drop,
-hold and the clock checks pass (record 12).
+The design is **not signed off**. The figures below come from commit
+06dec5d and the runs it names. The partition `fcp_bank`, rebuilt at its
+closure outline (run 12, record 13), gives `SIGNOFF FAIL` only on the record
+of figures, since updated, and is open on hold, -0.7 ps at three input ports
+at FF. DRC, LVS, equivalence, the RTL match, IR drop, slew and mutants pass
+there. The top of run 14, with the keyed hash and the early tracker match,
+routed with no overflow and no violation, and its ECO stage ran, but its
+full `signoff run` has not been run. The last full sign-off of the top is
+run 11's (`SIGNOFF OPEN` on setup and slew, record 12).
 
 ## RTL freeze
 
@@ -53,14 +56,14 @@ named there.
 |---|---|---|---|
 | lookup rate | at least 1,060 M lookups/s | 1,062.2 (8.4% new pins) | 5, bench `test=workload` |
 | pin latency | at most 12 cycles | 11 (12 behind a release) | 5, bench `test=latency` |
-| core clock, partition | 941 ps at SS with OCV | setup +22.5 ps, hold +6.4 ps at FF, routed | 3d |
-| core clock, top | 941 ps at SS with OCV | setup -59.5 ps, hold +6.9 ps at FF, routed | 11 |
-| utilization, partition | 46% | 44.7% routed | 3d |
-| utilization, top | 48% | 49.08% routed | 11 |
-| outline | 2:1 | 2.0 (516.24 x 258.12 um) | 11 |
-| channel between partition rows | at most 12 um | 11.74 um | 11 |
+| core clock, partition | 941 ps at SS with OCV | setup +26.6 ps, hold -0.7 ps at FF, routed | 12 |
+| core clock, top | 941 ps at SS with OCV | setup -59.5 ps, hold +6.9 ps at FF, sign-off of run 11; -20.3 ps on the flow's extraction of run 14 before its ECO | 11, 14 |
+| utilization, partition | 46% | 46.37% routed | 12 |
+| utilization, top | 48% | 49.08% routed (run 11); 47.9% in run 14's flow after its ECO, level check not run | 11, 14 |
+| outline | 2:1, die at most 132,000 um2, partition at most 28,700 um2 | 2.0 (511.92 x 255.96 um, 131,031 um2), partition 230.5 x 122.04 um (28,130 um2) | 12, 14 |
+| channel between partition rows | at most 12 um | 11.88 um | 14 |
 | routing layers | partitions M1-M6, top M1-M7 | partition signal wires M2-M6, top M2-M7 | 3d, 11 |
-| SLVT share | at most 32% | partition 12.6%, top 8.1%, whole block 11.2% | 3d, 11 |
+| SLVT share | at most 32% | partition 12.43% (run 12), top 8.1%, whole block 11.2% (run 11) | 12, 11 |
 | static IR drop | 0.6% partition, 2.4% top | partition VSS 0.348%, VDD 0.221%; top VDD 2.07%, VSS 1.97% | 3d, 11 |
 | scan chains | at most 800 flops | partition 8 of at most 645, top 16 of at most 527 | 3d, 11 |
 | instances | about 24,000 per partition, 18,000 top | 29,534 routed per partition, 49,813 routed top | 3d, 11 |
@@ -76,41 +79,39 @@ registers at SS, and 63.5 ps at FF (`make top-clock-report`, run 8).
 
 ## What is open
 
-- The top's setup misses at SS by 59.5 ps in 512 of 19,751 endpoints (run 11). The worst paths run from the
-  in-order stage's `track_context` through the pin tracker's compare into
-  its entries and the cache channel, with 939 ps of logic and wire in a
-  941 ps cycle on run 11. The flow's estimates before routing take the
-  platform's wire capacitance, which the extraction exceeds by 32 to 43% on
-  those nets, so placement, the tree and the global route close setup about
-  80 ps short of sign-off. A second ECO that estimated with 1.4 times that
-  capacitance and repaired slew at 80% of the limit made it worse, -121.7 ps
-  on the flow's extraction, and was taken back (record 12). Closing the rest
-  needs either a calibrated estimate in every stage of the top or a register
-  in the in-order match, which is an RTL change after freeze.
-- Slew is over the SDC's 320 ps at six placement buffers at SS, up to
-  327.5 ps (run 11), on long nets that the ECO's repair at 90% of the limit
-  left.
-- Flat timing (`make top-flat`) fails on the same setup paths. Hold in
-  flat timing passes at +4.6 ps in both modes on run 11's first ECO.
-- The integration notes now ask the chip grid for M8 straps every 21.6 um
-  that join every M7 strap of their net. Chip integration has to confirm
-  that its grid can give this.
-- The top's utilization is 49.08% against its 48% (review case R13).
-- The top's spine is 43.64 um instead of the plan's 32 um, since the top's
-  cells are about 2.5 times the estimate (review case C10). This change of the
-  floorplan has had no review of its own.
-- The seed does not change which keys collide, since the CRC is linear in its
-  start value (review case C6). A fix changes the plan's hash and needs its
-  own review.
+- The top of run 14 has no sign-off run yet. The flow's extraction read
+  -20.3 ps at SS before its ECO (TNS -546 ps, against run 11's -57.5 ps and
+  -11,748 ps), at the `ccr_data` registers and the insert queue's first
+  entry, and its ECO estimated +10.0 ps. Flat timing, the top's level and
+  scan checks, its clock report, the pin-order record for the new outline
+  and its picture are not run on it (record 13).
+- The partition misses hold at FF by 0.7 ps at three input ports after four
+  ECO attempts (record 13).
+- The tracker's placement region overflowed the global route beside the
+  east partitions' pins (run 13), so it is off and the cluster is placed by
+  timing alone.
+- The fitted wire estimate closes about half of the gap to the extraction on
+  run 11's routed top (+13.7 ps platform, -17.2 ps fitted, -57.5 ps
+  extracted). Its resistance leaves out vias.
+- Run 14 was built on the partition views of run 12's first ECO until its
+  own ECO, which read the fourth. A clean make builds the top on the fourth
+  from the start, so it will not repeat run 14 exactly.
+- The integration notes ask the chip grid for M8 straps every 21.6 um that
+  join every M7 strap of their net. Chip integration has to confirm that its
+  grid can give this.
 - The partition's `rsp_parity_error` flag is registered at the top but read
   by nothing, so the partition's drawn mutant 107 on it survives.
-- Three more of the partition's 30 drawn mutants survive (3, 21 and 34, run
-  3d). They sit in the lookup request queue, which never holds an entry in
-  the base design, since lookups always win the arbiter. The first
-  functional change makes the queue reachable.
+- The partition's mutants 3, 21 and 34 sit in the lookup request queue,
+  which a formal proof (`make formal-bank-queue`) shows never holds an entry
+  in the base design, so they are unreachable there. In the `eco1` revision
+  mutant 3 dies and 21 and 34 survive, since the queue then holds at most
+  five lookups and they need six.
 - The locked limits set `cells` to 48,000 for the partition and 36,000 for
   the top, twice the specification's estimates of 24,000 and 18,000.
-- The two functional changes.
+- The functional changes: the `eco1` and `eco2` patches (`eco/`) and
+  `eco1`'s directed runs are written, and neither revision is implemented
+  on a routed database yet. The `eco2` patch fails two base bench runs that
+  write ones into the `CONTROL` bits that now hold the threshold.
 
 `signoff/pending` lists the open sign-off items with their figures. The
 design review table is `doc/design_review.rst`.
