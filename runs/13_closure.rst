@@ -142,7 +142,10 @@ utilization before the ECO       48.6%        47.7%
 The gap between the last estimate and the extraction fell from 83 ps to
 35 ps. The worst endpoints after routing are the ``ccr_data`` registers and
 the insert queue's first entry, -20.3 ps. The ECO stage estimated +10.0 ps
-and +5.3 ps of hold at 47.9% after its repairs (414 cells added).
+and +5.3 ps of hold at 47.9% after its repairs (414 cells added, 911 nets
+rerouted). Its detailed route then stopped at 412 violations, unchanged
+over its last passes, so run 14's ECO database is not clean, and its
+extraction had not finished when the session ended.
 
 Not run on run 14 in this session: the top's full ``signoff run``, flat
 timing, the top's level and scan checks, its clock report, the pin-order

@@ -82,7 +82,8 @@ registers at SS, and 63.5 ps at FF (`make top-clock-report`, run 8).
 - The top of run 14 has no sign-off run yet. The flow's extraction read
   -20.3 ps at SS before its ECO (TNS -546 ps, against run 11's -57.5 ps and
   -11,748 ps), at the `ccr_data` registers and the insert queue's first
-  entry, and its ECO estimated +10.0 ps. Flat timing, the top's level and
+  entry, and its ECO estimated +10.0 ps, but the ECO's detailed route
+  stopped at 412 violations on the 911 nets that it rerouted. Flat timing, the top's level and
   scan checks, its clock report, the pin-order record for the new outline
   and its picture are not run on it (record 13).
 - The partition misses hold at FF by 0.7 ps at three input ports after four
