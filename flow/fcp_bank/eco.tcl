@@ -79,8 +79,10 @@ repair_timing -hold -hold_margin 8 -verbose
 # inputs. A 20 ps hold margin everywhere instead added about 4,000 cells.
 # Each such endpoint with less than 15 ps of hold at FF gets one BUFx2 at its
 # data pin, about 17 ps there, where its setup slack at SS covers the cell.
+# At 15 ps for the ports as well, sign-off still read -0.7 ps at three lk_key
+# flops, so the input ports take 22.
 set hold_pins {}
-foreach path_end [find_timing_paths -path_delay min -corner fast -from [all_inputs -no_clocks] -slack_max 15 -group_path_count 2000 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -path_delay min -corner fast -from [all_inputs -no_clocks] -slack_max 22 -group_path_count 2000 -endpoint_path_count 1] {
     lappend hold_pins [get_full_name [$path_end pin]]
 }
 foreach path_end [find_timing_paths -path_delay min -corner fast -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] -filter "direction == input"] -slack_max 15 -group_path_count 2000 -endpoint_path_count 1] {
