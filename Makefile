@@ -128,6 +128,7 @@ rev-lint: rev-rtl
 # IMPLEMENTATION
 
 include flow/fcp_bank.mk
+include flow/fcp_bank_rev.mk
 include flow/visor_fcp.mk
 include flow/level_checks.mk
 include flow/scan_checks.mk

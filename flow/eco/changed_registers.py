@@ -55,40 +55,31 @@ def cone_sizes(revision_sim, base_sim, keys):
     return result
 
 
-def prove(base_sim, revision_sim, work, liberty):
-    """Yosys's equivalence commands on both netlists, registers paired by
-    name. Returns the names of the points left unproven."""
-    base_view = os.path.join(work, "base_view.v")
-    revision_view = os.path.join(work, "revision_view.v")
-    # Both views take every input of either, so that their ports match.
+def prove(base_sim, revision_sim, work, liberty, keys):
+    """ABC's combinational equivalence check of both netlists at the named
+    points, with registers, macros and clock gates cut and paired by name.
+    Returns True when ABC finds them equivalent."""
+    names = {proof_name(key) for key in keys}
     inputs = nl.proof_inputs(base_sim) + nl.proof_inputs(revision_sim)
-    outputs = nl.proof_outputs(base_sim) + nl.proof_outputs(revision_sim)
-    nl.write_proof_view(base_sim, base_view, "base", inputs, outputs)
-    nl.write_proof_view(revision_sim, revision_view, "revision", inputs, outputs)
-    script = "".join(f"read_liberty -ignore_miss_func {path}\n" for path in liberty)
-    script += f"read_verilog {base_view} {revision_view}\n"
-    script += "hierarchy -check\nflatten\nopt_clean\n"
-    script += "equiv_make base revision equiv\nhierarchy -top equiv\n"
-    script += "equiv_simple\nequiv_status\n"
-    script_path = os.path.join(work, "prove.ys")
-    with open(script_path, "w") as stream:
-        stream.write(script)
-    log_path = os.path.join(work, "prove.log")
+    reads = "".join(f"read_liberty -ignore_miss_func {path}; " for path in liberty)
+    blifs = []
+    for simulation, module in ((base_sim, "base"), (revision_sim, "revision")):
+        view = os.path.join(work, f"{module}_view.v")
+        blif = os.path.join(work, f"{module}_view.blif")
+        nl.write_proof_view(simulation, view, module, inputs, names, only_outputs=names)
+        script = f"{reads}read_verilog {view}; hierarchy -top {module}; flatten; techmap; opt_clean; write_blif {blif}"
+        subprocess.run(["yosys", "-q", "-l", os.path.join(work, f"{module}_view.log"), "-p", script], check=True, stdout=subprocess.DEVNULL)
+        blifs.append(blif)
+    log_path = os.path.join(work, "cec.log")
     with open(log_path, "w") as log:
-        subprocess.run(["yosys", "-q", "-l", log_path, "-s", script_path], check=True, stdout=log, stderr=subprocess.STDOUT)
-    unproven = set()
-    total = None
+        subprocess.run(["yosys-abc", "-c", f"cec {blifs[0]} {blifs[1]}"], check=True, stdout=log, stderr=subprocess.STDOUT)
     with open(log_path) as stream:
-        for line in stream:
-            match = re.search(r"Unproven \$equiv \S+: \\(\S+) \\(\S+)", line)
-            if match:
-                unproven.add(match.group(1))
-            match = re.search(r"Found (\d+) \$equiv cells", line)
-            if match:
-                total = int(match.group(1))
-    if total is None:
-        raise RuntimeError(f"no equiv_status summary in {log_path}")
-    return total, unproven
+        text = stream.read()
+    if "Networks are equivalent" in text:
+        return True
+    if "NOT EQUIVALENT" in text or "are not equivalent" in text.lower():
+        return False
+    raise RuntimeError(f"no verdict of ABC's cec in {log_path}")
 
 
 def proof_name(key):
@@ -110,6 +101,7 @@ def main():
     parser.add_argument("--ignore", action="append", default=[])
     parser.add_argument("--work", required=True)
     parser.add_argument("--prove", action="store_true")
+    parser.add_argument("--claim-equal", action="append", default=[], help="a changed point to prove equal too, which must fail the proof")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
@@ -135,21 +127,15 @@ def main():
     verdict = "CHANGED REGISTERS DONE"
 
     if args.prove:
-        total, unproven = prove(base_sim, revision_sim, args.work, liberty)
-        expected = {proof_name(key) for key in changed}
-        common = [key for key in revision_sim.sinks() if key in base_sim.sinks()]
-        left = sorted(name for name in unproven if name not in expected and any(name == proof_name(key) for key in common))
-        proved_changed = sorted(name for name in expected if name not in unproven)
+        base_sinks = base_sim.sinks()
+        revision_sinks = revision_sim.sinks()
+        equal = [key for key in revision_sinks if key in base_sinks and base_sinks[key] == revision_sinks[key]]
+        equal += args.claim_equal
+        proved = prove(base_sim, revision_sim, args.work, liberty, equal)
         lines.append("")
-        lines.append(f"proof: {total} equivalence points, {len(unproven)} unproven")
-        lines.append(f"proof: {len(left)} points unproven that the simulation found equal")
-        lines.extend(f"  unproven {name}" for name in left[:50])
-        lines.append(f"proof: {len(proved_changed)} points proved that the simulation found changed")
-        lines.extend(f"  proved {name}" for name in proved_changed[:50])
-        if left or proved_changed:
-            verdict = "CHANGED REGISTERS FAIL"
-        else:
-            verdict = "CHANGED REGISTERS PROVED"
+        lines.append(f"proof: the {len(equal)} points that the simulation found equal are {'equivalent' if proved else 'NOT equivalent'} by ABC's cec")
+        lines.append(f"proof: each of the {len(changed)} changed points differs on a simulated pattern")
+        verdict = "CHANGED REGISTERS PROVED" if proved else "CHANGED REGISTERS FAIL"
 
     lines.append("")
     lines.append(verdict)

@@ -548,7 +548,7 @@ def _escaped(name):
     return "\\" + name + " "
 
 
-def write_proof_view(simulation, path, module, extra_inputs=(), extra_outputs=()):
+def write_proof_view(simulation, path, module, extra_inputs=(), extra_outputs=(), only_outputs=None):
     """The netlist as Verilog for Yosys's equivalence commands, cut at its
     registers: a register's output is an input named after the register and
     its data pin an output, macro and clock gate outputs are inputs and their
@@ -615,6 +615,9 @@ def write_proof_view(simulation, path, module, extra_inputs=(), extra_outputs=()
                     outputs.append(sink)
                     assigns.append((sink, net_name(net)))
 
+    if only_outputs is not None:
+        outputs = [name for name in outputs if name in only_outputs]
+        assigns = [(target, source) for target, source in assigns if target in only_outputs]
     present = set(outputs)
     for name in extra_outputs:
         if name not in present:
@@ -622,6 +625,8 @@ def write_proof_view(simulation, path, module, extra_inputs=(), extra_outputs=()
             present.add(name)
             assigns.append((name, f"{module}.const0"))
 
+    inputs = sorted(inputs)
+    outputs = sorted(outputs)
     with open(path, "w") as stream:
         stream.write(f"module {module}({', '.join(_escaped(name) for name in inputs + outputs)});\n")
         for name in inputs:

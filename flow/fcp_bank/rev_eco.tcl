@@ -1,0 +1,357 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(BANK_COMMON)/report.tcl
+
+# ROUTED DATABASE
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set base $::env(BANK_BASE_RESULTS)
+read_db $base/6_final.odb
+read_sdc $base/6_final.sdc
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# STATE BEFORE THE EDITS
+set db [ord::get_db]
+set block [ord::get_db_block]
+remove_fillers
+
+set masters [dict create]
+set locations [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set locations [$inst getName] [$inst getLocation]
+}
+
+set pins [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+
+set clock_cells [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set clock_cells [[$iterm getInst] getName] 1
+        }
+    }
+}
+
+global_route -start_incremental
+
+# FUNCTIONAL PATCH
+# The patch names every cell, net and pin as odb holds them, and places each
+# new cell among the cells that share its nets.
+proc eco_net {name} {
+    odb::dbNet_create [ord::get_db_block] $name
+}
+
+proc eco_cell {name master x y} {
+    set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    if {$cell eq "NULL"} {
+        error "rev_eco.tcl: cannot create $name of $master"
+    }
+    set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+    $cell setLocation [expr {int($x) / $site_width * $site_width}] [expr {int($y)}]
+    $cell setPlacementStatus PLACED
+}
+
+proc eco_connect {name pin net_name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+        error "rev_eco.tcl: no cell $name or net $net_name"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "rev_eco.tcl: no pin $pin on $name"
+    }
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+proc eco_port {name net_name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    $bterm disconnect
+    $bterm connect [$block findNet $net_name]
+}
+
+proc eco_remove {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "rev_eco.tcl: no cell $name to remove"
+    }
+    odb::dbInst_destroy $inst
+}
+
+source $::env(BANK_REV_PATCH)
+
+# The clock tree keeps every pin it had, and gains only the new flops.
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set now [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    foreach pin [dict get $pins [$net getName]] {
+        if {$pin ni $now} {
+            error "rev_eco.tcl: clock net [$net getName] lost $pin"
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getName] ni [dict get $pins [$net getName]] && [dict exists $masters [[$iterm getInst] getName]]} {
+            error "rev_eco.tcl: clock net [$net getName] gained [$iterm getName] of a base cell"
+        }
+    }
+}
+
+# Nets that the patch left without a pin lose their wires and go.
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+
+# PARASITICS
+# The placement estimate serves the nets that the patch and the repairs
+# create or change. Every other net keeps the routed extraction.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $base/6_final.spef
+}
+report_stage rev_before
+
+# LEGALIZATION
+# Only the new cells may move: every other cell is locked around the placer
+# and returned to its own status after it. The new cells keep two sites free
+# on either side, because the first trial, placed without padding, left 200
+# shorts and spacing errors at their pins that the router did not resolve.
+proc legalize {masters} {
+    set locked {}
+    set new {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            lappend new $name
+            continue
+        }
+        if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            continue
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set new_cells [get_cells $new]
+    set_placement_padding -instances $new_cells -left 2 -right 2
+    detailed_placement
+    set_placement_padding -instances $new_cells -left 0 -right 0
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+legalize $masters
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $base/6_final.spef
+}
+
+# SLEW AND TIMING
+# The patch hangs buffered nets on new cells, so their slew and capacitance
+# are repaired as in the closure ECO. Setup and hold are repaired only where
+# the patch left a miss, which on a clean base lies on the patched paths. The
+# first trial met setup by 13.4 ps on this estimate and missed it by 40.1 ps
+# on the flow's extraction after routing, on the new select tree of the lookup
+# queue, hence the setup margin of 60 ps. No buffer of the base is removed.
+repair_design -slew_margin 30 -cap_margin 10 -verbose
+set setup_margin 60
+set hold_margin 8
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+puts "rev_eco: worst setup slack [sta::format_time $setup_slack 1] ps, hold [sta::format_time $hold_slack 1] ps before timing repair"
+if {$setup_slack < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+}
+if {$hold_slack < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+}
+legalize $masters
+report_stage rev_placed
+
+# CHANGED CELLS AND NETS
+set added {}
+set moved {}
+set resized {}
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        lappend added $name
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend resized $name
+    } elseif {[dict get $locations $name] ne [$inst getLocation]} {
+        lappend moved $name
+    } else {
+        continue
+    }
+    if {[dict exists $clock_cells $name]} {
+        error "rev_eco.tcl: clock tree cell $name changed"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+set removed {}
+dict for {name master} $masters {
+    if {[$block findInst $name] eq "NULL"} {
+        lappend removed $name
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $touched $name]} {
+        continue
+    }
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+        dict set touched $name 1
+    }
+}
+puts "rev_eco: cells added [llength $added], resized [llength $resized], moved [llength $moved], removed [llength $removed], nets rerouted [dict size $touched]"
+
+# The patch lists its own cells with their reasons. Cells that the repairs
+# added, and any cell that moved, join that list here.
+set patched [dict create]
+set channel [open $::env(BANK_REV_CHANGES)]
+gets $channel header
+while {[gets $channel line] >= 0} {
+    dict set patched [lindex [split $line ,] 0] 1
+}
+close $channel
+set channel [open $::env(RESULTS_DIR)/changes.csv w]
+puts -nonewline $channel [exec cat $::env(BANK_REV_CHANGES)]
+foreach name $added {
+    if {![dict exists $patched [string map {\\ {}} $name]]} {
+        puts $channel "[string map {\\ {}} $name],added,repair of slew or timing on a patched net"
+    }
+}
+foreach name $removed {
+    if {![dict exists $patched [string map {\\ {}} $name]]} {
+        puts $channel "[string map {\\ {}} $name],removed,repair of timing on a patched path"
+    }
+}
+foreach name $resized {
+    puts $channel "[string map {\\ {}} $name],resized,repair of slew or timing on a patched net"
+}
+foreach name $moved {
+    puts $channel "[string map {\\ {}} $name],moved,legalization"
+}
+close $channel
+
+# ROUTING
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+# The first trial stayed at 200 violations from the 4th to the 64th pass, so
+# the route stops after 20 passes and the nets of what is left are routed
+# again from their global route once.
+lappend route_args -droute_end_iter 20
+lappend route_args -output_drc $::env(REPORTS_DIR)/5_route_drc_rev.rpt -verbose 1
+
+# The router can stop on a pin without an access point (DRT-1231), also on a
+# net that the edits did not touch. That net loses its wires and the route
+# runs again.
+proc route {route_args route_log} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
+            return
+        }
+        set channel [open $route_log]
+        set text [read $channel]
+        close $channel
+        set stuck [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {$attempt == 3 || $stuck eq ""} {
+            error "rev_eco.tcl: detailed route failed: $message"
+        }
+        foreach {line pin} $stuck {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "rev_eco.tcl: no net on $pin"
+            }
+            set net [$iterm getNet]
+            puts "rev_eco: pin $pin without access, net [$net getName] routed again"
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+}
+
+proc violation_nets {report} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set nets [dict create]
+    foreach {line sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
+        foreach source $sources {
+            if {[regexp {^net:(.*)$} $source -> name] && $name ni {VDD VSS}} {
+                dict set nets $name 1
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+
+set_thread_count $::env(BANK_REV_ROUTE_THREADS)
+set report $::env(REPORTS_DIR)/5_route_drc_rev.rpt
+route $route_args $::env(LOG_DIR)/rev_detailed_route.log
+set nets [violation_nets $report]
+puts "rev_eco: [llength $nets] nets in violations after the detailed route"
+if {[llength $nets]} {
+    file copy -force $report $::env(REPORTS_DIR)/5_route_drc_rev_first.rpt
+    global_route -start_incremental
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    route $route_args $::env(LOG_DIR)/rev_detailed_route_again.log
+    puts "rev_eco: [llength [violation_nets $report]] nets in violations after the second route"
+}
+
+if {![design_is_routed]} {
+    error "rev_eco.tcl: the design has unrouted nets"
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
