@@ -75,12 +75,12 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 
 # SETUP AND HOLD
 # The setup margin covers the change from the placement estimate to the
-# extraction on the repaired nets. Only the worst fifth of the endpoints under
-# the margin is repaired: on the placed top that took 13 minutes, and every
-# endpoint took 25 for the same slack. Flat timing reads hold inside a
-# partition 4 to 6 ps worse than its view, hence the hold margin on the paths
-# into the partition pins.
-repair_timing -setup -setup_margin 10 -repair_tns 20 -verbose
+# extraction on the repaired nets. Every endpoint under the margin is
+# repaired: run 14's ECO took only the worst fifth (28 of 140) and left the
+# rest between 0 and 10 ps, where the new wires can still take them below
+# zero. Flat timing reads hold inside a partition 4 to 6 ps worse than its
+# view, hence the hold margin on the paths into the partition pins.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 
 # REMAINING HOLD
@@ -232,6 +232,46 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
         }
     }
 }
+
+# REMAINING ROUTING VIOLATIONS
+# Run 14's ECO route stopped improving at 412 violations beside the new cells,
+# against the supply stacks and the clock trunks, after its fifth pass. With
+# the wires of every signal and clock net in a marker destroyed and routed
+# again from new guides, the same database routed clean. Two such rounds are
+# allowed here, and what is left is printed for sign-off's DRC.
+proc marker_nets {report} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set names [dict create]
+    foreach {line sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
+        foreach source $sources {
+            if {[regexp {^net:(.*)$} $source -> name] && $name ni {VDD VSS}} {
+                dict set names $name 1
+            }
+        }
+    }
+    return [dict keys $names]
+}
+
+set drc_report $::env(REPORTS_DIR)/5_route_drc_eco.rpt
+for {set round 1} {$round <= 2} {incr round} {
+    set marker_names [marker_nets $drc_report]
+    if {$marker_names eq ""} {
+        break
+    }
+    puts "ECO route round $round: wires of [llength $marker_names] nets in violation markers destroyed"
+    global_route -start_incremental
+    foreach name $marker_names {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    tee -append -file $route_log [list detailed_route {*}$route_args]
+}
+puts "ECO route: [llength [marker_nets $drc_report]] nets left in violation markers"
 
 # ANTENNAS
 # Rerouted long nets can break the antenna rule again, so diodes go in and
