@@ -125,6 +125,45 @@ rev-rtl:
 rev-lint: rev-rtl
 	verilator --lint-only -Wall -Wno-DECLFILENAME scripts/lint.vlt $(KIT_SEQUENTIAL) $(MODELS) $(addprefix $(REV_DIR)/,$(RTL_FILES)) --top-module visor_fcp
 
+# ECO COUNT
+# One level's revision DEF against its base DEF, with the ECO stage's change
+# list when there is one.
+.PHONY: eco-count eco-count-case eco-count-fault
+
+BOUND ?= 400
+ECO_LIST ?=
+ECO_COUNT_CASES := $(BUILD)/eco_count/cases
+
+eco-count:
+	@test -n "$(BASE_DEF)" -a -n "$(REV_DEF)" || { echo "eco-count: set BASE_DEF and REV_DEF"; exit 1; }
+	python3 scripts/eco_count.py $(BASE_DEF) $(REV_DEF) --bound $(BOUND) $(if $(ECO_LIST),--list $(ECO_LIST))
+
+$(ECO_COUNT_CASES)/base.def: tests/cases/eco_count_cases.py
+	python3 tests/cases/eco_count_cases.py $(ECO_COUNT_CASES)
+
+# 397 added, 2 moved and 1 resized cells, exactly at the bound, with fill,
+# Vt swaps and a removed cell beside them
+eco-count-case: $(ECO_COUNT_CASES)/base.def
+	python3 scripts/eco_count.py $(ECO_COUNT_CASES)/base.def $(ECO_COUNT_CASES)/at_bound.def --list $(ECO_COUNT_CASES)/at_bound.csv | tee $(ECO_COUNT_CASES)/at_bound.log
+	grep -q '^ECO COUNT PASS' $(ECO_COUNT_CASES)/at_bound.log
+
+# The fault run passes only when the check fails on 401 added cells, and on
+# each bad change list and unreadable DEF, each for its own reason.
+eco-count-fault: $(ECO_COUNT_CASES)/base.def
+	cd $(ECO_COUNT_CASES) && ! python3 $(abspath scripts/eco_count.py) base.def over_bound.def > over_bound.log
+	grep '^ECO COUNT FAIL: fcp_bank adds, moves or resizes 401 instances, above the bound of 400$$' $(ECO_COUNT_CASES)/over_bound.log
+	cd $(ECO_COUNT_CASES) && ! python3 $(abspath scripts/eco_count.py) base.def at_bound.def --list missing_row.csv > missing_row.log
+	grep '^ECO COUNT FAIL: hold_eco_396 was added and has no valid row in the list$$' $(ECO_COUNT_CASES)/missing_row.log
+	cd $(ECO_COUNT_CASES) && ! python3 $(abspath scripts/eco_count.py) base.def at_bound.def --list unchanged_row.csv > unchanged_row.log
+	grep '^ECO COUNT FAIL: list line 405 names u_arbiter._103_ as moved, but it did not change$$' $(ECO_COUNT_CASES)/unchanged_row.log
+	cd $(ECO_COUNT_CASES) && ! python3 $(abspath scripts/eco_count.py) base.def at_bound.def --list no_reason.csv > no_reason.log
+	grep '^ECO COUNT FAIL: list line 2 gives no reason for u_arbiter._101_' $(ECO_COUNT_CASES)/no_reason.log
+	cd $(ECO_COUNT_CASES) && ! python3 $(abspath scripts/eco_count.py) base.def no_components.def > no_components.log
+	grep '^ECO COUNT FAIL: no_components.def has no COMPONENTS section$$' $(ECO_COUNT_CASES)/no_components.log
+	cd $(ECO_COUNT_CASES) && ! python3 $(abspath scripts/eco_count.py) base.def wrong_count.def > wrong_count.log
+	grep '^ECO COUNT FAIL: wrong_count.def declares 428 components and holds 427$$' $(ECO_COUNT_CASES)/wrong_count.log
+	@echo "eco-count-fault: the check failed on 401 added cells and on every bad list and file, as it should"
+
 # IMPLEMENTATION
 
 include flow/fcp_bank.mk
