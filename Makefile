@@ -145,7 +145,9 @@ $(ECO_COUNT_CASES)/base.def: tests/cases/eco_count_cases.py
 # Vt swaps and a removed cell beside them
 eco-count-case: $(ECO_COUNT_CASES)/base.def
 	python3 scripts/eco_count.py $(ECO_COUNT_CASES)/base.def $(ECO_COUNT_CASES)/at_bound.def --list $(ECO_COUNT_CASES)/at_bound.csv | tee $(ECO_COUNT_CASES)/at_bound.log
-	grep -q '^ECO COUNT PASS' $(ECO_COUNT_CASES)/at_bound.log
+	grep -q '^  counted   added + moved + resized of logic = 400, bound 400$$' $(ECO_COUNT_CASES)/at_bound.log
+	grep -q '^  swapped           2         1$$' $(ECO_COUNT_CASES)/at_bound.log
+	grep -q '^ECO COUNT PASS$$' $(ECO_COUNT_CASES)/at_bound.log
 
 # The fault run passes only when the check fails on 401 added cells, and on
 # each bad change list and unreadable DEF, each for its own reason.

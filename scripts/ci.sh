@@ -36,6 +36,8 @@ function_lane() {
     step formal-bank-queue-fault make formal-bank-queue-fault
     step xcheck make xcheck
     step xcheck-fault make xcheck-fault
+    step eco-count-case make eco-count-case
+    step eco-count-fault make eco-count-fault
     step bench-mutants-coverage make ci-function JOBS=$half
 }
 
