@@ -870,6 +870,78 @@ The base bench's ring and parity runs write all ones to the bits of
 nothing, so both fail on this revision, where that write sets T to 63. With
 the field forced to 0 in the ring node, all twelve runs pass.
 
+Counting the changed cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each revision is held to the bound of 400 instances level by level, against
+the routed base of the same level. The four partitions are one hardened block,
+so the count of ``fcp_bank`` holds for each of them, and the top's DEF holds
+each partition as a single instance. ``scripts/eco_count.py`` reads the
+``COMPONENTS`` section of the base DEF and of the revision DEF and matches the
+instances by name::
+
+   make eco-count BASE_DEF=<base DEF> REV_DEF=<revision DEF> ECO_LIST=<change list>
+
+A master's footprint is its name without the threshold suffix (``_R``, ``_L``
+or ``_SL``), so a threshold swap keeps the footprint and a change of drive or
+function does not. Filler, tap and decap cells (``FILLER*``, ``TAPCELL*`` and
+``DECAP*``) carry no logic and are placed again after every ECO, so they are
+counted in a column of their own (physical) and never against the bound. Every
+instance falls in one row of this table:
+
+==========  =================================================  ==============
+change      instance                                           against bound
+==========  =================================================  ==============
+added       in the revision only                               yes
+resized     in both, with masters of different footprints      yes
+moved       in both, same footprint, other location or         yes
+            orientation
+swapped     in both, same place, other threshold suffix        no
+removed     in the base only                                   no
+unchanged   in both, same master and place                     no
+==========  =================================================  ==============
+
+A cell that was resized and moved counts once, as resized, and a swapped cell
+that moved counts as moved. The check fails when added, resized and moved
+instances together exceed the bound (``BOUND``, default 400).
+
+The ECO stage writes a change list in CSV with the columns instance, change
+and reason, where the change is one of the rows above. With ``ECO_LIST`` given,
+every changed instance other than fill, tap and decap needs a row with a change
+that it shows and a reason that is not empty, and every row must name an
+instance that really changed in that way. The check also fails on a file that
+cannot be read, on a missing ``COMPONENTS`` section, on a section that holds
+another number of components than it declares, and on counts that do not add up
+to each file's components. It ends with ``ECO COUNT PASS`` or ``ECO COUNT
+FAIL`` and the first reason.
+
+``make eco-count-case`` runs a small generated partition at exactly 400
+(397 added, 2 moved and 1 resized, with fill, swaps and a removed cell beside
+them) and passes. ``make eco-count-fault`` passes only when the check fails on
+401 added cells, on a list without one added cell, on a row that names an
+unchanged cell, on a row without a reason, on a DEF without ``COMPONENTS`` and
+on a wrong declared count, each with its own reason. CI runs both. The
+generator is ``tests/cases/eco_count_cases.py``, and it writes its DEF and
+list files into ``build/eco_count/cases``.
+
+The timing ECO that ends the closure of each level is not a functional change,
+but its databases are the nearest example at full size. Counted against the
+routed base that each was made from, both exceed 400, and the check fails on
+them as it should. Most of the added cells are hold buffers (326 of 467 in the
+partition, 389 of 414 at the top), and the rest come from the slew, wire and
+setup repairs.
+
+=========  ===============  ==================  =========  ============
+change     partition logic  partition physical  top logic  top physical
+=========  ===============  ==================  =========  ============
+added      467              1,523               414        654
+resized    12               171                 10         246
+moved      0                0                   0          0
+swapped    0                46                  30         61
+removed    0                1,599               1          800
+counted    479                                  424
+=========  ===============  ==================  =========  ============
+
 Sizes
 -----
 
