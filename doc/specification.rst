@@ -926,7 +926,8 @@ list files into ``build/eco_count/cases``.
 
 The timing ECO that ends the closure of each level is not a functional change,
 but its databases are the nearest example at full size. Counted against the
-routed base that each was made from, both exceed 400, and the check fails on
+routed base that each was made from (the partition's ECO of run 15 and the
+top's of run 14), both exceed 400, and the check fails on
 them as it should. Most of the added cells are hold buffers (326 of 467 in the
 partition, 389 of 414 at the top), and the rest come from the slew, wire and
 setup repairs.
