@@ -21,6 +21,9 @@ INSERT_EFFECT_CYCLES = 16
 WRITE_AFTER_READ = 3
 # Wait at the head of the insert queue after which the eco1 arbiter grants the insert.
 AGING_CYCLES = 16
+# CONTROL.PIN_THRESHOLD of the eco2 revision
+THRESHOLD_SHIFT = 8
+THRESHOLD_MASK = 0x3F
 
 PIN = 0b01
 RELEASE = 0b10
@@ -221,9 +224,17 @@ class Entry:
 
 
 class Tracker:
-    """Pinned contexts with counts, empty entries first, then lazy release."""
+    """Pinned contexts with counts, empty entries first, then lazy release.
 
-    def __init__(self):
+    With threshold=None the tracker is the base revision's. With a threshold
+    T (eco2) a new context takes an empty entry only while at least T entries
+    are empty, else an entry at count 0, and with neither it passes unpinned
+    when T is above 0: it takes no entry and costs no request. T = 0 behaves
+    as the base revision.
+    """
+
+    def __init__(self, threshold=None):
+        self.threshold = threshold
         self.reset()
 
     def reset(self):
@@ -237,8 +248,16 @@ class Tracker:
                 return number
         return None
 
+    def taken(self):
+        """Entries taken since the last reset, which is the most lines the cache locks."""
+        return sum(1 for entry in self.entries if entry.used)
+
     def hit(self, context):
-        """Requests for a hit, or None when the hit has to wait."""
+        """Requests for a hit, or None when the hit has to wait.
+
+        A hit that passes unpinned returns no requests and leaves its context
+        without an entry.
+        """
         number = self.find(context)
         if number is not None:
             entry = self.entries[number]
@@ -246,14 +265,17 @@ class Tracker:
                 return None
             entry.count += 1
             return []
+        threshold = self.threshold or 0
         empty = [n for n, e in enumerate(self.entries) if not e.used]
         zero = [n for n, e in enumerate(self.entries) if e.used and e.count == 0]
         requests = []
-        if empty:
+        if empty and len(empty) >= threshold:
             number = empty[0]
         elif zero:
             number = zero[0]
             requests.append((RELEASE, self.entries[number].context))
+        elif threshold:
+            return []
         else:
             return None
         entry = self.entries[number]
@@ -307,16 +329,16 @@ class Engine:
     """Port-level behaviour with every queue settled between calls.
 
     Lookups are tracked in arrival order and descriptors leave in that order.
-    A hit that has to wait (no entry empty or at count 0, or its count at the
-    limit) holds back every later descriptor until an unpin frees it. The
+    A hit that has to wait (no entry to take at threshold 0, or its count at
+    the limit) holds back every later descriptor until an unpin frees it. The
     context cache takes every request at once and acknowledges every pin
     unless the caller holds that acknowledge back.
     """
 
-    def __init__(self):
+    def __init__(self, threshold=None):
         self.seed = DEFAULT_SEED
         self.table = Table()
-        self.tracker = Tracker()
+        self.tracker = Tracker(threshold)
         self.credits = Credits()
         self.window = []
         self.waiting = []
@@ -344,6 +366,14 @@ class Engine:
             self.table.parity_errors = old.parity_errors
             self.seed = seed
         return old
+
+    def write_control(self, value):
+        """CONTROL as it reaches the core: a parity injection, and the threshold in eco2."""
+        if value & 1:
+            self.inject_parity = True
+        if self.tracker.threshold is not None:
+            self.tracker.threshold = (value >> THRESHOLD_SHIFT) & THRESHOLD_MASK
+        self.advance()
 
     def lookup(self, key):
         return self.table.lookup(key, self.seed)
@@ -393,17 +423,20 @@ class Engine:
                     self.credits.give()
                     if operation == PIN and context not in self.held_acknowledges:
                         self.tracker.acknowledge(context)
+                slot["pinned"] = self.tracker.find(slot["context"]) is not None
             slot["tracked"] = True
 
     def _release_head(self):
         released = False
         while self.window and self.window[0]["tracked"]:
             head = self.window[0]
-            if head["hit"]:
+            if head["hit"] and head["pinned"]:
                 entry = self.tracker.entries[self.tracker.find(head["context"])]
                 if not entry.acknowledged:
                     break
                 self.descriptors.append((head["descriptor"], True, head["context"], True))
+            elif head["hit"]:
+                self.descriptors.append((head["descriptor"], True, head["context"], False))
             else:
                 self.descriptors.append((head["descriptor"], False, 0, False))
             self.window.pop(0)
@@ -448,6 +481,35 @@ def self_test():
     tracker = Tracker()
     assert tracker.hit(1) == [(PIN, 1)] and tracker.acknowledge(1) and tracker.unpin(1)
     assert tracker.hit(2) == [(PIN, 2)] and tracker.find(2) == 1
+
+    # Threshold: 49 - T entries at most, then reuse at count 0, then unpinned.
+    for threshold, taken in ((0, 48), (1, 48), (17, 32), (48, 1), (49, 0), (63, 0)):
+        tracker = Tracker(threshold)
+        for context in range(1, 60):
+            tracker.hit(context)
+        assert tracker.taken() == taken
+        assert tracker.find(59) is None
+    tracker = Tracker(17)
+    for context in range(1, 33):
+        assert tracker.hit(context) == [(PIN, context)] and tracker.acknowledge(context)
+    assert tracker.hit(33) == [] and tracker.find(33) is None
+    assert tracker.unpin(20) and tracker.unpin(5)
+    assert tracker.hit(34) == [(RELEASE, 5), (PIN, 34)]
+    assert tracker.hit(35) == [(RELEASE, 20), (PIN, 35)]
+    assert tracker.hit(36) == [] and tracker.taken() == 32
+    tracker.threshold = 0
+    assert tracker.hit(36) == [(PIN, 36)] and tracker.taken() == 33
+    assert Tracker(0).hit(1) == Tracker().hit(1)
+    engine = Engine(threshold=0)
+    engine.write_control(17 << THRESHOLD_SHIFT)
+    assert engine.tracker.threshold == 17 and not engine.inject_parity
+    engine.write_control(0xFFFFFFFF)
+    assert engine.tracker.threshold == 63 and engine.inject_parity
+    engine.track(True, 7, 0)
+    assert engine.requests == [] and engine.descriptors == [(0, True, 7, False)]
+    engine = Engine()
+    engine.write_control(0xFFFFFFFE)
+    assert engine.tracker.threshold is None
 
     table = Table()
     first, second, third = _keys_in_one_set(3)
