@@ -36,6 +36,7 @@ SYNC = 0x18
 MEET = 0x19
 CHECK_INSIDE = 0x1A
 LATENCY_START = 0x1B
+THRESHOLD = 0x1C
 END = 0xFF
 
 # HEADER EXPECTATIONS
@@ -55,6 +56,10 @@ SPACING = 8
 UPD_READY_STRICT = 9
 HOLD_CREDITS = 10
 CREDIT_SPACING = 11
+LOCK_LIMIT = 12
+
+# THRESHOLD FLAGS
+SETTLING = 1
 
 # LATENCY FLAGS
 LATENCY_FIGURE = 1
@@ -96,20 +101,26 @@ BANK_SPACING = 32
 HIT = 1 << 20
 MISS = 0
 
+# CONTROL bits that a revision stores and reads back
+CONTROL_STORED = {"base": 0, "eco2": model.THRESHOLD_MASK << model.THRESHOLD_SHIFT}
+
 
 def result(hit, context):
     return (HIT | context) if hit else MISS
 
 
 class Scenario:
-    def __init__(self, name, seed_value):
+    def __init__(self, name, seed_value, revision="base"):
         self.name = name
+        self.revision = revision
         self.random = random.Random(seed_value)
         self.keys = []
         self.key_index = {}
         self.commands = []
         self.headers = 0
-        self.engine = model.Engine()
+        self.engine = model.Engine(threshold=0 if revision == "eco2" else None)
+        self.control = 0
+        self.threshold_settling = False
         self.pending = {}
         self.uncertain = {}
         self.last_insert = {}
@@ -272,8 +283,8 @@ class Scenario:
         self.collect(released)
 
     def collect(self, released):
-        for _, hit, context, _ in self.engine.descriptors[released:]:
-            if hit:
+        for _, _, context, pinned in self.engine.descriptors[released:]:
+            if pinned:
                 self.held.append(context)
 
     def settle_unpins(self, count=None):
@@ -369,6 +380,8 @@ class Scenario:
 
     def wait(self, cycles):
         self.emit(WAIT, 0, cycles)
+        if cycles >= SETTING_CYCLES:
+            self.threshold_settled()
         if cycles >= SETTLE_CYCLES:
             self.settle_inserts()
         if cycles >= UNPIN_CYCLES and not self.hold_unpins:
@@ -464,8 +477,41 @@ class Scenario:
         self.ring_frame((0b01 << 6) | hop, data, flags)
         if hop == 1:
             self.change_seed(data)
-        if hop == 2 and data & 1:
-            self.engine.inject_parity = True
+        if hop == 2:
+            self.write_control(data)
+
+    def write_control(self, data):
+        """CONTROL as the ring stores it, and the threshold on its way to the core in eco2."""
+        self.control = data & CONTROL_STORED[self.revision]
+        released = len(self.engine.descriptors)
+        self.engine.write_control(data)
+        self.collect(released)
+        if self.engine.tracker.threshold is not None:
+            self.emit(THRESHOLD, SETTLING, 0, self.engine.tracker.threshold)
+            self.threshold_settling = True
+
+    def threshold_settled(self):
+        if self.threshold_settling:
+            self.emit(THRESHOLD, 0, 0, self.engine.tracker.threshold)
+            self.threshold_settling = False
+
+    def ring_reset(self):
+        """Ring registers back to their defaults, while the core keeps its settings."""
+        self.emit(RING_RESET, 0, 3)
+        self.control = 0
+
+    def reset_core(self):
+        """A core reset of a drained engine; the reload brings the ring's settings back."""
+        if self.hold_unpins or self.pending or self.flush is not None:
+            raise AssertionError("a core reset with unpins held or inserts unsettled")
+        self.emit(CORE_RESET, 0, 200)
+        self.engine.core_reset()
+        self.engine.descriptors = []
+        self.uncertain, self.last_insert, self.held = {}, {}, []
+        self.emit(CORE_RELEASE)
+        if self.engine.tracker.threshold is not None:
+            self.engine.tracker.threshold = self.control >> model.THRESHOLD_SHIFT
+            self.emit(THRESHOLD, 0, 0, self.engine.tracker.threshold)
 
     def ring_read(self, hop, expected, mask=0xFFFFFFFF, flags=0):
         self.ring_frame(hop, 0, flags | CHECK_DATA, expected, mask)
@@ -1237,6 +1283,11 @@ def seed_ring_reset():
 
 def parity():
     s = Scenario("parity", 109)
+    parity_phases(s)
+    s.write()
+
+
+def parity_phases(s):
     a = s.new_key()
     first_set = model.bank_and_set(a, s.seed)
     b, c = (s.new_key(want=lambda index: index == first_set) for _ in range(2))
@@ -1300,8 +1351,7 @@ def parity():
     for key in (f, g):
         s.header(key)
     check_errors()
-    s.ring_read(2, 0)
-    s.write()
+    s.ring_read(2, s.control)
 
 
 def stray_updates():
@@ -1438,6 +1488,11 @@ def count_limit():
 
 def ring():
     s = Scenario("ring", 112)
+    ring_phases(s)
+    s.write()
+
+
+def ring_phases(s):
     s.ring_read(0, model.IDENT)
     s.ring_read(1, model.DEFAULT_SEED)
     s.ring_read(2, 0)
@@ -1448,7 +1503,7 @@ def ring():
     s.ring_write(1, 0xA5C30F17)
     s.ring_read(1, 0xA5C30F17)
     s.ring_write(2, 0xFFFFFFFE)
-    s.ring_read(2, 0)
+    s.ring_read(2, s.control)
     s.ring_frame((0b01 << 6) | 0, 0x12345678)
     s.ring_read(0, model.IDENT, flags=NO_GAP)
     for hop in (3, 4, 5):
@@ -1468,12 +1523,209 @@ def ring():
     s.ring_read(1, model.DEFAULT_SEED, NO_GAP)
     s.wait(SETTING_CYCLES)
     s.ring_read(5, 0x01, 0x03)
+
+
+# ECO2 TRACKER THRESHOLD
+# Thresholds of the directed phases and the lines that the cache may then lock
+THRESHOLD_STEPPING = 17
+THRESHOLD_HIGHEST = 48
+STEPPING_LINES = 32
+# Headers of the flood that pass a full tracker, and the rate that they must keep
+FULL_FLOOD = 1500
+FULL_RATE = (998, 1000)
+
+
+# In eco2 the parity run's all-ones CONTROL write sets the threshold to 63, so
+# its last new contexts reuse entries at count 0 while empty ones remain.
+def eco2_parity():
+    s = Scenario("eco2_parity", 109, "eco2")
+    parity_phases(s)
     s.write()
+
+
+# The eco2 bench runs this case in place of ring, so it starts with that case's
+# commands, which leave the threshold at 63 and every entry empty.
+def eco2_threshold():
+    s = Scenario("eco2_threshold", 112, "eco2")
+    ring_phases(s)
+    s.mark(10)
+    threshold_above_entries(s)
+    s.mark(11)
+    threshold_zero(s)
+    s.mark(12)
+    threshold_stepping(s)
+    s.mark(14)
+    threshold_highest(s)
+    s.mark(15)
+    threshold_in_traffic(s)
+    s.read_status()
+    s.write()
+
+
+def threshold_above_entries(s):
+    """At 63 no entry is ever taken, so every hit passes unpinned and no request is sent."""
+    s.mode(LOCK_LIMIT, 0)
+    keys = s.spread_keys(24)
+    fill(s, keys)
+    s.tracking = True
+    s.expect_requests = True
+    for key in keys + keys[:8]:
+        s.header(key)
+    s.drain()
+    s.emit(CHECK_REQUESTS_DONE)
+    s.tracking = False
+    s.expect_requests = False
+    s.mode(LOCK_LIMIT, model.TRACKER_ENTRIES)
+
+
+def threshold_zero(s):
+    """Written back to 0, the threshold is off: 48 entries fill and a new context waits."""
+    s.ring_write(2, 0)
+    s.ring_read(2, 0)
+    s.wait(SETTING_CYCLES)
+    keys = s.spread_keys(60)
+    fill(s, keys)
+    s.tracking = True
+    s.expect_requests = True
+    s.mode(HOLD_UNPINS, 1)
+    for key in keys[:48]:
+        s.header(key)
+    s.pause(300)
+    s.emit(CHECK_REQUESTS_DONE)
+    s.expect_requests = False
+    for number in range(120):
+        if number < 20 or s.random.random() < 0.7:
+            s.header(s.random.choice(keys[:48]))
+        else:
+            s.header(s.random.choice(keys[48:]))
+    s.pause(800)
+    s.check_released()
+    s.tracking = False
+    s.mode(HOLD_UNPINS, 0)
+    s.release_unpins()
+    s.drain()
+
+
+def threshold_stepping(s):
+    """At 17, loaded by a core reset's reload, the cache locks at most 32 lines.
+
+    Pins into the 32 entries that may be taken and then pins behind a release
+    come within the pin latency. With every taken entry in use, new contexts
+    pass unpinned at one header per cycle. A ring reset alone leaves the
+    core's threshold as it is.
+    """
+    s.ring_write(2, THRESHOLD_STEPPING << model.THRESHOLD_SHIFT)
+    s.ring_read(2, THRESHOLD_STEPPING << model.THRESHOLD_SHIFT)
+    s.wait(SETTING_CYCLES)
+    s.reset_core()
+    s.wait(SETTING_CYCLES)
+    s.ring_reset()
+    s.ring_read(2, 0)
+    s.ring_read(1, model.DEFAULT_SEED)
+    s.mode(LOCK_LIMIT, STEPPING_LINES)
+    lines = model.TRACKER_ENTRIES + 1 - THRESHOLD_STEPPING
+    keys = s.spread_keys(100)
+    fill(s, keys)
+    s.tracking = True
+    s.expect_requests = True
+    s.emit(LATENCY_START)
+    for key in keys[:lines]:
+        s.header(key)
+        s.wait(UNPIN_CYCLES)
+    s.emit(LATENCY, 0, 0, 12)
+    s.emit(LATENCY_START)
+    for key in keys[lines:lines + 8]:
+        s.header(key)
+        s.wait(UNPIN_CYCLES)
+    s.emit(LATENCY, BEHIND_RELEASE, 0, 12, 8)
+    s.drain()
+    s.emit(CHECK_REQUESTS_DONE)
+    if s.engine.tracker.taken() != lines:
+        raise AssertionError("the stepping phase should take %d entries" % lines)
+
+    s.mark(13)
+    pinned = [key for key in keys[:lines + 8] if s.engine.tracker.find(s._peek(key)[1]) is not None]
+    fresh = [key for key in keys if key not in pinned]
+    s.mode(HOLD_UNPINS, 1)
+    for key in pinned:
+        s.header(key)
+    s.pause(200)
+    first = s.headers
+    for _ in range(FULL_FLOOD):
+        s.header(s.random.choice(pinned if s.random.random() < 0.5 else fresh))
+    s.emit(MEASURE, 0, first + 100, s.headers - 1, (FULL_RATE[0] << 16) | FULL_RATE[1])
+    s.wait(200)
+    s.check_released()
+    s.emit(CHECK_REQUESTS_DONE)
+    s.mode(HOLD_UNPINS, 0)
+    s.release_unpins()
+    s.drain()
+    s.tracking = False
+    s.expect_requests = False
+
+
+def threshold_highest(s):
+    """At 48 one entry is taken; new contexts reuse it at count 0 or else pass unpinned."""
+    s.ring_write(2, THRESHOLD_HIGHEST << model.THRESHOLD_SHIFT)
+    s.wait(SETTING_CYCLES)
+    s.reset_core()
+    s.mode(LOCK_LIMIT, model.TRACKER_ENTRIES + 1 - THRESHOLD_HIGHEST)
+    keys = s.spread_keys(16)
+    fill(s, keys)
+    s.mode(UNPIN_DELAY, (20 << 16) | 2)
+    for _ in range(800):
+        s.header(s.random.choice(keys))
+    s.drain()
+    s.mode(UNPIN_DELAY, (16 << 16) | 8)
+
+
+def threshold_in_traffic(s):
+    """A threshold written while a new context waits on a full tracker lets it pass, and 0 stops that again."""
+    s.ring_write(2, 0)
+    s.wait(SETTING_CYCLES)
+    s.reset_core()
+    s.mode(LOCK_LIMIT, model.TRACKER_ENTRIES)
+    keys = s.spread_keys(80)
+    fill(s, keys)
+    pinned, fresh = keys[:48], keys[48:]
+    s.tracking = True
+    s.expect_requests = True
+    s.mode(HOLD_UNPINS, 1)
+    for key in pinned:
+        s.header(key)
+    s.pause(300)
+    s.emit(CHECK_REQUESTS_DONE)
+    s.expect_requests = False
+    for number in range(300):
+        if number < 20 or s.random.random() < 0.7:
+            s.header(s.random.choice(pinned))
+        else:
+            s.header(s.random.choice(fresh))
+    s.pause(800)
+    s.check_released()
+    s.ring_write(2, THRESHOLD_STEPPING << model.THRESHOLD_SHIFT, ANY_TIME)
+    s.pause(SETTING_CYCLES)
+    s.check_released()
+    s.threshold_settled()
+    for number in range(300):
+        s.header(s.random.choice(pinned))
+        if number == 100:
+            s.ring_write(2, 0)
+    s.pause(SETTING_CYCLES)
+    s.threshold_settled()
+    for number in range(100):
+        s.header(s.random.choice(fresh if number % 10 == 5 else pinned))
+    s.pause(800)
+    s.check_released()
+    s.tracking = False
+    s.mode(HOLD_UNPINS, 0)
+    s.release_unpins()
+    s.drain()
 
 
 RUNS = [workload, latency, tracker_full, new_contexts, inserts, update_split,
         core_reset, seed_ring_reset, parity, stray_updates, count_limit, ring,
-        eco1_aging]
+        eco1_aging, eco2_parity, eco2_threshold]
 
 
 # With --check the cases are generated and compared with tests/cases, which

@@ -29,6 +29,7 @@ module visor_fcp_tb;
   localparam logic [7:0] MEET = 8'h19;
   localparam logic [7:0] CHECK_INSIDE = 8'h1A;
   localparam logic [7:0] LATENCY_START = 8'h1B;
+  localparam logic [7:0] THRESHOLD = 8'h1C;
   localparam logic [7:0] END = 8'hFF;
 
   // HEADER EXPECTATIONS
@@ -48,6 +49,7 @@ module visor_fcp_tb;
   localparam int UPD_READY_STRICT = 9;
   localparam int HOLD_CREDITS = 10;
   localparam int CREDIT_SPACING = 11;
+  localparam int LOCK_LIMIT = 12;
 
   // UPDATE KINDS
   localparam int KIND_INSERT = 0;
@@ -273,6 +275,7 @@ module visor_fcp_tb;
   logic [21:0] expected_requests[$];
   int pin_total;
   int release_total;
+  int lock_limit;
 
   // TRACKER MODEL STATE
   request_t requests[$];
@@ -290,6 +293,14 @@ module visor_fcp_tb;
   int latency_pins;
   int latency_release_pins;
   bit verbose;
+
+  // TRACKER THRESHOLD
+  // The threshold that the core holds. While a written value is on its way
+  // there, either the old or the new one may decide.
+  int threshold;
+  int threshold_before;
+  bit threshold_settling;
+  int unpinned_total;
 
   // EXPECTATION STATE
   bit seen_new [int];
@@ -382,6 +393,21 @@ module visor_fcp_tb;
     return entry_used[entry] && entry_count[entry] == 0 && entry_unpin[entry] + UNPIN_REACH_CYCLES < header_accepted;
   endfunction
 
+  function automatic bit empty_allowed(int empty);
+    if (empty == 0) begin
+      return 1'b0;
+    end
+    return empty >= threshold || (threshold_settling && empty >= threshold_before);
+  endfunction
+
+  function automatic bit reuse_allowed(int empty);
+    return empty == 0 || empty < threshold || (threshold_settling && empty < threshold_before);
+  endfunction
+
+  function automatic bit unpinned_allowed(int empty);
+    return (threshold > 0 && empty < threshold) || (threshold_settling && threshold_before > 0 && empty < threshold_before);
+  endfunction
+
   function automatic void clear_tracker();
     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
       entry_used[i] = 1'b0;
@@ -427,8 +453,8 @@ module visor_fcp_tb;
       if (entry_count[victim] != 0 || entry_unpin[victim] >= first.cycle) begin
         fail($sformatf("header %0d: release of context %05h with %0d pinned descriptors", h.id, first.context_id, entry_count[victim]));
       end
-      if (entries_allocated < TRACKER_ENTRIES) begin
-        fail($sformatf("header %0d: entry %0d of context %05h reused while entry %0d was empty", h.id, victim, first.context_id, entries_allocated));
+      if (!reuse_allowed(TRACKER_ENTRIES - entries_allocated)) begin
+        fail($sformatf("header %0d: entry %0d of context %05h reused while %0d entries were empty, threshold %0d", h.id, victim, first.context_id, TRACKER_ENTRIES - entries_allocated, threshold));
       end
       for (int i = 0; i < victim; i++) begin
         if (surely_zero(i, h.accepted)) begin
@@ -446,6 +472,9 @@ module visor_fcp_tb;
       if (entries_allocated >= TRACKER_ENTRIES) begin
         fail($sformatf("header %0d: pin of %05h without a release while all %0d entries are in use", h.id, context_id, TRACKER_ENTRIES));
         return;
+      end
+      if (!empty_allowed(TRACKER_ENTRIES - entries_allocated)) begin
+        fail($sformatf("header %0d: pin of %05h into empty entry %0d while %0d entries were empty, threshold %0d", h.id, context_id, entries_allocated, TRACKER_ENTRIES - entries_allocated, threshold));
       end
       victim = entries_allocated;
       entries_allocated++;
@@ -479,6 +508,31 @@ module visor_fcp_tb;
     end
     if (verbose) begin
       $display("header %0d accepted at cycle %0d, pin of %05h at cycle %0d", h.id, h.accepted, context_id, pin.cycle);
+    end
+  endfunction
+
+  // A hit passes unpinned only at a threshold above 0, with fewer empty entries
+  // than the threshold and none at count 0. It takes no entry, costs no request
+  // and gets no unpin from processing.
+  function automatic void track_unpinned(header_t h, int context_id);
+    int entry;
+    unpinned_total++;
+    entry = find_entry(context_id);
+    if (entry >= 0) begin
+      fail($sformatf("header %0d: released unpinned on context %05h, which holds entry %0d", h.id, context_id, entry));
+      return;
+    end
+    if (!unpinned_allowed(TRACKER_ENTRIES - entries_allocated)) begin
+      fail($sformatf("header %0d: released unpinned on context %05h while %0d entries were empty, threshold %0d", h.id, context_id, TRACKER_ENTRIES - entries_allocated, threshold));
+    end
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      if (surely_zero(i, h.accepted)) begin
+        fail($sformatf("header %0d: released unpinned on context %05h while entry %0d was at count 0", h.id, context_id, i));
+        break;
+      end
+    end
+    if (verbose) begin
+      $display("header %0d accepted at cycle %0d, released unpinned on %05h", h.id, h.accepted, context_id);
     end
   endfunction
 
@@ -528,7 +582,7 @@ module visor_fcp_tb;
       fail($sformatf("descriptor %032h out of order, header %0d with %032h was due", data[127:0], h.id, h.descriptor));
       return;
     end
-    if (data[149] != data[148]) begin
+    if (data[149] && !data[148]) begin
       fail($sformatf("header %0d: pinned %0b with hit %0b", h.id, data[149], data[148]));
     end
     if (!data[148] && data[147:128] != 20'd0) begin
@@ -575,7 +629,10 @@ module visor_fcp_tb;
       end
       group_hits[h.group]++;
     end
-    if (data[148]) begin
+    if (data[148] && !data[149]) begin
+      track_unpinned(h, context_id);
+    end
+    if (data[149]) begin
       if (!acknowledged.exists(context_id) || !acknowledged[context_id] || acknowledge_cycle[context_id] >= cycle) begin
         fail($sformatf("header %0d: released pinned to %05h before the cache acknowledged its pin", h.id, context_id));
       end
@@ -618,8 +675,8 @@ module visor_fcp_tb;
       pinned[context_id] = 1'b1;
       acknowledged[context_id] = 1'b0;
       pinned_count++;
-      if (pinned_count > TRACKER_ENTRIES) begin
-        fail($sformatf("pin of %05h makes %0d pinned contexts", context_id, pinned_count));
+      if (pinned_count > lock_limit) begin
+        fail($sformatf("pin of %05h makes %0d pinned contexts, the cache locks at most %0d", context_id, pinned_count, lock_limit));
       end
       pin_must_follow = 1'b0;
       ack_schedule.push_back('{cycle + longint'(ack_min + $urandom_range(ack_max - ack_min)), data[19:0], 1'b0});
@@ -962,8 +1019,8 @@ module visor_fcp_tb;
     measure_done = 1'b1;
     rate = real'(headers) / real'(cycles);
     share = 100.0 * real'(pin_total - measure_start_pins) / real'(headers);
-    $display("window of measurement: headers %0d to %0d, accepted at cycles %0d to %0d, %0d headers in %0d cycles, %.4f per cycle, new pins %.1f%% of headers",
-             measure_start, measure_end, measure_start_cycle, cycle, headers, cycles, rate, share);
+    $display("window of measurement: headers %0d to %0d, accepted at cycles %0d to %0d, %0d headers in %0d cycles, %.4f per cycle (%.1f M lookups/s), new pins %.1f%% of headers",
+             measure_start, measure_end, measure_start_cycle, cycle, headers, cycles, rate, rate * 1062.5, share);
     if (measure_figure) begin
       $display("FIGURE lookup_mlps %.1f", rate * 1062.5);
     end
@@ -1217,6 +1274,7 @@ module visor_fcp_tb;
             UPD_READY_STRICT: upd_ready_strict = b[0];
             HOLD_CREDITS: hold_credits = b[0];
             CREDIT_SPACING: credit_spacing = int'(b);
+            LOCK_LIMIT: lock_limit = int'(b);
             default: fail($sformatf("unknown mode %0d", a));
           endcase
         end
@@ -1281,6 +1339,7 @@ module visor_fcp_tb;
           end
         end
         MEASURE: begin
+          measure_done = 1'b0;
           measure_start = int'(a);
           measure_end = int'(b);
           measure_figure = flags[0];
@@ -1332,6 +1391,12 @@ module visor_fcp_tb;
               fail($sformatf("pin latency behind a release %0d cycles, limit %0d", latency_release_max, b + 1));
             end
           end
+        end
+        THRESHOLD: begin
+          threshold_before = threshold;
+          threshold = int'(b);
+          threshold_settling = flags[0];
+          $display("threshold %0d%s at cycle %0d", threshold, flags[0] ? " on its way to the core" : "", cycle);
         end
         LATENCY_START: begin
           latency_max = 0;
@@ -1412,7 +1477,7 @@ module visor_fcp_tb;
           if (measure_start >= 0 && !measure_done) begin
             fail("window of measurement never completed");
           end
-          $display("%0d headers, %0d unpins, %0d pins, %0d releases, %0d ring frames, %0d cycles", accepted, unpins_taken, pin_total, release_total, ring_frames_checked, cycle);
+          $display("%0d headers, %0d unpins, %0d pins, %0d releases, %0d passed unpinned, %0d ring frames, %0d cycles", accepted, unpins_taken, pin_total, release_total, unpinned_total, ring_frames_checked, cycle);
           finish_run();
         end
         default: begin
@@ -1478,6 +1543,11 @@ module visor_fcp_tb;
     reset_pulses = 1'b0;
     hold_credits = 1'b0;
     credit_spacing = 0;
+    lock_limit = TRACKER_ENTRIES;
+    threshold = 0;
+    threshold_before = 0;
+    threshold_settling = 1'b0;
+    unpinned_total = 0;
     last_credit = 0;
     pin_total = 0;
     release_total = 0;
