@@ -1654,7 +1654,7 @@ def threshold_stepping(s):
     for _ in range(FULL_FLOOD):
         s.header(s.random.choice(pinned if s.random.random() < 0.5 else fresh))
     s.emit(MEASURE, 0, first + 100, s.headers - 1, (FULL_RATE[0] << 16) | FULL_RATE[1])
-    s.wait(200)
+    s.pause(FULL_FLOOD + 400)
     s.check_released()
     s.emit(CHECK_REQUESTS_DONE)
     s.mode(HOLD_UNPINS, 0)
