@@ -353,6 +353,11 @@ behaviour. At most 49 - T entries are taken between two core resets (48 for T
 up to 1, none from 49 on), and entries taken before a threshold write stay
 taken.
 
+A written T reaches the core like the other settings, within 1 us of its
+frame, and until then a new context may be handled under the old or the new
+value. A core reset keeps the ring's T, which its reload brings back. A ring
+reset returns the ring's copy to 0 and leaves the core's T as it is.
+
 Context-cache channel
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -514,9 +519,12 @@ leaves with its count reduced by six.
      - read, write
      - 0x00000000
      - bit 0 ``PARITY_INJECT``: writing 1 stores the next insert with a parity
-       error. The bit reads 0. 13:8 ``PIN_THRESHOLD`` (revision eco2), the
-       tracker threshold T (section "Tracker threshold"), stored and read
-       back. A write sets both fields. Other bits read 0.
+       error. The bit reads 0. In revision eco2 bits 13:8 hold
+       ``PIN_THRESHOLD``, the tracker threshold T (section "Tracker
+       threshold"), which a write stores and a read returns, so every write
+       sets both fields and a write of all ones sets T to 63. In the base
+       revision bits 13:8 read 0 and a write to them changes nothing. Other
+       bits read 0 in both revisions.
    * - 3
      - ``PARITY_ERRORS``
      - read

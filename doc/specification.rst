@@ -741,6 +741,132 @@ mutants 21 and 34 stay unreachable in eco1 as in the base revision. The count
 is argued, not proved. The signoff mutant run of the partition on the eco1 RTL
 catches mutant 3 and leaves 21 and 34 as survivors.
 
+Tracker threshold runs
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bench of the eco2 revision is the base bench, run by
+``signoff/visor_fcp_eco2.toml`` on the RTL copy that ``make rev-rtl REV=eco2``
+writes. Ten of its runs replay the base cases, which leave the threshold at 0.
+The other two come from the reference model with its threshold option.
+
+The ``ring`` and ``parity`` cases write all ones to ``CONTROL`` above
+``PARITY_INJECT``. That write is legal in both revisions, and in eco2 it sets
+T to 63. We keep the write and let the model describe each revision, rather
+than choose a value that leaves bits 13:8 at 0. Such a value would no longer
+show in the base that the spare bits read 0, nor in eco2 that a write of all
+ones stores the field and acts on the tracker. The generator therefore writes
+an eco2 form of both cases from the same scenarios and seeds. Where the base
+form expects ``CONTROL`` to read 0, the eco2 form expects 0x3F00, and from the
+write on the bench checks the tracker at T = 63.
+
+* ``eco2_parity`` takes the place of ``parity``. After the write its last two
+  new contexts must reuse entries at count 0, each behind its release, while
+  44 entries are still empty.
+* ``eco2_threshold`` takes the place of ``ring``, because a bench has at most
+  twelve runs. It begins with the commands of ``ring`` in their eco2 form and
+  then runs the directed phases below.
+
+The bench learns the threshold from the case. The generator follows every
+``CONTROL`` write and every core reset of the eco2 model with a command that
+gives the bench the core's T. After a write the value is marked as on its way
+until the setting has surely crossed, and until then the bench accepts the
+behaviour of the old or the new T. The bench's tracker checks see each
+descriptor in release order and now read as follows:
+
+* A pin into an empty entry needs at least T entries empty, and the reuse of
+  an entry at count 0 needs fewer than T empty or none.
+* A hit released with pinned 0 needs T above 0, fewer than T entries empty, no
+  entry for its context and no entry surely at count 0. It must cost no
+  request, and processing sends no unpin for it.
+* A release must be of an entry at count 0, as in the base bench, so no
+  context is released while a descriptor uses it.
+* A pin must not bring the cache above a number of locked lines that the case
+  sets, 48 unless stated.
+
+======  =====================================================================
+phase   directed check in ``eco2_threshold``
+======  =====================================================================
+10      T = 63 from the ring's write. 32 hits on 24 new contexts all pass
+        unpinned, no request is sent, and the cache may lock no line.
+11      T written back to 0. 48 contexts fill the tracker with unpins held,
+        and a flood then stops at its first new context, as in the base
+        design. The released count must equal the model's.
+12      T = 17 is written and a core reset follows, whose reload must bring T
+        back. A ring reset then returns ``CONTROL`` to 0 while the core keeps
+        17. The cache locks at most 32 lines. 32 new contexts, one at a time,
+        take empty entries, and 8 more reuse the lowest entries at count 0.
+        Every request must be the model's.
+13      With unpins held, all 32 taken entries stay in use while 1,500
+        headers arrive, half of them on new contexts. Every header must
+        leave, and the 1,399 headers of the measured window must be taken at
+        no less than 0.998 per cycle (1,060 M lookups/s).
+14      T = 48 from a core reset, with the cache locking at most one line.
+        800 headers on 16 contexts, unpinned after 2 to 20 cycles, take one
+        entry and then reuse it at count 0 or pass unpinned.
+15      T = 0 from a core reset. 48 contexts are held and a flood stops at
+        its first new context. T = 17 written while the flood waits must
+        release every header. T = 0 written during hits on held contexts
+        stops the next new context again.
+======  =====================================================================
+
+On the eco2 RTL all twelve runs pass. Phase 12 gives a pin latency of 11
+cycles into an empty entry and 12 behind a release, within the limit of 12,
+and phase 13 takes its window at 1.0000 headers per cycle (1,062.5 M
+lookups/s). In phase 14, 11 of the 800 headers cost a pin (one into the empty
+entry and ten behind a release) and 731 pass unpinned. The base runs on eco2
+keep the base figures, ``bench_lookup_mlps`` at 1,062.2 and
+``bench_pin_latency_cycles`` at 11, at most 12.
+
+We ran both eco2 cases on the base RTL and on scratch copies of the eco2 RTL
+with one fault each, and ``eco2_threshold`` fails on every one of them. To see
+each check fail where it is meant to, we also wrote the directed phases as
+scratch cases of their own with the same generator functions (phase 10 after a
+write of 63, phases 12 and 13 together) and ran each alone. The table gives
+the errors that name the fault.
+
+==============================  ============================================
+RTL                             errors
+==============================  ============================================
+eco2                            none, both cases pass
+base                            ``eco2_threshold``: ``CONTROL`` reads 0 where
+                                0x3F00 is due. Alone, phase 10 fails on a pin
+                                at a lock limit of 0, phase 12 on a pin into
+                                empty entry 32 with 16 empty at T = 17 and on
+                                a 33rd locked line, and phase 15 keeps the
+                                flood stalled after T = 17 is written.
+                                ``eco2_parity``: a pin into an empty entry
+                                with 44 empty at T = 63.
+threshold off, so a new         phases 12 and 13: 72 of 1,572
+context waits where it should   descriptors released, then a window rate of
+pass unpinned                   0.767 per cycle
+empty entries taken down to     phases 12 and 13: a pin where the model's
+T - 1                           release was due, a pin into empty entry 32
+                                with 16 empty at T = 17, a 33rd locked line
+empty entries taken only above  phases 12 and 13: entry 0 reused while 17
+T                               entries were empty at T = 17
+count-0 test dropped from       every phase but 10: a release before the
+reuse                           released context's pin was acknowledged
+an acknowledged entry at count  phases 12 and 13: release of a context with 1
+1 taken as reusable             pinned descriptor
+reuse never taken               phases 12 and 13: released unpinned while
+                                entry 0 was at count 0
+unpinned pass at T = 0          phase 11: released unpinned with 0
+                                entries empty at T = 0
+known context passed unpinned   phase 11: released unpinned on a
+when no entry is free           context that holds an entry
+pinned bit of memory C set on   phase 10: the drain fails with 32
+every hit                       headers left in the window
+threshold not taken from the    phases 12 and 13: a pin into empty entry 32
+reload after a core reset       with 16 empty at T = 17
+threshold taken only from the   phase 15: the flood stays stalled
+reload                          after T = 17 is written
+==============================  ============================================
+
+The faults were edits of ``fcp_pin_tracker.sv`` and ``fcp_control.sv`` in a
+copy of ``build/rev/eco2/rtl``, and neither they nor the scratch cases are
+kept. The signoff coverage run of the eco2 RTL with these twelve runs reaches
+100% of lines and 326 of 327 branches.
+
 Prepared changes
 ----------------
 
@@ -867,8 +993,9 @@ be made on the frozen netlist rather than by a new synthesis.
 
 The base bench's ring and parity runs write all ones to the bits of
 ``CONTROL`` above ``PARITY_INJECT`` and expect them to read 0 and to change
-nothing, so both fail on this revision, where that write sets T to 63. With
-the field forced to 0 in the ring node, all twelve runs pass.
+nothing, so both fail on this revision, where that write sets T to 63. The
+bench of this revision runs their eco2 forms instead (see "Tracker threshold
+runs").
 
 Sizes
 -----
