@@ -330,4 +330,6 @@ made.
        spare ``CONTROL`` bits.
      - directed ``eco2`` runs at thresholds 0, 17 and 48, a threshold
        written in traffic, a cache that locks at most 32 lines
-     - open until the ``eco2`` revision
+     - the directed runs (case ``eco2_threshold``) pass on the ``eco2`` RTL
+       and fail on the base RTL and on eleven seeded faults; open until the
+       revision is implemented

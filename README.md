@@ -109,10 +109,13 @@ registers at SS, and 63.5 ps at FF (`make top-clock-report`, run 8).
   five lookups and they need six.
 - The locked limits set `cells` to 48,000 for the partition and 36,000 for
   the top, twice the specification's estimates of 24,000 and 18,000.
-- The functional changes: the `eco1` and `eco2` patches (`eco/`) and
-  `eco1`'s directed runs are written, and neither revision is implemented
-  on a routed database yet. The `eco2` patch fails two base bench runs that
-  write ones into the `CONTROL` bits that now hold the threshold.
+- The functional changes: the `eco1` and `eco2` patches (`eco/`) and the
+  directed runs of both are written, and neither revision is implemented on
+  a routed database yet. On the `eco2` RTL the bench of
+  `signoff/visor_fcp_eco2.toml` passes its twelve runs and coverage reads
+  762 of 762 lines and 326 of 327 branches; its mutants were not run. The
+  count check of the changed cells (`make eco-count`) is written, with no
+  functional ECO to count yet.
 
 `signoff/pending` lists the open sign-off items with their figures. The
 design review table is `doc/design_review.rst`.
