@@ -47,11 +47,12 @@ class Netlist:
         return "\\" + bit + " "
 
     def statement(self, instance):
-        name = re.escape(self.render(instance).rstrip())
-        match = re.search(r"^ *\S+ +" + name + r"\s*\(", self.text, re.MULTILINE)
-        if not match:
-            raise SystemExit(f"no instance {instance} in the netlist")
-        return match.start(), self.text.index(");", match.end()) + 2
+        # A plain name with a $ may still be written escaped.
+        for written in (self.render(instance).rstrip(), "\\" + instance):
+            match = re.search(r"^ *\S+ +" + re.escape(written) + r"\s*\(", self.text, re.MULTILINE)
+            if match:
+                return match.start(), self.text.index(");", match.end()) + 2
+        raise SystemExit(f"no instance {instance} in the netlist")
 
     def connect(self, instance, pin, expression):
         start, end = self.statement(instance)
