@@ -1,18 +1,18 @@
 name,figure,value
 fcp_bank,bench_lookup_mlps,1062.2
 fcp_bank,bench_pin_latency_cycles,11
-fcp_bank,cell_area_um2,4164.84
+fcp_bank,cell_area_um2,4175.26
 fcp_bank,core_area_um2,27376.5
 fcp_bank,die_area_um2,28130.2
 fcp_bank,excepted_endpoints,0
 fcp_bank,exceptions,4
-fcp_bank,hold_slack_ns,-0.000713
+fcp_bank,hold_slack_ns,0.002395
 fcp_bank,period_ns,0.941
-fcp_bank,power_mw,41.2477
-fcp_bank,setup_slack_ns,0.026591
+fcp_bank,power_mw,41.2936
+fcp_bank,setup_slack_ns,0.024442
 fcp_bank,synth_cells,25258
 fcp_bank,timed_endpoints,22248
-fcp_bank,wire_length_um,256036
+fcp_bank,wire_length_um,257186
 visor_fcp,bench_lookup_mlps,1062.2
 visor_fcp,bench_pin_latency_cycles,11
 visor_fcp,cell_area_um2,7265.02
