@@ -108,6 +108,59 @@ foreach {name slack} $hold_pins {
 }
 puts "ECO hold cells at data pins: $hold_count of [expr {[llength $hold_pins] / 2}] endpoints"
 
+# REMAINING SLEW
+# Run 16's repair left one driver over the limit on the extraction,
+# place10788, a BUFx2 that carries ins_key[91] from the spine to both
+# southern partitions (326.7 ps at SS). Each driver still over the limit
+# after the repairs takes a buffer or inverter of at least twice its drive.
+proc slew_violator_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set names {}
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
+        lappend names $name
+    }
+    return [lsort -unique $names]
+}
+
+set drive_steps {
+    BUF {BUFx2 2 BUFx3 3 BUFx4 4 BUFx4f 4 BUFx5 5 BUFx6f 6 BUFx8 8 BUFx10 10 BUFx12 12 BUFx12f 12 BUFx16f 16 BUFx24 24}
+    INV {INVx1 1 INVx2 2 INVx3 3 INVx4 4 INVx5 5 INVx6 6 INVx8 8 INVx11 11 INVx13 13}
+}
+set drivers {}
+foreach name [slew_violator_pins] {
+    set net [get_nets -of_objects [get_pins $name]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        puts "ECO slew at $name: no single driving cell pin, left"
+        continue
+    }
+    lappend drivers [get_full_name [get_cells -of_objects $driver]]
+}
+foreach inst_name [lsort -unique $drivers] {
+    set master [get_property [get_cells $inst_name] ref_name]
+    if {![regexp {^(BUF|INV)(x[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> kind size suffix]} {
+        puts "ECO slew: driver $inst_name ($master) is not a buffer or inverter, left"
+        continue
+    }
+    set drive [dict get [dict get $drive_steps $kind] $kind$size]
+    set replacement ""
+    foreach {step step_drive} [dict get $drive_steps $kind] {
+        if {$step_drive >= 2 * $drive && [get_lib_cells -quiet */$step$suffix] ne ""} {
+            set replacement $step$suffix
+            break
+        }
+    }
+    if {$replacement eq ""} {
+        puts "ECO slew: no larger cell for $inst_name ($master), left"
+        continue
+    }
+    replace_cell $inst_name $replacement
+    puts "ECO slew: $inst_name $master replaced by $replacement"
+}
+report_check_types -max_slew -violators
+
 # LEGALIZATION
 # A cell that only changed its threshold voltage keeps its footprint and its
 # pins, so it stays locked with the unchanged cells and keeps its wires. Only
