@@ -251,7 +251,8 @@ by their plusargs, and runs of the flow by their number in ``runs/runs.rst``.
        50.92 um with an 11.88 um channel. The outline arithmetic was checked
        in the review of the changes for closure below.
      - top level check on the routed top
-     - open until the routed top of run 12 passes the level check
+     - closed, the routed top of run 16 passes the level check at 47.89%
+       and the partition of run 15 at 46.41%
 
 Review of the changes for closure and the ECO plans
 ---------------------------------------------------
@@ -296,7 +297,9 @@ made.
        edge.
      - ``+test=tracker_full`` phase 3, ``+test=new_contexts`` phase 2,
        routed setup of the ``ccr_*`` outputs
-     - bench passes (12 cycles behind a release), routed timing in run 12
+     - bench passes (12 cycles behind a release); the ``ccr_*`` paths pass
+       at sign-off of run 16 (+1.0 ps at ``ccr_data[1]``), with the
+       placement region off since run 13
    * - RF3
      - Recomputing the early match from the held context on a stall puts the
        stall back in front of the compare, so most of the 939 ps path
@@ -305,7 +308,8 @@ made.
      - The match register holds on a stall, enabled by the in-order stage's
        accept, and only a candidate from registered state is compared.
      - sequential miter against the frozen tracker, routed setup at SS
-     - proof and routed timing in run 12
+     - closed, the miter is proven at 16 and 48 entries and run 16 passes
+       setup at SS at sign-off and in flat timing
    * - RF4
      - With arbiter aging an insert read can be granted while a lookup
        waits, but the compare key still follows the lookup, so the insert

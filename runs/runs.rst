@@ -36,6 +36,8 @@ run   level      stage reached           WNS (ps)  TNS (ps)     hold (ps)  overf
 12    fcp_bank   4th ECO, sign-off open  +26.6     0            -0.7       0         0      4,165        13
 13    visor_fcp  global route, stopped   -20.9                  +4.0       2,790                7,978        13
 14    visor_fcp  ECO, not signed off     -20.3     -546         -14.1      0         0      7,986        13
+15    fcp_bank   5th ECO, SIGNOFF PASS   +24.4     0            +2.4       0         0      4,175        14
+16    visor_fcp  2nd ECO, SIGNOFF PASS   +1.0      0            +3.6       0         0      7,922        14
 ====  =========  ======================  ========  ===========  =========  ========  =====  ===========  ======
 
 Cell areas leave out the memories (8,427 um2 in a partition, 843 um2 at the
@@ -62,3 +64,7 @@ Run 12 is the partition at its closure outline, with the slacks of its full
 the tree, and its overflow the global route's after 20 iterations. Run 14's
 slacks are the flow's extraction of the routed top before its ECO, and its
 area the flow's figure before the ECO.
+Run 15 is the partition's fifth ECO on run 12's routed database, and run 16
+the top rebuilt from synthesis on run 15's views, with its second ECO. Both
+give ``SIGNOFF PASS``, and their slacks, areas and DRC counts come from
+those full ``signoff run`` results.

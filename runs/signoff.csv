@@ -15,16 +15,16 @@ fcp_bank,timed_endpoints,22248
 fcp_bank,wire_length_um,257186
 visor_fcp,bench_lookup_mlps,1062.2
 visor_fcp,bench_pin_latency_cycles,11
-visor_fcp,cell_area_um2,7265.02
-visor_fcp,core_area_um2,133252
-visor_fcp,die_area_um2,133252
+visor_fcp,cell_area_um2,7921.94
+visor_fcp,core_area_um2,131031
+visor_fcp,die_area_um2,131031
 visor_fcp,excepted_endpoints,500
 visor_fcp,exceptions,20
-visor_fcp,hold_slack_ns,-0.007908
+visor_fcp,hold_slack_ns,0.003591
 visor_fcp,max_delays_ns,0.941
 visor_fcp,period_ns,0.941
-visor_fcp,power_mw,211.612
-visor_fcp,setup_slack_ns,-0.054472
-visor_fcp,synth_cells,45168
-visor_fcp,timed_endpoints,39976
-visor_fcp,wire_length_um,571817
+visor_fcp,power_mw,213.428
+visor_fcp,setup_slack_ns,0.001008
+visor_fcp,synth_cells,48669
+visor_fcp,timed_endpoints,41052
+visor_fcp,wire_length_um,596168

@@ -9,19 +9,20 @@ partition `fcp_bank` and the top `visor_fcp`, with 27 SRAM macros.
 
 ![routed visor_fcp](runs/visor_fcp_routed.png)
 
-*The routed top (run 11 before its ECO): the four partitions with their own
+*The routed top after its ECO (run 16): the four partitions with their own
 routing, the spine between the partition columns with the window memories
 in its northern half, and the channel between the partition rows.*
 
-The design is **not signed off**. The figures below come from commit
-06dec5d and the runs it names. The partition `fcp_bank`, rebuilt at its
-closure outline (run 12, record 13), gives `SIGNOFF FAIL` only on the record
-of figures, since updated, and is open on hold, -0.7 ps at three input ports
-at FF. DRC, LVS, equivalence, the RTL match, IR drop, slew and mutants pass
-there. The top of run 14, with the keyed hash and the early tracker match,
-routed with no overflow and no violation, and its ECO stage ran, but its
-full `signoff run` has not been run. The last full sign-off of the top is
-run 11's (`SIGNOFF OPEN` on setup and slew, record 12).
+The base revision is signed off at both levels. The figures below come from
+commit c81bcc5 and the runs it names (record 14). The partition `fcp_bank` of run 15, its fifth ECO
+on run 12's routed database, gives `SIGNOFF PASS` (setup +24.4 ps at SS,
+hold +2.4 ps at FF). The top of run 16, rebuilt from synthesis on run 15's
+views, passes setup, hold, slew, DRC and every other check at sign-off after
+its second ECO, and its full `signoff run` gives `SIGNOFF PASS` (setup
++1.0 ps, hold +3.6 ps). Flat timing of both levels passes in both modes,
+and so do the level checks, the chain traces, the shift simulations and the
+pin-order check on the same databases. The functional ECOs `eco1` and
+`eco2` are not implemented yet.
 
 ## RTL freeze
 
@@ -43,7 +44,7 @@ reason from a report, a review or a failing test.
 | Tracker match one stage earlier: the in-order stage's next context is compared with the entries and the match registered on its accept, and the tracker cycle corrects it for the last allocation | setup at SS of run 11, -59.5 ps in 512 endpoints on the paths from `track_context` through the 48-entry compare | sequential miter against the frozen tracker (`make formal-miter`), the tracker proof at 16 and 48 entries, bench unchanged cycle for cycle |
 | Keyed hash step: bank and set are the seed's Toeplitz matrix times `crc[21:0]` of an unseeded CRC, `SEED` resets to 0x00200000 | review case C6 (the seed did not change which keys collide) and RF1 | `make model` collision and spread tests, `make model-fault`, `+test=core_reset` phase 5 |
 | Partition outline 230.5 x 122.04 um, spine 50.92 um, channel 11.88 um | utilization of run 3d (44.7%) and run 11 (49.08%), review case C10 | level checks and the `die_area_um2` goals |
-| Tracker, in-order tracker registers and cache channel in one placement region | setup of run 11 and review RF2 | routed setup of the tracker and `ccr_*` paths |
+| Tracker, in-order tracker registers and cache channel in one placement region (`TRACKER_REGION`, off since run 13 overflowed the global route) | setup of run 11 and review RF2 | routed setup of the tracker and `ccr_*` paths (run 16 without the region: +0.3 ps at `ccr_data[1]`) |
 
 The partition's RTL is unchanged since the freeze.
 
@@ -56,47 +57,47 @@ named there.
 |---|---|---|---|
 | lookup rate | at least 1,060 M lookups/s | 1,062.2 (8.4% new pins) | 5, bench `test=workload` |
 | pin latency | at most 12 cycles | 11 (12 behind a release) | 5, bench `test=latency` |
-| core clock, partition | 941 ps at SS with OCV | setup +26.6 ps, hold -0.7 ps at FF, routed | 12 |
-| core clock, top | 941 ps at SS with OCV | setup -59.5 ps, hold +6.9 ps at FF, sign-off of run 11; -20.3 ps on the flow's extraction of run 14 before its ECO | 11, 14 |
-| utilization, partition | 46% | 46.37% routed | 12 |
-| utilization, top | 48% | 49.08% routed (run 11); 47.9% in run 14's flow after its ECO, level check not run | 11, 14 |
-| outline | 2:1, die at most 132,000 um2, partition at most 28,700 um2 | 2.0 (511.92 x 255.96 um, 131,031 um2), partition 230.5 x 122.04 um (28,130 um2) | 12, 14 |
-| channel between partition rows | at most 12 um | 11.88 um | 14 |
-| routing layers | partitions M1-M6, top M1-M7 | partition signal wires M2-M6, top M2-M7 | 3d, 11 |
-| SLVT share | at most 32% | partition 12.43% (run 12), top 8.1%, whole block 11.2% (run 11) | 12, 11 |
-| static IR drop | 0.6% partition, 2.4% top | partition VSS 0.348%, VDD 0.221%; top VDD 2.07%, VSS 1.97% | 3d, 11 |
-| scan chains | at most 800 flops | partition 8 of at most 645, top 16 of at most 527 | 3d, 11 |
-| instances | about 24,000 per partition, 18,000 top | 29,534 routed per partition, 49,813 routed top | 3d, 11 |
-| mutants | 85% and 70% | top 30/30 and 19/20, partition 90% and 95% | 5, 3d |
-| coverage | 90% lines and branches | 100% and 100% | 5 |
+| core clock, partition | 941 ps at SS with OCV | setup +24.4 ps, hold +2.4 ps at FF, sign-off | 15 |
+| core clock, top | 941 ps at SS with OCV | setup +1.0 ps, hold +3.6 ps at FF, sign-off; flat timing +1.0 ps and +2.4 ps | 16 |
+| utilization, partition | 46% | 46.41% routed | 15 |
+| utilization, top | 48% | 47.89% routed | 16 |
+| outline | 2:1, die at most 132,000 um2, partition at most 28,700 um2 | 2.0 (511.92 x 255.96 um, 131,031 um2), partition 230.5 x 122.04 um (28,130 um2) | 15, 16 |
+| channel between partition rows | at most 12 um | 11.88 um | 16 |
+| routing layers | partitions M1-M6, top M1-M7 | partition signal wires M2-M6, top M2-M7 | 15, 16 |
+| SLVT share | at most 32% | partition 12.37%, top 4.99%, whole block 10.09% | 15, 16 |
+| static IR drop | 0.6% partition, 2.4% top | partition 0.347%, top 2.07% (worst rail) | 15, 16 |
+| scan chains | at most 800 flops | partition 8 of at most 645, top 16 of at most 545 (48 traced through the partitions) | 15, 16 |
+| instances | about 24,000 per partition, 18,000 top | 29,973 placed per partition, 53,627 placed top | 15, 16 |
+| mutants | 85% and 70% | top 100% and 95%, partition 90% and 95% | 15, 16 |
+| coverage | 90% lines and branches | top 100% and 99.69%, partition 100% and 100% | 15, 16 |
 
 The scan figures come from `make scan-chains-bank` and `make scan-chains-top`
-on the routed netlists, and `make scan-shift-top` shifted all 48 chains of the
-routed top. The partition's clock tree has 312.6 ps of insertion delay and
-72.5 ps of skew over registers and memories at SS (`make bank-clock-report`).
-The top's tree has up to 523.4 ps of insertion and 89.3 ps of skew over its
-registers at SS, and 63.5 ps at FF (`make top-clock-report`, run 8).
+on the final netlists, and `make scan-shift-top` shifted all 48 chains of the
+routed top. The partition's clock tree has 306.9 ps of insertion delay and
+71.9 ps of skew over registers and memories at SS (`make bank-clock-report`,
+run 15). The top's tree has up to 571.0 ps of insertion and 145.5 ps of skew
+over its registers at SS, and 124.3 ps at FF, and reaches the four
+partitions' clock pins within 1.5 ps (`make top-clock-report`, run 16).
 
 ## What is open
 
-- The top of run 14 has no sign-off run yet. The flow's extraction read
-  -20.3 ps at SS before its ECO (TNS -546 ps, against run 11's -57.5 ps and
-  -11,748 ps), at the `ccr_data` registers and the insert queue's first
-  entry, and its ECO estimated +10.0 ps, but the ECO's detailed route
-  stopped at 412 violations on the 911 nets that it rerouted. Flat timing, the top's level and
-  scan checks, its clock report, the pin-order record for the new outline
-  and its picture are not run on it (record 13).
-- The partition misses hold at FF by 0.7 ps at three input ports after four
-  ECO attempts (record 13).
-- The tracker's placement region overflowed the global route beside the
-  east partitions' pins (run 13), so it is off and the cluster is placed by
-  timing alone.
-- The fitted wire estimate closes about half of the gap to the extraction on
-  run 11's routed top (+13.7 ps platform, -17.2 ps fitted, -57.5 ps
-  extracted). Its resistance leaves out vias.
-- Run 14 was built on the partition views of run 12's first ECO until its
-  own ECO, which read the fourth. A clean make builds the top on the fourth
-  from the start, so it will not repeat run 14 exactly.
+- The top passes setup at sign-off by only 1.0 ps, at the cache channel's
+  `ccr_data[1]` from the tracker's `entry_valid[1]`, with `prefetch_slot[1]`
+  and the cache channel's entries close behind. The tracker's placement
+  region, which was to shorten these paths, overflowed the global route
+  beside the east partitions' pins (run 13), so it is off and the cluster is
+  placed by timing alone.
+- The partition keeps +2.4 ps of hold at one memory data input
+  (`slice2_word[78]` into way 1's slice 2), under the 5 ps that it is to keep
+  inside for the difference between flat and hardened timing. Flat timing
+  read the same +2.4 ps there, so it passes.
+- The fitted wire estimate still reads setup better than the extraction. On
+  run 16 the global route's estimate read +8.5 ps after its repair and the
+  flow's extraction -6.7 ps (run 14: +14.3 and -20.3). Its resistance leaves
+  out vias.
+- A whole `make signoff` from a clean checkout has not run through, so its
+  total time is not known. The databases of runs 15 and 16 were built stage
+  by stage from the committed files of the commits that record 14 names.
 - The integration notes ask the chip grid for M8 straps every 21.6 um that
   join every M7 strap of their net. Chip integration has to confirm that its
   grid can give this.
@@ -162,6 +163,7 @@ with Yices, OpenSTA and KLayout. Python 3 runs the model and the checks.
 | `make rev-rtl REV=...`, `make rev-lint REV=...` | a revision's RTL (`base`, `eco1`, `eco2`), a copy of `rtl/` with its patch from `eco/`, and its lint |
 | `make wire-fit`, `make wire-correlation-top` | the fit of the pre-route wire estimate to the routed databases of both levels, and setup of a routed top with the platform's estimate, the fit and the extraction |
 | `make bank-paths` | the partition's ten worst setup paths at SS and hold paths at FF from its sign-off netlist and extraction |
+| `make eco-count BASE_DEF=... REV_DEF=... ECO_LIST=...`, `make eco-count-case`, `make eco-count-fault` | the count of cells that a revision adds, moves or resizes against the routed base of one level, held to 400, and its passing and failing cases |
 | `make xcheck`, `make xcheck-fault` | the four-state reset check, and the same check on a planted fault |
 | `make bank-place`, `make top-place` | each level through detailed placement |
 | `make bank-eco-views` | the partition to GDS, its ECO, and LEF, Liberty per corner, netlist, SPEF and SDC of the ECO'd database |
@@ -195,9 +197,13 @@ and came out as in run 3d. Run 11 took the top from synthesis to GDS in
 74 minutes at 8 threads with 12 for detailed routing (9 minutes to
 placement, 5 for the tree, 11 for the global route with its repairs and 44
 for the detailed route). Its ECO with its GDS took 32 minutes, and the full
-`signoff` run of the top 21 minutes at 12 jobs, a third of it in DRC. A
-whole `make signoff` has not yet run through, so its total time is not
-known.
+`signoff` run of the top 21 minutes at 12 jobs, a third of it in DRC.
+Run 15's partition ECO with its views took 25 minutes at 4 threads and its
+full `signoff` run 20 minutes at 4 jobs. Run 16 took the top from synthesis
+to GDS in 114 minutes at 8 threads (72 of them in the detailed route), its
+second ECO with its GDS 27 minutes, and its full `signoff` run 28
+minutes at 12 jobs, most of it in DRC. A whole `make signoff` has not yet
+run through, so its total time is not known.
 
 ## Test command
 
