@@ -14,8 +14,9 @@ routing, the spine between the partition columns with the window memories
 in its northern half, and the channel between the partition rows.*
 
 The base revision is signed off at both levels. The figures below come from
-commit c81bcc5 and the runs it names (record 14). The partition `fcp_bank` of run 15, its fifth ECO
-on run 12's routed database, gives `SIGNOFF PASS` (setup +24.4 ps at SS,
+the databases built from commit c81bcc5 and the runs that it names
+(record 14). The partition `fcp_bank` of run 15, its fifth ECO on run 12's
+routed database, gives `SIGNOFF PASS` (setup +24.4 ps at SS,
 hold +2.4 ps at FF). The top of run 16, rebuilt from synthesis on run 15's
 views, passes setup, hold, slew, DRC and every other check at sign-off after
 its second ECO, and its full `signoff run` gives `SIGNOFF PASS` (setup
