@@ -75,12 +75,12 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 
 # SETUP AND HOLD
 # The setup margin covers the change from the placement estimate to the
-# extraction on the repaired nets. Only the worst fifth of the endpoints under
-# the margin is repaired: on the placed top that took 13 minutes, and every
-# endpoint took 25 for the same slack. Flat timing reads hold inside a
-# partition 4 to 6 ps worse than its view, hence the hold margin on the paths
-# into the partition pins.
-repair_timing -setup -setup_margin 10 -repair_tns 20 -verbose
+# extraction on the repaired nets. Every endpoint under the margin is
+# repaired: run 14's ECO took only the worst fifth (28 of 140) and left the
+# rest between 0 and 10 ps, where the new wires can still take them below
+# zero. Flat timing reads hold inside a partition 4 to 6 ps worse than its
+# view, hence the hold margin on the paths into the partition pins.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 
 # REMAINING HOLD
@@ -107,6 +107,59 @@ foreach {name slack} $hold_pins {
     incr hold_count
 }
 puts "ECO hold cells at data pins: $hold_count of [expr {[llength $hold_pins] / 2}] endpoints"
+
+# REMAINING SLEW
+# Run 16's repair left one driver over the limit on the extraction,
+# place10788, a BUFx2 that carries ins_key[91] from the spine to both
+# southern partitions (326.7 ps at SS). Each driver still over the limit
+# after the repairs takes a buffer or inverter of at least twice its drive.
+proc slew_violator_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set names {}
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
+        lappend names $name
+    }
+    return [lsort -unique $names]
+}
+
+set drive_steps {
+    BUF {BUFx2 2 BUFx3 3 BUFx4 4 BUFx4f 4 BUFx5 5 BUFx6f 6 BUFx8 8 BUFx10 10 BUFx12 12 BUFx12f 12 BUFx16f 16 BUFx24 24}
+    INV {INVx1 1 INVx2 2 INVx3 3 INVx4 4 INVx5 5 INVx6 6 INVx8 8 INVx11 11 INVx13 13}
+}
+set drivers {}
+foreach name [slew_violator_pins] {
+    set net [get_nets -of_objects [get_pins $name]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        puts "ECO slew at $name: no single driving cell pin, left"
+        continue
+    }
+    lappend drivers [get_full_name [get_cells -of_objects $driver]]
+}
+foreach inst_name [lsort -unique $drivers] {
+    set master [get_property [get_cells $inst_name] ref_name]
+    if {![regexp {^(BUF|INV)(x[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> kind size suffix]} {
+        puts "ECO slew: driver $inst_name ($master) is not a buffer or inverter, left"
+        continue
+    }
+    set drive [dict get [dict get $drive_steps $kind] $kind$size]
+    set replacement ""
+    foreach {step step_drive} [dict get $drive_steps $kind] {
+        if {$step_drive >= 2 * $drive && [get_lib_cells -quiet */$step$suffix] ne ""} {
+            set replacement $step$suffix
+            break
+        }
+    }
+    if {$replacement eq ""} {
+        puts "ECO slew: no larger cell for $inst_name ($master), left"
+        continue
+    }
+    replace_cell $inst_name $replacement
+    puts "ECO slew: $inst_name $master replaced by $replacement"
+}
+report_check_types -max_slew -violators
 
 # LEGALIZATION
 # A cell that only changed its threshold voltage keeps its footprint and its
@@ -232,6 +285,46 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
         }
     }
 }
+
+# REMAINING ROUTING VIOLATIONS
+# Run 14's ECO route stopped improving at 412 violations beside the new cells,
+# against the supply stacks and the clock trunks, after its fifth pass. With
+# the wires of every signal and clock net in a marker destroyed and routed
+# again from new guides, the same database routed clean. Two such rounds are
+# allowed here, and what is left is printed for sign-off's DRC.
+proc marker_nets {report} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set names [dict create]
+    foreach {line sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
+        foreach source $sources {
+            if {[regexp {^net:(.*)$} $source -> name] && $name ni {VDD VSS}} {
+                dict set names $name 1
+            }
+        }
+    }
+    return [dict keys $names]
+}
+
+set drc_report $::env(REPORTS_DIR)/5_route_drc_eco.rpt
+for {set round 1} {$round <= 2} {incr round} {
+    set marker_names [marker_nets $drc_report]
+    if {$marker_names eq ""} {
+        break
+    }
+    puts "ECO route round $round: wires of [llength $marker_names] nets in violation markers destroyed"
+    global_route -start_incremental
+    foreach name $marker_names {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    tee -append -file $route_log [list detailed_route {*}$route_args]
+}
+puts "ECO route: [llength [marker_nets $drc_report]] nets left in violation markers"
 
 # ANTENNAS
 # Rerouted long nets can break the antenna rule again, so diodes go in and
