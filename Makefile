@@ -174,6 +174,7 @@ include flow/visor_fcp.mk
 include flow/level_checks.mk
 include flow/scan_checks.mk
 include flow/wire_fit.mk
+include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*
