@@ -179,6 +179,9 @@ with Yices, OpenSTA and KLayout. Python 3 runs the model and the checks.
 | `make bank-clock-report`, `make top-clock-report` | insertion delay and skew of each level's tree, with the partitions' own trees at the top |
 | `make top-flat` | flat timing of the top with the partitions' netlists and extractions, both modes, SS and FF |
 | `make pin-order` | checks the top's pins and writes `doc/pin_order.rst` |
+| `make handoff REV=...` | the hand-off folder `build/handoff/REV` of a revision (`base`, `eco1`, `eco2`) from its final databases, with GDS, netlists, SPEF, the partition's LEF and Liberty, each mode's SDC, the pin-order record and a manifest, and its committed part in `handoff/REV`. It fails when a database is missing or a pin differs from the base's |
+| `make handoff-check REV=...` | compares a built hand-off folder with the committed manifest, netlists and pin-order record |
+| `make handoff-check-case`, `make handoff-pins-case`, `make handoff-missing-case` | the check on a folder with a changed netlist and a missing SPEF, the pin comparison on moved pins, and the hand-off on missing databases, each of which must fail |
 | `make bank-floorplan-check`, `make top-check` | the floorplan and scan checks of each placed level |
 | `make bank-early`, `make top-early` | `signoff run --early` on each placed level |
 | `make top-trial-place` | the top placed on views of the placed partition, as CI runs it |
