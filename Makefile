@@ -169,10 +169,12 @@ eco-count-fault: $(ECO_COUNT_CASES)/base.def
 # IMPLEMENTATION
 
 include flow/fcp_bank.mk
+include flow/fcp_bank_rev.mk
 include flow/visor_fcp.mk
 include flow/level_checks.mk
 include flow/scan_checks.mk
 include flow/wire_fit.mk
+include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*
