@@ -8,7 +8,7 @@ export TMPDIR ?= /tmp
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 MODELS := tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
 
-.PHONY: all ci ci-function lint bench mutants coverage model model-fault formal formal-full formal-miter formal-miter-full formal-miter-fault frozen-tracker formal-bank-queue formal-bank-queue-fault feed-points cases clean
+.PHONY: all ci ci-function lint bench mutants coverage model model-fault formal formal-full formal-miter formal-miter-full formal-miter-fault frozen-tracker formal-bank-queue formal-bank-queue-fault formal-bank-queue-eco1 formal-bank-queue-eco1-fault feed-points cases clean
 
 all: ci
 
@@ -79,6 +79,24 @@ formal-bank-queue-fault:
 	grep 'DONE (FAIL' $(BANK_QUEUE_FAULT)/pdr.log
 	grep 'failed assertion' $(BANK_QUEUE_FAULT)/pdr.log
 	@echo "formal-bank-queue-fault: the proof failed on the insert-first arbiter, as it should"
+
+# The eco1 proof reads the revision's RTL copy, so it writes that copy first.
+formal-bank-queue-eco1:
+	$(MAKE) rev-rtl REV=eco1
+	sby -f -d $(BUILD)/formal/bank_queue_eco1_induction formal/bank_queue_eco1.sby induction
+	sby -f -d $(BUILD)/formal/bank_queue_eco1_pdr formal/bank_queue_eco1.sby pdr
+
+# The fault run lowers the bound from five to four and passes only when PDR
+# finds a trace from reset that queues five lookups.
+BANK_QUEUE_ECO1_FAULT := $(BUILD)/formal/bank_queue_eco1_lowered
+
+formal-bank-queue-eco1-fault:
+	$(MAKE) rev-rtl REV=eco1
+	mkdir -p $(BUILD)/formal
+	! sby -f -d $(BANK_QUEUE_ECO1_FAULT) formal/bank_queue_eco1.sby lowered > $(BANK_QUEUE_ECO1_FAULT).log
+	grep 'DONE (FAIL' $(BANK_QUEUE_ECO1_FAULT).log
+	grep 'failed assertion bank_queue_eco1_properties.queue_bound' $(BANK_QUEUE_ECO1_FAULT).log
+	@echo "formal-bank-queue-eco1-fault: the proof failed at a bound of four, as it should"
 
 formal-miter:
 	sby -f -d $(BUILD)/formal/pin_tracker_miter formal/pin_tracker_miter.sby miter

@@ -1,0 +1,191 @@
+// Bank partition of the eco1 revision under the top's credits, with a bound on its lookup request queue.
+module bank_queue_eco1_properties #(
+  parameter int QUEUE_BOUND = 5
+) (
+  input logic         clk,
+  input logic         rst_n,
+  input logic         test_mode,
+  input logic         scan_en,
+  input logic [7:0]   scan_in,
+  input logic         lk_valid,
+  input logic [319:0] lk_key,
+  input logic [7:0]   lk_set,
+  input logic [6:0]   lk_slot,
+  input logic         ins_valid,
+  input logic [319:0] ins_key,
+  input logic [7:0]   ins_set,
+  input logic [19:0]  ins_context,
+  input logic         ins_parity_inject,
+  input logic         ins_sweep
+);
+
+  localparam int LOOKUP_CREDITS = 8;
+  localparam int INSERT_CREDITS = 2;
+
+  logic [7:0]  scan_out;
+  logic        rsp_valid;
+  logic        rsp_hit;
+  logic [19:0] rsp_context;
+  logic [6:0]  rsp_slot;
+  logic        rsp_parity_error;
+  logic        rsp_insert_credit;
+  logic [15:0] sts_parity_errors;
+  logic        sts_sweeping;
+
+  fcp_bank dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .lk_valid          (lk_valid),
+    .lk_key            (lk_key),
+    .lk_set            (lk_set),
+    .lk_slot           (lk_slot),
+    .ins_valid         (ins_valid),
+    .ins_key           (ins_key),
+    .ins_set           (ins_set),
+    .ins_context       (ins_context),
+    .ins_parity_inject (ins_parity_inject),
+    .ins_sweep         (ins_sweep),
+    .rsp_valid         (rsp_valid),
+    .rsp_hit           (rsp_hit),
+    .rsp_context       (rsp_context),
+    .rsp_slot          (rsp_slot),
+    .rsp_parity_error  (rsp_parity_error),
+    .rsp_insert_credit (rsp_insert_credit),
+    .sts_parity_errors (sts_parity_errors),
+    .sts_sweeping      (sts_sweeping)
+  );
+
+  // RESET FIRST
+  logic started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  always_comb begin
+    if (!started) begin
+      assume (!rst_n);
+    end
+  end
+
+  // LOOKUP RULE
+  // A lookup sent in the cycle after ins_sweep meets the sweep in the bank,
+  // although sts_sweeping is still 0, so the rule covers that cycle too. The
+  // top keeps it by stopping intake before the pulse.
+  logic sweep_pulsed;
+
+  always_ff @(posedge clk) begin
+    sweep_pulsed <= ins_sweep;
+  end
+
+  always_comb begin
+    if (lk_valid) begin
+      assume (!sts_sweeping && !sweep_pulsed);
+    end
+  end
+
+  // CREDIT COUNTS
+  // A credit comes back to the top three cycles after its response leaves the
+  // bank at the earliest: the top registers the response, the in-order stage
+  // registers the lookup credit, and the broadcast register sends in the
+  // cycle of the return. An insert credit takes the same three cycles. Both
+  // counts restart with the bank's reset, after which the sweep keeps every
+  // lookup out, so the top's own reset of its credits is covered.
+  logic       counts_reset;
+  logic [2:0] response_delay;
+  logic [2:0] insert_credit_delay;
+  logic [4:0] lookups_out;  // sent, less those whose credit has come back
+  logic [3:0] inserts_out;
+
+  assign counts_reset = !rst_n || !dut.bank_rst_n;
+
+  always_ff @(posedge clk) begin
+    if (counts_reset) begin
+      response_delay <= '0;
+      insert_credit_delay <= '0;
+      lookups_out <= '0;
+      inserts_out <= '0;
+    end else begin
+      response_delay <= {response_delay[1:0], rsp_valid};
+      insert_credit_delay <= {insert_credit_delay[1:0], rsp_insert_credit};
+      lookups_out <= lookups_out + 5'(lk_valid) - 5'(response_delay[2]);
+      inserts_out <= inserts_out + 4'(ins_valid) - 4'(insert_credit_delay[2]);
+    end
+  end
+
+  // CREDIT RULES
+  always_comb begin
+    if (lk_valid) begin
+      assume (lookups_out < 5'(LOOKUP_CREDITS) + 5'(response_delay[2]));
+    end
+    if (ins_valid) begin
+      assume (inserts_out < 4'(INSERT_CREDITS) + 4'(insert_credit_delay[2]));
+    end
+  end
+
+  // SWEEP RULE
+  // The control pulses ins_sweep only after every lookup credit is back and
+  // two cycles after the broadcast last sent, which is stricter than this.
+  always_comb begin
+    if (ins_sweep) begin
+      assume (lookups_out == '0 && !lk_valid);
+    end
+  end
+
+  // QUEUE BOUND
+  // The queue's count is cleared by the partition's registered reset, so the
+  // checks start once that reset has acted.
+  logic queue_cleared = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!dut.bank_rst_n) begin
+      queue_cleared <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (queue_cleared) begin
+      queue_bound: assert (dut.lookup_queue_count <= 4'(QUEUE_BOUND));
+    end
+  end
+
+  // CREDIT INVARIANTS
+  // Every lookup whose credit is out sits in exactly one of these places, and
+  // every insert likewise. Both are exact, and they let k-induction close.
+  logic [4:0] lookups_held;
+  logic [3:0] inserts_held;
+
+  assign lookups_held = 5'(dut.lookup_valid) + 5'(dut.lookup_queue_count) + 5'(dut.read_lookup) + 5'(dut.merge_lookup) + 5'(rsp_valid) + 5'(response_delay[0]) + 5'(response_delay[1]) + 5'(response_delay[2]);
+  assign inserts_held = 4'(dut.insert_valid) + 4'(dut.insert_queue_count) + 4'(rsp_insert_credit) + 4'(insert_credit_delay[0]) + 4'(insert_credit_delay[1]) + 4'(insert_credit_delay[2]);
+
+  always_comb begin
+    if (queue_cleared && !counts_reset) begin
+      assert (lookups_out == lookups_held);
+      assert (inserts_out == inserts_held);
+      assert (lookups_out <= 5'(LOOKUP_CREDITS));
+      assert (inserts_out <= 4'(INSERT_CREDITS));
+      assert (!(dut.sweep_request || dut.sweeping) || lookups_out == '0);
+    end
+  end
+
+  // INSERT SEQUENCE INVARIANTS
+  // These hold in every reachable state. Without them k-induction starts from
+  // an aged insert that compares with no read in flight and so keeps lookups
+  // off for ever.
+  always_comb begin
+    if (queue_cleared && dut.bank_rst_n) begin
+      assert (sts_sweeping == dut.sweeping);
+      assert (dut.u_arbiter.insert_wait <= 5'd16);
+      assert (!(dut.insert_writing && (dut.insert_comparing || dut.read_insert || dut.merge_insert)));
+      assert (!(dut.insert_comparing || dut.insert_writing || dut.u_arbiter.insert_wait != '0) || !dut.insert_queue_empty);
+      if (!dut.sweeping) begin
+        assert (dut.insert_comparing == (dut.read_insert || dut.merge_insert));
+      end
+    end
+  end
+
+endmodule
