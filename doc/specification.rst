@@ -672,9 +672,105 @@ mutant  change in ``u_lookup_queue``                 shows only when
 ======  ===========================================  ===============================
 
 The first functional change, arbiter aging, lets an aged insert take a slot
-while a lookup waits, as the fault run does. The queue then holds entries, the
-proof no longer applies, and the bench of that revision must kill mutants 3,
-21 and 34. Mutants 21 and 34 need six lookups in the queue.
+while a lookup waits, as the fault run does. The queue then holds entries and
+this proof no longer applies, so the eco1 revision has a proof of its own.
+
+Lookup request queue in eco1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the eco1 revision a partition's lookup request queue holds at most five
+lookups. ``make formal-bank-queue-eco1`` proves this for ``fcp_bank`` on the
+RTL copy that ``make rev-rtl REV=eco1`` writes, from reset, once by
+k-induction at depth 12 and once by PDR. The memories are cut as in the base
+proof. The inputs are free except for the rules below, and the top keeps each
+of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule in the proof
+     - kept at the top by
+   * - ``rst_n`` is 0 in the first cycle
+     - the proof's start, as in the base proof
+   * - no ``lk_valid`` while ``sts_sweeping`` is 1 or in the cycle after an
+       ``ins_sweep`` pulse
+     - the rule of the base proof
+   * - ``lk_valid`` only while fewer than eight lookups sent lack their
+       credit, where a credit is back three cycles after its response at
+       ``rsp_valid``
+     - the broadcast's eight lookup credits for the bank. The response capture
+       registers the response, the in-order stage registers the credit that it
+       returns, and the broadcast may spend a credit in the cycle of its
+       return, so three cycles is the earliest.
+   * - ``ins_valid`` only while fewer than two inserts sent lack their credit,
+       where a credit is back three cycles after its ``rsp_insert_credit``
+       pulse
+     - the broadcast's two insert credits for the bank. The response capture
+       registers the pulse, and the broadcast spends only what its registered
+       count holds.
+   * - ``ins_sweep`` only while every lookup sent has its credit back, and
+       with no ``lk_valid`` in that cycle
+     - the flush, which stops intake and waits for every credit before the
+       pulse (see "Flush on seed change")
+
+Both credit counts restart with the partition's reset. After that reset the
+sweep keeps every lookup out, so the top's own reset of its credits needs no
+rule of its own.
+
+The proof also checks that each count equals the lookups or inserts held
+between the partition's port register and the credit's return, that neither
+count exceeds its credits, that no lookup is out during a sweep, that
+``sts_sweeping`` equals the sweep state, and four properties of the insert
+sequence, among them that an insert compares only while its read is in flight.
+k-induction needs these. Without them it starts from an aged insert that
+compares with no read in flight and keeps lookups off for ever. With them it
+closes at depth 8.
+
+The bound comes from the credits. At one lookup per cycle a credit returns to
+the broadcast seven cycles after it was spent, so one of the eight is spare
+and one lookup can wait in the queue. An aged insert keeps lookups off for
+four slots (its read, the two cycles of its compare and its write) while
+lookups keep arriving. In the last of those slots the three lookups granted
+just before the read still hold their credits on the way back, so the port
+register and the queue hold at most five lookups between them.
+
+``make formal-bank-queue-eco1-fault`` lowers the bound to four and passes only
+when PDR finds a trace. PDR reports one from reset that queues five lookups
+at step 282, so the bound is exact. In that trace an insert that aged during
+the reset sweep holds back the first lookups of a flood at one lookup per
+cycle, the flood then keeps one lookup waiting, and the next insert ages 16
+cycles after the first one's write and adds four more.
+
+=======================================  ================================  ========
+run                                      result                            time
+=======================================  ================================  ========
+``make formal-bank-queue-eco1``          k-induction PASS, PDR PASS        25 s
+``make formal-bank-queue-eco1-fault``    PDR FAIL at step 282, as needed   49 s
+=======================================  ================================  ========
+
+With the bound, mutants 21 and 34 are unreachable in eco1 too. Mutant 34
+changes the load of entry 5 only on a push and a pop at count 6 or 7, so its
+signal keeps the right value in every state that the top can reach. Mutant 21
+inverts a bit of entry 5 only while that entry holds its value, and with at
+most five lookups queued entry 5 never holds one. A pop moves every entry down
+one place, so what entry 5 holds only ever reaches places at or above the
+count, which are loaded before they are read, and the bank reads the head only
+while the queue holds an entry. Mutant 3 miscounts every push, and eco1 pushes.
+
+``signoff run signoff/fcp_bank_eco1.toml --only mutants`` draws the same three
+mutants under the same numbers on the eco1 RTL and runs them under the eco1
+bench.
+
+======  ===================================  =====================================
+mutant  eco1 verdict                         reason
+======  ===================================  =====================================
+3       caught by ``+test=tracker_full``     the queue is pushed
+21      survives, unreachable                entry 5 never holds a lookup
+34      survives, unreachable                the count never reaches 6
+======  ===================================  =====================================
+
+The run passes both bars, with 28 of 30 caught in the whole draw (93.3%) and
+19 of 20 in control logic (95%).
 
 Arbiter aging runs
 ~~~~~~~~~~~~~~~~~~
@@ -730,16 +826,10 @@ eco1 with the compare key selected by       fails in each of the three kinds
 assertions removed                          ports
 ==========================================  ===================================
 
-In these floods a bank's lookup queue holds at most five lookups, which a
-probe of the queue's count, added to a scratch copy of the eco1 RTL, showed in
-every bank. The queue grows only in the four slots that an aged insert keeps
-from lookups, since the top sends no lookup into a sweep. At one lookup per
-cycle the rest of the credit loop holds seven of the bank's eight lookup
-credits, so one lookup is left waiting from the previous aged insert when four
-more join it. By this count no traffic at the top's ports queues six, so
-mutants 21 and 34 stay unreachable in eco1 as in the base revision. The count
-is argued, not proved. The signoff mutant run of the partition on the eco1 RTL
-catches mutant 3 and leaves 21 and 34 as survivors.
+These floods fill a bank's lookup queue up to the bound of five that the
+proof in "Lookup request queue in eco1" sets. A probe of the queue's count,
+added to a scratch copy of the eco1 RTL, showed five in every bank in
+``eco1_aging`` and five in ``u_bank0`` in ``tracker_full``.
 
 Tracker threshold runs
 ~~~~~~~~~~~~~~~~~~~~~~
