@@ -8,7 +8,7 @@ export TMPDIR ?= /tmp
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 MODELS := tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
 
-.PHONY: all ci ci-function lint bench mutants coverage model model-fault formal formal-full formal-miter formal-miter-full formal-miter-fault frozen-tracker formal-bank-queue formal-bank-queue-fault formal-bank-queue-eco1 formal-bank-queue-eco1-fault feed-points cases clean
+.PHONY: all ci ci-function lint bench mutants coverage model model-fault formal formal-full formal-miter formal-miter-full formal-miter-fault frozen-tracker formal-bank-queue formal-bank-queue-fault formal-bank-queue-eco1 formal-bank-queue-eco1-fault formal-bank-queue-eco1-mutants feed-points cases clean
 
 all: ci
 
@@ -97,6 +97,24 @@ formal-bank-queue-eco1-fault:
 	grep 'DONE (FAIL' $(BANK_QUEUE_ECO1_FAULT).log
 	grep 'failed assertion bank_queue_eco1_properties.queue_bound' $(BANK_QUEUE_ECO1_FAULT).log
 	@echo "formal-bank-queue-eco1-fault: the proof failed at a bound of four, as it should"
+
+# A copy of the queue takes one drawn mutant at a time beside the bank's own
+# queue. Mutants 21 and 34 must change nothing that the bank reads. Mutant 3
+# must show, which is this check's own fault run.
+LOOKUP_QUEUE_MUTANTS := $(BUILD)/formal/lookup_queue_mutants
+
+formal-bank-queue-eco1-mutants:
+	$(MAKE) rev-rtl REV=eco1
+	rm -rf $(LOOKUP_QUEUE_MUTANTS)
+	mkdir -p $(LOOKUP_QUEUE_MUTANTS)/rtl
+	cp $(BUILD)/rev/eco1/rtl/fcp_fifo.sv $(LOOKUP_QUEUE_MUTANTS)/rtl/
+	patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(LOOKUP_QUEUE_MUTANTS) < tests/faults/lookup_queue_mutants.patch
+	sby -f -d $(LOOKUP_QUEUE_MUTANTS)/mutant21 formal/bank_queue_eco1.sby mutant21
+	sby -f -d $(LOOKUP_QUEUE_MUTANTS)/mutant34 formal/bank_queue_eco1.sby mutant34
+	! sby -f -d $(LOOKUP_QUEUE_MUTANTS)/mutant3 formal/bank_queue_eco1.sby mutant3 > $(LOOKUP_QUEUE_MUTANTS)/mutant3.log
+	grep 'DONE (FAIL' $(LOOKUP_QUEUE_MUTANTS)/mutant3.log
+	grep -F 'failed assertion bank_queue_eco1_properties.\g_mutant.mutant_count' $(LOOKUP_QUEUE_MUTANTS)/mutant3.log
+	@echo "formal-bank-queue-eco1-mutants: mutants 21 and 34 change nothing the bank reads, and mutant 3 shows, as it should"
 
 formal-miter:
 	sby -f -d $(BUILD)/formal/pin_tracker_miter formal/pin_tracker_miter.sby miter

@@ -1,6 +1,8 @@
 // Bank partition of the eco1 revision under the top's credits, with a bound on its lookup request queue.
 module bank_queue_eco1_properties #(
-  parameter int QUEUE_BOUND = 5
+  parameter int QUEUE_BOUND    = 5,
+  parameter int MUTANT         = 0,
+  parameter int LOOKUP_CREDITS = 8
 ) (
   input logic         clk,
   input logic         rst_n,
@@ -19,7 +21,6 @@ module bank_queue_eco1_properties #(
   input logic         ins_sweep
 );
 
-  localparam int LOOKUP_CREDITS = 8;
   localparam int INSERT_CREDITS = 2;
 
   logic [7:0]  scan_out;
@@ -184,6 +185,46 @@ module bank_queue_eco1_properties #(
       assert (!(dut.insert_comparing || dut.insert_writing || dut.u_arbiter.insert_wait != '0) || !dut.insert_queue_empty);
       if (!dut.sweeping) begin
         assert (dut.insert_comparing == (dut.read_insert || dut.merge_insert));
+      end
+    end
+  end
+
+  // MUTANT BESIDE THE QUEUE
+  // A copy of the queue with one of the drawn mutants follows the bank's own
+  // pushes, pops and data. The bank reads only the count, and the head while
+  // the count is above 0, so where those two agree in every reachable state
+  // the mutant changes no output of the partition.
+  if (MUTANT != 0) begin : g_mutant
+    logic [334:0] head;
+    logic [3:0]   count;
+
+    fcp_fifo_mutant #(
+      .WIDTH  (335),
+      .DEPTH  (8),
+      .MUTANT (MUTANT)
+    ) u_queue (
+      .clk       (clk),
+      .rst_n     (dut.bank_rst_n),
+      .push      (dut.lookup_queue_push),
+      .push_data ({dut.lookup_key, dut.lookup_set, dut.lookup_slot}),
+      .pop       (dut.lookup_queue_pop),
+      .head      (head),
+      .count     (count)
+    );
+
+    always_comb begin
+      if (queue_cleared) begin
+        mutant_count: assert (count == dut.lookup_queue_count);
+        mutant_head: assert (count == '0 || head == dut.lookup_queue_head);
+      end
+    end
+
+    // Entries below the count agree, which lets k-induction close
+    for (genvar index = 0; index < 8; index++) begin : g_entry
+      always_comb begin
+        if (queue_cleared && 4'(index) < dut.lookup_queue_count) begin
+          assert (u_queue.g_entry[index].value == dut.u_lookup_queue.g_entry[index].value);
+        end
       end
     end
   end
