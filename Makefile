@@ -8,7 +8,7 @@ export TMPDIR ?= /tmp
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 MODELS := tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
 
-.PHONY: all ci ci-function lint bench mutants coverage model model-fault formal formal-full formal-miter formal-miter-full formal-miter-fault frozen-tracker formal-bank-queue formal-bank-queue-fault formal-bank-queue-eco1 formal-bank-queue-eco1-fault formal-bank-queue-eco1-mutants feed-points cases clean
+.PHONY: all ci ci-function lint bench mutants coverage model model-fault formal formal-full formal-miter formal-miter-full formal-miter-fault frozen-tracker formal-bank-queue formal-bank-queue-fault formal-bank-queue-eco1 formal-bank-queue-eco1-fault formal-bank-queue-eco1-mutants formal-bank-queue-eco1-credits lookup-queue-mutant-copy feed-points cases clean
 
 all: ci
 
@@ -103,18 +103,32 @@ formal-bank-queue-eco1-fault:
 # must show, which is this check's own fault run.
 LOOKUP_QUEUE_MUTANTS := $(BUILD)/formal/lookup_queue_mutants
 
-formal-bank-queue-eco1-mutants:
+lookup-queue-mutant-copy:
 	$(MAKE) rev-rtl REV=eco1
-	rm -rf $(LOOKUP_QUEUE_MUTANTS)
+	rm -rf $(LOOKUP_QUEUE_MUTANTS)/rtl
 	mkdir -p $(LOOKUP_QUEUE_MUTANTS)/rtl
 	cp $(BUILD)/rev/eco1/rtl/fcp_fifo.sv $(LOOKUP_QUEUE_MUTANTS)/rtl/
 	patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(LOOKUP_QUEUE_MUTANTS) < tests/faults/lookup_queue_mutants.patch
+
+formal-bank-queue-eco1-mutants: lookup-queue-mutant-copy
 	sby -f -d $(LOOKUP_QUEUE_MUTANTS)/mutant21 formal/bank_queue_eco1.sby mutant21
 	sby -f -d $(LOOKUP_QUEUE_MUTANTS)/mutant34 formal/bank_queue_eco1.sby mutant34
 	! sby -f -d $(LOOKUP_QUEUE_MUTANTS)/mutant3 formal/bank_queue_eco1.sby mutant3 > $(LOOKUP_QUEUE_MUTANTS)/mutant3.log
 	grep 'DONE (FAIL' $(LOOKUP_QUEUE_MUTANTS)/mutant3.log
 	grep -F 'failed assertion bank_queue_eco1_properties.\g_mutant.mutant_count' $(LOOKUP_QUEUE_MUTANTS)/mutant3.log
 	@echo "formal-bank-queue-eco1-mutants: mutants 21 and 34 change nothing the bank reads, and mutant 3 shows, as it should"
+
+# With more lookup credits than the top holds, six lookups can queue, and the
+# same check must then show mutant 34 at nine credits and mutant 21 at ten.
+# PDR takes about half an hour for each.
+formal-bank-queue-eco1-credits: lookup-queue-mutant-copy
+	! sby -f -d $(LOOKUP_QUEUE_MUTANTS)/mutant34_nine formal/bank_queue_eco1.sby mutant34_nine > $(LOOKUP_QUEUE_MUTANTS)/mutant34_nine.log
+	grep 'DONE (FAIL' $(LOOKUP_QUEUE_MUTANTS)/mutant34_nine.log
+	grep -E 'failed assertion bank_queue_eco1_properties\.\\?g_mutant\.' $(LOOKUP_QUEUE_MUTANTS)/mutant34_nine.log
+	! sby -f -d $(LOOKUP_QUEUE_MUTANTS)/mutant21_ten formal/bank_queue_eco1.sby mutant21_ten > $(LOOKUP_QUEUE_MUTANTS)/mutant21_ten.log
+	grep 'DONE (FAIL' $(LOOKUP_QUEUE_MUTANTS)/mutant21_ten.log
+	grep -E 'failed assertion bank_queue_eco1_properties\.\\?g_mutant\.' $(LOOKUP_QUEUE_MUTANTS)/mutant21_ten.log
+	@echo "formal-bank-queue-eco1-credits: mutants 34 and 21 show once six lookups can queue, as they should"
 
 formal-miter:
 	sby -f -d $(BUILD)/formal/pin_tracker_miter formal/pin_tracker_miter.sby miter

@@ -90,12 +90,12 @@ module bank_queue_eco1_properties #(
   end
 
   // CREDIT COUNTS
-  // A credit comes back to the top three cycles after its response leaves the
-  // bank at the earliest: the top registers the response, the in-order stage
-  // registers the lookup credit, and the broadcast register sends in the
-  // cycle of the return. An insert credit takes the same three cycles. Both
-  // counts restart with the bank's reset, after which the sweep keeps every
-  // lookup out, so the top's own reset of its credits is covered.
+  // A credit comes back three cycles after its response at the earliest,
+  // since the top registers the response, the in-order stage registers the
+  // lookup credit, and the broadcast register may send in the cycle of the
+  // return. An insert credit takes the same three cycles. Both counts restart
+  // with the bank's reset, after which the sweep keeps every lookup out, so
+  // the top's own reset of its credits is covered.
   logic       counts_reset;
   logic [2:0] response_delay;
   logic [2:0] insert_credit_delay;
@@ -129,8 +129,8 @@ module bank_queue_eco1_properties #(
   end
 
   // SWEEP RULE
-  // The control pulses ins_sweep only after every lookup credit is back and
-  // two cycles after the broadcast last sent, which is stricter than this.
+  // The control pulses ins_sweep only once every lookup credit is back and
+  // the broadcast has sent nothing for two cycles, which is stricter than this.
   always_comb begin
     if (ins_sweep) begin
       assume (lookups_out == '0 && !lk_valid);
@@ -223,7 +223,7 @@ module bank_queue_eco1_properties #(
     for (genvar index = 0; index < 8; index++) begin : g_entry
       always_comb begin
         if (queue_cleared && 4'(index) < dut.lookup_queue_count) begin
-          assert (u_queue.g_entry[index].value == dut.u_lookup_queue.g_entry[index].value);
+          mutant_entry: assert (u_queue.g_entry[index].value == dut.u_lookup_queue.g_entry[index].value);
         end
       end
     end
