@@ -724,7 +724,7 @@ count exceeds its credits, that no lookup is out during a sweep, that
 sequence, among them that an insert compares only while its read is in flight.
 k-induction needs these. Without them it starts from an aged insert that
 compares with no read in flight and keeps lookups off for ever. With them it
-closes at depth 8.
+closes at depth 7.
 
 The bound comes from the credits. At one lookup per cycle a credit returns to
 the broadcast seven cycles after it was spent, so one of the eight is spare
@@ -736,26 +736,46 @@ register and the queue hold at most five lookups between them.
 
 ``make formal-bank-queue-eco1-fault`` lowers the bound to four and passes only
 when PDR finds a trace. PDR reports one from reset that queues five lookups
-at step 282, so the bound is exact. In that trace an insert that aged during
-the reset sweep holds back the first lookups of a flood at one lookup per
-cycle, the flood then keeps one lookup waiting, and the next insert ages 16
-cycles after the first one's write and adds four more.
+after about 280 cycles, so the bound is exact. In that trace an insert that
+aged during the reset sweep holds back the first lookups of a flood at one
+lookup per cycle, the flood then keeps one lookup waiting, and the next insert
+ages 16 cycles after the first one's write and adds four more.
 
-=======================================  ================================  ========
-run                                      result                            time
-=======================================  ================================  ========
-``make formal-bank-queue-eco1``          k-induction PASS, PDR PASS        25 s
-``make formal-bank-queue-eco1-fault``    PDR FAIL at step 282, as needed   49 s
-=======================================  ================================  ========
+Mutant 34 changes the load of entry 5 only on a push and a pop at count 6 or 7.
+Mutant 21 inverts a bit of entry 5 only in a cycle without a pop while that
+entry holds a lookup, which needs six lookups queued in a slot that an aged
+insert keeps. Under the bound neither is reached, so both mutants are
+unreachable in eco1. Mutant 3 miscounts every push, and eco1 pushes.
 
-With the bound, mutants 21 and 34 are unreachable in eco1 too. Mutant 34
-changes the load of entry 5 only on a push and a pop at count 6 or 7, so its
-signal keeps the right value in every state that the top can reach. Mutant 21
-inverts a bit of entry 5 only while that entry holds its value, and with at
-most five lookups queued entry 5 never holds one. A pop moves every entry down
-one place, so what entry 5 holds only ever reaches places at or above the
-count, which are loaded before they are read, and the bank reads the head only
-while the queue holds an entry. Mutant 3 miscounts every push, and eco1 pushes.
+``make formal-bank-queue-eco1-mutants`` proves this for each mutant. A copy of
+the queue with the mutant follows the bank's own pushes, pops and data, and the
+proof checks that its count always equals the bank's and that its head equals
+the bank's head while the queue holds an entry. The bank reads nothing else of
+the queue, so where both hold the mutant changes no output of the partition.
+The rules on the inputs are those above. The check passes for mutants 21 and 34
+by k-induction at depth 12. For mutant 3 PDR finds a different count at the
+first push after the reset sweep, which is the check's own fault run.
+
+With more lookup credits than the top holds, the same check shows mutants 34
+and 21. ``make formal-bank-queue-eco1-credits`` runs mutant 34 at nine credits
+and mutant 21 at ten, and passes only when PDR finds each. At nine credits two
+lookups wait in a flood, so six are queued when the aged insert's write ends
+the block and the next push meets a pop at count 6. Mutant 21 is run at ten,
+because it needs six lookups waiting through a slot that the insert keeps, and
+at nine the queue reaches six only as the block ends.
+
+==========================================  ===================================  ========
+run                                         result                               time
+==========================================  ===================================  ========
+``make formal-bank-queue-eco1``             k-induction PASS, PDR PASS           15 s
+``make formal-bank-queue-eco1-fault``       PDR FAIL at step 282, as needed      34 s
+``make formal-bank-queue-eco1-mutants``     21 and 34 PASS, 3 FAIL at step 260   4.8 min
+``make formal-bank-queue-eco1-credits``     34 FAIL at step 283, 21 FAIL at      72 min
+                                            step 304, as needed
+==========================================  ===================================  ========
+
+PDR's traces and times vary a little from run to run (the fault run has also
+failed at step 283 and mutant 3 at step 261).
 
 ``signoff run signoff/fcp_bank_eco1.toml --only mutants`` draws the same three
 mutants under the same numbers on the eco1 RTL and runs them under the eco1
