@@ -34,10 +34,15 @@ function_lane() {
     step formal-miter-fault make formal-miter-fault
     step formal-bank-queue make formal-bank-queue
     step formal-bank-queue-fault make formal-bank-queue-fault
+    step formal-bank-queue-eco1 make formal-bank-queue-eco1
+    step formal-bank-queue-eco1-fault make formal-bank-queue-eco1-fault
+    step formal-bank-queue-eco1-mutants make formal-bank-queue-eco1-mutants
     step xcheck make xcheck
     step xcheck-fault make xcheck-fault
     step eco-count-case make eco-count-case
     step eco-count-fault make eco-count-fault
+    step handoff-pins-case make handoff-pins-case
+    step handoff-missing-case make handoff-missing-case
     step bench-mutants-coverage make ci-function JOBS=$half
 }
 
