@@ -239,10 +239,12 @@ signoff:
 	THREADS=$(THREADS) JOBS=$(JOBS) bash scripts/signoff.sh
 
 bank-signoff:
+	mkdir -p $(BUILD)/signoff
 	signoff run signoff/fcp_bank.toml -j $(JOBS) --out $(BUILD)/signoff/fcp_bank | tee $(BUILD)/signoff/fcp_bank.log
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/fcp_bank.log
 
 top-signoff:
+	mkdir -p $(BUILD)/signoff
 	signoff run signoff/visor_fcp.toml -j $(JOBS) --out $(BUILD)/signoff/visor_fcp | tee $(BUILD)/signoff/visor_fcp.log
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/visor_fcp.log
 
