@@ -100,23 +100,70 @@ def main():
     parser.add_argument("--extra-lib", action="append", default=[])
     parser.add_argument("--ignore", action="append", default=[])
     parser.add_argument("--work", required=True)
+    parser.add_argument("--weighted", action="store_true", help="weighted random values at the cut points")
+    parser.add_argument("--learn", type=int, default=0, help="rounds that add a failed proof's counterexample to the patterns")
+    parser.add_argument("--patterns", help="patterns of an earlier run to start from")
+    parser.add_argument("--pair-anonymous", action="store_true", help="pair registers without a name by their rank")
     parser.add_argument("--prove", action="store_true")
     parser.add_argument("--claim-equal", action="append", default=[], help="a changed point to prove equal too, which must fail the proof")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
+    nl.Simulation.weighted = args.weighted
+    if args.patterns:
+        with open(args.patterns) as stream:
+            saved = json.load(stream)
+        nl.Simulation.patterns = saved["patterns"]
+        nl.Simulation.pattern_columns = saved["columns"]
     liberty = nl.liberty_files(args.platform)
     cells = nl.read_liberty(liberty)
     boxes = liberty + args.extra_lib
     base = nl.read_yosys_netlist(args.base, args.top, boxes, os.path.join(args.work, "base.json"))
     revision = nl.read_yosys_netlist(args.revision, args.top, boxes, os.path.join(args.work, "revision.json"))
+    pairs = nl.pair_anonymous_registers(base, revision, cells) if args.pair_anonymous else []
     base_sim = nl.Simulation(base, cells)
     revision_sim = nl.Simulation(revision, cells)
+
+    # A proof that fails on a point that the simulation found equal gives a
+    # pattern that the simulation missed. It joins the patterns, and the
+    # comparison runs again.
+    learned = 0
+    while args.prove and learned < args.learn:
+        base_sinks = base_sim.sinks()
+        revision_sinks = revision_sim.sinks()
+        equal = [key for key in revision_sinks if key in base_sinks and base_sinks[key] == revision_sinks[key]]
+        if prove(base_sim, revision_sim, args.work, liberty, equal):
+            break
+        with open(os.path.join(args.work, "cec.log")) as stream:
+            pattern = nl.counterexample(stream.read(), (base_sim, revision_sim))
+        if not pattern:
+            break
+        # A pattern that comes back needs more columns to meet the values
+        # of the revision's own inputs.
+        if pattern in nl.Simulation.patterns:
+            index = nl.Simulation.patterns.index(pattern)
+            if nl.Simulation.pattern_columns[index] >= 256:
+                break
+            nl.Simulation.pattern_columns[index] *= 4
+            print(f"pattern {index + 1} again, now in {nl.Simulation.pattern_columns[index]} columns")
+        else:
+            nl.Simulation.patterns.append(pattern)
+            nl.Simulation.pattern_columns.append(16)
+            print(f"learned pattern {len(nl.Simulation.patterns)} from the proof: {len(pattern)} cut points")
+        learned += 1
+        base_sim = nl.Simulation(base, cells)
+        revision_sim = nl.Simulation(revision, cells)
+    with open(os.path.join(args.work, "patterns.json"), "w") as stream:
+        json.dump({"patterns": nl.Simulation.patterns, "columns": nl.Simulation.pattern_columns}, stream)
+
     changed, added, removed = changed_sinks(base_sim, revision_sim, args.ignore)
 
     lines = [f"base {args.base}", f"revision {args.revision}", ""]
     lines.append(f"sinks compared {len(base_sim.sinks())} base, {len(revision_sim.sinks())} revision, ignored {' '.join(args.ignore) or 'none'}")
     lines.append(f"changed {len(changed)}, new {len(added)}, removed {len(removed)}")
+    lines.append(f"patterns learned from the proof {len(nl.Simulation.patterns)}, in {sum(nl.Simulation.pattern_columns)} columns")
+    for base_name, revision_name in pairs:
+        lines.append(f"paired {nl.plain(revision_name)} of the revision with {nl.plain(base_name)} of the base")
     lines.append("")
     lines.append(f"{'kind':8} {'sinks':>6} {'cone cells':>10} {'not in base':>11}  family")
     for kind, keys in (("changed", changed), ("new", added)):

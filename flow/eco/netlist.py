@@ -347,6 +347,46 @@ def read_yosys_netlist(verilog, top, liberty_paths, json_path):
     return netlist
 
 
+ANONYMOUS = re.compile(r"^_(\d+)_$")
+
+
+def pair_anonymous_registers(base, revision, cells):
+    """Registers that synthesis left without a name, such as a recoded state
+    machine's, are numbered by the order in which they were made. Where both
+    netlists hold the same number of them, each revision register takes the
+    name of the base register of the same rank. Returns the pairs."""
+    def is_flop(inst):
+        cell = cells.get(inst.master)
+        return cell is not None and cell.kind == "ff"
+
+    def anonymous(netlist, other):
+        known = {register_key(inst.name) for inst in other.instances.values() if is_flop(inst)}
+        found = []
+        for inst in netlist.instances.values():
+            key = register_key(inst.name)
+            match = ANONYMOUS.match(key)
+            if is_flop(inst) and match and key not in known:
+                found.append((int(match.group(1)), inst.name))
+        return [name for _, name in sorted(found)]
+
+    base_names = anonymous(base, revision)
+    revision_names = anonymous(revision, base)
+    if len(base_names) != len(revision_names):
+        return []
+    pairs = list(zip(base_names, revision_names))
+    # A logic cell of the revision that holds a paired name gives it up.
+    for base_name, revision_name in pairs:
+        name = register_key(base_name)
+        if name in revision.instances:
+            other = revision.instances.pop(name)
+            other.name = f"{name}revision"
+            revision.instances[other.name] = other
+        inst = revision.instances.pop(revision_name)
+        inst.name = name
+        revision.instances[name] = inst
+    return pairs
+
+
 def _is_vector(entry):
     return "offset" in entry or "upto" in entry or len(entry.get("bits", [])) > 1
 
@@ -362,6 +402,22 @@ class Simulation:
     outputs. Each cut point draws its value from its name, so two netlists
     agree wherever their names agree."""
 
+    # Uniform values miss a condition on a wide bus, such as 48 tracker entries
+    # all valid and none at count 0. With weighting, each group of patterns
+    # gives each family of cut points (a bus, or a register array) its own
+    # chance of a one, drawn from its name, so some groups hold a bus nearly
+    # full while another is nearly empty.
+    weighted = False
+    weight_groups = 16
+    weights = ((6, "and"), (0, None), (6, "or"), (3, "and"), (3, "or"))
+
+    # Patterns from the counterexamples of a proof take the highest columns:
+    # {cut point key: 0 or 1}, the state for a register. ABC's cec lists only
+    # the inputs of the first network's cone, so each pattern takes several
+    # columns, in which the revision's other inputs keep their drawn values.
+    patterns = []
+    pattern_columns = []
+
     def __init__(self, netlist, cells, width=2048, seed="eco", forced=None):
         self.netlist = netlist
         self.forced = forced or {}
@@ -374,13 +430,41 @@ class Simulation:
         self.values = {}
         self.run()
 
-    def random(self, key):
+    def uniform(self, key):
         data = b""
         counter = 0
         while len(data) * 8 < self.width:
             data += hashlib.blake2b(f"{self.seed}:{key}:{counter}".encode(), digest_size=64).digest()
             counter += 1
         return int.from_bytes(data, "little") & self.mask
+
+    def random(self, key):
+        value = self.drawn(key)
+        shift = self.width
+        for index, pattern in enumerate(self.patterns):
+            count = self.pattern_columns[index] if index < len(self.pattern_columns) else 16
+            shift -= count
+            if key in pattern:
+                columns = (1 << count) - 1
+                value = (value & ~(columns << shift)) | ((columns if pattern[key] else 0) << shift)
+        return value & self.mask
+
+    def drawn(self, key):
+        if not self.weighted:
+            return self.uniform(key)
+        name = re.sub(r"\[\d+\]", "[*]", key)
+        size = self.width // self.weight_groups
+        group_mask = (1 << size) - 1
+        result = 0
+        for group in range(self.weight_groups):
+            choice = hashlib.blake2b(f"{self.seed}:{name}:weight:{group}".encode(), digest_size=8).digest()[0] % len(self.weights)
+            depth, combine = self.weights[choice]
+            value = self.uniform(f"{key}:{group}:0")
+            for draw in range(1, depth):
+                other = self.uniform(f"{key}:{group}:{draw}")
+                value = value & other if combine == "and" else value | other
+            result |= (value & group_mask) << (group * size)
+        return result & self.mask
 
     def cell(self, inst):
         return self.cells.get(inst.master)
@@ -541,6 +625,38 @@ def liberty_files(platform_dir, corner="TT", vts=("L", "R", "SL"), extra=()):
         tag = {"L": "LVT", "R": "RVT", "SL": "SLVT"}[vt]
         paths += sorted(glob.glob(f"{platform_dir}/lib/NLDM/asap7sc7p5t_*_{tag}_{corner}_nldm_2*.lib*"))
     return paths + list(extra)
+
+
+def counterexample(log_text, simulations):
+    """The input pattern of the first failing output in a log of ABC's cec,
+    as cut point keys of the simulation with their values: a register's
+    state, a port's or a macro pin's value."""
+    match = re.search(r"^Input pattern:\s*(.*)$", log_text, re.MULTILINE)
+    if not match:
+        return None
+    registers = {}
+    for simulation in simulations:
+        for inst in simulation.netlist.instances.values():
+            if simulation.kind(inst) == "ff":
+                registers.setdefault(register_key(inst.name), simulation.cells[inst.master])
+    pattern = {}
+    for item in match.group(1).split():
+        name, _, value = item.rpartition("=")
+        value = int(value)
+        if name.startswith("q."):
+            register, _, pin = name[2:].rpartition(".")
+            cell = registers.get(register)
+            if cell is None:
+                continue
+            state = {cell.state[0]: 0, cell.state[1]: 1}
+            output = eval(cell.outputs[pin], {"v": state, "M": 1})
+            pattern[f"reg:{register}"] = value ^ output
+        elif name.startswith("port."):
+            pattern[f"port:{name[5:]}"] = value
+        else:
+            kind, _, rest = name.partition(".")
+            pattern[f"{kind}:{rest}"] = value
+    return pattern
 
 
 # PROOF VIEW
