@@ -171,6 +171,7 @@ eco-count-fault: $(ECO_COUNT_CASES)/base.def
 include flow/fcp_bank.mk
 include flow/fcp_bank_rev.mk
 include flow/visor_fcp.mk
+include flow/visor_fcp_rev.mk
 include flow/level_checks.mk
 include flow/scan_checks.mk
 include flow/wire_fit.mk

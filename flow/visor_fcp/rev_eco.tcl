@@ -1,0 +1,440 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(TOP_FLOW)/report.tcl
+
+# ROUTED DATABASE
+# The partition's final views come in through BANK_VIEWS.
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set base $::env(TOP_BASE_RESULTS)
+read_db $base/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# STATE BEFORE THE EDITS
+set block [ord::get_db_block]
+remove_fillers
+
+proc cell_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $state
+}
+
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    }
+    return $pins
+}
+
+set start [cell_state]
+set pins [net_pins]
+
+# The memory clock gates drive their macros on signal nets, so the gates are
+# counted with the tree by their master.
+set frozen_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+        dict set frozen_cells [$inst getName] 1
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set frozen_cells [[$iterm getInst] getName] 1
+        }
+    }
+}
+
+global_route -start_incremental
+
+# FUNCTIONAL PATCH
+# The patch names every cell, net and pin as odb holds them, and places each
+# new cell among the cells that share its nets.
+proc eco_net {name} {
+    odb::dbNet_create [ord::get_db_block] $name
+}
+
+proc eco_cell {name master x y} {
+    set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    if {$cell eq "NULL"} {
+        error "rev_eco.tcl: cannot create $name of $master"
+    }
+    set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+    $cell setLocation [expr {int($x) / $site_width * $site_width}] [expr {int($y)}]
+    $cell setPlacementStatus PLACED
+}
+
+proc eco_connect {name pin net_name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+        error "rev_eco.tcl: no cell $name or net $net_name"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "rev_eco.tcl: no pin $pin on $name"
+    }
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+proc eco_port {name net_name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    $bterm disconnect
+    $bterm connect [$block findNet $net_name]
+}
+
+proc eco_remove {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "rev_eco.tcl: no cell $name to remove"
+    }
+    odb::dbInst_destroy $inst
+}
+
+source $::env(TOP_REV_PATCH)
+
+# The clock tree keeps every pin it had, and gains only the new flops.
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set now [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    foreach pin [dict get $pins [$net getName]] {
+        if {$pin ni $now} {
+            error "rev_eco.tcl: clock net [$net getName] lost $pin"
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getName] ni [dict get $pins [$net getName]] && [dict exists $start [[$iterm getInst] getName]]} {
+            error "rev_eco.tcl: clock net [$net getName] gained [$iterm getName] of a base cell"
+        }
+    }
+}
+
+# Nets that the patch left without a pin lose their wires and go.
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+
+# PARASITICS AND CONSTRAINTS
+# The placement estimate serves the nets that the patch and the repairs
+# create or change. Every other net keeps the routed extraction. The
+# committed constraints are read once the extraction stands, so that the port
+# budgets count from the routed tree's mean arrival, as in sign-off.
+proc read_parasitics {spef} {
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+read_parasitics $base/6_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+report_stage rev_before
+
+# LEGALIZATION
+# Only new and resized cells may move. Every other cell is locked around the
+# placer and returned to its own status after it. New cells keep two sites
+# free on either side, as in the partition's revision, so that their pins
+# stay reachable between the routed cells of the spine.
+proc footprint {master} {
+    regsub {_(L|R|SL)$} $master {} footprint
+    return $footprint
+}
+
+proc legalize {start} {
+    set locked {}
+    set new {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start $name]} {
+            lappend new $name
+            continue
+        }
+        if {[footprint [lindex [dict get $start $name] 0]] ne [footprint [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set new_cells [get_cells $new]
+    set_placement_padding -instances $new_cells -left 2 -right 2
+    detailed_placement -max_displacement {600 200}
+    set_placement_padding -instances $new_cells -left 0 -right 0
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+legalize $start
+read_parasitics $base/6_final.spef
+
+# SLEW AND TIMING
+# The base signed off with 1.0 ps of setup on the paths from the tracker to
+# the ccr_* registers, and the patch adds the threshold's select to the
+# tracker, so every endpoint under the margin is repaired. The margins are
+# checked again on the extraction of the route below. No buffer of the base
+# is removed.
+set setup_margin 20
+set hold_margin 8
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+puts "rev_eco: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps before timing repair"
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+legalize $start
+report_stage rev_placed
+
+# CHANGED CELLS AND NETS
+# Cells and nets that differ from a state taken earlier: added, resized,
+# threshold swapped, moved and removed cells, and the signal nets whose pins
+# or cells changed, which lose their wires.
+proc changes {before before_pins frozen_cells} {
+    set block [ord::get_db_block]
+    set result [dict create added {} resized {} swapped {} moved {} removed {} nets {}]
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $before $name]} {
+            dict lappend result added $name
+        } else {
+            lassign [dict get $before $name] old_master old_location
+            if {[dict exists $frozen_cells $name] && ($old_master ne $master || $old_location ne [$inst getLocation])} {
+                error "rev_eco.tcl: $name of the clock tree, a partition or a memory changed"
+            }
+            if {[footprint $old_master] ne [footprint $master]} {
+                dict lappend result resized $name
+            } elseif {$old_location ne [$inst getLocation]} {
+                dict lappend result moved $name
+            } elseif {$old_master ne $master} {
+                dict lappend result swapped $name
+                continue
+            } else {
+                continue
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    dict for {name entry} $before {
+        if {[$block findInst $name] eq "NULL"} {
+            if {[dict exists $frozen_cells $name]} {
+                error "rev_eco.tcl: $name of the clock tree, a partition or a memory was removed"
+            }
+            dict lappend result removed $name
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] ne "SIGNAL" || [dict exists $touched $name]} {
+            continue
+        }
+        if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+            dict set touched $name 1
+        }
+    }
+    dict set result nets [dict keys $touched]
+    return $result
+}
+
+proc print_changes {label result} {
+    puts "rev_eco: $label cells added [llength [dict get $result added]], resized [llength [dict get $result resized]],\
+        threshold swapped [llength [dict get $result swapped]], moved [llength [dict get $result moved]],\
+        removed [llength [dict get $result removed]], nets rerouted [llength [dict get $result nets]]"
+}
+
+set result [changes $start $pins $frozen_cells]
+print_changes patch $result
+
+# ROUTING
+# The router can stop on a pin without an access point (DRT-1231), also on a
+# net that the edits did not touch. That net loses its wires and the route
+# runs again. Markers that stay are cleared by destroying the wires of every
+# net that they name and routing those again from new guides, which cleared
+# the closure ECO's 412 markers, for up to two rounds.
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+lappend route_args -droute_end_iter 20
+lappend route_args -output_drc $::env(REPORTS_DIR)/5_route_drc_rev.rpt -verbose 1
+
+proc destroy_wires {names} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
+proc marker_nets {report} {
+    if {![file exists $report]} {
+        return {}
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set names [dict create]
+    foreach {line sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
+        foreach source $sources {
+            if {[regexp {^net:(.*)$} $source -> name] && $name ni {VDD VSS}} {
+                dict set names $name 1
+            }
+        }
+    }
+    return [dict keys $names]
+}
+
+proc route {route_args route_log} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        if {![catch {tee -append -file $route_log [list detailed_route {*}$route_args]} message]} {
+            break
+        }
+        set channel [open $route_log]
+        set text [read $channel]
+        close $channel
+        set stuck [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {$attempt == 3 || $stuck eq ""} {
+            error "rev_eco.tcl: detailed route failed: $message"
+        }
+        foreach {line pin} $stuck {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "rev_eco.tcl: no net on $pin"
+            }
+            puts "rev_eco: pin $pin without access, net [[$iterm getNet] getName] routed again"
+            destroy_wires [list [[$iterm getNet] getName]]
+        }
+    }
+    set report $::env(REPORTS_DIR)/5_route_drc_rev.rpt
+    for {set round 1} {$round <= 2} {incr round} {
+        set names [marker_nets $report]
+        if {$names eq ""} {
+            break
+        }
+        puts "rev_eco: route round $round, wires of [llength $names] nets in violation markers destroyed"
+        global_route -start_incremental
+        destroy_wires $names
+        global_route -end_incremental
+        tee -append -file $route_log [list detailed_route {*}$route_args]
+    }
+    puts "rev_eco: [llength [marker_nets $report]] nets left in violation markers"
+}
+
+set_thread_count $::env(ROUTE_THREADS)
+set route_log $::env(LOG_DIR)/rev_detailed_route.log
+destroy_wires [dict get $result nets]
+global_route -end_incremental
+route $route_args $route_log
+
+# REPAIR ON THE EXTRACTION
+# The placement estimate of the new wires differs from their extraction by
+# tens of picoseconds on the tracker's paths, so the routed revision is
+# extracted and its misses are repaired and routed once more.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_rev_routed.spef
+read_parasitics $::env(RESULTS_DIR)/6_0_rev_routed.spef
+report_stage rev_routed
+
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+if {$setup_slack < 5 || $hold_slack < 2} {
+    set routed [cell_state]
+    set routed_pins [net_pins]
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
+    repair_timing -hold -hold_margin 6 -skip_buffer_removal -verbose
+    legalize $start
+    set again [changes $routed $routed_pins $frozen_cells]
+    print_changes "repair on the extraction" $again
+    destroy_wires [dict get $again nets]
+    global_route -end_incremental
+    route $route_args $route_log
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/6_0_rev_routed.spef
+    read_parasitics $::env(RESULTS_DIR)/6_0_rev_routed.spef
+    report_stage rev_repaired
+}
+
+# ANTENNAS
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    tee -append -file $route_log [list detailed_route {*}$route_args]
+}
+check_antennas -report_file $::env(REPORTS_DIR)/rev_antennas.log
+set_thread_count $::env(NUM_CORES)
+
+if {![design_is_routed]} {
+    error "rev_eco.tcl: the design has unrouted nets"
+}
+
+# CHANGE LIST
+# The patch lists its own cells with their reasons. Cells that the repairs
+# added, resized or moved, and those they removed, join that list here.
+set result [changes $start $pins $frozen_cells]
+print_changes final $result
+set patched [dict create]
+set channel [open $::env(TOP_REV_CHANGES)]
+gets $channel header
+while {[gets $channel line] >= 0} {
+    dict set patched [lindex [split $line ,] 0] 1
+}
+close $channel
+set channel [open $::env(RESULTS_DIR)/changes.csv w]
+puts -nonewline $channel [exec cat $::env(TOP_REV_CHANGES)]
+foreach name [dict get $result added] {
+    if {![dict exists $patched [string map {\\ {}} $name]]} {
+        puts $channel "[string map {\\ {}} $name],added,repair of slew or timing on a patched net"
+    }
+}
+foreach name [dict get $result removed] {
+    if {![dict exists $patched [string map {\\ {}} $name]]} {
+        puts $channel "[string map {\\ {}} $name],removed,repair of timing on a patched path"
+    }
+}
+foreach name [dict get $result resized] {
+    puts $channel "[string map {\\ {}} $name],resized,repair of slew or timing on a patched net"
+}
+foreach name [dict get $result moved] {
+    puts $channel "[string map {\\ {}} $name],moved,legalization beside a new or resized cell"
+}
+close $channel
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

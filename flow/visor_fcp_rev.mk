@@ -1,0 +1,165 @@
+# REVISIONS OF THE TOP
+# A revision of the top is synthesized from its own RTL copy with the top's
+# settings and the partition as a black box, in a flow variant named after it.
+# Its registers are compared with the base netlist's, and its patch is
+# generated against the routed top and applied to it in the same variant,
+# whose final database is the revision's.
+TOP_REV_RESULTS = $(TOP_WORK)/results/asap7/visor_fcp/$(REV)
+TOP_REV_REPORTS = $(TOP_WORK)/reports/asap7/visor_fcp/$(REV)
+TOP_REV_STAMPS = $(TOP_WORK)/stamps/$(REV)
+TOP_REV_NETLIST = $(TOP_REV_RESULTS)/1_2_yosys.v
+TOP_REV_WORK = $(TOP_WORK)/rev/$(REV)
+TOP_REV_SOURCES := $(shell python3 flow/visor_fcp/top_sources.py .)
+TOP_REV_RTL = $(addprefix $(abspath $(REV_DIR))/,$(TOP_REV_SOURCES))
+TOP_BASE_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
+
+TOP_REV_ECO_TOOLS := flow/eco/netlist.py flow/eco/changed_registers.py flow/eco/patch.py flow/eco/dump_netlist.tcl
+
+# The partition and the window memories are black boxes, known by their
+# Liberty. Scan outputs are tied in synthesis and stitched in layout.
+TOP_REV_LIBS = --platform $(FLOW_HOME)/platforms/asap7 --extra-lib $(BANK_ECO_RESULTS)/fcp_bank_slow.lib \
+	--extra-lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+TOP_REV_IGNORE = --ignore 'port:scan_out*'
+
+# The tracker's conditions span 48 entries, which uniform values never fill,
+# and the control's recoded state machine has registers without names.
+TOP_REV_OPTIONS = --weighted --pair-anonymous
+
+TOP_REV_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(REV) BANK_VIEWS=$(BANK_ECO_RESULTS)
+TOP_REV_BACKEND_ORFS = $(TOP_BACKEND_ORFS) FLOW_VARIANT=$(REV) BANK_VIEWS=$(BANK_ECO_RESULTS)
+
+TOP_REV_SYNTH_KEY = $(call top_key,$(TOP_DONT_USE) $(REV),design.json designs/fcp_bank.json eco/$(REV)/rtl.patch $(TOP_RTL) $(BANK_ECO_RESULTS)/fcp_bank_slow.lib constraints/visor_fcp_func.sdc flow/visor_fcp/config.mk flow/visor_fcp/top_sources.py)
+
+TOP_REV_DIFF_KEY = $(call top_key,$(TOP_REV_SYNTH_KEY),$(TOP_BASE_NETLIST) $(TOP_REV_NETLIST) flow/eco/netlist.py flow/eco/changed_registers.py)
+
+TOP_REV_PATCH_KEY = $(call top_key,$(TOP_ECO_KEY) $(TOP_REV_DIFF_KEY),$(TOP_REV_NETLIST) $(TOP_REV_ECO_TOOLS))
+
+TOP_REV_ECO_KEY = $(call top_key,$(TOP_REV_PATCH_KEY),flow/visor_fcp/rev_eco.tcl flow/visor_fcp/report.tcl flow/visor_fcp/query.tcl flow/common/query.tcl constraints/visor_fcp_func.sdc)
+TOP_REV_GDS_KEY = $(call top_key,$(TOP_REV_ECO_KEY),$(BANK_ECO_RESULTS)/6_final.gds)
+
+.PHONY: top-rev-synth top-rev-diff top-rev-patch top-rev-eco top-rev-gds
+.PHONY: top-rev-diff-stamp top-rev-patch-stamp top-rev-eco-stamp top-rev-gds-stamp
+
+top-rev-synth: top-rev-rtl
+	@$(MAKE) --no-print-directory $(TOP_REV_STAMPS)/synth.$(TOP_REV_SYNTH_KEY)
+
+# The revision's RTL copy is replaced only when its content changes, so that
+# a sign-off run that reads it can go on while a later stage starts.
+.PHONY: top-rev-rtl
+top-rev-rtl:
+	test "$(REV)" != base
+	test -f eco/$(REV)/rtl.patch
+	rm -rf $(REV_DIR).new
+	mkdir -p $(REV_DIR).new
+	cp -r rtl $(REV_DIR).new/rtl
+	patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(REV_DIR).new < eco/$(REV)/rtl.patch > /dev/null
+	if diff -r -q $(REV_DIR).new $(REV_DIR) > /dev/null 2>&1; then rm -rf $(REV_DIR).new; \
+	else rm -rf $(REV_DIR) && mv $(REV_DIR).new $(REV_DIR); fi
+
+# The later keys hash the revision's netlist, so make reads them again once
+# it stands.
+top-rev-diff top-rev-patch top-rev-eco top-rev-gds: top-rev-synth top-synth bank-synth
+	@$(MAKE) --no-print-directory $@-stamp
+
+top-rev-diff-stamp: $(TOP_REV_STAMPS)/diff.$(TOP_REV_DIFF_KEY)
+top-rev-patch-stamp: $(TOP_REV_STAMPS)/patch.$(TOP_REV_PATCH_KEY)
+top-rev-eco-stamp: $(TOP_REV_STAMPS)/eco.$(TOP_REV_ECO_KEY)
+top-rev-gds-stamp: $(TOP_REV_STAMPS)/gds.$(TOP_REV_GDS_KEY)
+
+# SYNTHESIS
+$(TOP_REV_STAMPS)/synth.$(TOP_REV_SYNTH_KEY):
+	rm -rf $(TOP_REV_STAMPS) $(TOP_REV_RESULTS)
+	$(TOP_REV_ORFS) VERILOG_FILES='$(TOP_REV_RTL)' do-yosys-canonicalize do-yosys
+	mkdir -p $(TOP_REV_STAMPS) && touch $@
+
+# CHANGED REGISTERS
+# Each failed proof adds its counterexample to the patterns, which stay in the
+# work folder, so a later run starts from what an earlier one learned.
+$(TOP_REV_STAMPS)/diff.$(TOP_REV_DIFF_KEY): | $(TOP_REV_STAMPS)/synth.$(TOP_REV_SYNTH_KEY)
+	rm -f $(TOP_REV_STAMPS)/diff.*
+	mkdir -p $(TOP_REV_WORK)/diff
+	python3 flow/eco/changed_registers.py --base $(TOP_BASE_NETLIST) --revision $(TOP_REV_NETLIST) --top visor_fcp \
+		$(TOP_REV_LIBS) $(TOP_REV_IGNORE) $(TOP_REV_OPTIONS) --work $(TOP_REV_WORK)/diff --prove --learn 40 \
+		$(if $(wildcard $(TOP_REV_WORK)/diff/patterns.json),--patterns $(TOP_REV_WORK)/diff/patterns.json) | tee $(TOP_REV_WORK)/diff.log
+	grep -q '^CHANGED REGISTERS PROVED' $(TOP_REV_WORK)/diff.log
+	touch $@
+
+# PATCH
+# The patch is generated against the top's final database, after its closure
+# ECO, with the patterns that the proof of the changed registers added, and is
+# proved equivalent to the revision at every register, macro pin and port.
+$(TOP_REV_STAMPS)/patch.$(TOP_REV_PATCH_KEY): | $(TOP_REV_STAMPS)/diff.$(TOP_REV_DIFF_KEY) $(TOP_ECO_STAMPS)/eco.$(TOP_ECO_KEY)
+	rm -f $(TOP_REV_STAMPS)/patch.* $(TOP_REV_STAMPS)/eco.* $(TOP_REV_STAMPS)/gds.*
+	mkdir -p $(TOP_REV_WORK)/patch
+	ECO_DUMP_DB=$(TOP_ECO_RESULTS)/6_final.odb ECO_DUMP_FILE=$(TOP_REV_WORK)/patch/base_netlist.txt \
+		openroad -no_init -no_splash -threads 1 -exit flow/eco/dump_netlist.tcl
+	python3 flow/eco/patch.py --base-dump $(TOP_REV_WORK)/patch/base_netlist.txt --revision $(TOP_REV_NETLIST) --top visor_fcp \
+		$(TOP_REV_LIBS) $(TOP_REV_IGNORE) $(TOP_REV_OPTIONS) --patterns $(TOP_REV_WORK)/diff/patterns.json \
+		--prefix $(REV) --prove --work $(TOP_REV_WORK)/patch | tee $(TOP_REV_WORK)/patch.log
+	grep -q '^PATCH PASS' $(TOP_REV_WORK)/patch.log
+	touch $@
+
+# ECO STAGE
+# The routed top takes the patch in the revision's own flow variant, and the
+# flow's report and GDS steps finish it there, as for the closure ECO.
+$(TOP_REV_STAMPS)/eco.$(TOP_REV_ECO_KEY): | $(TOP_REV_STAMPS)/patch.$(TOP_REV_PATCH_KEY)
+	rm -f $(TOP_REV_STAMPS)/eco.* $(TOP_REV_STAMPS)/gds.*
+	rm -f $(TOP_REV_RESULTS)/6_*
+	$(TOP_REV_BACKEND_ORFS) run RUN_SCRIPT=$(abspath flow/visor_fcp/rev_eco.tcl) RUN_LOG_NAME_STEM=6_0_rev_eco \
+		TOP_BASE_RESULTS=$(TOP_ECO_RESULTS) TOP_REV_PATCH=$(TOP_REV_WORK)/patch/patch.tcl \
+		TOP_REV_CHANGES=$(TOP_REV_WORK)/patch/changes.csv ROUTE_THREADS=$(ROUTE_THREADS)
+	cp $(TOP_REV_RESULTS)/6_1_fill.sdc $(TOP_REV_RESULTS)/6_final.sdc
+	$(TOP_REV_BACKEND_ORFS) do-6_report
+	$(MAKE) --no-print-directory top-rev-check REV=$(REV)
+	mkdir -p $(TOP_REV_STAMPS) && touch $@
+
+# The window memories have no layout of their own, and the partitions come
+# from their final GDS.
+$(TOP_REV_STAMPS)/gds.$(TOP_REV_GDS_KEY): | $(TOP_REV_STAMPS)/eco.$(TOP_REV_ECO_KEY)
+	rm -f $(TOP_REV_STAMPS)/gds.*
+	$(TOP_REV_BACKEND_ORFS) GDS_ALLOW_EMPTY='fake.*' ADDITIONAL_GDS=$(BANK_ECO_RESULTS)/6_final.gds do-gds
+	touch $@
+
+# FUNCTION OF THE RESULT
+# The final database is simulated against the revision's netlist at every
+# register, macro pin and port. The case runs the same check on the routed
+# base, which must fail.
+.PHONY: top-rev-check top-rev-check-case
+TOP_REV_CHECK = python3 flow/eco/patch.py --check --revision $(TOP_REV_NETLIST) --top visor_fcp \
+	$(TOP_REV_LIBS) $(TOP_REV_IGNORE) $(TOP_REV_OPTIONS) --patterns $(TOP_REV_WORK)/diff/patterns.json --prefix $(REV)
+
+top-rev-check:
+	mkdir -p $(TOP_REV_WORK)/check
+	ECO_DUMP_DB=$(TOP_REV_RESULTS)/6_final.odb ECO_DUMP_FILE=$(TOP_REV_WORK)/check/final_netlist.txt \
+		openroad -no_init -no_splash -threads 1 -exit flow/eco/dump_netlist.tcl
+	$(TOP_REV_CHECK) --base-dump $(TOP_REV_WORK)/check/final_netlist.txt --work $(TOP_REV_WORK)/check | tee $(TOP_REV_WORK)/check.log
+	grep -q '^PATCH CHECK PASS' $(TOP_REV_WORK)/check.log
+
+top-rev-check-case:
+	mkdir -p $(TOP_REV_WORK)/check_case
+	ECO_DUMP_DB=$(TOP_ECO_RESULTS)/6_final.odb ECO_DUMP_FILE=$(TOP_REV_WORK)/check_case/base_netlist.txt \
+		openroad -no_init -no_splash -threads 1 -exit flow/eco/dump_netlist.tcl
+	! $(TOP_REV_CHECK) --base-dump $(TOP_REV_WORK)/check_case/base_netlist.txt --work $(TOP_REV_WORK)/check_case > $(TOP_REV_WORK)/check_case.log
+	grep '^PATCH CHECK FAIL' $(TOP_REV_WORK)/check_case.log
+	@echo "top-rev-check-case: the check failed on the routed base, as it should"
+
+# CHECKS OF THE REVISION
+# The instance count against the routed base, flat timing on both levels'
+# sign-off results, the top's level check, and the chain trace and shift
+# simulation, each on the revision's final database or netlist.
+TOP_REV_SIGNOFF_OUT = $(abspath $(BUILD))/signoff/visor_fcp_$(REV)
+
+.PHONY: top-rev-count top-rev-flat top-rev-level-check top-rev-scan
+
+top-rev-count:
+	$(MAKE) --no-print-directory eco-count BASE_DEF=$(TOP_ECO_RESULTS)/6_final.def REV_DEF=$(TOP_REV_RESULTS)/6_final.def \
+		ECO_LIST=$(TOP_REV_RESULTS)/changes.csv | tee $(TOP_REV_WORK)/eco_count.log
+
+top-rev-flat:
+	$(MAKE) --no-print-directory top-flat TOP_SIGNOFF_OUT=$(TOP_REV_SIGNOFF_OUT) TOP_REPORTS=$(TOP_REV_REPORTS)
+
+top-rev-level-check:
+	$(MAKE) --no-print-directory top-level-check TOP_ODB=$(TOP_REV_RESULTS)/6_final.odb LEVEL_WORK=$(TOP_REV_WORK)/level_checks
+
+top-rev-scan:
+	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_NETLIST=$(TOP_REV_RESULTS)/6_final.v SCAN_WORK=$(TOP_REV_WORK)/scan_checks
