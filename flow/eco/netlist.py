@@ -419,6 +419,8 @@ class Simulation:
     pattern_columns = []
 
     def __init__(self, netlist, cells, width=2048, seed="eco", forced=None):
+        # Learned patterns take columns of their own beyond the drawn ones.
+        width += sum(self.pattern_columns[:len(self.patterns)])
         self.netlist = netlist
         self.forced = forced or {}
         self.cells = cells
@@ -453,7 +455,7 @@ class Simulation:
         if not self.weighted:
             return self.uniform(key)
         name = re.sub(r"\[\d+\]", "[*]", key)
-        size = self.width // self.weight_groups
+        size = 2048 // self.weight_groups
         group_mask = (1 << size) - 1
         result = 0
         for group in range(self.weight_groups):
@@ -464,7 +466,8 @@ class Simulation:
                 other = self.uniform(f"{key}:{group}:{draw}")
                 value = value & other if combine == "and" else value | other
             result |= (value & group_mask) << (group * size)
-        return result & self.mask
+        # Columns beyond the weighted groups, which patterns overwrite
+        return result | (self.uniform(f"{key}:rest") >> 2048 << 2048)
 
     def cell(self, inst):
         return self.cells.get(inst.master)
