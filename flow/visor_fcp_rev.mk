@@ -24,6 +24,7 @@ TOP_REV_IGNORE = --ignore 'port:scan_out*'
 # The tracker's conditions span 48 entries, which uniform values never fill,
 # and the control's recoded state machine has registers without names.
 TOP_REV_OPTIONS = --weighted --pair-anonymous
+TOP_REV_PATTERNS = $(if $(wildcard $(TOP_REV_WORK)/diff/patterns.json),--patterns $(TOP_REV_WORK)/diff/patterns.json)
 
 TOP_REV_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(REV) BANK_VIEWS=$(BANK_ECO_RESULTS)
 TOP_REV_BACKEND_ORFS = $(TOP_BACKEND_ORFS) FLOW_VARIANT=$(REV) BANK_VIEWS=$(BANK_ECO_RESULTS)
@@ -32,7 +33,7 @@ TOP_REV_SYNTH_KEY = $(call top_key,$(TOP_DONT_USE) $(REV),design.json designs/fc
 
 TOP_REV_DIFF_KEY = $(call top_key,$(TOP_REV_SYNTH_KEY),$(TOP_BASE_NETLIST) $(TOP_REV_NETLIST) flow/eco/netlist.py flow/eco/changed_registers.py)
 
-TOP_REV_PATCH_KEY = $(call top_key,$(TOP_ECO_KEY) $(TOP_REV_DIFF_KEY),$(TOP_REV_NETLIST) $(TOP_REV_ECO_TOOLS))
+TOP_REV_PATCH_KEY = $(call top_key,$(TOP_ECO_KEY) $(TOP_REV_SYNTH_KEY),$(TOP_REV_NETLIST) $(TOP_REV_ECO_TOOLS) $(TOP_REV_WORK)/diff/patterns.json)
 
 TOP_REV_ECO_KEY = $(call top_key,$(TOP_REV_PATCH_KEY),flow/visor_fcp/rev_eco.tcl flow/visor_fcp/report.tcl flow/visor_fcp/query.tcl flow/common/query.tcl constraints/visor_fcp_func.sdc)
 TOP_REV_GDS_KEY = $(call top_key,$(TOP_REV_ECO_KEY),$(BANK_ECO_RESULTS)/6_final.gds)
@@ -87,14 +88,16 @@ $(TOP_REV_STAMPS)/diff.$(TOP_REV_DIFF_KEY): | $(TOP_REV_STAMPS)/synth.$(TOP_REV_
 # PATCH
 # The patch is generated against the top's final database, after its closure
 # ECO, with the patterns that the proof of the changed registers added, and is
-# proved equivalent to the revision at every register, macro pin and port.
-$(TOP_REV_STAMPS)/patch.$(TOP_REV_PATCH_KEY): | $(TOP_REV_STAMPS)/diff.$(TOP_REV_DIFF_KEY) $(TOP_ECO_STAMPS)/eco.$(TOP_ECO_KEY)
+# proved equivalent to the revision at every register, macro pin and port. It
+# waits only for the synthesis, since its own proof is complete where the
+# comparison's can stay open.
+$(TOP_REV_STAMPS)/patch.$(TOP_REV_PATCH_KEY): | $(TOP_REV_STAMPS)/synth.$(TOP_REV_SYNTH_KEY) $(TOP_ECO_STAMPS)/eco.$(TOP_ECO_KEY)
 	rm -f $(TOP_REV_STAMPS)/patch.* $(TOP_REV_STAMPS)/eco.* $(TOP_REV_STAMPS)/gds.*
 	mkdir -p $(TOP_REV_WORK)/patch
 	ECO_DUMP_DB=$(TOP_ECO_RESULTS)/6_final.odb ECO_DUMP_FILE=$(TOP_REV_WORK)/patch/base_netlist.txt \
 		openroad -no_init -no_splash -threads 1 -exit flow/eco/dump_netlist.tcl
 	python3 flow/eco/patch.py --base-dump $(TOP_REV_WORK)/patch/base_netlist.txt --revision $(TOP_REV_NETLIST) --top visor_fcp \
-		$(TOP_REV_LIBS) $(TOP_REV_IGNORE) $(TOP_REV_OPTIONS) --patterns $(TOP_REV_WORK)/diff/patterns.json \
+		$(TOP_REV_LIBS) $(TOP_REV_IGNORE) $(TOP_REV_OPTIONS) $(TOP_REV_PATTERNS) --greedy \
 		--prefix $(REV) --prove --work $(TOP_REV_WORK)/patch | tee $(TOP_REV_WORK)/patch.log
 	grep -q '^PATCH PASS' $(TOP_REV_WORK)/patch.log
 	touch $@
@@ -126,7 +129,7 @@ $(TOP_REV_STAMPS)/gds.$(TOP_REV_GDS_KEY): | $(TOP_REV_STAMPS)/eco.$(TOP_REV_ECO_
 # base, which must fail.
 .PHONY: top-rev-check top-rev-check-case
 TOP_REV_CHECK = python3 flow/eco/patch.py --check --revision $(TOP_REV_NETLIST) --top visor_fcp \
-	$(TOP_REV_LIBS) $(TOP_REV_IGNORE) $(TOP_REV_OPTIONS) --patterns $(TOP_REV_WORK)/diff/patterns.json --prefix $(REV)
+	$(TOP_REV_LIBS) $(TOP_REV_IGNORE) $(TOP_REV_OPTIONS) $(TOP_REV_PATTERNS) --prefix $(REV)
 
 top-rev-check:
 	mkdir -p $(TOP_REV_WORK)/check

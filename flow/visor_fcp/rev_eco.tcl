@@ -401,34 +401,55 @@ if {![design_is_routed]} {
 
 # CHANGE LIST
 # The patch lists its own cells with their reasons. Cells that the repairs
-# added, resized or moved, and those they removed, join that list here.
+# added, resized, swapped or moved, and those they removed, join that list
+# here. Base cells that the patch only rewired keep their places and go to a
+# list of their own.
 set result [changes $start $pins $frozen_cells]
 print_changes final $result
+set plain_names [dict create]
+foreach kind {added removed} {
+    foreach name [dict get $result $kind] {
+        dict set plain_names [string map {\\ {}} $name] $kind
+    }
+}
 set patched [dict create]
 set channel [open $::env(TOP_REV_CHANGES)]
 gets $channel header
+set rows {}
+set rewired {}
 while {[gets $channel line] >= 0} {
-    dict set patched [lindex [split $line ,] 0] 1
+    set fields [split $line ,]
+    set name [lindex $fields 0]
+    set kind [lindex $fields 1]
+    if {$kind eq "rewired"} {
+        lappend rewired $line
+    } elseif {[dict exists $plain_names $name] && [dict get $plain_names $name] eq $kind} {
+        dict set patched $name 1
+        lappend rows $line
+    }
 }
 close $channel
+foreach {kind reason} {
+    added {repair of slew or timing on a patched net}
+    removed {repair of timing on a patched path}
+    resized {repair of slew or timing on a patched net}
+    swapped {threshold swap by the timing repair on a patched path}
+    moved {legalization beside a new or resized cell}
+} {
+    foreach name [dict get $result $kind] {
+        set plain [string map {\\ {}} $name]
+        if {![dict exists $patched $plain]} {
+            lappend rows "$plain,$kind,$reason"
+        }
+    }
+}
 set channel [open $::env(RESULTS_DIR)/changes.csv w]
-puts -nonewline $channel [exec cat $::env(TOP_REV_CHANGES)]
-foreach name [dict get $result added] {
-    if {![dict exists $patched [string map {\\ {}} $name]]} {
-        puts $channel "[string map {\\ {}} $name],added,repair of slew or timing on a patched net"
-    }
-}
-foreach name [dict get $result removed] {
-    if {![dict exists $patched [string map {\\ {}} $name]]} {
-        puts $channel "[string map {\\ {}} $name],removed,repair of timing on a patched path"
-    }
-}
-foreach name [dict get $result resized] {
-    puts $channel "[string map {\\ {}} $name],resized,repair of slew or timing on a patched net"
-}
-foreach name [dict get $result moved] {
-    puts $channel "[string map {\\ {}} $name],moved,legalization beside a new or resized cell"
-}
+puts $channel "instance,change,reason"
+puts $channel [join $rows \n]
+close $channel
+set channel [open $::env(RESULTS_DIR)/rewired.csv w]
+puts $channel "instance,change,reason"
+puts $channel [join $rewired \n]
 close $channel
 
 # FILL AND SUPPLIES
