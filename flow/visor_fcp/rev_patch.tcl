@@ -67,7 +67,7 @@ proc eco_net {name} {
 proc eco_cell {name master x y} {
     set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
     if {$cell eq "NULL"} {
-        error "rev_eco.tcl: cannot create $name of $master"
+        error "rev_patch.tcl: cannot create $name of $master"
     }
     set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
     $cell setLocation [expr {int($x) / $site_width * $site_width}] [expr {int($y)}]
@@ -79,11 +79,11 @@ proc eco_connect {name pin net_name} {
     set inst [$block findInst $name]
     set net [$block findNet $net_name]
     if {$inst eq "NULL" || $net eq "NULL"} {
-        error "rev_eco.tcl: no cell $name or net $net_name"
+        error "rev_patch.tcl: no cell $name or net $net_name"
     }
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
-        error "rev_eco.tcl: no pin $pin on $name"
+        error "rev_patch.tcl: no pin $pin on $name"
     }
     if {[$iterm getNet] ne "NULL"} {
         $iterm disconnect
@@ -101,7 +101,7 @@ proc eco_port {name net_name} {
 proc eco_remove {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
-        error "rev_eco.tcl: no cell $name to remove"
+        error "rev_patch.tcl: no cell $name to remove"
     }
     odb::dbInst_destroy $inst
 }
@@ -116,12 +116,12 @@ foreach net [$block getNets] {
     set now [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
     foreach pin [dict get $pins [$net getName]] {
         if {$pin ni $now} {
-            error "rev_eco.tcl: clock net [$net getName] lost $pin"
+            error "rev_patch.tcl: clock net [$net getName] lost $pin"
         }
     }
     foreach iterm [$net getITerms] {
         if {[$iterm getName] ni [dict get $pins [$net getName]] && [dict exists $start [[$iterm getInst] getName]]} {
-            error "rev_eco.tcl: clock net [$net getName] gained [$iterm getName] of a base cell"
+            error "rev_patch.tcl: clock net [$net getName] gained [$iterm getName] of a base cell"
         }
     }
 }
@@ -200,7 +200,7 @@ read_parasitics $base/6_final.spef
 set setup_margin 20
 set hold_margin 8
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-puts "rev_eco: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps before timing repair"
+puts "rev_patch: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps before timing repair"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
 legalize $start
@@ -222,7 +222,7 @@ proc changes {before before_pins frozen_cells} {
         } else {
             lassign [dict get $before $name] old_master old_location
             if {[dict exists $frozen_cells $name] && ($old_master ne $master || $old_location ne [$inst getLocation])} {
-                error "rev_eco.tcl: $name of the clock tree, a partition or a memory changed"
+                error "rev_patch.tcl: $name of the clock tree, a partition or a memory changed"
             }
             if {[footprint $old_master] ne [footprint $master]} {
                 dict lappend result resized $name
@@ -245,7 +245,7 @@ proc changes {before before_pins frozen_cells} {
     dict for {name entry} $before {
         if {[$block findInst $name] eq "NULL"} {
             if {[dict exists $frozen_cells $name]} {
-                error "rev_eco.tcl: $name of the clock tree, a partition or a memory was removed"
+                error "rev_patch.tcl: $name of the clock tree, a partition or a memory was removed"
             }
             dict lappend result removed $name
         }
@@ -264,7 +264,7 @@ proc changes {before before_pins frozen_cells} {
 }
 
 proc print_changes {label result} {
-    puts "rev_eco: $label cells added [llength [dict get $result added]], resized [llength [dict get $result resized]],\
+    puts "rev_patch: $label cells added [llength [dict get $result added]], resized [llength [dict get $result resized]],\
         threshold swapped [llength [dict get $result swapped]], moved [llength [dict get $result moved]],\
         removed [llength [dict get $result removed]], nets rerouted [llength [dict get $result nets]]"
 }
@@ -324,14 +324,14 @@ proc route {route_args route_log} {
         close $channel
         set stuck [regexp -all -inline {Pin (\S+) does not have access point} $text]
         if {$attempt == 3 || $stuck eq ""} {
-            error "rev_eco.tcl: detailed route failed: $message"
+            error "rev_patch.tcl: detailed route failed: $message"
         }
         foreach {line pin} $stuck {
             set iterm [$block findITerm $pin]
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                error "rev_eco.tcl: no net on $pin"
+                error "rev_patch.tcl: no net on $pin"
             }
-            puts "rev_eco: pin $pin without access, net [[$iterm getNet] getName] routed again"
+            puts "rev_patch: pin $pin without access, net [[$iterm getNet] getName] routed again"
             destroy_wires [list [[$iterm getNet] getName]]
         }
     }
@@ -341,13 +341,13 @@ proc route {route_args route_log} {
         if {$names eq ""} {
             break
         }
-        puts "rev_eco: route round $round, wires of [llength $names] nets in violation markers destroyed"
+        puts "rev_patch: route round $round, wires of [llength $names] nets in violation markers destroyed"
         global_route -start_incremental
         destroy_wires $names
         global_route -end_incremental
         tee -append -file $route_log [list detailed_route {*}$route_args]
     }
-    puts "rev_eco: [llength [marker_nets $report]] nets left in violation markers"
+    puts "rev_patch: [llength [marker_nets $report]] nets left in violation markers"
 }
 
 set_thread_count $::env(ROUTE_THREADS)
@@ -396,7 +396,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/rev_antennas.log
 set_thread_count $::env(NUM_CORES)
 
 if {![design_is_routed]} {
-    error "rev_eco.tcl: the design has unrouted nets"
+    error "rev_patch.tcl: the design has unrouted nets"
 }
 
 # CHANGE LIST
