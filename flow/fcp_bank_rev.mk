@@ -96,7 +96,41 @@ $(BANK_STAMPS)/$(REV)_eco.$(BANK_REV_ECO_KEY): | $(BANK_STAMPS)/$(REV)_patch.$(B
 	cp $(BANK_ECO_RESULTS)/6_final.sdc $(BANK_REV_RESULTS)/6_1_fill.sdc
 	cp $(BANK_ECO_RESULTS)/6_final.sdc $(BANK_REV_RESULTS)/6_final.sdc
 	$(BANK_REV_ORFS) do-6_report do-gds
+	$(MAKE) --no-print-directory bank-rev-route-check REV=$(REV)
 	$(MAKE) --no-print-directory bank-rev-check REV=$(REV)
+	touch $@
+
+# The route of a revision is judged by sign-off's routing check of the final
+# database, since the router's own last markers also name the old places of
+# base wires that it moved.
+.PHONY: bank-rev-route-check
+bank-rev-route-check:
+	signoff run signoff/fcp_bank_$(REV).toml --only routing -j $(THREADS) --out $(abspath $(BUILD))/signoff/fcp_bank_$(REV)_routing \
+		| tee $(BANK_REV_WORK)/route_check.log
+	grep -q '^PASS  routing' $(BANK_REV_WORK)/route_check.log
+
+# VIEWS
+# The revision's abstract and each corner's Liberty, one session each, as for
+# the base
+BANK_REV_LEF_KEY = $(call bank_key,$(BANK_REV_ECO_KEY),flow/fcp_bank/views.tcl)
+BANK_REV_LIB_KEY = $(call bank_key,$(BANK_REV_ECO_KEY),flow/fcp_bank/views.tcl constraints/fcp_bank.sdc)
+
+.PHONY: bank-rev-views bank-rev-views-stamp
+bank-rev-views: bank-rev-synth bank-synth
+	@$(MAKE) --no-print-directory $@-stamp
+
+bank-rev-views-stamp: $(BANK_STAMPS)/$(REV)_lef.$(BANK_REV_LEF_KEY) $(BANK_STAMPS)/$(REV)_lib.$(BANK_REV_LIB_KEY)
+
+$(BANK_STAMPS)/$(REV)_lef.$(BANK_REV_LEF_KEY): | $(BANK_STAMPS)/$(REV)_eco.$(BANK_REV_ECO_KEY)
+	rm -f $(BANK_STAMPS)/$(REV)_lef.*
+	$(BANK_REV_ORFS) run RUN_SCRIPT=$(abspath flow/fcp_bank/views.tcl) RUN_LOG_NAME_STEM=7_lef BANK_VIEW=lef
+	touch $@
+
+$(BANK_STAMPS)/$(REV)_lib.$(BANK_REV_LIB_KEY): | $(BANK_STAMPS)/$(REV)_eco.$(BANK_REV_ECO_KEY)
+	rm -f $(BANK_STAMPS)/$(REV)_lib.*
+	$(foreach entry,$(BANK_VIEW_CORNERS), \
+		$(BANK_REV_ORFS) run RUN_SCRIPT=$(abspath flow/fcp_bank/views.tcl) RUN_LOG_NAME_STEM=7_lib_$(lastword $(subst :, ,$(entry))) \
+			CORNERS=$(firstword $(subst :, ,$(entry))) BANK_VIEW=$(lastword $(subst :, ,$(entry))) BANK_SDC_MODE=views &&) true
 	touch $@
 
 # FUNCTION OF THE RESULT

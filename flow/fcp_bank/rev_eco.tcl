@@ -131,10 +131,11 @@ foreach corner $::env(CORNERS) {
 report_stage rev_before
 
 # LEGALIZATION
-# Only the new cells may move: every other cell is locked around the placer
-# and returned to its own status after it. The new cells keep two sites free
-# on either side, because the first trial, placed without padding, left 200
-# shorts and spacing errors at their pins that the router did not resolve.
+# Only the new cells may move: every cell of the base, resized or not, is
+# locked around the placer and returned to its own status after it. The new
+# cells keep two sites free on either side, because the first trial, placed
+# without padding, left 200 shorts and spacing errors at their pins that the
+# router did not resolve.
 proc legalize {masters} {
     set locked {}
     set new {}
@@ -142,9 +143,6 @@ proc legalize {masters} {
         set name [$inst getName]
         if {![dict exists $masters $name]} {
             lappend new $name
-            continue
-        }
-        if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
             continue
         }
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -187,6 +185,46 @@ if {$setup_slack < $setup_margin} {
 if {$hold_slack < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
 }
+
+# A base cell that the repair widened into its neighbour would have to move,
+# as place5541 (BUFx2 to BUFx3) did in the first run. Such a cell keeps its
+# base footprint and only the new threshold voltage.
+proc overlaps_base {inst masters} {
+    set box [$inst getBBox]
+    foreach other [[ord::get_db_block] getInsts] {
+        if {$other eq $inst || ![dict exists $masters [$other getName]]} {
+            continue
+        }
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] &&
+            [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        continue
+    }
+    set base_master [dict get $masters $name]
+    set master [[$inst getMaster] getName]
+    if {$master eq $base_master || [[$inst getMaster] getWidth] <= [[$db findMaster $base_master] getWidth]} {
+        continue
+    }
+    if {![overlaps_base $inst $masters]} {
+        continue
+    }
+    regsub {_[A-Z]+$} $base_master [regsub {^.*(_[A-Z]+)$} $master {\1}] footprint_master
+    if {[$db findMaster $footprint_master] eq "NULL"} {
+        set footprint_master $base_master
+    }
+    replace_cell [get_cells [list $name]] $footprint_master
+    puts "rev_eco: $name $master overlaps its neighbour, takes $footprint_master"
+}
+
 legalize $masters
 report_stage rev_placed
 
@@ -275,18 +313,16 @@ set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-# The first trial stayed at 200 violations from the 4th to the 64th pass, so
-# the route stops after 20 passes and the nets of what is left are routed
-# again from their global route once.
 lappend route_args -droute_end_iter 20
 lappend route_args -output_drc $::env(REPORTS_DIR)/5_route_drc_rev.rpt -verbose 1
 
 # The router can stop on a pin without an access point (DRT-1231), also on a
 # net that the edits did not touch. That net loses its wires and the route
-# runs again.
+# runs again. The first run of eco1 stopped so twice, on scan inputs of the
+# lookup queue far from the patch.
 proc route {route_args route_log} {
     set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
         if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
             return
         }
@@ -294,7 +330,7 @@ proc route {route_args route_log} {
         set text [read $channel]
         close $channel
         set stuck [regexp -all -inline {Pin (\S+) does not have access point} $text]
-        if {$attempt == 3 || $stuck eq ""} {
+        if {$attempt == 5 || $stuck eq ""} {
             error "rev_eco.tcl: detailed route failed: $message"
         }
         foreach {line pin} $stuck {
@@ -311,39 +347,15 @@ proc route {route_args route_log} {
     }
 }
 
-proc violation_nets {report} {
-    set channel [open $report]
-    set text [read $channel]
-    close $channel
-    set nets [dict create]
-    foreach {line sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
-        foreach source $sources {
-            if {[regexp {^net:(.*)$} $source -> name] && $name ni {VDD VSS}} {
-                dict set nets $name 1
-            }
-        }
-    }
-    return [dict keys $nets]
-}
-
+# The router's own markers are not the verdict. It keeps the routed wires of
+# the base and moves some of them, and its last markers can name shapes that
+# it no longer holds: in the first run of eco1, 258 of its 264 final markers
+# named a net with no shape at the marker in the written database, 92 of them
+# where that net's base wire had been. A second route of those nets gave the
+# same 264, while sign-off's routing check of the written database found
+# none. The route is therefore judged by that check on the stage's result.
 set_thread_count $::env(BANK_REV_ROUTE_THREADS)
-set report $::env(REPORTS_DIR)/5_route_drc_rev.rpt
 route $route_args $::env(LOG_DIR)/rev_detailed_route.log
-set nets [violation_nets $report]
-puts "rev_eco: [llength $nets] nets in violations after the detailed route"
-if {[llength $nets]} {
-    file copy -force $report $::env(REPORTS_DIR)/5_route_drc_rev_first.rpt
-    global_route -start_incremental
-    foreach name $nets {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    route $route_args $::env(LOG_DIR)/rev_detailed_route_again.log
-    puts "rev_eco: [llength [violation_nets $report]] nets in violations after the second route"
-}
 
 if {![design_is_routed]} {
     error "rev_eco.tcl: the design has unrouted nets"
