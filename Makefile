@@ -171,8 +171,10 @@ eco-count-fault: $(ECO_COUNT_CASES)/base.def
 include flow/fcp_bank.mk
 include flow/fcp_bank_rev.mk
 include flow/visor_fcp.mk
+include flow/visor_fcp_eco1.mk
 include flow/level_checks.mk
 include flow/scan_checks.mk
+include flow/rev_checks.mk
 include flow/wire_fit.mk
 
 clean:
