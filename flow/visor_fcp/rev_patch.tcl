@@ -152,15 +152,10 @@ set_propagated_clock [all_clocks]
 report_stage rev_before
 
 # LEGALIZATION
-# Only new and resized cells may move. Every other cell is locked around the
-# placer and returned to its own status after it. New cells keep two sites
-# free on either side, as in the partition's revision, so that their pins
-# stay reachable between the routed cells of the spine.
-proc footprint {master} {
-    regsub {_(L|R|SL)$} $master {} footprint
-    return $footprint
-}
-
+# Only the new cells may move: every cell of the base, resized or not, is
+# locked around the placer and returned to its own status after it. New
+# cells keep two sites free on either side, as in the partition's revision,
+# so that their pins stay reachable between the routed cells of the spine.
 proc legalize {start} {
     set locked {}
     set new {}
@@ -168,9 +163,6 @@ proc legalize {start} {
         set name [$inst getName]
         if {![dict exists $start $name]} {
             lappend new $name
-            continue
-        }
-        if {[footprint [lindex [dict get $start $name] 0]] ne [footprint [[$inst getMaster] getName]]} {
             continue
         }
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -188,6 +180,53 @@ proc legalize {start} {
     check_placement -verbose
 }
 
+# A base cell that the repair widened into a neighbour would have to move, as
+# one did in the partition's eco1. Such a cell keeps its base footprint and
+# only the new threshold voltage.
+proc footprint {master} {
+    regsub {_(L|R|SL)$} $master {} footprint
+    return $footprint
+}
+
+proc overlaps_base {inst start} {
+    set box [$inst getBBox]
+    foreach other [[ord::get_db_block] getInsts] {
+        if {$other eq $inst || ![dict exists $start [$other getName]]} {
+            continue
+        }
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] &&
+            [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc keep_footprints {start} {
+    set db [ord::get_db]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start $name]} {
+            continue
+        }
+        set base_master [lindex [dict get $start $name] 0]
+        set master [[$inst getMaster] getName]
+        if {$master eq $base_master || [[$inst getMaster] getWidth] <= [[$db findMaster $base_master] getWidth]} {
+            continue
+        }
+        if {![overlaps_base $inst $start]} {
+            continue
+        }
+        regsub {_[A-Z]+$} $base_master [regsub {^.*(_[A-Z]+)$} $master {\1}] footprint_master
+        if {[$db findMaster $footprint_master] eq "NULL"} {
+            set footprint_master $base_master
+        }
+        replace_cell [get_cells [list $name]] $footprint_master
+        puts "rev_patch: $name $master overlaps its neighbour, takes $footprint_master"
+    }
+}
+
 legalize $start
 read_parasitics $base/6_final.spef
 
@@ -203,6 +242,7 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 puts "rev_patch: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps before timing repair"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+keep_footprints $start
 legalize $start
 report_stage rev_placed
 
@@ -375,6 +415,7 @@ if {$setup_slack < 5 || $hold_slack < 2} {
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
     repair_timing -hold -hold_margin 6 -skip_buffer_removal -verbose
+    keep_footprints $start
     legalize $start
     set again [changes $routed $routed_pins $frozen_cells]
     print_changes "repair on the extraction" $again
