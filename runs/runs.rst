@@ -38,6 +38,10 @@ run   level      stage reached           WNS (ps)  TNS (ps)     hold (ps)  overf
 14    visor_fcp  ECO, not signed off     -20.3     -546         -14.1      0         0      7,986        13
 15    fcp_bank   5th ECO, SIGNOFF PASS   +24.4     0            +2.4       0         0      4,175        14
 16    visor_fcp  2nd ECO, SIGNOFF PASS   +1.0      0            +3.6       0         0      7,922        14
+20    visor_fcp  eco2 patch, stopped                                                                 16
+21    visor_fcp  eco2 patch, 4,248 cells                                                             16
+22    visor_fcp  eco2 patch, 3,080 cells                                                             16
+23    visor_fcp  eco2 bench, mutants                                                                 16
 ====  =========  ======================  ========  ===========  =========  ========  =====  ===========  ======
 
 Cell areas leave out the memories (8,427 um2 in a partition, 843 um2 at the
@@ -68,3 +72,8 @@ Run 15 is the partition's fifth ECO on run 12's routed database, and run 16
 the top rebuilt from synthesis on run 15's views, with its second ECO. Both
 give ``SIGNOFF PASS``, and their slacks, areas and DRC counts come from
 those full ``signoff run`` results.
+Runs 20 to 22 are the patch generator on the eco2 revision against run 16's
+routed top: the grouped search, stopped after 45 groups, then the greedy
+search by net and by function, whose patches added 4,248 and 3,080 cells
+against the bound of 400 and failed their proofs. No eco2 database was
+routed. Run 23 is the eco2 bench, coverage and mutants, which pass.

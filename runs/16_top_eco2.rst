@@ -1,0 +1,188 @@
+Tracker threshold on the routed visor_fcp (eco2)
+===============================================
+
+The second functional ECO takes the tracker threshold of the specification's
+"Tracker threshold (eco2)" into the routed top of the base revision, the
+second closure ECO's database of run 16. The partitions do not change in
+this revision, so their base database and views serve. The change is meant
+to be a scripted stage on the routed top with the clock tree and every
+placed cell frozen, at most 400 instances added or moved.
+
+This record covers the tools of the partition's ECO taken to the top, and
+where they stopped. The revision has no routed database yet, so it is not
+signed off.
+
+Stages
+------
+
+``flow/visor_fcp_rev.mk`` gives the top the partition's revision stages,
+each with a stage key, for ``REV=eco2``:
+
+=====================  ==========================================================
+target                 what it does
+=====================  ==========================================================
+``top-rev-synth``      the patched RTL copy synthesized with the top's settings,
+                       the partition a black box from its slow Liberty, in the
+                       flow variant ``eco2``
+``top-rev-diff``       ``flow/eco/changed_registers.py`` against the base
+                       netlist, with its proof
+``top-rev-patch``      ``flow/eco/patch.py`` against the top's final database
+                       (run 16), with its proof by ABC's ``cec``
+``top-rev-eco``        ``flow/visor_fcp/rev_patch.tcl`` on the routed top, the
+                       flow's final report, and ``top-rev-check``
+``top-rev-gds``        the revision's GDS with the partitions' base GDS
+``top-rev-check``      the final database simulated against the revision
+``top-rev-count``      ``make eco-count`` with the stage's change list
+=====================  ==========================================================
+
+The revision's RTL copy is written beside the old one and replaces it only
+when its content differs, so that a sign-off run reading it can go on while
+a stage starts.
+
+Synthesis
+---------
+
+``make top-rev-synth REV=eco2`` took 1 min 34 s. The revision's netlist
+holds 21 registers that the base lacks: the six threshold bits in
+``u_control``, the six bits of the empty-entry count, ``head_pinned``,
+``stage_pinned`` and bit 27 of ``lookup_write_data`` in the window, and the
+six stored bits 13:8 of ring node 2, which the new write mask keeps.
+
+Changed registers
+-----------------
+
+The first comparison, as the partition's tools stood, read 82 changed
+endpoints, 29 new and 8 removed registers, and its proof failed::
+
+    changed 82, new 29, removed 8
+    proof: the 12040 points that the simulation found equal are NOT equivalent by ABC's cec
+    CHANGED REGISTERS FAIL
+
+Three faults of the tools lay behind this.
+
+- Eight registers of the control's recoded state machine have no name in
+  either netlist and are numbered in the order that synthesis made them
+  (``_87441_`` to ``_87448_`` in the base, ``_88047_`` to ``_88054_`` in the
+  revision). With ``--pair-anonymous`` each revision register takes the name
+  of the base register of the same rank, and the removed registers go.
+- The tracker's conditions span all 48 entries. Uniform random values never
+  fill the tracker or leave it without a match, so the threshold's effect on
+  a nearly full tracker went unseen. With ``--weighted`` each group of 128
+  patterns gives each family of cut points its own chance of a one (1/64,
+  1/8, 1/2, 7/8 or 63/64), drawn from its name.
+- ABC's counterexample for the first failing point is now added to the
+  patterns (``--learn``) and the comparison runs again. ABC lists only the
+  inputs of the first network's cone, so a pattern takes 16 columns, and one
+  that comes back takes four times as many.
+
+With all three, the learned patterns raised the changed endpoints from 88
+to 1,329 (45 patterns) and then 1,569 (63 patterns), while the proof still
+found equal-looking points that differ::
+
+    proof: the 10561 points that the simulation found equal are NOT equivalent by ABC's cec
+    proof: each of the 1569 changed points differs on a simulated pattern
+    CHANGED REGISTERS FAIL
+
+Each new pattern shows one more tracker entry taken as the victim below the
+threshold, so the comparison closes only after some hundred rounds of about
+40 s. Its proof stays open, and ``top-rev-diff`` fails.
+
+Patch
+-----
+
+The patch depends only on the synthesis and reads the learned patterns, since
+its own proof compares every register, macro pin and port of the patched
+netlist with the revision. The scan chains of bits 47:16, which enter the
+partitions, are now left to the partitions in the chain count. Memory
+outputs may carry a patched function (bit 27 of the lookup memory's read
+data feeds ``head_pinned``). The cofactor holds each bus of new registers
+whole before each bit alone, which found the threshold at 0 and left 80
+endpoints that need new logic, where holding bit by bit stopped at three
+threshold bits and left 232.
+
+Three searches for the substitutions were tried on the same patterns (63),
+each followed by the requests of the partition's generator for the sinks
+that were still wrong. None came near the bound:
+
+=========================================  ================  =============  ==============
+search                                     sinks right by    cells added    proof by cec
+                                           substitution      (removed)
+=========================================  ================  =============  ==============
+by groups of sinks that share nets         stopped after 45  not reached    not reached
+(the partition's)                          groups
+greedy, one net a round, 8 rounds          570 of 1,789      4,248 (1,427)  NOT equivalent
+greedy, all nets of one function, the      1,326 of 1,789    3,080 (1,123)  NOT equivalent
+disjoint best choices a round, 12 rounds
+=========================================  ================  =============  ==============
+
+The first search split the 1,329 changed sinks into hundreds of groups of
+one to three sinks at about 10 s a group, and was stopped. In the second, the
+tracker's victim logic needed a new function for each entry, so one net a
+round fixed a few dozen sinks at a time. The third takes every copy of a
+signal at once (buffer trees and logic duplicated for load) and several
+choices a round, and fixed 1,326 sinks with 222 substituted nets, but the
+copies and the requests for the other 463 sinks still cost 3,080 cells.
+Both finished patches failed their proof at the same point::
+
+    cells added 3080, removed 1123, rewired 2375, rounds 1
+    3080 cells added, over 400
+    proof: the patched netlist is NOT equivalent to the revision at 12103 points by ABC's cec
+    PATCH FAIL
+    Verification failed for at least 1 outputs:  d.u_order.u_pin_tracker.early_match[2].D
+
+The early match of the next context depends on which entry the tracker
+allocates, so it is one more case that the 63 patterns do not show. The
+revision cannot go onto the routed top with these tools as they stand. The
+next step is a patch built from the revision's own victim, stall and
+``done_pinned`` logic (about the 80 sinks that the cofactor leaves) with the
+base's entry logic reading it, rather than a search among the base's nets.
+
+Checks of the tools
+-------------------
+
+``make top-rev-check-case REV=eco2`` runs the final-database check on the
+routed base, which must fail, and it did::
+
+    check: 1789 sinks differ, 21 missing, 12151 compared
+    PATCH CHECK FAIL
+    top-rev-check-case: the check failed on the routed base, as it should
+
+Function of the revision
+------------------------
+
+The eco2 bench, coverage and mutants ran with ``signoff run
+signoff/visor_fcp_eco2.toml --only lock,design,bench,mutants -j 1`` and
+``--only lock,design,bench,coverage -j 2``. The mutants had not run on this
+revision before::
+
+    PASS  bench        16 of 16 items passed, 271 s
+    PASS  mutants      2 of 2 items passed, 1385 s
+    PASS  coverage     3 of 3 items passed, 54 s
+    figures: bench_lookup_mlps=1062.2 bench_pin_latency_cycles=11
+
+All 30 mutants were caught, and 19 of 20 in control logic. The survivor
+inverts ``u_settings.u_settings_sink.capture`` in the settings handshake,
+which the base design shares.
+
+======================  =============  ============
+figure                  base (run 16)  eco2
+======================  =============  ============
+``lookup_mlps``         1,062.2        1,062.2
+``pin_latency_cycles``  11             11
+setup at SS (ps)        +1.0           not routed
+hold at FF (ps)         +3.6           not routed
+======================  =============  ============
+
+Not run
+-------
+
+- The ECO stage on the routed top (``make top-rev-eco REV=eco2``), its GDS,
+  ``top-rev-check``, ``top-rev-count`` (``make eco-count``), the full
+  ``signoff run signoff/visor_fcp_eco2.toml``, flat timing, the top's level
+  check, the chain trace and the shift simulation, and the routed picture:
+  each needs the revision's routed database, and no patch within the bound
+  and proved equivalent exists. The ``[frozen]`` section of
+  ``signoff/visor_fcp_eco2.toml`` has an empty except list until the stage
+  names its new flops and removed cells.
+- The stage script ``flow/visor_fcp/rev_patch.tcl`` has not run, so its
+  repair on the extraction and its routing rounds are untried.
