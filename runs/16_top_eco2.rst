@@ -83,7 +83,10 @@ found equal-looking points that differ::
     proof: each of the 1569 changed points differs on a simulated pattern
     CHANGED REGISTERS FAIL
 
-Each new pattern shows one more tracker entry taken as the victim below the
+These rounds ran as direct calls of ``flow/eco/changed_registers.py`` with
+the stage's options, each starting from the last one's patterns, and the 63
+patterns were then put in the stage's work folder, where ``top-rev-diff``
+and ``top-rev-patch`` read them. Each new pattern shows one more tracker entry taken as the victim below the
 threshold, so the comparison closes only after some hundred rounds of about
 40 s. Its proof stays open, and ``top-rev-diff`` fails.
 
@@ -115,7 +118,9 @@ greedy, all nets of one function, the      1,326 of 1,789    3,080 (1,123)  NOT 
 disjoint best choices a round, 12 rounds
 =========================================  ================  =============  ==============
 
-The first search split the 1,329 changed sinks into hundreds of groups of
+The greedy search by net ran as ``make top-rev-patch REV=eco2``, the other
+two as direct calls of ``flow/eco/patch.py`` with the stage's options. The
+first search split the 1,329 changed sinks into hundreds of groups of
 one to three sinks at about 10 s a group, and was stopped. In the second, the
 tracker's victim logic needed a new function for each entry, so one net a
 round fixed a few dozen sinks at a time. The third takes every copy of a
