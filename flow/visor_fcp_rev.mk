@@ -146,23 +146,13 @@ top-rev-check-case:
 	grep '^PATCH CHECK FAIL' $(TOP_REV_WORK)/check_case.log
 	@echo "top-rev-check-case: the check failed on the routed base, as it should"
 
-# CHECKS OF THE REVISION
-# The instance count against the routed base, flat timing on both levels'
-# sign-off results, the top's level check, and the chain trace and shift
-# simulation, each on the revision's final database or netlist.
-TOP_REV_SIGNOFF_OUT = $(abspath $(BUILD))/signoff/visor_fcp_$(REV)
-
-.PHONY: top-rev-count top-rev-flat top-rev-level-check top-rev-scan
+# COUNT OF THE REVISION
+# The instance count against the routed base, with the stage's change list.
+# The level, scan and flat timing checks of a revision are in
+# flow/rev_checks.mk.
+.PHONY: top-rev-count
 
 top-rev-count:
+	mkdir -p $(TOP_REV_WORK)
 	$(MAKE) --no-print-directory eco-count BASE_DEF=$(TOP_ECO_RESULTS)/6_final.def REV_DEF=$(TOP_REV_RESULTS)/6_final.def \
 		ECO_LIST=$(TOP_REV_RESULTS)/changes.csv | tee $(TOP_REV_WORK)/eco_count.log
-
-top-rev-flat:
-	$(MAKE) --no-print-directory top-flat TOP_SIGNOFF_OUT=$(TOP_REV_SIGNOFF_OUT) TOP_REPORTS=$(TOP_REV_REPORTS)
-
-top-rev-level-check:
-	$(MAKE) --no-print-directory top-level-check TOP_ODB=$(TOP_REV_RESULTS)/6_final.odb LEVEL_WORK=$(TOP_REV_WORK)/level_checks
-
-top-rev-scan:
-	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_NETLIST=$(TOP_REV_RESULTS)/6_final.v SCAN_WORK=$(TOP_REV_WORK)/scan_checks
