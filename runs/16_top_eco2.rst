@@ -105,7 +105,8 @@ threshold bits and left 232.
 
 Three searches for the substitutions were tried on the same patterns (63),
 each followed by the requests of the partition's generator for the sinks
-that were still wrong. None came near the bound:
+that were still wrong, and a fourth takes its substitutions from the RTL
+change (see the next section). None came near the bound:
 
 =========================================  ================  =============  ==============
 search                                     sinks right by    cells added    proof by cec
@@ -116,6 +117,8 @@ by groups of sinks that share nets         stopped after 45  not reached    not 
 greedy, one net a round, 8 rounds          570 of 1,789      4,248 (1,427)  NOT equivalent
 greedy, all nets of one function, the      1,326 of 1,789    3,080 (1,123)  NOT equivalent
 disjoint best choices a round, 12 rounds
+substitutions read from the RTL change     1,111 of 1,789    2,543 (1,403)  not run
+(``flow/eco/threshold_search.py``)
 =========================================  ================  =============  ==============
 
 The greedy search by net ran as ``make top-rev-patch REV=eco2``, the other
@@ -137,10 +140,60 @@ Both finished patches failed their proof at the same point::
 
 The early match of the next context depends on which entry the tracker
 allocates, so it is one more case that the 63 patterns do not show. The
-revision cannot go onto the routed top with these tools as they stand. The
-next step is a patch built from the revision's own victim, stall and
-``done_pinned`` logic (about the 80 sinks that the cofactor leaves) with the
-base's entry logic reading it, rather than a search among the base's nets.
+revision cannot go onto the routed top with these tools as they stand.
+
+Substitutions read from the RTL change
+--------------------------------------
+
+In the tracker the revision differs from the base only through
+``take_empty = any_empty && enough_empty`` in place of ``any_empty``, the
+stall of a new context that finds no entry, ``done_pinned`` and the new
+registers. A fourth search, ``flow/eco/threshold_search.py``, builds those
+substitutions directly on the base netlist of run 16 and leaves the rest to
+the generator's requests. It ran once as a direct call with the stage's
+libraries and the 63 learned patterns, in 3 min 57 s on one core.
+
+- ``enough_empty`` is copied from the revision's cells, 40 cells.
+- The base computes ``any_empty`` in five nets (``_21692_`` and its buffers)
+  and its complement in four, but synthesis also folded the empty-entry
+  search into each entry's victim logic, so substituting those nets alone
+  left 1,578 sinks wrong. Instead, every net computed from the 48
+  ``entry_valid`` registers alone is taken as the empty side (562 nets), and
+  its 141 pins that read one entry take that entry seen valid below the
+  threshold, one AND2 or NAND2 per entry and polarity. The same holds for any
+  value of ``entry_zero``, since ``reusable`` already ANDs ``entry_valid``.
+  This left 1,417 sinks wrong, at 113 cells.
+- Of the 509 pins that read one entry in cells that also read other state,
+  83 improved the simulated result when rewired alone (three rounds), which
+  left 913 sinks wrong. Trying every subset of the pins of a cell together
+  with the mixed cells that feed it (381 clusters of up to six pins) improved
+  none.
+- The stall: ``unpinned && threshold_on`` is built (49 cells, most of them
+  the copy of ``unpinned``), and the ten base nets whose gating by it helped
+  most are gated, one at a time, which left 715 sinks wrong.
+- Two pins of ``head_hit`` in the head check take ``head_pinned``, which
+  left 678.
+
+The generator's requests for these 678 sinks then added most of the cells.
+Without a cofactor they took as the revision's part of a base net any
+revision net with the same value wherever no sink differs::
+
+    threshold: 678 sinks left for the requests: entry_context 320, entry_count 126,
+      u_cache_channel.entries 80, ccr_data 20, head_context 18, last_victim 17, ...
+    threshold: request round 1 for 678 sinks, 2730 cells added, {'built from the revision': 298,
+      'driver rewired': 727, 'existing net': 52, 'driver copied': 122}
+    threshold: 2543 cells added, 1403 removed, 0 sinks differ
+    THRESHOLD SEARCH FAIL
+
+The victim logic of 16 entries (0, 1, 3, 4, 5, 9, 12, 14, 18, 19, 20, 23, 29,
+31, 32 and 39) stays wrong below the threshold. In entry 1, for example, the
+enable ``_60074_`` reads the OA21 ``_54442_``, which reads entry 0's
+``entry_valid`` beside the OR3 ``_54441_`` that reads ``any_empty``. Such a
+cell seems to serve both sides of the victim choice, so it would have to be
+split, which the search does not do. We did not trace which side each of its
+inputs serves. The proof was not run on this patch, since it is over the
+bound. The search is not a make rule, because it does not reach
+a patch that the stage could take.
 
 Checks of the tools
 -------------------
