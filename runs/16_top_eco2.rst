@@ -1,5 +1,5 @@
 Tracker threshold on the routed visor_fcp (eco2)
-===============================================
+================================================
 
 The second functional ECO takes the tracker threshold of the specification's
 "Tracker threshold (eco2)" into the routed top of the base revision, the
@@ -150,14 +150,15 @@ In the tracker the revision differs from the base only through
 stall of a new context that finds no entry, ``done_pinned`` and the new
 registers. A fourth search, ``flow/eco/threshold_search.py``, builds those
 substitutions directly on the base netlist of run 16 and leaves the rest to
-the generator's requests. It ran once as a direct call with the stage's
-libraries and the 63 learned patterns, in 3 min 57 s on one core.
+the generator's requests. It ran twice as a direct call with the stage's
+libraries and the 63 learned patterns, on one core, in 3 min 57 s and, with
+the cell split below, 3 min 52 s.
 
 - ``enough_empty`` is copied from the revision's cells, 40 cells.
 - The base computes ``any_empty`` in five nets (``_21692_`` and its buffers)
   and its complement in four, but synthesis also folded the empty-entry
   search into each entry's victim logic, so substituting those nets alone
-  left 1,578 sinks wrong. Instead, every net computed from the 48
+  left 1,578 sinks wrong in an earlier trial. Instead, every net computed from the 48
   ``entry_valid`` registers alone is taken as the empty side (562 nets), and
   its 141 pins that read one entry take that entry seen valid below the
   threshold, one AND2 or NAND2 per entry and polarity. The same holds for any
@@ -167,7 +168,9 @@ libraries and the 63 learned patterns, in 3 min 57 s on one core.
   83 improved the simulated result when rewired alone (three rounds), which
   left 913 sinks wrong. Trying every subset of the pins of a cell together
   with the mixed cells that feed it (381 clusters of up to six pins) improved
-  none.
+  none. Splitting each of these cells, with a copy whose pins of one entry
+  see it valid below the threshold and each load of the cell tried on the
+  copy, moved two loads and left the 913 sinks wrong.
 - The stall: ``unpinned && threshold_on`` is built (49 cells, most of them
   the copy of ``unpinned``), and the ten base nets whose gating by it helped
   most are gated, one at a time, which left 715 sinks wrong.
@@ -176,24 +179,25 @@ libraries and the 63 learned patterns, in 3 min 57 s on one core.
 
 The generator's requests for these 678 sinks then added most of the cells.
 Without a cofactor they took as the revision's part of a base net any
-revision net with the same value wherever no sink differs::
+revision net with the same value wherever no sink differs. Of the 678 sinks,
+320 are bits of ``entry_context``, 126 of ``entry_count``, 80 of the cache
+channel's entries, 20 of ``ccr_data``, 18 of ``head_context`` and 17 of
+``last_victim``::
 
-    threshold: 678 sinks left for the requests: entry_context 320, entry_count 126,
-      u_cache_channel.entries 80, ccr_data 20, head_context 18, last_victim 17, ...
     threshold: request round 1 for 678 sinks, 2730 cells added, {'built from the revision': 298,
       'driver rewired': 727, 'existing net': 52, 'driver copied': 122}
-    threshold: 2543 cells added, 1403 removed, 0 sinks differ
+    threshold: 2543 cells added, 1403 removed, 0 sinks differ (1404 with the split)
     THRESHOLD SEARCH FAIL
 
 The victim logic of 16 entries (0, 1, 3, 4, 5, 9, 12, 14, 18, 19, 20, 23, 29,
 31, 32 and 39) stays wrong below the threshold. In entry 1, for example, the
 enable ``_60074_`` reads the OA21 ``_54442_``, which reads entry 0's
 ``entry_valid`` beside the OR3 ``_54441_`` that reads ``any_empty``. Such a
-cell seems to serve both sides of the victim choice, so it would have to be
-split, which the search does not do. We did not trace which side each of its
-inputs serves. The proof was not run on this patch, since it is over the
-bound. The search is not a make rule, because it does not reach
-a patch that the stage could take.
+cell seems to serve both sides of the victim choice through more than one
+level of logic, since splitting single cells did not help. We did not trace
+which side each of its inputs serves. The proof was not run on this patch,
+since it is over the bound. The search is not a make rule, because it does
+not reach a patch that the stage could take.
 
 Checks of the tools
 -------------------

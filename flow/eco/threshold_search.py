@@ -263,6 +263,42 @@ class ThresholdSearch:
                     self.patch.set_pin(owner, pin, self.primed_net(net))
         print(f"threshold: {len(clusters)} clusters of mixed cells tried, {found} improved, {self.simulate()} sinks differ", flush=True)
 
+    # SPLIT CELLS
+    # A mixed cell that serves both sides gets a copy whose pins of one entry
+    # see the entry valid below the threshold, and each load of the cell is
+    # tried on the copy.
+    def split_cells(self):
+        by_cell = {}
+        for owner, pin, net in self.single_pins:
+            if self.base.instances[owner].pins[pin] == net:
+                by_cell.setdefault(owner, []).append((pin, net))
+        reason = "empty side of a victim cell, split below the threshold"
+        moved = 0
+        for owner, pins in sorted(by_cell.items()):
+            inst = self.base.instances[owner]
+            outputs = [pin for pin in inst.pins if inst.directions[pin] == "out"]
+            if len(outputs) != 1 or inst.pins[outputs[0]] is None:
+                continue
+            output = inst.pins[outputs[0]]
+            copy_pins = {pin: net for pin, net in inst.pins.items() if inst.directions[pin] == "in"}
+            for pin, net in pins:
+                copy_pins[pin] = self.primed_net(net)
+            new = self.patch.new_net()
+            copy_pins[outputs[0]] = new
+            copy = self.patch.add_cell(inst.master, copy_pins, reason)
+            copy.near = owner
+            self.patch.level[new] = self.patch.level.get(output, -1)
+            self.position[copy.name] = self.position.get(owner, 1e9)
+            lookup = self.patch.evaluate([copy.name], {})
+            self.patch.set_value(new, lookup(new))
+            for load, load_pin in sorted(self.patch.loads.get(output, ())):
+                if load == "port" or load == copy.name:
+                    continue
+                if self.trial([(load, load_pin, new)]) < 0:
+                    self.patch.set_pin(load, load_pin, new)
+                    moved += 1
+        print(f"threshold: {moved} loads moved to split cells, {self.simulate()} sinks differ, {self.added()} cells added", flush=True)
+
     # STALL
     # Where a new context finds no entry and the threshold is not 0, the
     # revision passes it unpinned: nets of the base that the revision has
@@ -424,6 +460,7 @@ def main():
     search.signals()
     search.empty_side()
     search.mixed_cells()
+    search.split_cells()
     search.stall()
     search.head_check()
     left = collections.Counter(family(key) for key in search.mismatched)
