@@ -168,3 +168,10 @@ $(BANK_STAMPS)/$(REV)_paths.$(BANK_REV_PATHS_KEY): | $(BANK_STAMPS)/$(REV)_eco.$
 			sta -no_splash -exit flow/fcp_bank/rev_paths.tcl || exit 1; \
 	done
 	touch $@
+
+# PICTURE
+.PHONY: bank-rev-routed-image
+bank-rev-routed-image:
+	LAYOUT_ODB=$(BANK_REV_RESULTS)/6_final.odb LAYOUT_BOXES=$(BANK_REV_WORK)/6_final.boxes \
+		openroad -no_init -no_splash -threads 1 -exit flow/common/placement_boxes.tcl
+	$(PYTHON_EXE) flow/common/routed_image.py $(BANK_REV_RESULTS)/6_final.gds $(BANK_REV_WORK)/6_final.boxes $(BANK_REV_WORK)/fcp_bank_$(REV)_routed.png

@@ -14,6 +14,10 @@ ROWS = KINDS + ("unchanged",)
 # Against the bound
 BOUNDED = ("added", "moved", "resized")
 
+# A change of connections alone, which the components do not show: listed,
+# never counted
+REWIRED = "rewired"
+
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|;|[^\s;]+')
 COMMENT = re.compile(r"(^|\s)#[^\n]*")
 SHOWN_PROBLEMS = 20
@@ -170,7 +174,7 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def list_problems(path, changed):
+def list_problems(path, changed, present):
     try:
         with open(path, newline="") as stream:
             rows = list(csv.reader(stream))
@@ -192,9 +196,15 @@ def list_problems(path, changed):
             continue
         instance, kind, reason = (cell.strip() for cell in row)
         name = by_plain_name.get(plain(instance))
+        if kind == REWIRED:
+            if plain(instance) not in present:
+                problems.append(f"list line {line} names {instance} as rewired, but the revision has no such instance")
+            elif not reason:
+                problems.append(f"list line {line} gives no reason for {instance}")
+            continue
         if kind not in KINDS:
             problems.append(f"list line {line} names the change '{kind}' for {instance}, "
-                            f"which is none of {', '.join(KINDS)}")
+                            f"which is none of {', '.join(KINDS + (REWIRED,))}")
             continue
         if name is None:
             problems.append(f"list line {line} names {instance} as {kind}, but it did not change")
@@ -266,7 +276,8 @@ def main():
         problems.append(f"{level} adds, moves or resizes {number(counted)} instances, "
                         f"above the bound of {number(arguments.bound)}")
     if arguments.change_list:
-        found, rows = list_problems(arguments.change_list, changed)
+        present = {plain(name) for name in revision["components"]}
+        found, rows = list_problems(arguments.change_list, changed, present)
         logic_changes = sum(1 for kinds, physical in changed.values() if not physical)
         print(f"  list      {arguments.change_list}, {number(rows)} rows for {number(logic_changes)} changed logic instances")
         problems += found
