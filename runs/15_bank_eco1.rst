@@ -2,9 +2,11 @@ Arbiter aging on the routed fcp_bank (eco1)
 ===========================================
 
 The first functional ECO takes the arbiter aging of the specification's
-"Arbiter aging (eco1)" into the routed partition of the base revision, the
-closure ECO's database of run 12. The clock tree and every placed cell stay
-where they are, and the change is a scripted stage on that database.
+"Arbiter aging (eco1)" into the signed-off partition of the base revision,
+run 15's database (its fifth ECO on run 12's routed database). The clock
+tree and every placed cell stay where they are, and the change is a scripted
+stage on that database. Runs 17 and 18 are the partition's ECO stage, and
+run 19 the top of eco1 on run 18's views.
 
 Changed registers
 -----------------
@@ -52,3 +54,198 @@ the base computes. Rows that join several families add their counts, so a
 shared cell counts more than once. Copying the changed cones would still add
 well over 10,000 cells, against the 400 that the change may add or move, so
 the patch is not built that way.
+
+Patch
+-----
+
+``make bank-rev-patch REV=eco1`` writes the patch against the routed base
+(``flow/eco/patch.py``). It cofactors the revision at the new wait-count
+flops, substitutes base nets that already compute what each changed sink
+needs, and copies only the small cones that no base net holds.
+
+.. code-block:: text
+
+   patch: 5 new registers: u_arbiter.insert_wait[0] ... u_arbiter.insert_wait[4]
+   patch: 0 sinks differ after the substitutions
+   patch: 2 cells of the base drive nothing and are removed
+   cells added 119, removed 2, rewired 773, rounds 0
+   PATCH PASS
+
+Four of the new flops hang on the existing leaf ``clknet_leaf_104_clk`` and
+one on ``clknet_leaf_79_clk``. They join chains 4 and 5, which grow from 645
+to 646 and 649 flops.
+
+ECO stage
+---------
+
+``make bank-rev-eco REV=eco1`` applies the patch to run 15's routed database
+in the flow variant ``eco1`` (``flow/fcp_bank/rev_eco.tcl``). The new cells
+are legalized with two free sites on either side while every base cell stays
+locked, the patched nets are repaired for slew, setup (60 ps margin on the
+placement estimate) and hold, and the touched nets are routed again.
+
+Run 17 was the first run of this stage. It left two faults.
+
+- The detailed route stopped at 264 markers in 87 nets, and a second route
+  of those nets came back to the same 264.
+- The frozen check of sign-off found a moved base cell. The repair had
+  widened ``place5541`` from BUFx2 to BUFx3 into its neighbour, and the
+  legalization, which left resized cells free, moved it one site.
+
+The markers did not lie in the written database. We read the layout under
+each marker with odb and compared it with run 15's database. 258 of the 264
+markers name a net that has no shape at the marker in the written database,
+and for 92 of them that net's base wire lay there before the ECO. The
+router keeps the base's routed wires, moves some of them, and keeps
+reporting markers against their old places. Markers that name ECO nets
+show the same thing, such as the short of ``eco1_net_71`` at
+(25.609, 41.148) on M2, where that net's M2 wire runs 72 nm higher. The 54
+V5 markers over the memories name cuts that the database does not hold. From the fifth pass on
+the router changed nothing and spent no time on them. Sign-off's routing
+check of run 17's database, which runs the checker afresh on the written
+wires, found no violation, no open and no short.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 264.
+   rev_eco: 87 nets in violations after the detailed route
+   PASS  routing      6 of 6 items passed, 321 s
+   fail placement: 3 changes: _39231_ (removed), _42961_ (removed),
+        place5541 (was 26.298 51.3 R0, is 26.244 51.3 R0)
+
+So neither more room around the new cells nor a wider window of destroyed
+wires would have changed the result, and no long net had to leave V5. The
+stage now keeps every base cell locked, resized or not. A base cell that the
+repair widens into a neighbour keeps its base footprint at the new threshold
+voltage, which was ``place5541`` (BUFx2_ASAP7_75t_SL). The second route is
+gone, and the stage ends with sign-off's routing check of its final
+database (``make bank-rev-route-check``) in place of the router's count.
+The route may restart up to five times on a pin without an access point,
+since run 17 stopped twice so (DRT-1231), on the scan inputs of
+``u_lookup_queue.g_entry[7].value[73]`` and ``g_entry[5].value[73]``, far
+from the patch.
+
+Run 18 is the stage again with these changes, at three route threads. It
+took 115 minutes: 10 for the patch, 96 for the stage, 3 for the final report
+and GDS, 4 for the routing check and 3 for the patch check. The route
+stopped on the same two pins before it ran through, and each restart cost
+about 28 minutes. The router again ended
+at 264 markers, and sign-off's routing check passed.
+
+.. code-block:: text
+
+   rev_eco: worst setup slack -92.9 ps, hold 2.4 ps before timing repair
+   rev_eco: place5541 BUFx3_ASAP7_75t_SL overlaps its neighbour, takes BUFx2_ASAP7_75t_SL
+   rev_eco: cells added 135, resized 22, moved 0, removed 2, nets rerouted 262
+   PASS  routing      6 of 6 items passed, 238 s
+   check: 0 sinks differ, 0 missing, 6064 compared
+   PATCH CHECK PASS
+
+===================================  ===============  ===============
+figure                               run 17           run 18
+===================================  ===============  ===============
+cells added                          135              135
+base cells moved (sign-off frozen)   1                0
+setup, placement estimate            +61.5 ps         +61.5 ps
+hold, placement estimate             +8.0 ps          +8.0 ps
+router's last markers                264              264
+sign-off routing check               0 violations     0 violations
+setup, flow's extraction (SS)        +10.7 ps         +9.6 ps
+hold, flow's extraction (FF)         +5.6 ps          +5.6 ps
+===================================  ===============  ===============
+
+``make bank-rev-check REV=eco1`` simulates the final database against the
+revision's netlist at every register, macro pin and port and passes, and
+``make bank-rev-check-case REV=eco1`` runs the same check on run 15's
+database, which fails with 3,787 sinks different and the five wait-count
+registers missing, as it must.
+
+ECO count
+---------
+
+The stage's change list of run 18 had two writing faults, which the count
+rejected: the stage's own rows followed the patch's last row on the same
+line (``_42961_`` and ``load_slew9932``), and 21 threshold swaps were listed
+as resizes. We corrected that list by the same rule as the stage's listing
+was then changed to, and the count passes.
+
+.. code-block:: text
+
+   change        logic  physical  counted
+   added           135       260      135
+   removed           2       164
+   moved             0         0        0
+   resized           1       115        1
+   swapped          21        52
+   unchanged    29,955    71,303
+
+   counted   added + moved + resized of logic = 136, bound 400
+   ECO COUNT PASS
+
+The 773 rows of rewired instances change connections alone. ``eco_count.py``
+now takes them and fails a rewired row that names an instance the revision
+does not hold.
+
+Sign-off of the partition (run 18)
+----------------------------------
+
+``signoff/fcp_bank_eco1.toml`` now keeps the clock tree and the placement
+of run 15 frozen, with the five wait-count flops and the two removed cells
+as its only exceptions. The full run took 23 minutes and 57 seconds at
+``-j 3`` and failed on equivalence alone.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 76 s
+           note: clock_tree: frozen.except allows 5 changes
+           note: placement: frozen.except allows 2 changes
+   PASS  slack        36 of 36 items passed, 407 s
+   PASS  routing      6 of 6 items passed, 579 s
+   ERROR equiv        5 of 6 items passed, 830 s
+           error registers: 6 of 5168 registers' next states are undecided: g_way[1].u_slice0.result[1],
+           g_way[1].u_slice1.result[1], u_insert_queue.g_entry[1].value[0], u_insert_queue.g_entry[1].value[2],
+           u_insert_queue.head[0] and 1 more
+   PASS  drc          3 of 3 items passed, 1358 s
+   PASS  mutants      2 of 2 items passed, 1430 s
+   SIGNOFF FAIL fcp_bank_eco1 (not signed off): 27 passed; failed: equiv; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+=============================  ===================  ===================
+figure                         run 15 (base)        run 18 (eco1)
+=============================  ===================  ===================
+setup at sign-off (SS)         +24.4 ps             +10.2 ps
+hold at sign-off (FF)          +2.4 ps              +5.1 ps
+utilization (level check)      46.41%               46.47%
+SLVT share                     12.37%               12.45%
+static IR drop, VDD            0.347%               0.348%
+mutants, all and control       90% and 95%          93.3% and 95%
+=============================  ===================  ===================
+
+The worst setup path is new, from ``u_arbiter.insert_wait[4]`` into
+``slice1_key[93]`` (+10.2 ps), and the worst hold path is the input port
+``ins_key[50]`` into ``insert_key[50]`` (+5.1 ps at FF). So the partition
+now keeps the 5 ps of hold inside it that flat timing needs. Bench,
+coverage (190 of 190 lines, 71 of 71 branches), the RTL match, gate-level
+simulation, DRC, LVS, IR drop and power pass.
+
+Of the partition's mutants in the lookup request queue, mutant 3
+(``'!pop'`` inverted in the count of ``u_lookup_queue``) is caught, by the run
+``test=tracker_full``. Mutants 21 (bit 328 of ``g_entry[5].value``) and 34
+(the load select of ``g_entry[5]``) survive, as the specification expects
+while the queue holds at most five lookups. The sixth survivor of the draw
+is mutant 108 on ``rsp_parity_error``, which nothing at the top reads.
+
+Equivalence
+~~~~~~~~~~~
+
+Six registers stay undecided. Their next states come from base nets that
+the patch substitutes, so their cones in the final netlist share little
+with those of the resynthesized revision, and the SAT effort of the check
+(two rounds up to 50,000 conflicts) runs out. We gave ABC's fraig sign-off's
+own miter of these six points (``equiv/abc.aig``) at 1,000,000 conflicts,
+and it gave no answer in 15 minutes. The simulation of the final database
+against the revision at every register, macro pin and port
+(``make bank-rev-check``) finds no difference, and the RTL match passes with
+12 of its 16,383 points, the same kinds of register, resting on 64 random
+runs of 20,000 cycles without a difference. Neither is a proof. The miss stands in ``signoff/pending``. The next step is
+to copy the revision's cones of these six registers into the patch instead
+of substituting base nets, which a new run of the stage needs.

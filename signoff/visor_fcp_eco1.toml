@@ -19,9 +19,12 @@ odb = "build/visor_fcp/results/asap7/visor_fcp/eco1/6_final.odb"
 gds = "build/visor_fcp/results/asap7/visor_fcp/eco1/6_final.gds"
 
 # FROZEN BASE
+# The start is the base top's DEF, since sign-off takes the same database as
+# no start at all. A DEF holds no core area, so the outline is left to the
+# level check.
 [frozen]
-start = "build/visor_fcp/results/asap7/visor_fcp/eco/6_final.odb"
-keep = ["netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+start = "build/visor_fcp/results/asap7/visor_fcp/eco/6_final.def"
+keep = ["netlist", "clock_tree", "placement", "pins", "pin_order"]
 reason = "the revision's partition views break no path of the top, so its routed base stands unchanged"
 
 # MODES
