@@ -242,10 +242,79 @@ the patch substitutes, so their cones in the final netlist share little
 with those of the resynthesized revision, and the SAT effort of the check
 (two rounds up to 50,000 conflicts) runs out. We gave ABC's fraig sign-off's
 own miter of these six points (``equiv/abc.aig``) at 1,000,000 conflicts,
-and it gave no answer in 15 minutes. The simulation of the final database
+and it gave no answer in 15 minutes. The project's own proof of
+``flow/eco/changed_registers.py``, ABC's cec of the register-cut views of
+the final netlist and the revision, gave none in 31 minutes and was
+stopped. The simulation of the final database
 against the revision at every register, macro pin and port
 (``make bank-rev-check``) finds no difference, and the RTL match passes with
 12 of its 16,383 points, the same kinds of register, resting on 64 random
 runs of 20,000 cycles without a difference. Neither is a proof. The miss stands in ``signoff/pending``. The next step is
 to copy the revision's cones of these six registers into the patch instead
 of substituting base nets, which a new run of the stage needs.
+
+Top of eco1 (run 19)
+--------------------
+
+The eco1 patch changes only the partitions, so the top keeps the base's
+netlist. ``make top-eco1-gds`` takes run 16's routed top into the top's flow
+variant ``eco1`` with run 18's views (``flow/visor_fcp/rev_eco.tcl``). The
+revision's abstract equals the base's byte for byte, so the database keeps
+its macro. Only the paths that start at a partition or end at one of its
+inputs can change with the new timing views. The stage times them on the
+top's own extraction, and stops if any of them, or any slew or capacitance
+limit, fails.
+
+.. code-block:: text
+
+   rev_eco: paths at the partitions: setup 333.5 ps at SS, hold 9.6 ps at FF; 0 slew and 0 capacitance violations
+   rev_eco: the revision's views break nothing, so no cell changes
+
+The rest of the top reads on the flow's extraction as it did for the base
+(setup -0.3 ps at ``prefetch_slot[1]`` and hold -1.2 ps at
+``acknowledge_context[13]``, both inside the top), which sign-off passed at
++1.0 ps and +3.6 ps in run 16, so the stage leaves it alone. The stage and
+its GDS merge with run 18's partition GDS took 5 minutes at one thread.
+The top's netlist and DEF equal run 16's, and ``make eco-count`` of the two
+DEFs counts 0 added, moved or resized of 400 (``ECO COUNT PASS``).
+
+``signoff/visor_fcp_eco1.toml`` now holds the layout sections of the base
+top with the eco1 views, and a frozen netlist, clock tree, placement, pins
+and pin order. Its start is run 16's DEF, since sign-off refuses the final
+database itself as the start, and with a DEF start the outline is left to
+the level check, because a DEF holds no core area.
+
+Checks of the revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+The base's level checks, chain traces and shift simulations run on the
+revision's files through ``make rev-bank-level-check``, ``rev-scan-bank``,
+``rev-top-level-check``, ``rev-scan-top`` and ``rev-top-flat`` with
+``REV=eco1``, each in a folder of its own.
+
+- The partition's level check passes at 46.47% (cells 4,294 um2, memories
+  8,427 um2, core 27,377 um2) with 12.45% SLVT and signal wires on M2 to M6.
+- The partition's chain trace passes with eight chains of 642 to 649 flops,
+  and the shift simulation passes on all eight in 1,330 cycles.
+- The top's level check passes at 47.89%, with 4.99% SLVT at the top and
+  10.15% over the whole block, and channels of 11.88 um.
+- The top's chain trace passes with 48 chains and 29,295 flops, traced
+  through the eco1 partitions, and the shift simulation passes on all 48.
+- Each ``-case`` run (``rev-bank-level-check-case``, ``rev-scan-bank-case``,
+  ``rev-top-level-check-case``, ``rev-scan-top-case``) rejects its planted
+  faults on the eco1 files, as it must.
+
+Flat timing on the sign-off netlists and extractions of runs 18 and 19
+passes in both modes.
+
+=======  ======  ===========  =============================================
+mode     corner  worst slack  endpoint
+=======  ======  ===========  =============================================
+func     SS      +1.0 ps      ``u_order.u_cache_channel.ccr_data[1]``
+func     FF      +4.5 ps      ``u_intake.skid_key[186]``
+shift    SS      +740.7 ps
+shift    FF      +3.6 ps      ``u_intake.skid_key[186]``
+=======  ======  ===========  =============================================
+
+The worst hold endpoints in flat timing are the top's own, so the
+partition's paths read at least +4.5 ps there.
