@@ -281,7 +281,7 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 set channel [open $::env(RESULTS_DIR)/changes.csv w]
-puts -nonewline $channel [exec cat $::env(BANK_REV_CHANGES)]
+puts $channel [exec cat $::env(BANK_REV_CHANGES)]
 foreach name $added {
     if {![dict exists $patched [string map {\\ {}} $name]]} {
         puts $channel "[string map {\\ {}} $name],added,repair of slew or timing on a patched net"
@@ -292,8 +292,15 @@ foreach name $removed {
         puts $channel "[string map {\\ {}} $name],removed,repair of timing on a patched path"
     }
 }
+
+# A cell that keeps its footprint and changes only its threshold voltage is
+# swapped, not resized.
 foreach name $resized {
-    puts $channel "[string map {\\ {}} $name],resized,repair of slew or timing on a patched net"
+    set change resized
+    if {[regsub {_[A-Z]+$} [dict get $masters $name] {}] eq [regsub {_[A-Z]+$} [[[$block findInst $name] getMaster] getName] {}]} {
+        set change swapped
+    }
+    puts $channel "[string map {\\ {}} $name],$change,repair of slew or timing on a patched net"
 }
 foreach name $moved {
     puts $channel "[string map {\\ {}} $name],moved,legalization"
