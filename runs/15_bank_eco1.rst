@@ -318,3 +318,23 @@ shift    FF      +3.6 ps      ``u_intake.skid_key[186]``
 
 The worst hold endpoints in flat timing are the top's own, so the
 partition's paths read at least +4.5 ps there.
+
+What failed or was not run
+--------------------------
+
+- Run 18's full sign-off of the partition fails on equivalence, with six
+  registers undecided (``signoff/pending``). Its frozen, slack, routing, DRC,
+  LVS, bench, coverage, mutants and RTL checks pass.
+- The top's level check cannot pass while the partition's run fails, so the
+  top of eco1 is not signed off either (``signoff/pending``).
+- The full ``signoff run`` of the top (run 19, ``-j 3``) was still in its
+  DRC when this record was written. Its frozen, equivalence, slack,
+  electrical, routing, LVS, bench, coverage, power, IR drop and gate-level
+  checks had passed. A first start of that run was stopped because its
+  frozen check refused run 16's database as the start.
+- ``lock`` reads N/A in both runs, since they ran from a worktree with no
+  ``../shared/lock``. The two locked limits files equal the project's copies.
+- The list fix in ``rev_eco.tcl`` came after run 18, so ``make bank-rev-eco
+  REV=eco1`` rebuilds the partition's stage once.
+- The partition's mutants 21 and 34 survive, as the specification's argued
+  bound of five queued lookups predicts. That bound is not proved here.

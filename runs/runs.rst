@@ -38,6 +38,9 @@ run   level      stage reached           WNS (ps)  TNS (ps)     hold (ps)  overf
 14    visor_fcp  ECO, not signed off     -20.3     -546         -14.1      0         0      7,986        13
 15    fcp_bank   5th ECO, SIGNOFF PASS   +24.4     0            +2.4       0         0      4,175        14
 16    visor_fcp  2nd ECO, SIGNOFF PASS   +1.0      0            +3.6       0         0      7,922        14
+17    fcp_bank   eco1 ECO, cell moved    +10.7     0            +5.6       0         0                   15
+18    fcp_bank   eco1 ECO, equiv fails   +10.2     0            +5.1       0         0      4,191        15
+19    visor_fcp  eco1, no cell changed   +1.0      0            +3.6       0                7,922        15
 ====  =========  ======================  ========  ===========  =========  ========  =====  ===========  ======
 
 Cell areas leave out the memories (8,427 um2 in a partition, 843 um2 at the
@@ -68,3 +71,12 @@ Run 15 is the partition's fifth ECO on run 12's routed database, and run 16
 the top rebuilt from synthesis on run 15's views, with its second ECO. Both
 give ``SIGNOFF PASS``, and their slacks, areas and DRC counts come from
 those full ``signoff run`` results.
+Runs 17 and 18 are the eco1 ECO stage on run 15's database. Run 17's slacks
+are the flow's extraction, and its DRC count that of sign-off's routing
+check, since its router reported 264 markers on shapes that the database no
+longer held; it moved one base cell. Run 18's slacks, area and DRC count come
+from its full ``signoff run``, which fails on equivalence alone. Run 19 is
+the top of eco1, run 16's routed top on run 18's views with no cell changed.
+Its setup slack is that of flat timing, its hold that of its sign-off run's
+slack check, and its area run 16's; its full ``signoff run`` was still in
+DRC when this table was written.
