@@ -369,9 +369,11 @@ Known limitations
 The README lists everything that is open (section "What is open"). These
 points concern integration.
 
-* Only the base revision's hand-off is built and committed. The eco1 and
-  eco2 databases are not yet complete, and ``make handoff`` fails for them
-  until they are.
+* The base and eco1 hand-offs are built and committed. The eco1 revision is
+  not signed off. Its partition (run 18) fails sign-off's equivalence on six
+  registers whose proof stays undecided, and its top (run 19) is the base top
+  unchanged. eco2 has no routed database, since no patch within the bound of
+  400 cells was found (record 16), so ``make handoff REV=eco2`` fails.
 * The top passes setup at sign-off by only 1.0 ps, at ``ccr_data[1]``, and
   the partition keeps +2.4 ps of hold at one memory data input (runs 15
   and 16).
@@ -383,5 +385,5 @@ points concern integration.
   netlist, extraction and constraints.
 * The M8 grid above is an assumption of these notes. Chip integration has to
   confirm that its grid can give it.
-* A whole ``make signoff`` from a clean checkout has not run through. The
-  databases of runs 15 and 16 were built stage by stage.
+* ``make signoff`` from a clean clone (run 25) rebuilt both levels into the
+  same final netlists as runs 15 and 16 and reproduced their sign-off.
