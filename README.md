@@ -22,8 +22,18 @@ views, passes setup, hold, slew, DRC and every other check at sign-off after
 its second ECO, and its full `signoff run` gives `SIGNOFF PASS` (setup
 +1.0 ps, hold +3.6 ps). Flat timing of both levels passes in both modes,
 and so do the level checks, the chain traces, the shift simulations and the
-pin-order check on the same databases. The functional ECOs `eco1` and
-`eco2` are not implemented yet.
+pin-order check on the same databases. `make signoff` from a clean clone of
+commit 4bcea32 (run 25) rebuilt both levels into the same final netlists and
+reproduced both sign-off runs.
+
+Neither functional ECO is signed off. The `eco1` partition (run 18) takes
+the arbiter change on run 15's routed database with 135 cells added and one
+swapped (136 of the 400 allowed), keeps the clock tree and every base cell
+in place, and passes every sign-off check but equivalence, where six
+registers stay undecided. Its top (run 19) is run 16's unchanged. For `eco2`
+no patch of the routed top within 400 cells was found in four attempts
+(record 16), so it has no routed database. The base and `eco1` hand-offs are
+committed in `handoff/`. The release is not tagged, since `eco2` is open.
 
 ## RTL freeze
 
@@ -96,9 +106,12 @@ partitions' clock pins within 1.5 ps (`make top-clock-report`, run 16).
   run 16 the global route's estimate read +8.5 ps after its repair and the
   flow's extraction -6.7 ps (run 14: +14.3 and -20.3). Its resistance leaves
   out vias.
-- A whole `make signoff` from a clean checkout has not run through, so its
-  total time is not known. The databases of runs 15 and 16 were built stage
-  by stage from the committed files of the commits that record 14 names.
+- In run 25 the step `bank-signoff` of `make signoff` failed although its
+  `signoff run` gave `SIGNOFF PASS`, because `tee` opened its log before
+  `build/signoff` existed. The target makes the folder first since commit
+  69c87bb, and the step run again on the same build passed. No later commit
+  changes an input of the base's stages, so `make -n` at the final commit
+  finds nothing to rebuild in run 25's build folder.
 - The integration notes ask the chip grid for M8 straps every 21.6 um that
   join every M7 strap of their net. Chip integration has to confirm that its
   grid can give this.
@@ -107,17 +120,40 @@ partitions' clock pins within 1.5 ps (`make top-clock-report`, run 16).
 - The partition's mutants 3, 21 and 34 sit in the lookup request queue,
   which a formal proof (`make formal-bank-queue`) shows never holds an entry
   in the base design, so they are unreachable there. In the `eco1` revision
-  mutant 3 dies and 21 and 34 survive, since the queue then holds at most
-  five lookups and they need six.
+  mutant 3 dies, and 21 and 34 survive. `make formal-bank-queue-eco1` proves
+  that the queue then holds at most five lookups, under input rules that the
+  top's credits and sweep keep (argued from the top's RTL, not proved), and
+  `make formal-bank-queue-eco1-mutants` proves that neither mutant changes
+  what the bank reads from the queue. They are listed as unreachable in
+  `eco1` for that reason.
 - The locked limits set `cells` to 48,000 for the partition and 36,000 for
   the top, twice the specification's estimates of 24,000 and 18,000.
-- The functional changes: the `eco1` and `eco2` patches (`eco/`) and the
-  directed runs of both are written, and neither revision is implemented on
-  a routed database yet. On the `eco2` RTL the bench of
-  `signoff/visor_fcp_eco2.toml` passes its twelve runs and coverage reads
-  762 of 762 lines and 326 of 327 branches; its mutants were not run. The
-  count check of the changed cells (`make eco-count`) is written, with no
-  functional ECO to count yet.
+- `eco1`, partition (run 18, record 15). Its full `signoff run` fails on
+  equivalence alone. Six registers (two slice compare results of way 1 and
+  four bits of the insert queue) stay undecided, because the patch feeds
+  them from base nets that share little structure with the resynthesized
+  revision. Sign-off's own efforts, ABC's fraig at 1,000,000 conflicts and
+  ABC's cec of the register-cut views gave no answer. The next step is to
+  copy the revision's cones of these six registers into the patch, which
+  takes another run of the ECO stage (about two hours). Setup +10.2 ps, hold
+  +5.1 ps, frozen tree and placement, DRC, LVS, IR drop, bench and coverage
+  pass, and so do `make eco-count` (136 of 400), the level check, the chain
+  trace and the shift simulation.
+- `eco1`, top (run 19). The paths at the partitions keep +333.5 ps of setup
+  and +9.6 ps of hold on the `eco1` views, so no cell changed (`make
+  eco-count` 0). Flat timing, the level check, the chain trace and the shift
+  simulation pass. Its full `signoff run` cannot pass its level check while
+  the partition's fails, and it had not finished when this was written.
+- `eco2` (records 16, runs 20 to 24). Synthesis folded the empty-entry search
+  into each entry's victim logic, so the tracker change reaches about 1,800
+  endpoints of the routed top, and the patches found added 4,248, 3,080 and
+  2,543 cells against the 400 allowed, the first two failing their proofs.
+  The `eco2` bench passes its twelve runs, coverage passes, and its mutants
+  pass (30 of 30, 19 of 20 in control logic). It has no routed database, no
+  sign-off run and no hand-off.
+- The requirements leave netlists out of the repository, and the release
+  commits them compressed in `handoff/` with their manifests, as the
+  hand-off asks.
 
 `signoff/pending` lists the open sign-off items with their figures. The
 design review table is `doc/design_review.rst`.
@@ -165,6 +201,11 @@ with Yices, OpenSTA and KLayout. Python 3 runs the model and the checks.
 | `make wire-fit`, `make wire-correlation-top` | the fit of the pre-route wire estimate to the routed databases of both levels, and setup of a routed top with the platform's estimate, the fit and the extraction |
 | `make bank-paths` | the partition's ten worst setup paths at SS and hold paths at FF from its sign-off netlist and extraction |
 | `make eco-count BASE_DEF=... REV_DEF=... ECO_LIST=...`, `make eco-count-case`, `make eco-count-fault` | the count of cells that a revision adds, moves or resizes against the routed base of one level, held to 400, and its passing and failing cases |
+| `make formal-bank-queue-eco1`, `-fault`, `-mutants`, `-credits` | the proof that the partition's lookup request queue holds at most five lookups in `eco1`, the same proof at a bound of four, which must fail, the proof that mutants 21 and 34 change nothing the bank reads, and the mutant check at nine and ten credits, where both must show (72 minutes) |
+| `make bank-rev-synth`, `-diff`, `-patch`, `-eco`, `-views`, `-check`, `-route-check`, `-paths`, `-routed-image` with `REV=eco1` | a revision of the partition: synthesis of its RTL copy, its changed registers against the base, the patch against the routed base, the ECO stage on run 15's database in the flow variant of the revision, its views, its function against the revision's netlist, sign-off's routing check, its worst paths and its picture |
+| `make top-eco1`, `make top-eco1-gds` | the top of `eco1`, the routed base top timed on the `eco1` partition views and merged with their GDS |
+| `make top-rev-synth`, `-diff`, `-patch`, `-eco`, `-gds`, `-check`, `-count` with `REV=eco2` | the same stages for a revision of the top |
+| `make rev-bank-level-check`, `rev-top-level-check`, `rev-scan-bank`, `rev-scan-top`, `rev-top-flat` with `REV=...` | the level checks, chain traces, shift simulations and flat timing of a revision, each with its `-case` |
 | `make xcheck`, `make xcheck-fault` | the four-state reset check, and the same check on a planted fault |
 | `make bank-place`, `make top-place` | each level through detailed placement |
 | `make bank-eco-views` | the partition to GDS, its ECO, and LEF, Liberty per corner, netlist, SPEF and SDC of the ECO'd database |
@@ -206,8 +247,12 @@ Run 15's partition ECO with its views took 25 minutes at 4 threads and its
 full `signoff` run 20 minutes at 4 jobs. Run 16 took the top from synthesis
 to GDS in 114 minutes at 8 threads (72 of them in the detailed route), its
 second ECO with its GDS 27 minutes, and its full `signoff` run 28
-minutes at 12 jobs, most of it in DRC. A whole `make signoff` has not yet
-run through, so its total time is not known.
+minutes at 12 jobs, most of it in DRC. Run 25, `make signoff THREADS=8
+JOBS=8` from a clean clone, took 4 hours 15 minutes: 63 minutes for the
+partition to its views, 124 for the top to its final GDS, 11 and 39 for the
+two `signoff run`s, and 17 for the project's checks and their cases. Run 18's `eco1` ECO
+stage took 115 minutes at 3 route threads and its `signoff run` 24 minutes
+at 3 jobs.
 
 ## Test command
 
