@@ -166,13 +166,15 @@ design review table is `doc/design_review.rst`.
 | `tb/` | the top-level bench and the memory models |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tests/` | generated cases, bad-input generators for the checks, the four-state reset check, the scan shift bench |
-| `formal/` | SymbiYosys proof of the pin tracker |
+| `formal/` | SymbiYosys proofs of the pin tracker, the retimed tracker's miter and the partition's lookup request queue |
+| `eco/` | the patch of each functional revision against `rtl/` |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | OpenROAD-flow-scripts settings and Tcl hooks per level, and make rules |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `scripts/` | the project's own checks (floorplans, levels, scan chains, pin order, flat timing) and the CI and sign-off steps |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs, run records and layout pictures |
+| `handoff/` | each handed-off revision's compressed netlists, pin-order record and manifest, written by `make handoff` |
 
 ## Tools
 
