@@ -321,7 +321,10 @@ made.
        the write grant.
      - directed ``eco1`` runs with the insert's key already stored and with
        a key in the flood's set
-     - open until the ``eco1`` revision
+     - the directed ``eco1`` runs (case ``eco1_aging``) pass on the ``eco1``
+       RTL, and so does the bench of run 18's routed partition at sign-off
+       with the bank assertions on; open, since run 18 fails equivalence on
+       six registers
    * - RF5
      - A threshold compared with entries that are empty or at count 0 bounds
        nothing under lazy release, so a cache that locks 32 lines never
@@ -335,5 +338,6 @@ made.
      - directed ``eco2`` runs at thresholds 0, 17 and 48, a threshold
        written in traffic, a cache that locks at most 32 lines
      - the directed runs (case ``eco2_threshold``) pass on the ``eco2`` RTL
-       and fail on the base RTL and on eleven seeded faults; open until the
-       revision is implemented
+       and fail on the base RTL and on eleven seeded faults, and the ``eco2``
+       mutants pass; open, since no patch of the routed top within 400 cells
+       was found (runs 20 to 24)
