@@ -322,9 +322,8 @@ made.
      - directed ``eco1`` runs with the insert's key already stored and with
        a key in the flood's set
      - the directed ``eco1`` runs (case ``eco1_aging``) pass on the ``eco1``
-       RTL, and so does the bench of run 18's routed partition at sign-off
-       with the bank assertions on; open, since run 18 fails equivalence on
-       six registers
+       RTL, and so does the bench of run 18's sign-off run; open, since run
+       18 fails equivalence on six registers
    * - RF5
      - A threshold compared with entries that are empty or at count 0 bounds
        nothing under lazy release, so a cache that locks 32 lines never
