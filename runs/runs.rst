@@ -46,7 +46,7 @@ run   level      stage reached           WNS (ps)  TNS (ps)     hold (ps)  overf
 22    visor_fcp  eco2 patch, 3,080 cells                                                             16
 23    visor_fcp  eco2 bench, mutants                                                                 16
 24    visor_fcp  eco2 patch, 2,543 cells                                                             16
-25    both       make signoff, clean     +1.0      0            +3.6       0         0      7,922        14
+25    both       make signoff, clean     +1.0      0            +3.6       0         0      7,922        17
 ====  =========  ======================  ========  ===========  =========  ========  =====  ===========  ======
 
 Cell areas leave out the memories (8,427 um2 in a partition, 843 um2 at the

@@ -1,0 +1,69 @@
+make signoff from a clean clone (run 25)
+========================================
+
+Run 25 is ``make signoff THREADS=8 JOBS=8`` in a fresh clone of commit
+4bcea32 with an empty build folder. It rebuilds both levels from the
+committed files, through the partition's closure ECO and views and the top's
+closure ECO and GDS, runs the full ``signoff run`` of each level and then the
+project's checks with their planted faults (``scripts/signoff.sh``).
+
+Result
+------
+
+Both levels came out as the databases of runs 15 and 16. The final netlists
+of the partition and of the top equal those of runs 15 and 16 byte for byte.
+The synthesized netlists differ only in their ``src`` attributes, which hold
+the checkout's path, and the SPEF files in their headers. Both
+``signoff run`` results repeat the figures of runs 15 and 16.
+
+.. code-block:: text
+
+   SIGNOFF PASS fcp_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS visor_fcp: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS flat func slow: worst max slack 1.0 ps
+   PASS flat func fast: worst min slack 2.4 ps
+   LEVEL CHECK PASS fcp_bank .../fcp_bank/eco/6_final.odb
+   20 passed, 1 failed
+
+==============================  ==========  ==============================
+step                            time        result
+==============================  ==========  ==============================
+partition to its views          63 min      PASS
+top to its final GDS            124 min     PASS
+partition ``signoff run``       11 min      SIGNOFF PASS, step FAIL
+top ``signoff run``             39 min      SIGNOFF PASS
+project's checks and cases      17 min      16 of 16 PASS
+whole run                       255 min     20 passed, 1 failed
+==============================  ==========  ==============================
+
+==================  ===============  ===============
+figure              runs 15 and 16   run 25
+==================  ===============  ===============
+partition setup     +24.4 ps         +24.4 ps
+partition hold      +2.4 ps          +2.4 ps
+top setup           +1.0 ps          +1.0 ps
+top hold            +3.6 ps          +3.6 ps
+flat func, SS / FF  +1.0 / +2.4 ps   +1.0 / +2.4 ps
+==================  ===============  ===============
+
+The failed step
+---------------
+
+The step ``bank-signoff`` failed although its ``signoff run`` ended in
+``SIGNOFF PASS``. The target pipes the run into ``tee build/signoff/fcp_bank.log``,
+and in an empty build folder ``tee`` opened that file before the run had
+made ``build/signoff``, so the log was lost and the verdict's ``grep``
+failed. Both sign-off targets now make the folder first (commit 69c87bb).
+``make bank-signoff JOBS=4`` then ran again on run 25's build, gave ``SIGNOFF PASS`` with the same figures, and the step passed (19 minutes).
+
+Later commits change no input of the base's stages. At the final commit,
+``make -n bank-eco-views top-eco-gds`` in run 25's build folder finds
+nothing to rebuild.
+
+What was not checked
+--------------------
+
+The clone stood without the locked limits beside it, so both runs read
+``lock`` as not applicable. CI compares the lock on every run. The stage
+keys hash the synthesized netlist, which names the checkout's path, so a
+checkout at another path rebuilds every stage after synthesis.
