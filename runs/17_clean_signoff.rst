@@ -50,11 +50,13 @@ The failed step
 ---------------
 
 The step ``bank-signoff`` failed although its ``signoff run`` ended in
-``SIGNOFF PASS``. The target pipes the run into ``tee build/signoff/fcp_bank.log``,
-and in an empty build folder ``tee`` opened that file before the run had
-made ``build/signoff``, so the log was lost and the verdict's ``grep``
-failed. Both sign-off targets now make the folder first (commit 69c87bb).
-``make bank-signoff JOBS=4`` then ran again on run 25's build, gave ``SIGNOFF PASS`` with the same figures, and the step passed (19 minutes).
+``SIGNOFF PASS``. The target pipes the run into ``tee
+build/signoff/fcp_bank.log``, and in an empty build folder ``tee`` opened
+that file before the run had made ``build/signoff``, so the log was lost and
+the verdict's ``grep`` failed. Both sign-off targets now make the folder
+first (commit 69c87bb). ``make bank-signoff JOBS=4`` then ran again on run
+25's build, gave ``SIGNOFF PASS`` with the same figures, and the step passed
+(19 minutes).
 
 Later commits change no input of the base's stages. At the final commit,
 ``make -n bank-eco-views top-eco-gds`` in run 25's build folder finds
