@@ -41,11 +41,11 @@ run   level      stage reached           WNS (ps)  TNS (ps)     hold (ps)  overf
 17    fcp_bank   eco1 ECO, cell moved    +10.7     0            +5.6       0         0                   15
 18    fcp_bank   eco1 ECO, equiv fails   +10.2     0            +5.1       0         0      4,191        15
 19    visor_fcp  eco1, no cell changed   +1.0      0            +3.6       0                7,922        15
-20    visor_fcp  eco2 patch, stopped                                                                 16
-21    visor_fcp  eco2 patch, 4,248 cells                                                             16
-22    visor_fcp  eco2 patch, 3,080 cells                                                             16
-23    visor_fcp  eco2 bench, mutants                                                                 16
-24    visor_fcp  eco2 patch, 2,543 cells                                                             16
+20    visor_fcp  eco2 patch, stopped                                                                     16
+21    visor_fcp  eco2 patch 4,248 cells                                                                  16
+22    visor_fcp  eco2 patch 3,080 cells                                                                  16
+23    visor_fcp  eco2 bench, mutants                                                                     16
+24    visor_fcp  eco2 patch 2,543 cells                                                                  16
 25    both       make signoff, clean     +1.0      0            +3.6       0         0      7,922        17
 ====  =========  ======================  ========  ===========  =========  ========  =====  ===========  ======
 
@@ -99,3 +99,26 @@ Run 25 is ``make signoff`` from a clean clone of commit 4bcea32 at 8 threads
 and 8 jobs. It rebuilt both levels from the committed files into the same
 final netlists as runs 15 and 16, byte for byte, and its slacks are those of
 its top ``signoff run``, equal to run 16's.
+
+Revisions
+---------
+
+Each revision's sign-off runs, the commit whose files built their databases,
+and the ECO's count of added, moved and resized instances by level
+(``make eco-count``, bound 400).
+
+========  =========  ====  =======  ============================  ==========
+revision  level      run   commit   ``signoff run``               ECO count
+========  =========  ====  =======  ============================  ==========
+base      fcp_bank   15    c81bcc5  SIGNOFF PASS
+base      visor_fcp  16    c81bcc5  SIGNOFF PASS
+base      both       25    4bcea32  SIGNOFF PASS at both levels
+eco1      fcp_bank   18    b88a9ce  SIGNOFF FAIL on equiv         136
+eco1      visor_fcp  19    3d6e5eb  not finished                  0
+eco2      fcp_bank   15    c81bcc5  the base's run                0
+eco2      visor_fcp                 not run, no database          over 400
+========  =========  ====  =======  ============================  ==========
+
+The base's own closure ECOs are not counted against the bound, since they
+are not functional changes. The eco2 partition is the base partition, so its
+sign-off is run 15's.
