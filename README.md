@@ -144,7 +144,7 @@ partitions' clock pins within 1.5 ps (`make top-clock-report`, run 16).
   eco-count` 0). Flat timing, the level check, the chain trace and the shift
   simulation pass. Its full `signoff run` cannot pass its level check while
   the partition's fails, and it had not finished when this was written.
-- `eco2` (records 16, runs 20 to 24). Synthesis folded the empty-entry search
+- `eco2` (record 16, runs 20 to 24). Synthesis folded the empty-entry search
   into each entry's victim logic, so the tracker change reaches about 1,800
   endpoints of the routed top, and the patches found added 4,248, 3,080 and
   2,543 cells against the 400 allowed, the first two failing their proofs.
