@@ -327,14 +327,23 @@ What failed or was not run
   LVS, bench, coverage, mutants and RTL checks pass.
 - The top's level check cannot pass while the partition's run fails, so the
   top of eco1 is not signed off either (``signoff/pending``).
-- The full ``signoff run`` of the top (run 19, ``-j 3``) was still in its
-  DRC when this record was written. Its frozen, equivalence, slack,
-  electrical, routing, LVS, bench, coverage, power, IR drop and gate-level
-  checks had passed. A first start of that run was stopped because its
-  frozen check refused run 16's database as the start.
+- The full ``signoff run`` of the top (run 19) at ``-j 3`` stopped in its
+  DRC when its process was stopped. Run again at ``-j 14`` without
+  ``--record``, it took 22 minutes, passed 28 checks and ended in
+  ``SIGNOFF FAIL``, open on its level check and failed on its record check,
+  since ``runs/signoff.csv`` holds no row for it. A first start of the run
+  was stopped because its frozen check refused run 16's database as the
+  start.
+
+  .. code-block:: text
+
+     SIGNOFF FAIL visor_fcp_eco1 (not signed off): 28 passed; failed: record; open: levels; not applicable: lock, antenna, rebuilt, faults
+
 - ``lock`` reads N/A in both runs, since they ran from a worktree with no
   ``../shared/lock``. The two locked limits files equal the project's copies.
 - The list fix in ``rev_eco.tcl`` came after run 18, so ``make bank-rev-eco
   REV=eco1`` rebuilds the partition's stage once.
-- The partition's mutants 21 and 34 survive, as the specification's argued
-  bound of five queued lookups predicts. That bound is not proved here.
+- The partition's mutants 21 and 34 survive. ``make
+  formal-bank-queue-eco1`` proves the bound of five queued lookups that
+  keeps them unreachable, and ``make formal-bank-queue-eco1-mutants`` proves
+  that neither changes what the bank reads.

@@ -84,8 +84,9 @@ longer held; it moved one base cell. Run 18's slacks, area and DRC count come
 from its full ``signoff run``, which fails on equivalence alone. Run 19 is
 the top of eco1, run 16's routed top on run 18's views with no cell changed.
 Its setup slack is that of flat timing, its hold that of its sign-off run's
-slack check, and its area run 16's; its full ``signoff run`` was still in
-DRC when this table was written.
+slack check, and its area run 16's. Its full ``signoff run`` passes 28
+checks and fails on its level check, which reads the partition's failed
+run, and on its record check, since it ran without ``--record``.
 
 Runs 20 to 22 and 24 are the patch generator on the eco2 revision against
 run 16's routed top: the grouped search, stopped after 45 groups, the greedy
@@ -114,7 +115,7 @@ base      fcp_bank   15    c81bcc5  SIGNOFF PASS
 base      visor_fcp  16    c81bcc5  SIGNOFF PASS
 base      both       25    4bcea32  SIGNOFF PASS at both levels
 eco1      fcp_bank   18    b88a9ce  SIGNOFF FAIL on equiv         136
-eco1      visor_fcp  19    3d6e5eb  not finished                  0
+eco1      visor_fcp  19    3d6e5eb  SIGNOFF FAIL on levels        0
 eco2      fcp_bank   15    c81bcc5  the base's run                0
 eco2      visor_fcp                 not run, no database          over 400
 ========  =========  ====  =======  ============================  ==========

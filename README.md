@@ -142,8 +142,12 @@ partitions' clock pins within 1.5 ps (`make top-clock-report`, run 16).
 - `eco1`, top (run 19). The paths at the partitions keep +333.5 ps of setup
   and +9.6 ps of hold on the `eco1` views, so no cell changed (`make
   eco-count` 0). Flat timing, the level check, the chain trace and the shift
-  simulation pass. Its full `signoff run` cannot pass its level check while
-  the partition's fails, and it had not finished when this was written.
+  simulation pass. Its full `signoff run` (22 minutes at 14 jobs) passes 28
+  checks, DRC, LVS, equivalence, frozen tree and placement, bench, mutants
+  and coverage among them, and ends `SIGNOFF FAIL`. Its level check is open
+  while the partition's sign-off fails, and its record check failed because
+  the run was made without `--record`, so `runs/signoff.csv` holds no row
+  for it.
 - `eco2` (record 16, runs 20 to 24). Synthesis folded the empty-entry search
   into each entry's victim logic, so the tracker change reaches about 1,800
   endpoints of the routed top, and the patches found added 4,248, 3,080 and
