@@ -13,7 +13,8 @@ TOP_REV_SOURCES := $(shell python3 flow/visor_fcp/top_sources.py .)
 TOP_REV_RTL = $(addprefix $(abspath $(REV_DIR))/,$(TOP_REV_SOURCES))
 TOP_BASE_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
 
-TOP_REV_ECO_TOOLS := flow/eco/netlist.py flow/eco/changed_registers.py flow/eco/patch.py flow/eco/dump_netlist.tcl
+TOP_REV_ECO_TOOLS := flow/eco/netlist.py flow/eco/changed_registers.py flow/eco/patch.py flow/eco/dump_netlist.tcl \
+	flow/eco/threshold_search.py flow/eco/threshold_patch.py
 
 # The partition and the window memories are black boxes, known by their
 # Liberty. Scan outputs are tied in synthesis and stitched in layout.
@@ -86,6 +87,12 @@ $(TOP_REV_STAMPS)/diff.$(TOP_REV_DIFF_KEY): | $(TOP_REV_STAMPS)/synth.$(TOP_REV_
 	touch $@
 
 # PATCH
+# The tracker threshold of eco2 is patched structurally: its victim logic
+# reads primed entry registers. The generic generator's searches stayed
+# over the bound there.
+TOP_REV_GENERATOR_eco2 = flow/eco/threshold_patch.py --learn 8
+TOP_REV_GENERATOR = $(or $(TOP_REV_GENERATOR_$(REV)),flow/eco/patch.py $(TOP_REV_OPTIONS) --greedy --prove)
+
 # The patch is generated against the top's final database, after its closure
 # ECO, with the patterns that the proof of the changed registers added, and is
 # proved equivalent to the revision at every register, macro pin and port. It
@@ -96,9 +103,8 @@ $(TOP_REV_STAMPS)/patch.$(TOP_REV_PATCH_KEY): | $(TOP_REV_STAMPS)/synth.$(TOP_RE
 	mkdir -p $(TOP_REV_WORK)/patch
 	ECO_DUMP_DB=$(TOP_ECO_RESULTS)/6_final.odb ECO_DUMP_FILE=$(TOP_REV_WORK)/patch/base_netlist.txt \
 		openroad -no_init -no_splash -threads 1 -exit flow/eco/dump_netlist.tcl
-	python3 flow/eco/patch.py --base-dump $(TOP_REV_WORK)/patch/base_netlist.txt --revision $(TOP_REV_NETLIST) --top visor_fcp \
-		$(TOP_REV_LIBS) $(TOP_REV_IGNORE) $(TOP_REV_OPTIONS) $(TOP_REV_PATTERNS) --greedy \
-		--prefix $(REV) --prove --work $(TOP_REV_WORK)/patch | tee $(TOP_REV_WORK)/patch.log
+	python3 $(TOP_REV_GENERATOR) --base-dump $(TOP_REV_WORK)/patch/base_netlist.txt --revision $(TOP_REV_NETLIST) --top visor_fcp \
+		$(TOP_REV_LIBS) $(TOP_REV_IGNORE) $(TOP_REV_PATTERNS) --prefix $(REV) --work $(TOP_REV_WORK)/patch | tee $(TOP_REV_WORK)/patch.log
 	grep -q '^PATCH PASS' $(TOP_REV_WORK)/patch.log
 	touch $@
 

@@ -231,13 +231,12 @@ legalize $start
 read_parasitics $base/6_final.spef
 
 # SLEW AND TIMING
-# The base signed off with 1.0 ps of setup on the paths from the tracker to
-# the ccr_* registers, and the patch adds the threshold's select to the
-# tracker, so every endpoint under the margin is repaired. The margins are
-# checked again on the extraction of the route below. No buffer of the base
-# is removed.
-set setup_margin 20
-set hold_margin 8
+# The base signed off with 1.0 ps of setup and 3.6 ps of hold, and every
+# repair of a base path counts against the ECO's bound of 400 cells, so the
+# margins stay below the base's own slack and the repairs work on the paths
+# that the patch made worse. No buffer of the base is removed.
+set setup_margin 0.5
+set hold_margin 1
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 puts "rev_patch: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps before timing repair"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
@@ -408,13 +407,13 @@ report_stage rev_routed
 
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack < 5 || $hold_slack < 2} {
+if {$setup_slack < 0 || $hold_slack < 0} {
     set routed [cell_state]
     set routed_pins [net_pins]
     global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
-    repair_timing -hold -hold_margin 6 -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+    repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
     keep_footprints $start
     legalize $start
     set again [changes $routed $routed_pins $frozen_cells]

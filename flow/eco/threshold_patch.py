@@ -1,0 +1,395 @@
+import argparse
+import collections
+import json
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist as nl
+import patch as patching
+from changed_registers import family, prove
+from threshold_search import AND2, NAND2, OR2, ThresholdSearch, register_outputs
+
+AND3 = "AND3x1_ASAP7_75t_R"
+INV = "INVx1_ASAP7_75t_R"
+NOR2 = "NOR2x1_ASAP7_75t_R"
+OR3 = "OR3x1_ASAP7_75t_R"
+
+
+def is_buffer(master):
+    return master.startswith(("BUF", "HB"))
+
+
+class ThresholdPatch(ThresholdSearch):
+    """The tracker threshold of eco2 as a structural patch of the routed top.
+
+    The base chooses its victim from entry_valid and entry_zero alone. Seen
+    through valid' = valid | !enough_empty and zero' = zero & valid, the same
+    cells choose what the revision chooses: no empty entry below the
+    threshold, and only valid entries at count 0. So every pin of the victim
+    logic that reads an entry's register takes the primed literal instead,
+    and the cells themselves stay as they are. A new context with no entry
+    stalls only at threshold 0, which two copies of the base's
+    cannot-allocate cells give to the stall's loads."""
+
+    # SEMANTICS OF THE ENTRY STATE
+    def entry_values(self):
+        mask = self.mask
+        zero = register_outputs(self.base, r"u_order\.u_pin_tracker\.entry_zero\[(\d+)\]\$")
+        self.zero_outputs = {int(key): net for key, net in zero.items()}
+        valid = [self.valid[index] for index in range(48)]
+        zero = [self.state(self.zero_outputs[index]) for index in range(48)]
+        reusable = [valid[index] & zero[index] for index in range(48)]
+        all_valid, reusable_below = [mask], [0]
+        for index in range(48):
+            all_valid.append(all_valid[-1] & valid[index])
+            reusable_below.append(reusable_below[-1] | reusable[index])
+        any_empty = mask ^ all_valid[48]
+        victim = []
+        for index in range(48):
+            lowest_empty = (mask ^ valid[index]) & all_valid[index]
+            lowest_reusable = reusable[index] & (mask ^ reusable_below[index])
+            victim.append((any_empty & lowest_empty) | ((mask ^ any_empty) & lowest_reusable))
+        victim_available = any_empty | reusable_below[48]
+        reuse = (mask ^ any_empty) & victim_available
+        self.entry = {"valid": valid, "zero": zero}
+        named = {}
+        for index, value in enumerate(victim):
+            named[value] = f"victim[{index}]"
+            named[mask ^ value] = f"!victim[{index}]"
+        for name, value in (("victim_available", victim_available), ("reuse", reuse), ("any_empty", any_empty)):
+            named[value] = name
+            named[mask ^ value] = "!" + name
+        return named
+
+    # VICTIM CONE
+    # Nets that carry the victim, its availability, reuse or any_empty are
+    # found by their simulated values, and the cone behind them up to the
+    # registers is the victim logic.
+    def victim_cone(self):
+        named = self.entry_values()
+        roots = []
+        for net, value in self.patch.values.items():
+            if value not in named or net not in self.patch.drivers:
+                continue
+            owner = self.patch.drivers[net][0]
+            if owner == "port":
+                continue
+            inst = self.base.instances[owner]
+            if self.patch.simulation.kind(inst) == "comb" and not is_buffer(inst.master):
+                roots.append((net, named[value]))
+        missing = [index for index in range(48) if not any(name.endswith(f"victim[{index}]") for _, name in roots)]
+        if missing:
+            raise RuntimeError(f"no victim net found for entries {missing}")
+        cone, stack = set(), [net for net, _ in roots]
+        while stack:
+            net = stack.pop()
+            driver = self.patch.drivers.get(net)
+            if driver is None or driver[0] == "port" or driver[0] in cone:
+                continue
+            inst = self.base.instances[driver[0]]
+            if self.patch.simulation.kind(inst) != "comb":
+                continue
+            cone.add(driver[0])
+            stack.extend(net for pin, net in inst.pins.items() if inst.directions[pin] == "in" and net is not None)
+        self.roots = roots
+        self.cone = cone
+        print(f"threshold: {len(roots)} victim nets, {len(cone)} cells behind them", flush=True)
+
+    def literal(self, net):
+        """The entry register that a net copies through buffers and
+        inverters, with the number of inversions."""
+        inverted = 0
+        while True:
+            driver = self.patch.drivers.get(net)
+            if driver is None or driver[0] == "port":
+                return net, inverted
+            inst = self.base.instances[driver[0]]
+            if is_buffer(inst.master):
+                net = inst.pins["A"]
+            elif inst.master.startswith("INV"):
+                net = inst.pins["A"]
+                inverted ^= 1
+            else:
+                return net, inverted
+
+    def primed_literal(self, kind, index, inverted):
+        key = (kind, index, inverted)
+        if key in self.primed_nets:
+            return self.primed_nets[key]
+        mask, enough = self.mask, self.enough
+        valid, zero = self.entry["valid"][index], self.entry["zero"][index]
+        valid_output, zero_output = self.valid_outputs[index], self.zero_outputs[index]
+        if kind == "valid":
+            reason = "victim choice sees the entry valid below the threshold"
+            pins = {"A": valid_output, "B": self.enough_net}
+            if inverted:
+                output = self.gate(NAND2, pins, valid | (mask ^ enough), reason)
+            else:
+                output = self.gate(AND2, pins, (mask ^ valid) & enough, reason)
+        else:
+            reason = "victim choice sees count 0 of valid entries only"
+            pins = {"A": zero_output, "B": valid_output}
+            if inverted:
+                output = self.gate(NOR2, pins, zero & valid, reason)
+            else:
+                output = self.gate(OR2, pins, mask ^ (zero & valid), reason)
+        self.primed_nets[key] = output
+        return output
+
+    # The release context's select also reads entries outside the cone, on
+    # its way to the cache channel, and takes the primed literals there too.
+    def release_cells(self):
+        channel = []
+        registers = set(self.valid_outputs.values()) | set(self.zero_outputs.values())
+        for name, inst in self.base.instances.items():
+            if name in self.cone or self.patch.simulation.kind(inst) != "comb" or is_buffer(inst.master) or inst.master.startswith("INV"):
+                continue
+            if not any(inst.directions[pin] == "in" and net is not None and self.literal(net)[0] in registers for pin, net in inst.pins.items()):
+                continue
+            families = self.fanout_families(name)
+            if families and all(item.startswith("u_order.u_cache_channel.") for item in families):
+                channel.append(name)
+        return channel
+
+    def fanout_families(self, owner):
+        gates, keys = self.fanout(owner)
+        return {family(key).partition(":")[2] for key in keys}
+
+    def prime_victim(self):
+        self.primed_nets = {}
+        self.enough_net = self.patch.materialize(self.enough, self.mask, "enough_empty of the revision")
+        start = self.added()
+        valid_registers = {net: index for index, net in self.valid_outputs.items()}
+        zero_registers = {net: index for index, net in self.zero_outputs.items()}
+        cells = sorted(self.cone) + sorted(self.release_cells())
+        rewired = 0
+        for name in cells:
+            inst = self.base.instances[name]
+            if is_buffer(inst.master) or inst.master.startswith("INV"):
+                continue
+            for pin, net in list(inst.pins.items()):
+                if inst.directions[pin] != "in" or net is None:
+                    continue
+                register, inverted = self.literal(net)
+                if register in valid_registers:
+                    self.patch.set_pin(name, pin, self.primed_literal("valid", valid_registers[register], inverted))
+                elif register in zero_registers:
+                    self.patch.set_pin(name, pin, self.primed_literal("zero", zero_registers[register], inverted))
+                else:
+                    continue
+                rewired += 1
+        print(f"threshold: {rewired} pins of {len(cells)} victim cells take primed entries, {self.added() - start} cells, "
+              f"{self.simulate()} sinks differ", flush=True)
+
+    # STALL
+    # Each base cell that ORs !victim_available into cannot-allocate gets a
+    # copy in which !victim_available counts only at threshold 0 and the
+    # missing room only while an entry is available. A load of the base cell
+    # moves to the copy where the simulated result improves: the stall's
+    # loads do, the allocation's do not.
+    def stall_copies(self):
+        mask = self.mask
+        reason = "a new context with no entry passes unpinned above threshold 0"
+        start = self.added()
+        threshold = register_outputs(self.base, r"u_control\.pin_threshold\[(\d+)\]\$")
+        values = self.patch.values
+        low_value = values[threshold["0"]] & values[threshold["1"]] & values[threshold["2"]]
+        high_value = values[threshold["3"]] & values[threshold["4"]] & values[threshold["5"]]
+        low = self.gate(AND3, {"A": threshold["0"], "B": threshold["1"], "C": threshold["2"]}, low_value, reason)
+        high = self.gate(AND3, {"A": threshold["3"], "B": threshold["4"], "C": threshold["5"]}, high_value, reason)
+        threshold_zero = self.gate(AND2, {"A": low, "B": high}, low_value & high_value, reason)
+        assert values[threshold_zero] == mask ^ self.threshold_on
+        unavailable = {net for net, name in self.roots if name == "!victim_available"}
+        copies = {}
+        for name, inst in sorted(self.base.instances.items()):
+            if name in self.cone or not inst.master.startswith("OR3"):
+                continue
+            pins = {pin: inst.pins[pin] for pin in ("A", "B", "C")}
+            others = [pin for pin, net in pins.items() if net not in unavailable]
+            if len(others) != 2:
+                continue
+            flag = next(pin for pin, net in pins.items() if net in unavailable)
+            room = next((pin for pin in others if "room" in self.fanin_kinds(pins[pin])), None)
+            if room is None:
+                continue
+            other = next(pin for pin in others if pin != room)
+            available = self.gate(INV, {"A": pins[flag]}, mask ^ values[pins[flag]], reason)
+            room_net = self.gate(AND2, {"A": pins[room], "B": available}, values[pins[room]] & values[available], reason)
+            flag_net = self.gate(AND2, {"A": pins[flag], "B": threshold_zero}, values[pins[flag]] & values[threshold_zero], reason)
+            copy = self.gate(OR3, {"A": room_net, "B": pins[other], "C": flag_net},
+                             values[room_net] | values[pins[other]] | values[flag_net], reason)
+            copies[inst.pins["Y"]] = copy
+        moved = 0
+        for original, copy in copies.items():
+            for owner, pin in self.loads_through(original):
+                if owner.startswith(self.patch.prefix) or self.base.instances[owner].pins[pin] == copy:
+                    continue
+                if self.trial([(owner, pin, copy)]) < 0:
+                    self.patch.set_pin(owner, pin, copy)
+                    moved += 1
+        print(f"threshold: {len(copies)} cannot-allocate copies, {moved} loads moved, {self.added() - start} cells, "
+              f"{self.simulate()} sinks differ", flush=True)
+
+    def fanin_kinds(self, net, depth=3):
+        """Register families within a few cells of a net: the room signal
+        reads the cache channel's queue count."""
+        kinds, front = set(), [(net, 0)]
+        while front:
+            net, level = front.pop()
+            driver = self.patch.drivers.get(net)
+            if driver is None or driver[0] == "port":
+                continue
+            inst = self.base.instances[driver[0]]
+            if self.patch.simulation.kind(inst) == "ff":
+                if "u_cache_channel.queue_count" in nl.plain(inst.name):
+                    kinds.add("room")
+                continue
+            if level < depth:
+                front.extend((pin_net, level + 1) for pin, pin_net in inst.pins.items() if inst.directions[pin] == "in" and pin_net is not None)
+        return kinds
+
+    def loads_through(self, net):
+        result, front = [], [net]
+        while front:
+            for owner, pin in list(self.patch.loads.get(front.pop(), ())):
+                if owner == "port":
+                    continue
+                if is_buffer(self.base.instances[owner].master):
+                    front.append(self.base.instances[owner].pins["Y"])
+                else:
+                    result.append((owner, pin))
+        return result
+
+
+def build(args, liberty, cells):
+    base = nl.read_odb_dump(args.base_dump)
+    revision_netlist = nl.read_yosys_netlist(args.revision, args.top, liberty + args.extra_lib, os.path.join(args.work, "revision.json"))
+    nl.pair_anonymous_registers(base, revision_netlist, cells)
+    revision = nl.Simulation(revision_netlist, cells)
+    patch = patching.Patch(base, revision, cells, args.prefix, args.ignore)
+    patch.simulate()
+    chains_before = patch.chains()
+    print(f"threshold: {len(patch.mismatches())} sinks differ from the revision", flush=True)
+
+    registers = patch.add_registers(args.register_master)
+    register_sinks = {f"reg:{key}" for key in registers}
+    patch.simulate()
+    patch.held, patch.held_outputs, patch.anchors = [], [], {}
+    patch.revision_index = {}
+    for net, value in revision.values.items():
+        patch.revision_index.setdefault(value, []).append(net)
+
+    search = ThresholdPatch(patch, revision_netlist, register_sinks)
+    search.signals()
+    search.victim_cone()
+    search.prime_victim()
+    search.stall_copies()
+    search.head_check()
+    left = collections.Counter(family(key) for key in search.mismatched)
+    print(f"threshold: {len(search.mismatched)} sinks left for the requests: {left.most_common(8)}", flush=True)
+
+    # REQUESTS, NEW REGISTERS AND SWEEP
+    search.anchors()
+    patch.rewired_in_place = set()
+    for round_number in range(1, 6):
+        count = patch.rectify(register_sinks)
+        if not count:
+            break
+        print(f"threshold: request round {round_number} for {count} sinks, {search.added()} cells added", flush=True)
+        patch.simulate()
+    patch.connect_registers(registers)
+    removed = patch.sweep()
+    patch.simulate()
+    return patch, revision, registers, removed, chains_before
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--base-dump", required=True)
+    parser.add_argument("--revision", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--extra-lib", action="append", default=[])
+    parser.add_argument("--ignore", action="append", default=[])
+    parser.add_argument("--prefix", required=True)
+    parser.add_argument("--register-master", default="SDFHx1_ASAP7_75t_L")
+    parser.add_argument("--max-chain", type=int, default=800)
+    parser.add_argument("--max-changed", type=int, default=400)
+    parser.add_argument("--patterns")
+    parser.add_argument("--learn", type=int, default=0, help="rounds that add a failed proof's counterexample to the patterns")
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+
+    os.makedirs(args.work, exist_ok=True)
+    nl.Simulation.weighted = True
+    if args.patterns:
+        with open(args.patterns) as stream:
+            saved = json.load(stream)
+        nl.Simulation.patterns = saved["patterns"]
+        nl.Simulation.pattern_columns = saved["columns"]
+    liberty = nl.liberty_files(args.platform)
+    cells = nl.read_liberty(liberty)
+
+    # A failed proof gives a pattern that the simulation missed. It joins the
+    # patterns and the patch is built again from the base.
+    learned = 0
+    while True:
+        patch, revision, registers, removed, chains_before = build(args, liberty, cells)
+        left = patch.mismatches()
+        keys = [key for key in revision.sinks() if patch.kept(key)]
+        proved = not left and prove(revision, patch.simulation, args.work, liberty, keys)
+        if proved or left or learned >= args.learn:
+            break
+        with open(os.path.join(args.work, "cec.log")) as stream:
+            pattern = nl.counterexample(stream.read(), (revision, patch.simulation))
+        if not pattern or pattern in nl.Simulation.patterns:
+            break
+        nl.Simulation.patterns.append(pattern)
+        nl.Simulation.pattern_columns.append(16)
+        learned += 1
+        print(f"threshold: proof failed, pattern {len(nl.Simulation.patterns)} learned, patch built again", flush=True)
+    with open(os.path.join(args.work, "patterns.json"), "w") as stream:
+        json.dump({"patterns": nl.Simulation.patterns, "columns": nl.Simulation.pattern_columns}, stream)
+
+    for key in sorted(left)[:20]:
+        print(f"threshold: still differs {key}")
+    locations = patch.place_new()
+    patch.hang_registers(registers, locations)
+    chains_after = patch.chains()
+    rows = patch.write(os.path.join(args.work, "patch.tcl"), os.path.join(args.work, "changes.csv"), locations)
+
+    added = sum(1 for row in rows if row[1] == "added")
+    rewired = sum(1 for row in rows if row[1] == "rewired")
+    reasons = collections.Counter(row[2] for row in rows if row[1] == "added")
+    lines = [f"cells added {added}, removed {len(removed)}, rewired {rewired}, patterns learned {learned}"]
+    for reason, count in reasons.most_common():
+        lines.append(f"  {count:4d} {reason}")
+    for port in sorted(chains_after):
+        lines.append(f"chain {port}: {chains_before.get(port)} to {chains_after[port]} flops")
+    verdict = "PATCH PASS"
+    if left:
+        verdict = "PATCH FAIL"
+        lines.append(f"simulation: {len(left)} sinks differ")
+    if added > args.max_changed:
+        verdict = "PATCH FAIL"
+        lines.append(f"{added} cells added, over {args.max_changed}")
+    if any(length > args.max_chain for length in chains_after.values()):
+        verdict = "PATCH FAIL"
+        lines.append(f"a scan chain is over {args.max_chain} flops")
+    if sum(chains_after.values()) != sum(chains_before.values()) + len(registers):
+        verdict = "PATCH FAIL"
+        lines.append("the new registers are not all in the scan chains")
+    lines.append(f"proof: the patched netlist is {'equivalent' if proved else 'NOT equivalent'} to the revision at {len(keys)} points by ABC's cec")
+    if not proved:
+        verdict = "PATCH FAIL"
+    lines.append(verdict)
+    report = "\n".join(lines) + "\n"
+    with open(os.path.join(args.work, "patch.txt"), "w") as stream:
+        stream.write(report)
+    sys.stdout.write(report)
+    return 0 if verdict == "PATCH PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
