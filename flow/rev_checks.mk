@@ -5,8 +5,14 @@
 # top of a revision is its own flow variant, named as the revision.
 REV_LEVEL_WORK = $(abspath $(BUILD))/level_checks/$(REV)
 REV_SCAN_WORK = $(abspath $(BUILD))/scan_checks/$(REV)
-REV_BANK_ODB = $(BANK_REV_RESULTS)/6_final.odb
-REV_BANK_NETLIST = $(BANK_REV_RESULTS)/6_final.v
+
+# eco2 changes only the top, so its partitions are the base's, with the
+# base's sign-off run.
+REV_BASE_PARTITION = eco2
+REV_BANK_RESULTS = $(if $(filter $(REV),$(REV_BASE_PARTITION)),$(BANK_ECO_RESULTS),$(BANK_REV_RESULTS))
+REV_BANK_SIGNOFF = $(abspath $(BUILD))/signoff/$(if $(filter $(REV),$(REV_BASE_PARTITION)),fcp_bank,fcp_bank_$(REV))
+REV_BANK_ODB = $(REV_BANK_RESULTS)/6_final.odb
+REV_BANK_NETLIST = $(REV_BANK_RESULTS)/6_final.v
 REV_TOP_RESULTS = $(TOP_WORK)/results/asap7/visor_fcp/$(REV)
 
 REV_LEVEL = $(MAKE) --no-print-directory LEVEL_WORK=$(REV_LEVEL_WORK) LEVEL_CASES=$(REV_LEVEL_WORK)/cases \
@@ -39,4 +45,4 @@ rev-scan-top-case: rev-name-check
 
 rev-top-flat: rev-name-check
 	$(MAKE) --no-print-directory top-flat TOP_VARIANT=$(REV) \
-		TOP_SIGNOFF_OUT=$(abspath $(BUILD))/signoff/visor_fcp_$(REV) BANK_SIGNOFF_OUT=$(abspath $(BUILD))/signoff/fcp_bank_$(REV)
+		TOP_SIGNOFF_OUT=$(abspath $(BUILD))/signoff/visor_fcp_$(REV) BANK_SIGNOFF_OUT=$(REV_BANK_SIGNOFF)

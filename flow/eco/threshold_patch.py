@@ -1,5 +1,6 @@
 import argparse
 import collections
+import csv
 import json
 import os
 import sys
@@ -34,6 +35,7 @@ class ThresholdPatch(ThresholdSearch):
 
     # SEMANTICS OF THE ENTRY STATE
     def entry_values(self):
+        self.replaced = {}
         mask = self.mask
         zero = register_outputs(self.base, r"u_order\.u_pin_tracker\.entry_zero\[(\d+)\]\$")
         self.zero_outputs = {int(key): net for key, net in zero.items()}
@@ -137,20 +139,32 @@ class ThresholdPatch(ThresholdSearch):
         self.primed_nets[key] = output
         return output
 
-    # The release context's select also reads entries outside the cone, on
-    # its way to the cache channel, and takes the primed literals there too.
+    # The release context's select also reads entries and ranges of
+    # entry_valid outside the cone, on its way to the cache channel, and takes
+    # the primed literals and ranges there too.
     def release_cells(self):
+        if getattr(self, "release", None) is not None:
+            return self.release
         channel = []
         registers = set(self.valid_outputs.values()) | set(self.zero_outputs.values())
         for name, inst in self.base.instances.items():
             if name in self.cone or self.patch.simulation.kind(inst) != "comb" or is_buffer(inst.master) or inst.master.startswith("INV"):
                 continue
-            if not any(inst.directions[pin] == "in" and net is not None and self.literal(net)[0] in registers for pin, net in inst.pins.items()):
+            if not any(inst.directions[pin] == "in" and net is not None and self.reads_entries(net, registers) for pin, net in inst.pins.items()):
                 continue
             families = self.fanout_families(name)
             if families and all(item.startswith("u_order.u_cache_channel.") for item in families):
                 channel.append(name)
+        self.release = channel
         return channel
+
+    def reads_entries(self, net, registers):
+        source = self.literal(net)[0]
+        if source in registers:
+            return True
+        while self.patch.drivers.get(net, ("port",))[0] != "port" and is_buffer(self.base.instances[self.patch.drivers[net][0]].master):
+            net = self.base.instances[self.patch.drivers[net][0]].pins["A"]
+        return self.patch.values.get(net) in self.valid_ranges
 
     def fanout_families(self, owner):
         gates, keys = self.fanout(owner)
@@ -160,9 +174,12 @@ class ThresholdPatch(ThresholdSearch):
         self.primed_nets = {}
         self.enough_net = self.patch.materialize(self.enough, self.mask, "enough_empty of the revision")
         start = self.added()
+        kinds = self.cell_kinds()
         valid_registers = {net: index for index, net in self.valid_outputs.items()}
         zero_registers = {net: index for index, net in self.zero_outputs.items()}
-        cells = sorted(self.cone) + sorted(self.release_cells())
+
+        # Own literals: pins of the choosing cells that read an entry
+        cells = sorted(name for name in self.cone if kinds[name] == "choice") + sorted(self.release_cells())
         rewired = 0
         for name in cells:
             inst = self.base.instances[name]
@@ -179,8 +196,114 @@ class ThresholdPatch(ThresholdSearch):
                 else:
                     continue
                 rewired += 1
-        print(f"threshold: {rewired} pins of {len(cells)} victim cells take primed entries, {self.added() - start} cells, "
+        print(f"threshold: {rewired} pins of {len(cells)} choosing cells take primed entries, {self.added() - start} cells, "
               f"{self.simulate()} sinks differ", flush=True)
+
+        self.take_empty_drivers()
+        self.prime_ranges(kinds)
+
+    # The victim logic is the lowest-entry searches (cells that compute a
+    # range of entry_valid, or of reusable entries) and the cells that choose
+    # between them. A search over reusable entries reads valid and zero
+    # together and needs no priming, and a search over valid entries is
+    # primed where the choice reads it.
+    def cell_kinds(self):
+        mask = self.mask
+        valid = self.entry["valid"]
+        reusable = [valid[index] & self.entry["zero"][index] for index in range(48)]
+        valid_ranges, reusable_ranges = set(), set()
+        for first in range(48):
+            all_valid, any_reusable = mask, 0
+            for last in range(first, 48):
+                all_valid &= valid[last]
+                any_reusable |= reusable[last]
+                valid_ranges.update((all_valid, mask ^ all_valid))
+                reusable_ranges.update((any_reusable, mask ^ any_reusable))
+        self.valid_ranges = valid_ranges
+        kinds = {}
+        for name in self.cone:
+            inst = self.base.instances[name]
+            output = next(net for pin, net in inst.pins.items() if inst.directions[pin] == "out")
+            value = self.patch.values[output]
+            kinds[name] = "valid" if value in valid_ranges else "reusable" if value in reusable_ranges else "choice"
+        print(f"threshold: victim cells {dict(collections.Counter(kinds.values()))}", flush=True)
+        return kinds
+
+    # any_empty becomes take_empty where it is made: its OR cell takes an
+    # enable (OA31) and the NOR that gives its complement an OAI31, so that
+    # the longest search of the tracker gains no cell.
+    def take_empty_drivers(self):
+        mask = self.mask
+        any_empty = mask
+        for value in self.entry["valid"]:
+            any_empty &= value
+        any_empty ^= mask
+        take_empty = any_empty & self.enough
+        reason = "any_empty of the base becomes take_empty"
+        replaced = []
+        for net, value in list(self.patch.values.items()):
+            if value not in (any_empty, mask ^ any_empty) or net not in self.patch.drivers:
+                continue
+            owner = self.patch.drivers[net][0]
+            if owner == "port" or owner.startswith(self.patch.prefix):
+                continue
+            inst = self.base.instances[owner]
+            if is_buffer(inst.master) or self.patch.simulation.kind(inst) != "comb":
+                continue
+            vt = inst.master.rsplit("_", 1)[1]
+            inputs = [inst.pins[pin] for pin in ("A", "B", "C") if pin in inst.pins]
+            if inst.master.startswith("OR3") and value == any_empty:
+                master, pins, new_value = f"OA31x2_ASAP7_75t_{vt}", {"A1": inputs[0], "A2": inputs[1], "A3": inputs[2], "B1": self.enough_net}, take_empty
+            elif inst.master.startswith("NOR3") and value == mask ^ any_empty:
+                master, pins, new_value = f"OAI31xp67_ASAP7_75t_{vt}", {"A1": inputs[0], "A2": inputs[1], "A3": inputs[2], "B": self.enough_net}, mask ^ take_empty
+            else:
+                raise RuntimeError(f"any_empty is made by {inst.master} {owner}, which has no enable variant here")
+            for pin in list(inst.pins):
+                self.patch.set_pin(owner, pin, None)
+            del self.base.instances[owner]
+            pins["Y"] = net
+            cell = self.patch.add_cell(master, pins, reason)
+            cell.near = owner
+            self.patch.set_value(net, new_value)
+            self.replaced[owner] = cell.name
+            replaced.append(owner)
+        print(f"threshold: {len(replaced)} any_empty cells take the enable ({', '.join(replaced)}), {self.simulate()} sinks differ", flush=True)
+
+    # A range of entry_valid that a choosing cell reads is primed where the
+    # choice reads it, one cell a range: below the threshold it reads as if
+    # every entry were valid. A search over reusable entries needs nothing,
+    # since valid' & zero' = valid & zero.
+    def prime_ranges(self, kinds):
+        mask = self.mask
+        full = mask
+        for value in self.entry["valid"]:
+            full &= value
+        column = (full & -full).bit_length() - 1
+        not_enough = None
+        primed, rewired = {}, 0
+        cells = sorted(name for name in self.cone if kinds[name] == "choice") + sorted(self.release_cells())
+        for name in cells:
+            inst = self.base.instances[name]
+            for pin, net in list(inst.pins.items()):
+                if inst.directions[pin] != "in" or net is None:
+                    continue
+                source = net
+                while self.patch.drivers.get(source, ("port",))[0] != "port" and is_buffer(self.base.instances[self.patch.drivers[source][0]].master):
+                    source = self.base.instances[self.patch.drivers[source][0]].pins["A"]
+                value = self.patch.values.get(source)
+                if value not in self.valid_ranges or self.literal(source)[0] in self.valid_outputs.values():
+                    continue
+                if source not in primed:
+                    reason = "range of entry_valid seen full below the threshold"
+                    if value >> column & 1:
+                        if not_enough is None:
+                            not_enough = self.gate(INV, {"A": self.enough_net}, mask ^ self.enough, reason)
+                        primed[source] = self.gate(OR2, {"A": source, "B": not_enough}, value | (mask ^ self.enough), reason)
+                    else:
+                        primed[source] = self.gate(AND2, {"A": source, "B": self.enough_net}, value & self.enough, reason)
+                self.patch.set_pin(name, pin, primed[source])
+                rewired += 1
+        print(f"threshold: {rewired} range pins primed by {len(primed)} cells, {self.simulate()} sinks differ", flush=True)
 
     # STALL
     # Each base cell that ORs !victim_available into cannot-allocate gets a
@@ -301,7 +424,7 @@ def build(args, liberty, cells):
     patch.connect_registers(registers)
     removed = patch.sweep()
     patch.simulate()
-    return patch, revision, registers, removed, chains_before
+    return patch, revision, registers, removed, chains_before, search
 
 
 def main():
@@ -335,7 +458,7 @@ def main():
     # patterns and the patch is built again from the base.
     learned = 0
     while True:
-        patch, revision, registers, removed, chains_before = build(args, liberty, cells)
+        patch, revision, registers, removed, chains_before, search = build(args, liberty, cells)
         left = patch.mismatches()
         keys = [key for key in revision.sinks() if patch.kept(key)]
         proved = not left and prove(revision, patch.simulation, args.work, liberty, keys)
@@ -358,6 +481,12 @@ def main():
     patch.hang_registers(registers, locations)
     chains_after = patch.chains()
     rows = patch.write(os.path.join(args.work, "patch.tcl"), os.path.join(args.work, "changes.csv"), locations)
+    rows = [(name, kind, f"replaced by {search.replaced[name]}, which takes the enable" if kind == "removed" and name in search.replaced else reason)
+            for name, kind, reason in rows]
+    with open(os.path.join(args.work, "changes.csv"), "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(("instance", "change", "reason"))
+        writer.writerows(rows)
 
     added = sum(1 for row in rows if row[1] == "added")
     rewired = sum(1 for row in rows if row[1] == "rewired")
