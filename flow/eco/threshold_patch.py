@@ -202,6 +202,22 @@ class ThresholdPatch(ThresholdSearch):
         self.take_empty_drivers()
         self.prime_ranges(kinds)
 
+    # A choosing cell whose own entry is implied by its other inputs needs no
+    # primed literal. Once the stall and the head check are right, each
+    # primed literal goes back to the register where the simulated result
+    # stays as good. A proof that then fails teaches the patterns the case,
+    # and the patch is built again.
+    def drop_literals(self):
+        dropped = 0
+        for key, net in sorted(self.primed_nets.items()):
+            loads = [(owner, pin) for owner, pin in self.patch.loads.get(net, ()) if owner != "port" and owner in self.patch.original]
+            edits = [(owner, pin, self.patch.original[owner][pin]) for owner, pin in loads]
+            if edits and self.trial(edits) <= 0:
+                for owner, pin, original in edits:
+                    self.patch.set_pin(owner, pin, original)
+                dropped += 1
+        print(f"threshold: {dropped} of {len(self.primed_nets)} primed literals not needed, {self.simulate()} sinks differ", flush=True)
+
     # The victim logic is the lowest-entry searches (cells that compute a
     # range of entry_valid, or of reusable entries) and the cells that choose
     # between them. A search over reusable entries reads valid and zero
@@ -230,8 +246,9 @@ class ThresholdPatch(ThresholdSearch):
         return kinds
 
     # any_empty becomes take_empty where it is made: its OR cell takes an
-    # enable (OA31) and the NOR that gives its complement an OAI31, so that
-    # the longest search of the tracker gains no cell.
+    # enable (OA31), and so does the NOR that gives its complement, with an
+    # inverter, so that the longest search of the tracker gains at most one
+    # cell.
     def take_empty_drivers(self):
         mask = self.mask
         any_empty = mask
@@ -255,7 +272,11 @@ class ThresholdPatch(ThresholdSearch):
             if inst.master.startswith("OR3") and value == any_empty:
                 master, pins, new_value = f"OA31x2_ASAP7_75t_{vt}", {"A1": inputs[0], "A2": inputs[1], "A3": inputs[2], "B1": self.enough_net}, take_empty
             elif inst.master.startswith("NOR3") and value == mask ^ any_empty:
-                master, pins, new_value = f"OAI31xp67_ASAP7_75t_{vt}", {"A1": inputs[0], "A2": inputs[1], "A3": inputs[2], "B": self.enough_net}, mask ^ take_empty
+                # The library's OAI31 is too weak for this net, so an OA31
+                # and an inverter take the NOR's place.
+                take = self.gate(f"OA31x2_ASAP7_75t_{vt}", {"A1": inputs[0], "A2": inputs[1], "A3": inputs[2], "B1": self.enough_net}, take_empty, reason)
+                self.base.instances[self.patch.drivers[take][0]].near = owner
+                master, pins, new_value = f"INVx3_ASAP7_75t_{vt}", {"A": take}, mask ^ take_empty
             else:
                 raise RuntimeError(f"any_empty is made by {inst.master} {owner}, which has no enable variant here")
             for pin in list(inst.pins):
@@ -307,8 +328,8 @@ class ThresholdPatch(ThresholdSearch):
 
     # STALL
     # Each base cell that ORs !victim_available into cannot-allocate gets a
-    # copy in which !victim_available counts only at threshold 0 and the
-    # missing room only while an entry is available. A load of the base cell
+    # copy (AO221) in which !victim_available counts only at threshold 0 and
+    # the missing room only while an entry is available. A load of the base cell
     # moves to the copy where the simulated result improves: the stall's
     # loads do, the allocation's do not.
     def stall_copies(self):
@@ -337,11 +358,9 @@ class ThresholdPatch(ThresholdSearch):
             if room is None:
                 continue
             other = next(pin for pin in others if pin != room)
-            available = self.gate(INV, {"A": pins[flag]}, mask ^ values[pins[flag]], reason)
-            room_net = self.gate(AND2, {"A": pins[room], "B": available}, values[pins[room]] & values[available], reason)
-            flag_net = self.gate(AND2, {"A": pins[flag], "B": threshold_zero}, values[pins[flag]] & values[threshold_zero], reason)
-            copy = self.gate(OR3, {"A": room_net, "B": pins[other], "C": flag_net},
-                             values[room_net] | values[pins[other]] | values[flag_net], reason)
+            available = self.available_copy(pins[flag], reason)
+            copy = self.gate("AO221x1_ASAP7_75t_R", {"A1": pins[room], "A2": available, "B1": pins[flag], "B2": threshold_zero, "C": pins[other]},
+                             (values[pins[room]] & values[available]) | (values[pins[flag]] & values[threshold_zero]) | values[pins[other]], reason)
             copies[inst.pins["Y"]] = copy
         moved = 0
         for original, copy in copies.items():
@@ -353,6 +372,18 @@ class ThresholdPatch(ThresholdSearch):
                     moved += 1
         print(f"threshold: {len(copies)} cannot-allocate copies, {moved} loads moved, {self.added() - start} cells, "
               f"{self.simulate()} sinks differ", flush=True)
+
+    # victim_available itself, from a NAND beside the AND that gives its
+    # complement, so that the copy adds no cell in series.
+    def available_copy(self, unavailable, reason):
+        inst = self.base.instances[self.patch.drivers[unavailable][0]]
+        if inst.master.startswith("AND3"):
+            pins = {pin: inst.pins[pin] for pin in ("A", "B", "C")}
+            value = self.mask ^ self.patch.values[unavailable]
+            output = self.gate("NAND3x1_ASAP7_75t_R", pins, value, reason)
+            self.base.instances[self.patch.drivers[output][0]].near = inst.name
+            return output
+        return self.gate(INV, {"A": unavailable}, self.mask ^ self.patch.values[unavailable], reason)
 
     def fanin_kinds(self, net, depth=3):
         """Register families within a few cells of a net: the room signal
@@ -409,6 +440,7 @@ def build(args, liberty, cells):
     search.prime_victim()
     search.stall_copies()
     search.head_check()
+    search.drop_literals()
     left = collections.Counter(family(key) for key in search.mismatched)
     print(f"threshold: {len(search.mismatched)} sinks left for the requests: {left.most_common(8)}", flush=True)
 

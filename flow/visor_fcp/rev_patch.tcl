@@ -232,12 +232,14 @@ read_parasitics $base/6_final.spef
 
 # SLEW AND TIMING
 # The base signed off with 1.0 ps of setup and 3.6 ps of hold, and every
-# repair of a base path counts against the ECO's bound of 400 cells, so the
-# margins stay below the base's own slack and the repairs work on the paths
-# that the patch made worse. No buffer of the base is removed.
+# repair of a base net or path counts against the ECO's bound of 400 cells,
+# so slew and capacitance are repaired to the limits alone and the timing
+# margins stay below the base's own slack. The repairs then work on the
+# nets and paths that the patch made worse. No buffer of the base is
+# removed.
 set setup_margin 0.5
 set hold_margin 1
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_design -verbose
 puts "rev_patch: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps before timing repair"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
@@ -411,7 +413,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     set routed [cell_state]
     set routed_pins [net_pins]
     global_route -start_incremental
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_design
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
     repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
     keep_footprints $start
