@@ -135,9 +135,11 @@ foreach net [$block getNets] {
 
 # PARASITICS AND CONSTRAINTS
 # The placement estimate serves the nets that the patch and the repairs
-# create or change. Every other net keeps the routed extraction. The
-# committed constraints are read once the extraction stands, so that the port
-# budgets count from the routed tree's mean arrival, as in sign-off.
+# create or change. Every other net keeps the routed extraction. A base net
+# whose pins the patch changed leaves the extraction too, since its old wires
+# can be far shorter than its new ones. The committed constraints are read
+# once the extraction stands, so that the port budgets count from the routed
+# tree's mean arrival, as in sign-off.
 proc read_parasitics {spef} {
     estimate_parasitics -placement
     foreach corner $::env(CORNERS) {
@@ -145,7 +147,43 @@ proc read_parasitics {spef} {
     }
 }
 
-read_parasitics $base/6_final.spef
+proc spef_without {source target nets} {
+    set skip [dict create]
+    foreach net $nets {
+        dict set skip [string map {\\ {}} $net] 1
+    }
+    set dropped [dict create]
+    set dropping 0
+    set in [open $source]
+    set out [open $target w]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^(\*[0-9]+) (\S+)$} $line -> key name] && [dict exists $skip [string map {\\ {}} $name]]} {
+            dict set dropped $key 1
+        } elseif {[regexp {^\*D_NET (\S+)} $line -> key]} {
+            set dropping [dict exists $dropped $key]
+        }
+        if {!$dropping} {
+            puts $out $line
+        } elseif {$line eq "*END"} {
+            set dropping 0
+        }
+    }
+    close $in
+    close $out
+    return [dict size $dropped]
+}
+
+set changed_nets {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] eq "SIGNAL" && [dict exists $pins $name] && [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+        lappend changed_nets $name
+    }
+}
+set base_spef $::env(RESULTS_DIR)/6_0_rev_base.spef
+puts "rev_patch: [spef_without $base/6_final.spef $base_spef $changed_nets] of [llength $changed_nets] rewired base nets left out of the base's extraction"
+
+read_parasitics $base_spef
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -228,7 +266,7 @@ proc keep_footprints {start} {
 }
 
 legalize $start
-read_parasitics $base/6_final.spef
+read_parasitics $base_spef
 
 # SLEW AND TIMING
 # The base signed off with 1.0 ps of setup and 3.6 ps of hold, and every
