@@ -16,6 +16,10 @@ INV = "INVx1_ASAP7_75t_R"
 NOR2 = "NOR2x1_ASAP7_75t_R"
 OR3 = "OR3x1_ASAP7_75t_R"
 
+# The primed literals and ranges sit on the tracker's longest paths, which
+# signed off with 1 ps to spare, so they take strong SLVT cells.
+PRIMED = {"AND": "AND2x4_ASAP7_75t_SL", "NAND": "NAND2x1p5_ASAP7_75t_SL", "OR": "OR2x4_ASAP7_75t_SL", "NOR": "NOR2x1p5_ASAP7_75t_SL"}
+
 
 def is_buffer(master):
     return master.startswith(("BUF", "HB"))
@@ -126,16 +130,16 @@ class ThresholdPatch(ThresholdSearch):
             reason = "victim choice sees the entry valid below the threshold"
             pins = {"A": valid_output, "B": self.enough_net}
             if inverted:
-                output = self.gate(NAND2, pins, valid | (mask ^ enough), reason)
+                output = self.gate(PRIMED["NAND"], pins, valid | (mask ^ enough), reason)
             else:
-                output = self.gate(AND2, pins, (mask ^ valid) & enough, reason)
+                output = self.gate(PRIMED["AND"], pins, (mask ^ valid) & enough, reason)
         else:
             reason = "victim choice sees count 0 of valid entries only"
             pins = {"A": zero_output, "B": valid_output}
             if inverted:
-                output = self.gate(NOR2, pins, zero & valid, reason)
+                output = self.gate(PRIMED["NOR"], pins, zero & valid, reason)
             else:
-                output = self.gate(OR2, pins, mask ^ (zero & valid), reason)
+                output = self.gate(PRIMED["OR"], pins, mask ^ (zero & valid), reason)
         self.primed_nets[key] = output
         return output
 
@@ -319,11 +323,12 @@ class ThresholdPatch(ThresholdSearch):
                     if value >> column & 1:
                         if not_enough is None:
                             not_enough = self.gate(INV, {"A": self.enough_net}, mask ^ self.enough, reason)
-                        primed[source] = self.gate(OR2, {"A": source, "B": not_enough}, value | (mask ^ self.enough), reason)
+                        primed[source] = self.gate(PRIMED["OR"], {"A": source, "B": not_enough}, value | (mask ^ self.enough), reason)
                     else:
-                        primed[source] = self.gate(AND2, {"A": source, "B": self.enough_net}, value & self.enough, reason)
+                        primed[source] = self.gate(PRIMED["AND"], {"A": source, "B": self.enough_net}, value & self.enough, reason)
                 self.patch.set_pin(name, pin, primed[source])
                 rewired += 1
+        self.range_nets = list(primed.values())
         print(f"threshold: {rewired} range pins primed by {len(primed)} cells, {self.simulate()} sinks differ", flush=True)
 
     # STALL
@@ -384,6 +389,18 @@ class ThresholdPatch(ThresholdSearch):
             self.base.instances[self.patch.drivers[output][0]].near = inst.name
             return output
         return self.gate(INV, {"A": unavailable}, self.mask ^ self.patch.values[unavailable], reason)
+
+    # A primed literal or range serves a few choosing cells but shares its
+    # register's net and enough_empty with hundreds of others, so it stands
+    # among its own loads rather than at the mean of everything it touches.
+    def place_at_loads(self, locations):
+        centers = self.patch.centers()
+        primed = set(self.primed_nets.values()) | set(self.range_nets)
+        for net in primed:
+            owner = self.patch.drivers.get(net, ("port",))[0]
+            points = [centers[load] for load, pin in self.patch.loads.get(net, ()) if load in centers and load != owner]
+            if owner in locations and points:
+                locations[owner] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
     def fanin_kinds(self, net, depth=3):
         """Register families within a few cells of a net: the room signal
@@ -510,6 +527,7 @@ def main():
     for key in sorted(left)[:20]:
         print(f"threshold: still differs {key}")
     locations = patch.place_new()
+    search.place_at_loads(locations)
     patch.hang_registers(registers, locations)
     chains_after = patch.chains()
     rows = patch.write(os.path.join(args.work, "patch.tcl"), os.path.join(args.work, "changes.csv"), locations)
