@@ -26,8 +26,24 @@ gds = "build/visor_fcp/results/asap7/visor_fcp/eco2/6_final.gds"
 [frozen]
 start = "build/visor_fcp/results/asap7/visor_fcp/eco/6_final.odb"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-except = []
-reason = "a functional ECO on the routed top"
+except = ["u_control.pin_threshold*", "u_order.u_pin_tracker.empty_entries*",
+    "u_order.u_window.head_pinned*", "u_order.u_window.stage_pinned*",
+    "u_order.u_window.lookup_write_data[27]*",
+    "u_ring.g_node[2].u_node.stored[8]*",
+    "u_ring.g_node[2].u_node.stored[9]*",
+    "u_ring.g_node[2].u_node.stored[10]*",
+    "u_ring.g_node[2].u_node.stored[11]*",
+    "u_ring.g_node[2].u_node.stored[12]*",
+    "u_ring.g_node[2].u_node.stored[13]*", "_53815_", "_53816_", "_53819_",
+    "_53820_", "_53823_", "_53824_", "_53827_", "_53828_", "_53831_",
+    "_53832_", "_53835_", "_53836_", "_54203_", "_54439_", "_60078_",
+    "place10240", "place9876", "place9957", "place9884", "place9734",
+    "place9772", "place9735", "place9266", "_82396_", "_82397_", "_82401_",
+    "_82402_", "_82406_", "_82407_", "_82410_", "_82411_", "_82414_",
+    "_82415_", "_82418_", "_82419_", "_86834_", "_86835_", "_86848_",
+    "_86849_", "u_order.u_window.u_lookup.u_regfile_17", "place9677",
+    "place10274", "place10302"]
+reason = "a functional ECO on the routed top keeps its clock tree, placement, pins and outline, except the 21 new registers on existing clock leaves and the base cells that the patch replaces or leaves without a load"
 
 # MODES
 [[mode]]
