@@ -8,9 +8,9 @@ this revision, so their base database and views serve. The change is meant
 to be a scripted stage on the routed top with the clock tree and every
 placed cell frozen, at most 400 instances added or moved.
 
-This record covers the tools of the partition's ECO taken to the top, and
-where they stopped. The revision has no routed database yet, so it is not
-signed off.
+This record covers the tools of the partition's ECO taken to the top and
+where they stopped (runs 20 to 24), and the structural patch that replaced
+them, with its ECO stage on the routed top (runs RUN_A to RUN_D).
 
 Stages
 ------
@@ -199,6 +199,214 @@ which side each of its inputs serves. The proof was not run on this patch,
 since it is over the bound. The search is not a make rule, because it does
 not reach a patch that the stage could take.
 
+Structural patch
+----------------
+
+The searches above work net by net and cannot see why the victim logic is
+wrong below the threshold. ``flow/eco/threshold_patch.py`` starts from the
+RTL instead. The base chooses its victim from ``entry_valid`` and
+``entry_zero`` alone, so the revision's choice is the base's choice seen
+through primed registers::
+
+    valid' = valid | !enough_empty        zero' = zero & valid
+
+Below the threshold every entry reads as valid, so no empty entry is
+taken, and only valid entries at count 0 are reusable. The base's own cells
+then compute the revision's victim, victim_available and reuse, and the
+patch leaves them in place.
+
+The generator works in these steps, each checked by simulation against the
+revision's netlist at every register, macro pin and port.
+
+- The victim nets are found by their simulated values (the one-hot victim
+  of each entry, victim_available, reuse and any_empty), 93 nets, and the
+  607 cells behind them up to the registers are the victim logic.
+- Those cells fall into three kinds by their values: searches over ranges
+  of ``entry_valid`` (217), searches over ranges of reusable entries (104),
+  and the cells that choose between them (286). A search over reusable
+  entries needs no change, since valid' & zero' = valid & zero.
+- Each pin of a choosing cell that reads an entry's register takes the
+  primed literal, one AND, NAND, OR or NOR per entry and polarity. Each
+  pin that reads a range of ``entry_valid`` takes the range seen full below
+  the threshold, one cell per range (93 pins, 33 cells). The release
+  context's select outside the cone, on its way to the cache channel, does
+  the same.
+- ``any_empty`` becomes ``take_empty`` in the two cells that make it: the
+  OR3 takes the enable as an OA31, and the NOR3 of its complement becomes
+  an OA31 with an inverter. The longest search of the tracker thus gains at
+  most one cell.
+- The stall of a new context with no entry holds only at threshold 0. Each
+  base cell that ORs !victim_available into cannot-allocate gets a copy, an
+  AO221 beside a NAND3 that gives victim_available itself. Its loads move to
+  the copy where the simulated result improves (22 loads, those of the
+  stall), and the allocation keeps the base cell.
+- The head check reads ``head_pinned`` (two pins).
+- Primed literals that the simulated result does not need go back to
+  their registers (34 of 121). A proof that then fails teaches the patterns
+  the case, and the patch is built again.
+- The generator's requests, new registers and sweep of the partition's ECO
+  finish the rest: 17 sinks of the ring's and the settings' read-back of
+  the threshold, the window and one ``entry_valid``.
+
+ABC's ``cec`` then proves the patched netlist equivalent to the revision at
+all 12,103 registers, macro pins and ports. The first builds failed that
+proof at ring ``write_data[11]`` and ``[12]``, whose request had taken a
+base net that matched only on the simulated patterns, and at cases of the
+dropped literals. Each failure added its counterexample to the patterns
+(seven in all), and ``make top-rev-patch REV=eco2`` now starts from the
+learned patterns and passes on its first build::
+
+    cells added 290, removed 41, rewired 182, patterns learned 0
+        51 victim choice sees the entry valid below the threshold
+        42 function of 17 changed sinks (...)
+        36 victim choice sees count 0 of valid entries only
+        34 range of entry_valid seen full below the threshold
+        19 enough_empty of the revision
+         7 a new context with no entry passes unpinned above threshold 0
+         3 any_empty of the base becomes take_empty
+    proof: the patched netlist is equivalent to the revision at 12103 points by ABC's cec
+    PATCH PASS
+
+The 290 cells include the 21 new registers and their next-state logic.
+The 41 removed base cells are the two that made ``any_empty`` and 39 that
+drive nothing after the patch.
+
+ECO stage on the routed top
+---------------------------
+
+``make top-rev-eco REV=eco2`` runs ``flow/visor_fcp/rev_patch.tcl`` on run
+16's routed top in the flow variant ``eco2``: the patch, legalization of the
+new cells only, repairs, an incremental global route and a detailed route
+of the changed nets, the extraction, and a second repair and route where
+the extraction misses timing. Every base cell is locked around the placer,
+and a base cell that a repair widened into its neighbour keeps its
+footprint and takes only the faster threshold voltage. Four trials ran, at
+8 and then 10 threads. The first three were stopped once their cause was
+read, and each fix went into the next.
+
+===  ====================================  ===========  ===========  ====================  ===========
+run  patch and stage                       setup at     after        cells added, resized  setup on the
+                                           placement    repair       (threshold swaps)     extraction
+===  ====================================  ===========  ===========  ====================  ===========
+RA   every entry pin of the victim logic   -422.7 ps    not run      326 by the patch      not routed
+     primed (326 cells)
+RB   choosing cells only, any_empty's      -289.7 ps    -3.5 ps      415, 33 (36)          -143.7 ps
+     cells take the enable (327)
+RC   literals dropped (290), rewired base  -232.4 ps    -10.0 ps     363, 14 (100)         -55.8 ps
+     nets re-estimated, slew to the limit
+RD   strong primed cells among their       -270.6 ps    -2.5 ps      382, 9 (59)           -45.0 ps
+     loads
+===  ====================================  ===========  ===========  ====================  ===========
+
+- Run RA primed every pin, and its worst path ran from ``pin_threshold``
+  through the five cells of ``enough_empty`` and one AND2 driving 92
+  primed literals (149 ps) into the tracker's longest search. The
+  ``enough_empty`` compare arrives about 300 ps after the entry registers,
+  so no primed cell may stand on that search. Run RB primes only the
+  choosing cells and the ranges they read, and gives ``any_empty`` the
+  enable where it is made.
+- Run RB's repairs at placement came to 448 bounded cells, 40 of them
+  buffers on base nets under the old 20% slew margin. Its extraction read
+  -143.7 ps where the placement estimate had read -3.5 ps: the base nets
+  whose pins the patch had changed kept their old, shorter extraction in
+  the repair, and the OAI31xp67 that made !take_empty drove its long net at
+  118 ps of slew. Run RC estimates those nets from placement (328 nets),
+  repairs slew and capacitance to the limits alone, makes !take_empty from
+  an OA31 and an inverter, and drops the primed literals that the result
+  does not need.
+- Run RC's extraction read -55.8 ps at ``ccr_data[1]``: a primed literal,
+  an xp5 NAND placed at the mean of everything its register's net touches,
+  drove a long wire at 188 ps of slew. The repair on the extraction reached
+  -12.7 ps at three endpoints after 69 resizes and 11 buffers and was
+  stopped. Run RD gives the primed literals and ranges strong SLVT cells
+  and places each among its own loads.
+
+- Run RD ran through. Its placement read -2.5 ps after 359 cells, its
+  first extraction -69.6 ps, and its repair on the extraction added 23
+  cells and resized 9 before the second route. The final extraction reads
+  -45.0 ps of setup at SS at ``ccr_data[1]`` and -1.6 ps of hold at FF::
+
+      rev_patch: final cells added 382, resized 9, threshold swapped 59, moved 0, removed 43, nets rerouted 792
+
+  The worst path still starts at a threshold register. ``pin_threshold[0]``
+  hangs on a clock leaf that arrives at 481.7 ps, 16 ps after the
+  ``entry_valid`` registers, the five cells of ``enough_empty`` and its
+  buffer tree take 230 ps, and the primed literal that it reaches joins the
+  release context's select about 300 ps after the entry registers would.
+  The release select from there to ``ccr_data`` is the base's, which had
+  1.0 ps to spare.
+
+``make top-rev-count REV=eco2`` counts the routed revision against run 16::
+
+    change        logic  physical  counted
+    added           382       613      382
+    removed          43       408
+    moved             0         0        0
+    resized           9       336        9
+    swapped          59       133
+    counted   added + moved + resized of logic = 391, bound 400
+    ECO COUNT PASS
+
+The stage routes clean (0 markers after each route), and the frozen check
+of sign-off passes with the 21 new registers and the 43 removed base cells
+as exceptions. Run RD's primed NANDs and NORs are x1p5 cells, which the
+top's flow lists as don't-use. The route took them without a marker, but the
+next run should take the x2 cells instead.
+
+The next step is to take ``enough_empty`` off the tracker's paths: a
+register for it, loaded one cycle ahead from the next count and the next
+threshold, in the revision's RTL, and the new registers on the tracker's
+own clock leaves. That changes the revision, and its bench, coverage and
+mutants run again.
+
+Sign-off of run RD
+------------------
+
+``signoff run signoff/visor_fcp_eco2.toml -j 10 --record`` on run RD's
+database ends ``SIGNOFF FAIL``. Bench, coverage, mutants, gate-level
+simulation, frozen tree and placement, IR drop, clocks, constraints and
+the electrical rules pass. Six checks fail::
+
+    FAIL  crossings    fail unlisted/func: 60 crossings with no [[crossing]] entry:
+                         u_ring.g_node[1].u_node.out_valid (ring_clk) to u_ring.g_node[2].u_node.stored[9] (clk), ...
+    FAIL  slack        fail setup/func/SS: -0.04503 ns (at least 0), u_control.pin_threshold[0]$_SDFFE_PN0P_/QN
+                         to u_order.u_cache_channel.ccr_data[1]$_DFFE_PP_/D; 127 of 20332 endpoints miss, by 2.173 ns in all
+    FAIL  equiv        fail registers: 76 of 8709 registers' next states differ from the synthesised netlist
+                       fail clocks: 6 of 8672 registers' clocks and edges differ from the synthesised netlist
+                       fail macros: 3 of 3242 macro inputs differ from the synthesised netlist
+    FAIL  rtl          fail registers: 3 of 9393 registers' next states differ from the RTL:
+                         u_control.ins_sweep, u_control.intake_enable, u_control.update_enable
+                       fail clocks: 6 of 9354 registers' clocks and edges differ from the RTL
+    FAIL  lvs          fail gds/wires: 5 wires, vias or pins of the database are missing from the GDS
+    FAIL  routing      16 of 21 rule items fail, 11,177 Min_Area markers on M2 among them
+    DRC_LINE
+
+What these show:
+
+- The generator hangs each new register on the clock leaf of the nearest
+  base register, whatever its clock. The six stored bits 13:8 of ring node
+  2 belong to ``ring_clk`` and landed on ``clk`` leaves, which equivalence,
+  the RTL match and the crossings all report. The partition has one clock,
+  so eco1 did not meet this.
+- The control's state machine has eight registers without names, numbered
+  as synthesis made them (``_87441_`` to ``_87448_`` in the base,
+  ``_88047_`` to ``_88054_`` in the revision). The generator and its proof
+  pair them by rank, sign-off pairs only three of them, and the RTL match
+  finds three of the control's outputs wrong. The pairing by rank is
+  therefore not a safe assumption here, and the ABC proof of the patch rests
+  on it. We did not trace which pairs differ.
+- The setup miss is the arrival of ``enough_empty`` described above.
+- The router reported no marker after either route, but sign-off's routing
+  check finds thousands in the spine where the stage rerouted 792 nets, and
+  five wires are missing from the GDS. We have not read them yet.
+
+The project's own checks on run RD: ``make top-rev-check REV=eco2``
+passes (0 of 12,151 sinks differ from the revision's netlist, with the
+control's registers paired by rank), ``make rev-scan-top REV=eco2`` passes
+the shift simulation, and ``make rev-top-level-check REV=eco2`` fails on the
+top's utilization alone (48.12% against 48.0%, base 47.89%). Flat timing of
+eco2 was not run.
+
 Checks of the tools
 -------------------
 
@@ -238,13 +446,9 @@ hold at FF (ps)         +3.6           not routed
 Not run
 -------
 
-- The ECO stage on the routed top (``make top-rev-eco REV=eco2``), its GDS,
-  ``top-rev-check``, ``top-rev-count`` (``make eco-count``), the full
-  ``signoff run signoff/visor_fcp_eco2.toml``, flat timing, the top's level
-  check, the chain trace and the shift simulation, and the routed picture:
-  each needs the revision's routed database, and no patch within the bound
-  and proved equivalent exists. The ``[frozen]`` section of
-  ``signoff/visor_fcp_eco2.toml`` has an empty except list until the stage
-  names its new flops and removed cells.
-- The stage script ``flow/visor_fcp/rev_patch.tcl`` has not run, so its
-  repair on the extraction and its routing rounds are untried.
+- Flat timing of eco2 (``make rev-top-flat REV=eco2``), its hand-off and
+  its routed picture, since run RD's database fails sign-off.
+- A fifth ECO run with the fixes that run RD's sign-off asks for: new
+  registers on leaves of their own clock, the control's state registers
+  renamed after the revision's, ``enough_empty`` registered a cycle ahead
+  in the revision, x2 cells for the primed NANDs and NORs.
