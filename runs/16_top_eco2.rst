@@ -365,7 +365,7 @@ Sign-off of run RD
 ``signoff run signoff/visor_fcp_eco2.toml -j 10 --record`` on run RD's
 database ends ``SIGNOFF FAIL``. Bench, coverage, mutants, gate-level
 simulation, frozen tree and placement, IR drop, clocks, constraints and
-the electrical rules pass. Six checks fail::
+the electrical rules pass. Eight checks fail::
 
     FAIL  crossings    fail unlisted/func: 60 crossings with no [[crossing]] entry:
                          u_ring.g_node[1].u_node.out_valid (ring_clk) to u_ring.g_node[2].u_node.stored[9] (clk), ...
@@ -379,7 +379,9 @@ the electrical rules pass. Six checks fail::
                        fail clocks: 6 of 9354 registers' clocks and edges differ from the RTL
     FAIL  lvs          fail gds/wires: 5 wires, vias or pins of the database are missing from the GDS
     FAIL  routing      16 of 21 rule items fail, 11,177 Min_Area markers on M2 among them
-    DRC_LINE
+    FAIL  drc          2 of 9 items passed: gds/wires as in lvs, rule/M2.S.6 563, rule/M3.S.6 3514, ...
+    FAIL  levels       fail fcp_bank: no run of its own has judged this GDS
+    SIGNOFF FAIL visor_fcp_eco2 (not signed off): 21 passed; failed: equiv, rtl, crossings, routing, drc, lvs, slack, levels
 
 What these show:
 
@@ -395,9 +397,13 @@ What these show:
   finds three of the control's outputs wrong. The pairing by rank is
   therefore not a safe assumption here, and the ABC proof of the patch rests
   on it. We did not trace which pairs differ.
-- The setup miss is the arrival of ``enough_empty`` described above.
+- The setup miss is the arrival of ``enough_empty`` described above. Hold
+  passes with +4.2 ps.
+- The level check of sign-off asks for a run of the partition that judged
+  its GDS, and this build holds none; the base's run 15 judged the same GDS
+  in its own build.
 - The router reported no marker after either route, but sign-off's routing
-  check finds thousands in the spine where the stage rerouted 792 nets, and
+  check and the layout deck find thousands in the spine where the stage rerouted 792 nets, and
   five wires are missing from the GDS. We have not read them yet.
 
 The project's own checks on run RD: ``make top-rev-check REV=eco2``
@@ -439,8 +445,8 @@ figure                  base (run 16)  eco2
 ======================  =============  ============
 ``lookup_mlps``         1,062.2        1,062.2
 ``pin_latency_cycles``  11             11
-setup at SS (ps)        +1.0           not routed
-hold at FF (ps)         +3.6           not routed
+setup at SS (ps)        +1.0           -45.0 (run RD)
+hold at FF (ps)         +3.6           +4.2 (run RD)
 ======================  =============  ============
 
 Not run
