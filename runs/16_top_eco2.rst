@@ -10,7 +10,7 @@ placed cell frozen, at most 400 instances added or moved.
 
 This record covers the tools of the partition's ECO taken to the top and
 where they stopped (runs 20 to 24), and the structural patch that replaced
-them, with its ECO stage on the routed top (runs RUN_A to RUN_D).
+them, with its ECO stage on the routed top (runs 30 to 33).
 
 Stages
 ------
@@ -285,43 +285,44 @@ footprint and takes only the faster threshold voltage. Four trials ran, at
 read, and each fix went into the next.
 
 ===  ====================================  ===========  ===========  ====================  ===========
-run  patch and stage                       setup at     after        cells added, resized  setup on the
-                                           placement    repair       (threshold swaps)     extraction
+run  patch and stage                       setup        setup after  cells added, resized  setup on the
+                                           before       repair at    (threshold swaps)     extraction
+                                           repair       placement
 ===  ====================================  ===========  ===========  ====================  ===========
-RA   every entry pin of the victim logic   -422.7 ps    not run      326 by the patch      not routed
+30   every entry pin of the victim logic   -422.7 ps    not run      326 by the patch      not routed
      primed (326 cells)
-RB   choosing cells only, any_empty's      -289.7 ps    -3.5 ps      415, 33 (36)          -143.7 ps
+31   choosing cells only, any_empty's      -289.7 ps    -3.5 ps      415, 33 (36)          -143.7 ps
      cells take the enable (327)
-RC   literals dropped (290), rewired base  -232.4 ps    -10.0 ps     363, 14 (100)         -55.8 ps
+32   literals dropped (290), rewired base  -232.4 ps    -10.0 ps     363, 14 (100)         -55.8 ps
      nets re-estimated, slew to the limit
-RD   strong primed cells among their       -270.6 ps    -2.5 ps      382, 9 (59)           -45.0 ps
+33   strong primed cells among their       -374.9 ps    -2.5 ps      382, 9 (59)           -45.0 ps
      loads
 ===  ====================================  ===========  ===========  ====================  ===========
 
-- Run RA primed every pin, and its worst path ran from ``pin_threshold``
+- Run 30 primed every pin, and its worst path ran from ``pin_threshold``
   through the five cells of ``enough_empty`` and one AND2 driving 92
   primed literals (149 ps) into the tracker's longest search. The
   ``enough_empty`` compare arrives about 300 ps after the entry registers,
-  so no primed cell may stand on that search. Run RB primes only the
+  so no primed cell may stand on that search. Run 31 primes only the
   choosing cells and the ranges they read, and gives ``any_empty`` the
   enable where it is made.
-- Run RB's repairs at placement came to 448 bounded cells, 40 of them
+- Run 31's repairs at placement came to 448 bounded cells, 40 of them
   buffers on base nets under the old 20% slew margin. Its extraction read
   -143.7 ps where the placement estimate had read -3.5 ps: the base nets
   whose pins the patch had changed kept their old, shorter extraction in
   the repair, and the OAI31xp67 that made !take_empty drove its long net at
-  118 ps of slew. Run RC estimates those nets from placement (328 nets),
+  118 ps of slew. Run 32 estimates those nets from placement (328 nets),
   repairs slew and capacitance to the limits alone, makes !take_empty from
   an OA31 and an inverter, and drops the primed literals that the result
   does not need.
-- Run RC's extraction read -55.8 ps at ``ccr_data[1]``: a primed literal,
+- Run 32's extraction read -55.8 ps at ``ccr_data[1]``: a primed literal,
   an xp5 NAND placed at the mean of everything its register's net touches,
   drove a long wire at 188 ps of slew. The repair on the extraction reached
   -12.7 ps at three endpoints after 69 resizes and 11 buffers and was
-  stopped. Run RD gives the primed literals and ranges strong SLVT cells
+  stopped. Run 33 gives the primed literals and ranges strong SLVT cells
   and places each among its own loads.
 
-- Run RD ran through. Its placement read -2.5 ps after 359 cells, its
+- Run 33 ran through. Its placement read -2.5 ps after 359 cells, its
   first extraction -69.6 ps, and its repair on the extraction added 23
   cells and resized 9 before the second route. The final extraction reads
   -45.0 ps of setup at SS at ``ccr_data[1]`` and -1.6 ps of hold at FF::
@@ -349,7 +350,7 @@ RD   strong primed cells among their       -270.6 ps    -2.5 ps      382, 9 (59)
 
 The stage routes clean (0 markers after each route), and the frozen check
 of sign-off passes with the 21 new registers and the 43 removed base cells
-as exceptions. Run RD's primed NANDs and NORs are x1p5 cells, which the
+as exceptions. Run 33's primed NANDs and NORs are x1p5 cells, which the
 top's flow lists as don't-use. The route took them without a marker, but the
 next run should take the x2 cells instead.
 
@@ -359,10 +360,10 @@ threshold, in the revision's RTL, and the new registers on the tracker's
 own clock leaves. That changes the revision, and its bench, coverage and
 mutants run again.
 
-Sign-off of run RD
+Sign-off of run 33
 ------------------
 
-``signoff run signoff/visor_fcp_eco2.toml -j 10 --record`` on run RD's
+``signoff run signoff/visor_fcp_eco2.toml -j 10 --record`` on run 33's
 database ends ``SIGNOFF FAIL``. Bench, coverage, mutants, gate-level
 simulation, frozen tree and placement, IR drop, clocks, constraints and
 the electrical rules pass. Eight checks fail::
@@ -406,7 +407,7 @@ What these show:
   check and the layout deck find thousands in the spine where the stage rerouted 792 nets, and
   five wires are missing from the GDS. We have not read them yet.
 
-The project's own checks on run RD: ``make top-rev-check REV=eco2``
+The project's own checks on run 33: ``make top-rev-check REV=eco2``
 passes (0 of 12,151 sinks differ from the revision's netlist, with the
 control's registers paired by rank), ``make rev-scan-top REV=eco2`` passes
 the shift simulation, and ``make rev-top-level-check REV=eco2`` fails on the
@@ -445,16 +446,16 @@ figure                  base (run 16)  eco2
 ======================  =============  ============
 ``lookup_mlps``         1,062.2        1,062.2
 ``pin_latency_cycles``  11             11
-setup at SS (ps)        +1.0           -45.0 (run RD)
-hold at FF (ps)         +3.6           +4.2 (run RD)
+setup at SS (ps)        +1.0           -45.0 (run 33)
+hold at FF (ps)         +3.6           +4.2 (run 33)
 ======================  =============  ============
 
 Not run
 -------
 
 - Flat timing of eco2 (``make rev-top-flat REV=eco2``), its hand-off and
-  its routed picture, since run RD's database fails sign-off.
-- A fifth ECO run with the fixes that run RD's sign-off asks for: new
+  its routed picture, since run 33's database fails sign-off.
+- A fifth ECO run with the fixes that run 33's sign-off asks for: new
   registers on leaves of their own clock, the control's state registers
   renamed after the revision's, ``enough_empty`` registered a cycle ahead
   in the revision, x2 cells for the primed NANDs and NORs.
