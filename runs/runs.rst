@@ -47,6 +47,10 @@ run   level      stage reached           WNS (ps)  TNS (ps)     hold (ps)  overf
 23    visor_fcp  eco2 bench, mutants                                                                     16
 24    visor_fcp  eco2 patch 2,543 cells                                                                  16
 25    both       make signoff, clean     +1.0      0            +3.6       0         0      7,922        17
+30    visor_fcp  eco2 ECO, stopped       -422.7                                                          16
+31    visor_fcp  eco2 ECO, stopped       -143.7                                                          16
+32    visor_fcp  eco2 ECO, stopped       -55.8                                                           16
+33    visor_fcp  eco2 ECO, sign-off      -45.0     -2,173       +4.2       0         fails  7,964        16
 ====  =========  ======================  ========  ===========  =========  ========  =====  ===========  ======
 
 Cell areas leave out the memories (8,427 um2 in a partition, 843 um2 at the
@@ -96,6 +100,15 @@ substitutions read from the RTL change, whose patch added 2,543 cells. No
 eco2 database was routed. Run 23 is the eco2 bench, coverage and mutants,
 which pass.
 
+Runs 30 to 33 are the structural patch of eco2 (``make top-rev-patch
+REV=eco2``, 326, 327, 290 and 290 cells, each proved equivalent to the
+revision by ABC) and the ECO stage on run 16's routed top. Runs 30 to 32
+were stopped once their cause was read: the first before its repair, on
+the estimate, the other two on the extraction after their first route. Run 33
+routed with 391 counted cells of the 400 allowed, and its sign-off fails on
+setup, equivalence, the RTL match, crossings, routing, DRC, LVS and the
+level check (record 16).
+
 Run 25 is ``make signoff`` from a clean clone of commit 4bcea32 at 8 threads
 and 8 jobs. It rebuilt both levels from the committed files into the same
 final netlists as runs 15 and 16, byte for byte, and its slacks are those of
@@ -117,7 +130,7 @@ base      both       25    4bcea32  SIGNOFF PASS at both levels
 eco1      fcp_bank   18    b88a9ce  SIGNOFF FAIL on equiv         136
 eco1      visor_fcp  19    3d6e5eb  SIGNOFF FAIL on levels        0
 eco2      fcp_bank   15    c81bcc5  the base's run                0
-eco2      visor_fcp                 not run, no database          over 400
+eco2      visor_fcp  33    81867b9  SIGNOFF FAIL, eight checks     391
 ========  =========  ====  =======  ============================  ==========
 
 The base's own closure ECOs are not counted against the bound, since they

@@ -30,9 +30,11 @@ Neither functional ECO is signed off. The `eco1` partition (run 18) takes
 the arbiter change on run 15's routed database with 135 cells added and one
 swapped (136 of the 400 allowed), keeps the clock tree and every base cell
 in place, and passes every sign-off check but equivalence, where six
-registers stay undecided. Its top (run 19) is run 16's unchanged. For `eco2`
-no patch of the routed top within 400 cells was found in four attempts
-(record 16), so it has no routed database. The base and `eco1` hand-offs are
+registers stay undecided. Its top (run 19) is run 16's unchanged. For `eco2` a
+structural patch of 290 cells, proven equivalent to the revision, routes on
+the top with 391 of the 400 cells allowed (run 33, record 16), but its
+sign-off fails on setup (-45.0 ps), the new ring bits' clock, the control's
+unnamed state registers, routing, DRC and LVS. The base and `eco1` hand-offs are
 committed in `handoff/`. The release is not tagged, since `eco2` is open.
 
 ## RTL freeze
@@ -148,13 +150,26 @@ partitions' clock pins within 1.5 ps (`make top-clock-report`, run 16).
   while the partition's sign-off fails, and its record check failed because
   the run was made without `--record`, so `runs/signoff.csv` holds no row
   for it.
-- `eco2` (record 16, runs 20 to 24). Synthesis folded the empty-entry search
-  into each entry's victim logic, so the tracker change reaches about 1,800
-  endpoints of the routed top, and the patches found added 4,248, 3,080 and
-  2,543 cells against the 400 allowed, the first two failing their proofs.
-  The `eco2` bench passes its twelve runs, coverage passes, and its mutants
-  pass (30 of 30, 19 of 20 in control logic). It has no routed database, no
-  sign-off run and no hand-off.
+- `eco2` (record 16, runs 20 to 24 and 30 to 33). The searches of runs 20
+  to 24 stayed over the bound, since synthesis folded the empty-entry
+  search into each entry's victim logic. The structural patch reads the
+  base's victim logic through primed registers (valid or not enough_empty,
+  zero and valid), adds 290 cells and is proven equivalent to the revision
+  by ABC's `cec`, with the control's unnamed state registers paired by rank.
+  Its fourth ECO run on the routed top (run 33) routes with 391 counted
+  cells of the 400 allowed, and its sign-off fails. Setup misses by 45.0 ps,
+  since `enough_empty` arrives about 300 ps after the entry registers that
+  it primes. The generator hung the six new ring bits on `clk` leaves
+  instead of `ring_clk`, sign-off pairs the control's unnamed state
+  registers differently and the RTL match finds three control outputs
+  wrong, sign-off's routing check and the layout deck find thousands of
+  markers in the rerouted spine that the router did not report, five wires
+  are missing from the GDS, and the top's utilization rises to 48.12%. The
+  `eco2` bench, coverage, mutants and gate-level simulation pass in run 33's
+  sign-off. The next
+  run needs a registered `enough_empty` in the revision, the new registers on
+  leaves of their own clock and the control's registers renamed after the
+  revision's. It has no hand-off.
 - The requirements leave netlists out of the repository, and the release
   commits them compressed in `handoff/` with their manifests, as the
   hand-off asks.
@@ -210,7 +225,7 @@ with Yices, OpenSTA and KLayout. Python 3 runs the model and the checks.
 | `make formal-bank-queue-eco1`, `-fault`, `-mutants`, `-credits` | the proof that the partition's lookup request queue holds at most five lookups in `eco1`, the same proof at a bound of four, which must fail, the proof that mutants 21 and 34 change nothing the bank reads, and the mutant check at nine and ten credits, where both must show (72 minutes) |
 | `make bank-rev-synth`, `-diff`, `-patch`, `-eco`, `-views`, `-check`, `-route-check`, `-paths`, `-routed-image` with `REV=eco1` | a revision of the partition: synthesis of its RTL copy, its changed registers against the base, the patch against the routed base, the ECO stage on run 15's database in the flow variant of the revision, its views, its function against the revision's netlist, sign-off's routing check, its worst paths and its picture |
 | `make top-eco1`, `make top-eco1-gds` | the top of `eco1`, the routed base top timed on the `eco1` partition views and merged with their GDS |
-| `make top-rev-synth`, `-diff`, `-patch`, `-eco`, `-gds`, `-check`, `-count` with `REV=eco2` | the same stages for a revision of the top |
+| `make top-rev-synth`, `-diff`, `-patch`, `-eco`, `-gds`, `-check`, `-count` with `REV=eco2` | the same stages for a revision of the top, where the patch of `eco2` comes from the structural generator `flow/eco/threshold_patch.py` |
 | `make rev-bank-level-check`, `rev-top-level-check`, `rev-scan-bank`, `rev-scan-top`, `rev-top-flat` with `REV=...` | the level checks, chain traces, shift simulations and flat timing of a revision, each with its `-case` |
 | `make xcheck`, `make xcheck-fault` | the four-state reset check, and the same check on a planted fault |
 | `make bank-place`, `make top-place` | each level through detailed placement |
