@@ -165,11 +165,10 @@ partitions' clock pins within 1.5 ps (`make top-clock-report`, run 16).
   wrong, sign-off's routing check and the layout deck find thousands of
   markers in the rerouted spine that the router did not report, five wires
   are missing from the GDS, and the top's utilization rises to 48.12%. The
-  `eco2` bench, coverage, mutants and gate-level simulation pass in run 33's
-  sign-off. The next
-  run needs a registered `enough_empty` in the revision, the new registers on
-  leaves of their own clock and the control's registers renamed after the
-  revision's. It has no hand-off.
+  `eco2` bench, coverage, mutants and gate-level simulation pass in run
+  33's sign-off. The next run needs a registered `enough_empty` in the
+  revision, the new registers on leaves of their own clock and the
+  control's registers renamed after the revision's. It has no hand-off.
 - The requirements leave netlists out of the repository, and the release
   commits them compressed in `handoff/` with their manifests, as the
   hand-off asks.
