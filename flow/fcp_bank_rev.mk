@@ -16,9 +16,16 @@ BANK_REV_ORFS = $(BANK_ORFS) FLOW_VARIANT=$(REV)
 # Scan outputs are tied in synthesis and stitched in layout.
 BANK_REV_IGNORE = --ignore 'port:scan_out*'
 
+# A partition's revision is small enough for the unbounded search of the
+# patch, with each new register held alone before its bus. The registers named
+# in the revision's copy_registers.txt take the revision's own cones, which the
+# equivalence check can match cell by cell.
+BANK_REV_PATCH_OPTIONS = --hold-alone-first --full-search
+BANK_REV_COPY = eco/$(REV)/copy_registers.txt
+
 BANK_REV_SYNTH_KEY = $(call bank_key,$(BANK_DONT_USE) $(REV),designs/fcp_bank.json eco/$(REV)/rtl.patch $(BANK_RTL) constraints/fcp_bank.sdc flow/fcp_bank/config.mk)
 BANK_REV_DIFF_KEY = $(call bank_key,$(BANK_REV_SYNTH_KEY),$(BANK_NETLIST) $(BANK_REV_NETLIST) flow/eco/netlist.py flow/eco/changed_registers.py)
-BANK_REV_PATCH_KEY = $(call bank_key,$(BANK_ECO_KEY) $(BANK_REV_SYNTH_KEY),$(BANK_REV_NETLIST) $(BANK_REV_ECO_TOOLS))
+BANK_REV_PATCH_KEY = $(call bank_key,$(BANK_ECO_KEY) $(BANK_REV_SYNTH_KEY) $(BANK_REV_PATCH_OPTIONS),$(BANK_REV_NETLIST) $(BANK_REV_ECO_TOOLS) $(wildcard $(BANK_REV_COPY)))
 BANK_REV_ECO_KEY = $(call bank_key,$(BANK_REV_PATCH_KEY),flow/fcp_bank/rev_eco.tcl flow/common/report.tcl flow/common/query.tcl)
 BANK_REV_PATHS_KEY = $(call bank_key,$(BANK_REV_ECO_KEY),flow/fcp_bank/rev_paths.tcl constraints/fcp_bank.sdc)
 
@@ -80,7 +87,8 @@ $(BANK_STAMPS)/$(REV)_patch.$(BANK_REV_PATCH_KEY): | $(BANK_STAMPS)/$(REV)_synth
 	ECO_DUMP_DB=$(BANK_ECO_RESULTS)/6_final.odb ECO_DUMP_FILE=$(BANK_REV_WORK)/patch/base_netlist.txt \
 		openroad -no_init -no_splash -threads 1 -exit flow/eco/dump_netlist.tcl
 	python3 flow/eco/patch.py --base-dump $(BANK_REV_WORK)/patch/base_netlist.txt --revision $(BANK_REV_NETLIST) --top fcp_bank \
-		$(BANK_REV_LIBS) $(BANK_REV_IGNORE) --prefix $(REV) --work $(BANK_REV_WORK)/patch | tee $(BANK_REV_WORK)/patch.log
+		$(BANK_REV_LIBS) $(BANK_REV_IGNORE) --prefix $(REV) --work $(BANK_REV_WORK)/patch \
+		$(BANK_REV_PATCH_OPTIONS) $(if $(wildcard $(BANK_REV_COPY)),--copy-registers $(BANK_REV_COPY)) --prove | tee $(BANK_REV_WORK)/patch.log
 	grep -q '^PATCH PASS' $(BANK_REV_WORK)/patch.log
 	touch $@
 
