@@ -14,14 +14,14 @@ gds = "build/fcp_bank/results/asap7/fcp_bank/eco1/6_final.gds"
 
 # FROZEN BASE
 # The patch adds the five flops of the wait count on existing clock leaves,
-# and removes the two base cells that drive nothing after it. Every added,
+# and removes the one base cell that drives nothing after it. Every added,
 # resized and removed cell is listed with its reason in
 # build/fcp_bank/results/asap7/fcp_bank/eco1/changes.csv.
 [frozen]
 start = "build/fcp_bank/results/asap7/fcp_bank/eco/6_final.odb"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_arbiter.insert_wait*", "_39231_", "_42961_"]
-reason = "a functional ECO on the routed base keeps its clock tree, placement, pins and outline, except the arbiter's new wait-count flops on existing clock leaves and the two base cells that the patch leaves without a load"
+except = ["u_arbiter.insert_wait*", "_42961_"]
+reason = "a functional ECO on the routed base keeps its clock tree, placement, pins and outline, except the arbiter's new wait-count flops on existing clock leaves and the base cell that the patch leaves without a load"
 
 # POWER
 # Static drop is fed over every M6 strap pin of the partition, which sign-off
