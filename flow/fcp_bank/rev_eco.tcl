@@ -123,10 +123,50 @@ foreach net [$block getNets] {
 
 # PARASITICS
 # The placement estimate serves the nets that the patch and the repairs
-# create or change. Every other net keeps the routed extraction.
+# create or change. Every other net keeps the routed extraction. A base net
+# whose pins the patch changed leaves the extraction too, because its old
+# wires can be far shorter than its new ones: the first run with copied cones
+# left the base buffer place5763 driving 51 fF to a reused cell, which the
+# repair had read as a short net.
+proc spef_without {source target nets} {
+    set skip [dict create]
+    foreach net $nets {
+        dict set skip [string map {\\ {}} $net] 1
+    }
+    set dropped [dict create]
+    set dropping 0
+    set in [open $source]
+    set out [open $target w]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^(\*[0-9]+) (\S+)$} $line -> key name] && [dict exists $skip [string map {\\ {}} $name]]} {
+            dict set dropped $key 1
+        } elseif {[regexp {^\*D_NET (\S+)} $line -> key]} {
+            set dropping [dict exists $dropped $key]
+        }
+        if {!$dropping} {
+            puts $out $line
+        } elseif {$line eq "*END"} {
+            set dropping 0
+        }
+    }
+    close $in
+    close $out
+    return [dict size $dropped]
+}
+
+set changed_nets {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] eq "SIGNAL" && [dict exists $pins $name] && [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+        lappend changed_nets $name
+    }
+}
+set spef $::env(RESULTS_DIR)/6_0_rev_base.spef
+puts "rev_eco: [spef_without $base/6_final.spef $spef $changed_nets] of [llength $changed_nets] rewired base nets left out of the base's extraction"
+
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $base/6_final.spef
+    read_spef -corner $corner $spef
 }
 report_stage rev_before
 
@@ -163,7 +203,7 @@ proc legalize {masters} {
 legalize $masters
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $base/6_final.spef
+    read_spef -corner $corner $spef
 }
 
 # SLEW AND TIMING
