@@ -6,7 +6,8 @@ The first functional ECO takes the arbiter aging of the specification's
 run 15's database (its fifth ECO on run 12's routed database). The clock
 tree and every placed cell stay where they are, and the change is a scripted
 stage on that database. Runs 17 and 18 are the partition's ECO stage, and
-run 19 the top of eco1 on run 18's views.
+run 19 the top of eco1 on run 18's views. Runs 26 to 29 take the revision's
+own cones for the six registers that run 18's equivalence left undecided.
 
 Changed registers
 -----------------
@@ -347,3 +348,209 @@ What failed or was not run
   formal-bank-queue-eco1`` proves the bound of five queued lookups that
   keeps them unreachable, and ``make formal-bank-queue-eco1-mutants`` proves
   that neither changes what the bank reads.
+
+Copied cones (runs 26 to 29)
+----------------------------
+
+The six registers that run 18's equivalence left undecided all hold a
+parity. ``g_way[1].u_slice0.result[1]`` and ``g_way[1].u_slice1.result[1]``
+take the parity of the 128 bits that their memory reads. The insert queue's
+``g_entry[1].value[0]`` and ``value[2]`` and ``head[0]`` and ``head[2]``
+load bits 0 and 2 of the insert parity, formed before the queue over 128
+key bits and over the upper 64 key bits with the context. Synthesis of the
+revision built these XOR trees from other pairs of inputs than the base's
+synthesis did. A proof that matches two netlists node by node then has
+nothing to match inside a tree, and a 128-input parity built two ways is
+beyond the SAT effort of the check. The patch itself was right, as the
+random runs had found.
+
+Patch (run 26)
+~~~~~~~~~~~~~~
+
+The patch generator now copies the revision's own cone for registers named
+in ``eco/eco1/copy_registers.txt``, which ``make bank-rev-patch`` reads.
+Every net of both netlists gets a structure: a cut point by its name, or a
+cell's truth table over the structures of its inputs, with the input phases
+folded in, the inputs sorted and the output phase taken out. Buffers,
+inverters, drive strength and threshold voltage leave a structure unchanged.
+The copy walks the revision's cone back from the register's data pin and
+stops at registers, ports, macro pins and every net whose structure some net
+of the patched base already has. Every other cell is copied, so each copied
+cell has its twin in the revision and the check proves the cone one cell at
+a time.
+
+The trees share little with the base's, so the copies need 408 cells, which
+with the rest of the patch is over the bound of 400. The copies leave the
+base's own trees without a load, 395 cells of the same kinds. A copied cell
+therefore takes the place of a removed base cell of the same function, the
+one nearest to its estimated place first, and keeps that cell's name, master
+and place. It is rewired and not added or moved, and the change list names
+it with the register whose cone it serves.
+
+.. code-block:: text
+
+   patch: copy: g_way[1].u_slice0.result[1] takes the revision's cone, 63 cells copied
+   patch: copy: g_way[1].u_slice1.result[1] takes the revision's cone, 126 cells copied
+   patch: copy: u_insert_queue.g_entry[1].value[0] takes the revision's cone, 125 cells copied
+   patch: copy: u_insert_queue.g_entry[1].value[2] takes the revision's cone, 77 cells copied
+   patch: copy: u_insert_queue.head[0] takes the revision's cone, 10 cells copied
+   patch: copy: u_insert_queue.head[2] takes the revision's cone, 7 cells copied
+   patch: 395 cells of the base drive nothing and are removed
+   patch: reuse: 394 new cells take the place of removed base cells of their function,
+          median 13.7 um and at most 125.6 um from their estimate, 1 removed cells left
+   cells added 125, removed 1, rewired 1177, rounds 0
+   proof: the patched netlist is equivalent to the revision at 6056 points by ABC's cec
+   PATCH PASS
+
+The head registers need few cells of their own because they share the trees
+of ``g_entry[1]``. The generator had also lost run 18's substitutions: the
+bounds that the top's eco2 search added after run 18 left 377 sinks to the
+requests and 1,356 added cells. The partition's rule therefore holds each
+new register alone before its bus and searches each group without bounds
+(``--hold-alone-first --full-search``), which gives run 18's substitutions
+again with 0 sinks left. The rule now also runs the generator's proof, which
+took 3 s. The whole patch step took 9 minutes and 18 seconds.
+
+Before the stage we applied the patch to run 15's database without
+legalization or routing and ran sign-off's equivalence alone on it:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 35 s
+
+The proof was also seen to fail on a bad input. In its view of the patched
+netlist we changed one copied cell of the cone of ``g_entry[1].value[2]``
+(``_40394_``) from XNOR2 to XOR2, and ABC's cec reported ``Verification
+failed for at least 1 outputs: d.u_insert_queue.g_entry[1].value[2].D``,
+while the unchanged view passed in 3 s.
+
+ECO stage (runs 27 and 28)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 27 was ``make bank-rev-eco REV=eco1`` with this patch, at six threads.
+It took 62 minutes, with the route started again on the same two scan inputs
+as in run 18. The router ended at 662 markers, and sign-off's routing check
+and the patch check passed. Its full ``signoff run`` passed equivalence, but
+failed on setup and slew.
+
+.. code-block:: text
+
+   rev_eco: worst setup slack -85.4 ps, hold 2.4 ps before timing repair
+   rev_eco: cells added 147, resized 71, moved 0, removed 1, nets rerouted 1269
+   FAIL  electrical   7 of 13 items passed, 122 s
+           fail slew/func/SS: 75 pins over; worst _44012_/A 0.4312 ns (at most 0.32), _44012_/B 0.4255 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed, 123 s
+           fail setup/func/SS: -0.13564 ns (at least 0), insert_key[70]$_DFF_P_/QN to u_insert_queue.head[0]$_DFFE_PP_/D;
+           296 of 11078 endpoints miss, by 6.053 ns in all
+
+A reused cell stands where the base's tree had a cell, so a base net that now
+feeds one can run much farther than before. On the worst path the base buffer
+``place5763`` drives 50.9 fF, mostly wire to the reused ``_44012_``, whose
+input slew reaches 431 ps. The stage had read the base's extraction for
+every base net, so its repair saw the old, short wires of these nets and
+left them alone. The stage now leaves each base net whose pins the patch
+changed out of the base's extraction, and such a net takes the placement
+estimate like the patch's own nets.
+
+Run 28 is the stage again with that change. It left 577 of 577 rewired base
+nets out of the extraction, and its repair then met setup on the placement
+estimate by 59.8 ps. The route started again three times, on the two scan
+inputs of the lookup queue and on the scan input of ``slice1_key[121]``, and
+the stage took 82 minutes.
+
+.. code-block:: text
+
+   rev_eco: 577 of 577 rewired base nets left out of the base's extraction
+   rev_eco: worst setup slack -85.4 ps, hold 2.4 ps before timing repair
+   rev_eco: cells added 151, resized 64, moved 0, removed 1, nets rerouted 1241
+   [INFO DRT-0199]   Number of violations = 1284.
+   PASS  routing      6 of 6 items passed, 221 s
+   check: 0 sinks differ, 0 missing, 6064 compared
+   PATCH CHECK PASS
+
+Four base buffers that the repair widened into their neighbours kept their
+footprints (``place4690``, ``place5541``, ``place5544`` and ``place4711``), as
+the stage does since run 18.
+
+ECO count
+~~~~~~~~~
+
+.. code-block:: text
+
+   change        logic  physical  counted
+   added           151       315      151
+   removed           1       196
+   moved             0         0        0
+   resized           1       137        1
+   swapped          63       114
+   unchanged    29,914    71,187
+
+   counted   added + moved + resized of logic = 152, bound 400
+   list      build/fcp_bank/results/asap7/fcp_bank/eco1/changes.csv, 1,393 rows for 216 changed logic instances
+   ECO COUNT PASS
+
+The 1,177 rewired rows include the 394 base cells that carry copied cells.
+They change connections alone and are not counted.
+
+Sign-off of the partition (run 28)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/fcp_bank_eco1.toml -j 6 --record --out
+build/signoff/fcp_bank_eco1`` took 13 minutes and 19 seconds. The frozen
+exceptions now name one removed cell (``_42961_``), since ``_39231_`` carries
+a copied cell. Equivalence passes, and so do the 26 other checks. The run
+is open on one clock pin.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 118 s
+   PASS  slack        36 of 36 items passed, 108 s
+   PASS  electrical   13 of 13 items passed, 105 s
+   PASS  equiv        6 of 6 items passed, 222 s
+   OPEN  clocks       8 of 10 items passed, 402 s
+           fail slew/func/TT: 60.011 ps (at most 60), slice2_word[45]$_SDFF_PP0_/CLK; 1 of 5162 pins over
+   SIGNOFF OPEN fcp_bank_eco1 (not signed off): 27 passed; open: clocks; not applicable: lock, antenna,
+   rebuilt, levels, faults, record
+
+The leaf ``clknet_leaf_126_clk`` that drives this pin keeps the base's wires
+and sinks, as the DEFs show, but its extracted load grew from 15.24 fF to
+15.87 fF (the flow's extraction) beside the nets that the stage routed
+again. Run 27 of the same patch read 59.6 ps on its worst clock pin. The
+miss of 0.011 ps stands in ``signoff/pending`` with its figure. A first
+start of run 28's sign-off failed on equivalence only because the pending
+row of run 18 was still listed, and was stopped.
+
+====================================  ==============  ==============  ==============
+figure                                run 18          run 27          run 28
+====================================  ==============  ==============  ==============
+cells added, counted against 400      135, 136        147, 148        151, 152
+base cells rewired                    773             1,177           1,177
+equivalence                           6 undecided     pass            pass, 222 s
+setup at sign-off (SS)                +10.2 ps        -135.6 ps       +37.8 ps
+hold at sign-off (FF)                 +5.1 ps         +5.4 ps         +5.2 ps
+slew limit (SS)                       pass            75 pins over    pass
+worst clock-pin slew (TT)             pass            59.6 ps         60.011 ps
+wire length                           259,665 um      273,105 um      267,320 um
+cell area                             4,190.7 um2     4,191.8 um2     4,193.1 um2
+sign-off verdict                      FAIL            FAIL            OPEN
+====================================  ==============  ==============  ==============
+
+Run 27's count comes from its change list, since its DEF was replaced by run
+28's before ``make eco-count`` ran. The worst setup path of run 28 runs from
+``sts_sweeping`` into ``u_lookup_queue.head[59]`` (+37.8 ps), and the worst
+hold path from the input ``ins_key[285]`` into ``insert_key[285]`` (+5.2 ps at
+FF), so the partition keeps its 5 ps of hold. Bench, coverage (100% of lines
+and branches), mutants (93.3% and 95%), gate-level simulation, the RTL
+match, DRC, LVS, IR drop (0.349%) and power (41.36 mW) pass.
+
+Checks of the revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+- ``make rev-bank-level-check REV=eco1`` passes at 46.47% (cells 4,296 um2,
+  memories 8,427 um2, core 27,377 um2) with 12.61% SLVT and signal wires on
+  M2 to M6.
+- ``make rev-scan-bank REV=eco1`` passes: eight chains of 642 to 648 flops,
+  and the shift simulation on all eight in 1,328 cycles.
+- ``make rev-bank-level-check-case`` and ``make rev-scan-bank-case`` with
+  ``REV=eco1`` reject their planted faults, as they must.
+- ``make bank-rev-routed-image REV=eco1`` gives ``runs/fcp_bank_eco1_routed.png``.

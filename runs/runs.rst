@@ -47,6 +47,9 @@ run   level      stage reached           WNS (ps)  TNS (ps)     hold (ps)  overf
 23    visor_fcp  eco2 bench, mutants                                                                     16
 24    visor_fcp  eco2 patch 2,543 cells                                                                  16
 25    both       make signoff, clean     +1.0      0            +3.6       0         0      7,922        17
+26    fcp_bank   eco1 patch, copies                                                                  15
+27    fcp_bank   eco1 ECO, setup fails   -135.6    -6,053       +5.4       0         0      4,192        15
+28    fcp_bank   eco1 ECO, SIGNOFF OPEN  +37.8     0            +5.2       0         0      4,193        15
 ====  =========  ======================  ========  ===========  =========  ========  =====  ===========  ======
 
 Cell areas leave out the memories (8,427 um2 in a partition, 843 um2 at the
@@ -100,6 +103,13 @@ Run 25 is ``make signoff`` from a clean clone of commit 4bcea32 at 8 threads
 and 8 jobs. It rebuilt both levels from the committed files into the same
 final netlists as runs 15 and 16, byte for byte, and its slacks are those of
 its top ``signoff run``, equal to run 16's.
+
+Run 26 is the eco1 patch with the revision's own cones for the six
+registers that run 18's equivalence left undecided, checked by sign-off's
+equivalence on the patched database before routing. Runs 27 and 28 are the
+ECO stage with that patch, and their slacks, areas and DRC counts come from
+their full ``signoff run``. Run 27 failed on setup and slew, and run 28,
+whose repair estimated the rewired base nets, is open on one clock pin.
 
 Revisions
 ---------
