@@ -47,6 +47,9 @@ run   level      stage reached           WNS (ps)  TNS (ps)     hold (ps)  overf
 23    visor_fcp  eco2 bench, mutants                                                                     16
 24    visor_fcp  eco2 patch 2,543 cells                                                                  16
 25    both       make signoff, clean     +1.0      0            +3.6       0         0      7,922        17
+26    fcp_bank   eco1 patch, copies                                                                  15
+27    fcp_bank   eco1 ECO, setup fails   -135.6    -6,053       +5.4       0         0      4,192        15
+28    fcp_bank   eco1 ECO, SIGNOFF OPEN  +37.8     0            +5.2       0         0      4,193        15
 30    visor_fcp  eco2 ECO, stopped       -422.7                                                          16
 31    visor_fcp  eco2 ECO, stopped       -143.7                                                          16
 32    visor_fcp  eco2 ECO, stopped       -55.8                                                           16
@@ -114,6 +117,13 @@ and 8 jobs. It rebuilt both levels from the committed files into the same
 final netlists as runs 15 and 16, byte for byte, and its slacks are those of
 its top ``signoff run``, equal to run 16's.
 
+Run 26 is the eco1 patch with the revision's own cones for the six
+registers that run 18's equivalence left undecided, checked by sign-off's
+equivalence on the patched database before routing. Runs 27 and 28 are the
+ECO stage with that patch, and their slacks, areas and DRC counts come from
+their full ``signoff run``. Run 27 failed on setup and slew, and run 28,
+whose repair estimated the rewired base nets, is open on one clock pin.
+
 Revisions
 ---------
 
@@ -128,6 +138,7 @@ base      fcp_bank   15    c81bcc5  SIGNOFF PASS
 base      visor_fcp  16    c81bcc5  SIGNOFF PASS
 base      both       25    4bcea32  SIGNOFF PASS at both levels
 eco1      fcp_bank   18    b88a9ce  SIGNOFF FAIL on equiv         136
+eco1      fcp_bank   28    f1afb29  SIGNOFF OPEN on a clock pin   152
 eco1      visor_fcp  19    3d6e5eb  SIGNOFF FAIL on levels        0
 eco2      fcp_bank   15    c81bcc5  the base's run                0
 eco2      visor_fcp  33    81867b9  SIGNOFF FAIL, eight checks     391
