@@ -1,23 +1,28 @@
 --- a/rtl/fcp_control.sv
 +++ b/rtl/fcp_control.sv
-@@ -19,6 +19,7 @@
+@@ -19,6 +19,8 @@
    output logic        update_enable,
    output logic [31:0] seed,
    output logic        parity_inject_armed,
 +  output logic [5:0]  pin_threshold,
++  output logic [5:0]  pin_threshold_next,
    output logic        ins_sweep,
    output logic        sweep_or_flush
  );
-@@ -148,6 +149,15 @@
+@@ -148,6 +150,19 @@
      end
    end
  
 +  // TRACKER THRESHOLD
++  // The tracker registers its threshold compare a cycle ahead, so it also
++  // reads the value that the threshold takes next.
++  assign pin_threshold_next = take_control ? setting_value[13:8] : pin_threshold;
++
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      pin_threshold <= '0;
-+    end else if (take_control) begin
-+      pin_threshold <= setting_value[13:8];
++    end else begin
++      pin_threshold <= pin_threshold_next;
 +    end
 +  end
 +
@@ -26,17 +31,18 @@
  endmodule
 --- a/rtl/fcp_order.sv
 +++ b/rtl/fcp_order.sv
-@@ -41,6 +41,9 @@
+@@ -41,6 +41,10 @@
    output logic [149:0]     dsc_data,
    input  logic             dsc_ready,
  
 +  // tracker threshold
 +  input  logic [5:0]       pin_threshold,
++  input  logic [5:0]       pin_threshold_next,
 +
    // status
    output logic             dropped_unpin,
    output logic             ignored_ack,
-@@ -57,6 +60,7 @@
+@@ -57,6 +61,7 @@
    logic        done_valid;
    logic [6:0]  done_slot;
    logic        done_hit;
@@ -44,11 +50,12 @@
    logic [19:0] done_context;
    logic [5:0]  done_entry;
    logic        release_valid;
-@@ -101,10 +105,12 @@
+@@ -101,10 +106,13 @@
      .track_slot          (track_slot),
      .next_context        (next_context),
      .request_room        (request_room),
 +    .pin_threshold       (pin_threshold),
++    .pin_threshold_next  (pin_threshold_next),
      .track_stall         (track_stall),
      .done_valid          (done_valid),
      .done_slot           (done_slot),
@@ -57,7 +64,7 @@
      .done_context        (done_context),
      .done_entry          (done_entry),
      .release_valid       (release_valid),
-@@ -153,6 +159,7 @@
+@@ -153,6 +161,7 @@
      .done_valid         (done_valid),
      .done_slot          (done_slot),
      .done_hit           (done_hit),
@@ -67,11 +74,12 @@
      .check_entry        (check_entry),
 --- a/rtl/fcp_pin_tracker.sv
 +++ b/rtl/fcp_pin_tracker.sv
-@@ -15,12 +15,14 @@
+@@ -15,12 +15,15 @@
    input  logic [6:0]              track_slot,
    input  logic [CONTEXT_BITS-1:0] next_context,
    input  logic                    request_room,
 +  input  logic [5:0]              pin_threshold,
++  input  logic [5:0]              pin_threshold_next,
    output logic                    track_stall,
  
    // result for window memory C
@@ -82,19 +90,20 @@
    output logic [CONTEXT_BITS-1:0] done_context,
    output logic [ENTRY_BITS-1:0]   done_entry,
  
-@@ -67,10 +69,22 @@
+@@ -67,10 +70,23 @@
      assign reusable[i] = entry_valid[i] && entry_zero[i];
    end
  
 +  // EMPTY ENTRIES AND THRESHOLD
 +  // Entries become empty only at reset, so a count of the empty ones follows
-+  // the allocations, and its compare with the threshold runs from flops beside
-+  // the match.
++  // the allocations. Its compare with the threshold is registered from the
++  // next count and the next threshold, because the compare itself arrived
++  // 300 ps after the entry registers on the victim search.
 +  logic [FREE_BITS-1:0] empty_entries;
 +  logic                 enough_empty;
++  logic                 enough_empty_next;
 +  logic                 threshold_on;
 +
-+  assign enough_empty = 32'(empty_entries) >= 32'(pin_threshold);
 +  assign threshold_on = pin_threshold != '0;
 +
    // VICTIM SELECTION
@@ -105,7 +114,7 @@
    logic                    reuse;
    logic [ENTRIES-1:0]      lowest_reusable;
    logic [ENTRIES-1:0]      lowest_empty;
-@@ -89,12 +103,15 @@
+@@ -89,12 +105,15 @@
      end
    end
  
@@ -126,7 +135,7 @@
  
    always_comb begin
      victim_index = '0;
-@@ -110,6 +127,7 @@
+@@ -110,6 +129,7 @@
    logic                  found;
    logic                  found_saturated;
    logic                  allocate;
@@ -134,7 +143,7 @@
    logic [ENTRY_BITS-1:0] match_index;
    logic [ENTRIES-1:0]    early_match;
    logic [ENTRIES-1:0]    last_victim;    // entry allocated in the last accepted cycle
-@@ -124,9 +142,13 @@
+@@ -124,9 +144,13 @@
    assign found = |hit_match;
    assign found_saturated = |(hit_match & saturated);
    assign allocate = hit_request && !found && victim_available && request_room;
@@ -149,7 +158,7 @@
    always_comb begin
      match_index = '0;
      for (int i = 0; i < ENTRIES; i++) begin
-@@ -173,6 +195,7 @@
+@@ -173,6 +197,7 @@
    assign done_valid = track_valid && !track_stall;
    assign done_slot = track_slot;
    assign done_hit = track_hit;
@@ -157,7 +166,7 @@
    assign done_context = track_hit ? track_context : '0;
    assign done_entry = found ? match_index : victim_index;
  
-@@ -205,6 +228,15 @@
+@@ -205,6 +230,29 @@
      end
    end
  
@@ -170,15 +179,31 @@
 +    end
 +  end
 +
++  // Threshold compare
++  // An allocation of an empty entry takes one from the count, so the equal
++  // case holds only without one. The allocation is the late term and comes last.
++  assign enough_empty_next = 32'(empty_entries) > 32'(pin_threshold_next)
++    || (empty_entries == FREE_BITS'(pin_threshold_next) && !(allocate && take_empty));
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      enough_empty <= 1'b1;
++    end else begin
++      enough_empty <= enough_empty_next;
++    end
++  end
++
    // STATUS PULSES
    always_ff @(posedge clk) begin
      if (reset) begin
-@@ -254,5 +286,7 @@
+@@ -254,5 +302,9 @@
    // RULES
    assert property (@(posedge clk) disable iff (reset) (hit_match & (hit_match - 1'b1)) == '0)
      else $error("fcp_pin_tracker: context held by two entries");
 +  assert property (@(posedge clk) disable iff (reset) any_empty == (empty_entries != '0))
 +    else $error("fcp_pin_tracker: empty entry count differs from the entries");
++  assert property (@(posedge clk) disable iff (reset) enough_empty == (32'(empty_entries) >= 32'(pin_threshold)))
++    else $error("fcp_pin_tracker: registered threshold compare differs from the count");
  
  endmodule
 --- a/rtl/fcp_ring.sv
@@ -285,27 +310,30 @@
  
 --- a/rtl/visor_fcp.sv
 +++ b/rtl/visor_fcp.sv
-@@ -69,6 +69,7 @@
+@@ -69,6 +69,8 @@
    logic        update_enable;
    logic [31:0] seed;
    logic        parity_inject_armed;
 +  logic [5:0]  pin_threshold;
++  logic [5:0]  pin_threshold_next;
    logic        ins_sweep;
    logic        sweep_or_flush;
  
-@@ -92,6 +93,7 @@
+@@ -92,6 +94,8 @@
      .update_enable       (update_enable),
      .seed                (seed),
      .parity_inject_armed (parity_inject_armed),
 +    .pin_threshold       (pin_threshold),
++    .pin_threshold_next  (pin_threshold_next),
      .ins_sweep           (ins_sweep),
      .sweep_or_flush      (sweep_or_flush)
    );
-@@ -431,6 +433,7 @@
+@@ -431,6 +435,8 @@
      .dsc_valid             (dsc_valid),
      .dsc_data              (dsc_data),
      .dsc_ready             (dsc_ready),
 +    .pin_threshold         (pin_threshold),
++    .pin_threshold_next    (pin_threshold_next),
      .dropped_unpin         (dropped_unpin),
      .ignored_ack           (ignored_ack),
      .tracker_free          (tracker_free)
