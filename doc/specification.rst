@@ -1076,9 +1076,12 @@ release reaches the cache ahead of the pin that reuses its entry, so the cache
 never holds more than 49 - T lines for the engine. At T = 17 that is 32.
 
 The threshold is compared with a registered count of the empty entries, which
-is 48 after reset and falls by one with each allocation of an empty entry, so
-the compare runs from flops beside the match. The tracker's loop gains only
-the choice between waiting and passing unpinned. Memory C of the window gains
+is 48 after reset and falls by one with each allocation of an empty entry. The
+result of the compare is itself a register, ``enough_empty``, loaded from the
+count and the threshold that the next cycle holds, so the victim choice reads
+a flop instead of the compare. An assertion ties it to the count in every
+cycle. The tracker's loop gains only the choice between waiting and passing
+unpinned. Memory C of the window gains
 a pinned bit next to the hit bit, and the head waits for an acknowledge only
 when that bit is 1. The ring stores the field in its ``CONTROL`` node, and the
 core takes its copy from the ``CONTROL`` transfer like ``PARITY_INJECT``,
@@ -1091,9 +1094,9 @@ lines fall to 49 - T only after the next core reset. Software therefore writes
 the threshold before traffic starts. A write of ``CONTROL`` sets every field,
 so a write that arms ``PARITY_INJECT`` carries the current threshold too.
 
-The change adds 21 flops at the top: six for the count of empty entries, six
-for the core's copy, six in the ring node and three for the pinned bit in the
-window. In a quick Yosys mapping to the kit's cells, module by module, the
+The change adds 22 flops at the top: six for the count of empty entries, one
+for its compare with the threshold, six for the core's copy, six in the ring
+node and three for the pinned bit in the window. In a quick Yosys mapping to the kit's cells, module by module, the
 tracker's new decision logic with its count takes 54 cells against 7 for the
 logic it replaces, the ring grows by 41 cells, the core control by 27 and the
 window by 5, about 120 cells in all. A mapping of the whole top instead
