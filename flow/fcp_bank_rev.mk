@@ -26,7 +26,11 @@ BANK_REV_COPY = eco/$(REV)/copy_registers.txt
 BANK_REV_SYNTH_KEY = $(call bank_key,$(BANK_DONT_USE) $(REV),designs/fcp_bank.json eco/$(REV)/rtl.patch $(BANK_RTL) constraints/fcp_bank.sdc flow/fcp_bank/config.mk)
 BANK_REV_DIFF_KEY = $(call bank_key,$(BANK_REV_SYNTH_KEY),$(BANK_NETLIST) $(BANK_REV_NETLIST) flow/eco/netlist.py flow/eco/changed_registers.py)
 BANK_REV_PATCH_KEY = $(call bank_key,$(BANK_ECO_KEY) $(BANK_REV_SYNTH_KEY) $(BANK_REV_PATCH_OPTIONS),$(BANK_REV_NETLIST) $(BANK_REV_ECO_TOOLS) $(wildcard $(BANK_REV_COPY)))
-BANK_REV_ECO_KEY = $(call bank_key,$(BANK_REV_PATCH_KEY),flow/fcp_bank/rev_eco.tcl flow/common/report.tcl flow/common/query.tcl)
+# Nets routed again near a clock leaf whose slowest pin reaches this slew at
+# SS before the edits keep twice the spacing (ps, the library unit).
+BANK_REV_CLOCK_SLEW_NEAR = 60
+
+BANK_REV_ECO_KEY = $(call bank_key,$(BANK_REV_PATCH_KEY) $(BANK_REV_CLOCK_SLEW_NEAR),flow/fcp_bank/rev_eco.tcl flow/common/report.tcl flow/common/query.tcl)
 BANK_REV_PATHS_KEY = $(call bank_key,$(BANK_REV_ECO_KEY),flow/fcp_bank/rev_paths.tcl constraints/fcp_bank.sdc)
 
 .PHONY: bank-rev-synth bank-rev-diff bank-rev-patch bank-rev-eco bank-rev-paths
@@ -100,7 +104,8 @@ $(BANK_STAMPS)/$(REV)_eco.$(BANK_REV_ECO_KEY): | $(BANK_STAMPS)/$(REV)_patch.$(B
 	rm -f $(BANK_REV_RESULTS)/6_*
 	$(BANK_REV_ORFS) run RUN_SCRIPT=$(abspath flow/fcp_bank/rev_eco.tcl) RUN_LOG_NAME_STEM=6_0_rev_eco \
 		BANK_BASE_RESULTS=$(BANK_ECO_RESULTS) BANK_REV_PATCH=$(BANK_REV_WORK)/patch/patch.tcl \
-		BANK_REV_CHANGES=$(BANK_REV_WORK)/patch/changes.csv BANK_REV_ROUTE_THREADS=$(BANK_REV_ROUTE_THREADS)
+		BANK_REV_CHANGES=$(BANK_REV_WORK)/patch/changes.csv BANK_REV_ROUTE_THREADS=$(BANK_REV_ROUTE_THREADS) \
+		BANK_REV_CLOCK_SLEW_NEAR=$(BANK_REV_CLOCK_SLEW_NEAR)
 	cp $(BANK_ECO_RESULTS)/6_final.sdc $(BANK_REV_RESULTS)/6_1_fill.sdc
 	cp $(BANK_ECO_RESULTS)/6_final.sdc $(BANK_REV_RESULTS)/6_final.sdc
 	$(BANK_REV_ORFS) do-6_report do-gds

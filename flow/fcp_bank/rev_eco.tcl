@@ -170,6 +170,37 @@ foreach corner $::env(CORNERS) {
 }
 report_stage rev_before
 
+# CLOCK LEAVES NEAR THEIR SLEW LIMIT
+# A net routed again beside a clock leaf adds to the leaf's load. In run 28 a
+# leaf kept its wires and sinks, but its load rose from 15.24 to 15.87 fF and
+# its slowest pin reached 60.011 ps at TT, over the 60 ps limit. So each leaf
+# whose slowest pin is near the limit at SS before the edits is boxed here,
+# and the nets routed again that reach into such a box keep twice the spacing.
+# Only register pins count, as in the limit. The base's slowest leaf reads
+# 64.2 ps at SS (58.2 ps at TT), the next 50.4 ps.
+set near_limit $::env(BANK_REV_CLOCK_SLEW_NEAR)
+set tight_leaves [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set worst 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![dict exists $masters [$inst getName]] || [dict exists $clock_cells [$inst getName]] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set slew [get_property [get_pins [$iterm getName]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst >= $near_limit} {
+        set box [$net getTermBBox]
+        dict set tight_leaves [$net getName] [list [expr {[$box xMin] - 2000}] [expr {[$box yMin] - 2000}] \
+            [expr {[$box xMax] + 2000}] [expr {[$box yMax] + 2000}]]
+    }
+}
+puts "rev_eco: [dict size $tight_leaves] clock leaves at $near_limit ps of slew or more at SS"
+
 # LEGALIZATION
 # Only the new cells may move: every cell of the base, resized or not, is
 # locked around the placer and returned to its own status after it. The new
@@ -348,12 +379,28 @@ foreach name $moved {
 close $channel
 
 # ROUTING
+create_ndr -name leaf_spacing -width {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032} \
+    -spacing {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064}
+set spaced 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {$net eq "NULL"} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
+    set box [$net getTermBBox]
+    dict for {leaf leaf_box} $tight_leaves {
+        lassign $leaf_box x0 y0 x1 y1
+        if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+            assign_ndr -ndr leaf_spacing -net $name
+            incr spaced
+            break
+        }
+    }
 }
+puts "rev_eco: $spaced of [dict size $touched] nets routed again keep twice the spacing beside tight clock leaves"
 global_route -end_incremental
 
 set route_args {}
