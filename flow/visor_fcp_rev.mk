@@ -30,7 +30,7 @@ TOP_REV_PATTERNS = $(if $(wildcard $(TOP_REV_WORK)/diff/patterns.json),--pattern
 TOP_REV_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(REV) BANK_VIEWS=$(BANK_ECO_RESULTS)
 TOP_REV_BACKEND_ORFS = $(TOP_BACKEND_ORFS) FLOW_VARIANT=$(REV) BANK_VIEWS=$(BANK_ECO_RESULTS)
 
-TOP_REV_SYNTH_KEY = $(call top_key,$(TOP_DONT_USE) $(REV),design.json designs/fcp_bank.json eco/$(REV)/rtl.patch $(TOP_RTL) $(BANK_ECO_RESULTS)/fcp_bank_slow.lib constraints/visor_fcp_func.sdc flow/visor_fcp/config.mk flow/visor_fcp/top_sources.py)
+TOP_REV_SYNTH_KEY = $(call top_key,$(TOP_DONT_USE) $(REV),design.json designs/fcp_bank.json eco/$(REV)/rtl.patch $(TOP_RTL) $(BANK_ECO_RESULTS)/fcp_bank_slow.lib constraints/visor_fcp_func.sdc flow/visor_fcp/config.mk flow/visor_fcp/top_sources.py flow/eco/name_states.py $(TOP_BASE_NETLIST))
 
 TOP_REV_DIFF_KEY = $(call top_key,$(TOP_REV_SYNTH_KEY),$(TOP_BASE_NETLIST) $(TOP_REV_NETLIST) flow/eco/netlist.py flow/eco/changed_registers.py)
 
@@ -42,7 +42,7 @@ TOP_REV_GDS_KEY = $(call top_key,$(TOP_REV_ECO_KEY),$(BANK_ECO_RESULTS)/6_final.
 .PHONY: top-rev-synth top-rev-diff top-rev-patch top-rev-eco top-rev-gds
 .PHONY: top-rev-diff-stamp top-rev-patch-stamp top-rev-eco-stamp top-rev-gds-stamp
 
-top-rev-synth: top-rev-rtl
+top-rev-synth: top-rev-rtl top-synth
 	@$(MAKE) --no-print-directory $(TOP_REV_STAMPS)/synth.$(TOP_REV_SYNTH_KEY)
 
 # The revision's RTL copy is replaced only when its content changes, so that
@@ -69,9 +69,18 @@ top-rev-eco-stamp: $(TOP_REV_STAMPS)/eco.$(TOP_REV_ECO_KEY)
 top-rev-gds-stamp: $(TOP_REV_STAMPS)/gds.$(TOP_REV_GDS_KEY)
 
 # SYNTHESIS
+# The control's recoded state machine leaves registers without names, which
+# synthesis numbers anew in the revision. Each takes the name of the base
+# register whose next state and loads it matches, so that every later step
+# and sign-off pair them by name. Run 33 paired them by rank, and sign-off
+# found the control's outputs wrong.
 $(TOP_REV_STAMPS)/synth.$(TOP_REV_SYNTH_KEY):
 	rm -rf $(TOP_REV_STAMPS) $(TOP_REV_RESULTS)
 	$(TOP_REV_ORFS) VERILOG_FILES='$(TOP_REV_RTL)' do-yosys-canonicalize do-yosys
+	mkdir -p $(TOP_REV_WORK)/names
+	python3 flow/eco/name_states.py --base $(TOP_BASE_NETLIST) --revision $(TOP_REV_NETLIST) --top visor_fcp \
+		$(TOP_REV_LIBS) --work $(TOP_REV_WORK)/names | tee $(TOP_REV_WORK)/names.log
+	grep -q '^NAME STATES PASS' $(TOP_REV_WORK)/names.log
 	mkdir -p $(TOP_REV_STAMPS) && touch $@
 
 # CHANGED REGISTERS
