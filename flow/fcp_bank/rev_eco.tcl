@@ -379,6 +379,10 @@ foreach name $moved {
 close $channel
 
 # ROUTING
+# Only local nets take the spacing. The first stage with it spaced ten nets of
+# 125 to 145 um across the partition too, and a base buffer's net beside them,
+# rerouted to a reused cell 130 um away, then reached 418 ps of slew at SS.
+set local_length 40000
 create_ndr -name leaf_spacing -width {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032} \
     -spacing {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064}
 set spaced 0
@@ -391,6 +395,9 @@ foreach name [dict keys $touched] {
         odb::dbWire_destroy [$net getWire]
     }
     set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] > $local_length} {
+        continue
+    }
     dict for {leaf leaf_box} $tight_leaves {
         lassign $leaf_box x0 y0 x1 y1
         if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
