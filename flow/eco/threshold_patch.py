@@ -17,8 +17,9 @@ NOR2 = "NOR2x1_ASAP7_75t_R"
 OR3 = "OR3x1_ASAP7_75t_R"
 
 # The primed literals and ranges sit on the tracker's longest paths, which
-# signed off with 1 ps to spare, so they take strong SLVT cells.
-PRIMED = {"AND": "AND2x4_ASAP7_75t_SL", "NAND": "NAND2x1p5_ASAP7_75t_SL", "OR": "OR2x4_ASAP7_75t_SL", "NOR": "NOR2x1p5_ASAP7_75t_SL"}
+# signed off with 1 ps to spare, so they take strong SLVT cells. The x1p5
+# sizes are on the top's don't-use list.
+PRIMED = {"AND": "AND2x4_ASAP7_75t_SL", "NAND": "NAND2x2_ASAP7_75t_SL", "OR": "OR2x4_ASAP7_75t_SL", "NOR": "NOR2x2_ASAP7_75t_SL"}
 
 
 def is_buffer(master):
@@ -36,6 +37,18 @@ class ThresholdPatch(ThresholdSearch):
     and the cells themselves stay as they are. A new context with no entry
     stalls only at threshold 0, which two copies of the base's
     cannot-allocate cells give to the stall's loads."""
+
+    # The revision registers its threshold compare, so enough_empty is the
+    # value of that register, not a compare of the count. Synthesis may store
+    # it inverted, so its polarity comes from enough_polarity.
+    def signals(self):
+        super().signals()
+        enough = register_outputs(self.revision_netlist, r"u_order\.u_pin_tracker\.enough_empty\$")
+        if "" not in enough:
+            raise RuntimeError("the revision has no enough_empty register")
+        output = self.revision.values[enough[""]]
+        self.enough = output if ENOUGH_OUTPUT == 1 else self.mask ^ output
+        self.take_empty = (self.mask ^ self.all_valid) & self.enough
 
     # SEMANTICS OF THE ENTRY STATE
     def entry_values(self):
@@ -433,6 +446,103 @@ class ThresholdPatch(ThresholdSearch):
         return result
 
 
+# NEW REGISTERS ON THEIR OWN CLOCK
+# Each new register takes the clock leaf and scan enable of the nearest base
+# register whose clock comes from the same root, and follows it in its scan
+# chain. Run 33 took the nearest register of any clock and put the ring's
+# stored bits on clk leaves instead of ring_clk.
+def clock_root(netlist, net, drivers):
+    while True:
+        driver = drivers.get(net)
+        if driver is None:
+            return ("net", nl.plain(netlist.net_names[net]))
+        owner, pin = driver
+        if owner == "port":
+            return ("port", pin)
+        inst = netlist.instances[owner]
+        if inst.master.startswith(("BUF", "HB", "INV", "CKINV")) and "A" in inst.pins:
+            net = inst.pins["A"]
+            continue
+        return ("cell", nl.plain(inst.name))
+
+
+def hang_registers(patch, registers, locations, revision_netlist):
+    centers = patch.centers()
+    revision_drivers, _ = revision_netlist.drivers_and_loads()
+    base_drivers, _ = patch.base.drivers_and_loads()
+    flops = [inst for name, inst in patch.base.instances.items() if name in patch.original and patch.is_flop(inst)]
+    roots = {inst.name: clock_root(patch.base, inst.pins["CLK"], base_drivers) for inst in flops}
+    for key, (name, revision_inst) in sorted(registers.items()):
+        root = clock_root(revision_netlist, revision_inst.pins["CLK"], revision_drivers)
+        same_clock = [inst for inst in flops if roots[inst.name] == root]
+        if not same_clock:
+            raise RuntimeError(f"no base register on the clock {root} of {name}")
+        x, y = locations[name]
+        _, loads = patch.base.drivers_and_loads()
+        ranked = sorted(same_clock, key=lambda inst: (centers[inst.name][0] - x) ** 2 + (centers[inst.name][1] - y) ** 2)
+        for nearest in ranked[:50]:
+            path = patch.chain_step(nearest.pins["QN"], loads)
+            if path is not None and path[-1][0] != "port" and patch.is_flop(patch.base.instances[path[-1][0]]):
+                break
+        else:
+            raise RuntimeError(f"no scan successor near {name} on {root}")
+        inst = patch.base.instances[name]
+        inst.pins["CLK"] = nearest.pins["CLK"]
+        inst.pins["SE"] = nearest.pins["SE"]
+        inst.pins["SI"] = nearest.pins["QN"]
+        owner, pin = path[-1]
+        patch.base.instances[owner].pins[pin] = inst.pins["QN"]
+        patch.reasons[name] += f", clock {patch.base.net_names[nearest.pins['CLK']]} from {root[1]}, scan chain after {nl.plain(nearest.name)}"
+
+
+# VICTIM PATTERNS
+# A primed literal of entry i matters only where i is the lowest empty entry,
+# or the lowest entry at count 0, while too few entries are empty. Weighted
+# values reach such states for few entries, so the drop of a literal needs
+# patterns that set them up for each entry in turn. Run 33's generator
+# dropped 34 of 121 literals on learned patterns alone.
+# A pattern gives each register's QN output, which is the inverse of the
+# entry registers' own value, as the generator reads them.
+ENOUGH = "reg:u_order.u_pin_tracker.enough_empty"
+ENOUGH_OUTPUT = 1
+
+
+def victim_patterns():
+    tracker = "reg:u_order.u_pin_tracker"
+    not_enough = 1 - ENOUGH_OUTPUT
+    patterns = []
+    for index in range(48):
+        empty = {f"{tracker}.entry_valid[{entry}]": int(entry == index) for entry in range(index + 1)}
+        empty[ENOUGH] = not_enough
+        patterns.append(empty)
+        zero = {f"{tracker}.entry_valid[{entry}]": int(entry == index) for entry in range(48)}
+        zero.update({f"{tracker}.entry_zero[{entry}]": int(entry != index) for entry in range(index + 1)})
+        zero[ENOUGH] = not_enough
+        patterns.append(zero)
+    return patterns
+
+
+# The output of enough_empty's register at which it holds is the one at which
+# the revision's tracker matches the base's, whose victim choice never sees
+# the threshold.
+def enough_polarity(args, liberty, cells):
+    base = nl.read_odb_dump(args.base_dump)
+    revision = nl.read_yosys_netlist(args.revision, args.top, liberty + args.extra_lib, os.path.join(args.work, "revision.json"))
+    base_simulation = nl.Simulation(base, cells)
+    base_sinks = base_simulation.sinks()
+    differing = {}
+    for output in (0, 1):
+        simulation = nl.Simulation(revision, cells, forced={ENOUGH: base_simulation.mask if output else 0})
+        sinks = simulation.sinks()
+        keys = [key for key in sinks if "u_pin_tracker.entry_" in key and key in base_sinks]
+        differing[output] = sum(bin(sinks[key] ^ base_sinks[key]).count("1") for key in keys)
+    print(f"threshold: tracker bits differing from the base with enough_empty's output at 0 and 1: {differing[0]}, {differing[1]}", flush=True)
+    if differing[0] == differing[1]:
+        raise RuntimeError("enough_empty's polarity is not decided by the base")
+    return 0 if differing[0] < differing[1] else 1
+
+
+
 def build(args, liberty, cells):
     base = nl.read_odb_dump(args.base_dump)
     revision_netlist = nl.read_yosys_netlist(args.revision, args.top, liberty + args.extra_lib, os.path.join(args.work, "revision.json"))
@@ -473,7 +583,7 @@ def build(args, liberty, cells):
     patch.connect_registers(registers)
     removed = patch.sweep()
     patch.simulate()
-    return patch, revision, registers, removed, chains_before, search
+    return patch, revision, registers, removed, chains_before, search, revision_netlist
 
 
 def main():
@@ -490,6 +600,7 @@ def main():
     parser.add_argument("--max-changed", type=int, default=400)
     parser.add_argument("--patterns")
     parser.add_argument("--learn", type=int, default=0, help="rounds that add a failed proof's counterexample to the patterns")
+    parser.add_argument("--victim-patterns", action="store_true", help="patterns that make each entry the lowest empty or reusable one below the threshold")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
@@ -502,12 +613,17 @@ def main():
         nl.Simulation.pattern_columns = saved["columns"]
     liberty = nl.liberty_files(args.platform)
     cells = nl.read_liberty(liberty)
+    global ENOUGH_OUTPUT
+    ENOUGH_OUTPUT = enough_polarity(args, liberty, cells)
+    if args.victim_patterns:
+        nl.Simulation.patterns.extend(victim_patterns())
+    nl.Simulation.pattern_columns.extend([16] * (len(nl.Simulation.patterns) - len(nl.Simulation.pattern_columns)))
 
     # A failed proof gives a pattern that the simulation missed. It joins the
     # patterns and the patch is built again from the base.
     learned = 0
     while True:
-        patch, revision, registers, removed, chains_before, search = build(args, liberty, cells)
+        patch, revision, registers, removed, chains_before, search, revision_netlist = build(args, liberty, cells)
         left = patch.mismatches()
         keys = [key for key in revision.sinks() if patch.kept(key)]
         proved = not left and prove(revision, patch.simulation, args.work, liberty, keys)
@@ -528,7 +644,7 @@ def main():
         print(f"threshold: still differs {key}")
     locations = patch.place_new()
     search.place_at_loads(locations)
-    patch.hang_registers(registers, locations)
+    hang_registers(patch, registers, locations, revision_netlist)
     chains_after = patch.chains()
     rows = patch.write(os.path.join(args.work, "patch.tcl"), os.path.join(args.work, "changes.csv"), locations)
     rows = [(name, kind, f"replaced by {search.replaced[name]}, which takes the enable" if kind == "removed" and name in search.replaced else reason)
