@@ -69,3 +69,50 @@ The clone stood without the locked limits beside it, so both runs read
 ``lock`` as not applicable. CI compares the lock on every run. The stage
 keys hash the synthesized netlist, which names the checkout's path, so a
 checkout at another path rebuilds every stage after synthesis.
+
+make signoff on a new build machine (run 34)
+--------------------------------------------
+
+Run 34 is ``make signoff THREADS=8 JOBS=8`` at commit a6814a1 on a machine
+that had been replaced, in a checkout laid anew with an empty build folder.
+The commit holds the closure's files unchanged since run 25 and the ECO
+work of the revisions. Every step passed, in 225 minutes.
+
+.. code-block:: text
+
+   PASS bank-layout (3338 s)
+   PASS top-layout (6560 s)
+   PASS bank-signoff (566 s)
+   PASS top-signoff (2054 s)
+   SIGNOFF PASS fcp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS visor_fcp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS flat func slow: worst max slack 1.0 ps
+   PASS flat func fast: worst min slack 2.4 ps
+   21 passed, 0 failed
+
+==============================  ==========  ==========
+step                            run 25      run 34
+==============================  ==========  ==========
+partition to its views          63 min      56 min
+top to its final GDS            124 min     109 min
+partition ``signoff run``       11 min      9 min
+top ``signoff run``             39 min      34 min
+project's checks and cases      17 min      17 min
+whole run                       255 min     225 min
+==============================  ==========  ==========
+
+The figures repeat runs 15, 16 and 25: partition setup +24.4 ps and hold
++2.4 ps, top setup +1.0 ps and hold +3.6 ps, flat timing +1.0 ps and
++2.4 ps. Both ``signoff run`` results read the lock this time and passed it.
+
+``make handoff REV=base`` on run 34's build wrote netlists, LEF, Liberty,
+SDC and pin-order record equal byte for byte to those committed in
+``handoff/base``. The checksums of both GDS files and both SPEF files
+changed. Each carries the date on which it was written (the GDS library
+record and the SPEF ``*DATE`` line). The earlier files are not on this
+machine, so we did not compare the rest of their contents. The manifest
+is committed again with the new checksums.
+
+Later commits change no input of the base's stages, as the stage keys show:
+each names only files of the revisions' flows (``eco/``, ``flow/eco/``, the
+revision rules and the partition's ECO stage for revisions).
