@@ -54,6 +54,7 @@ run   level      stage reached           WNS (ps)  TNS (ps)     hold (ps)  overf
 31    visor_fcp  eco2 ECO, stopped       -143.7                                                          16
 32    visor_fcp  eco2 ECO, stopped       -55.8                                                           16
 33    visor_fcp  eco2 ECO, sign-off      -45.0     -2,173       +4.2       0         fails  7,964        16
+34    both       make signoff, new host  +1.0      0            +3.6       0         0      7,922        17
 ====  =========  ======================  ========  ===========  =========  ========  =====  ===========  ======
 
 Cell areas leave out the memories (8,427 um2 in a partition, 843 um2 at the
@@ -124,6 +125,10 @@ ECO stage with that patch, and their slacks, areas and DRC counts come from
 their full ``signoff run``. Run 27 failed on setup and slew, and run 28,
 whose repair estimated the rewired base nets, is open on one clock pin.
 
+Run 34 is ``make signoff`` at commit a6814a1 on a replaced build machine
+with an empty build folder, and its slacks are those of its top ``signoff
+run``, equal to run 16's.
+
 Revisions
 ---------
 
@@ -137,6 +142,7 @@ revision  level      run   commit   ``signoff run``               ECO count
 base      fcp_bank   15    c81bcc5  SIGNOFF PASS
 base      visor_fcp  16    c81bcc5  SIGNOFF PASS
 base      both       25    4bcea32  SIGNOFF PASS at both levels
+base      both       34    a6814a1  SIGNOFF PASS at both levels
 eco1      fcp_bank   18    b88a9ce  SIGNOFF FAIL on equiv         136
 eco1      fcp_bank   28    f1afb29  SIGNOFF OPEN on a clock pin   152
 eco1      visor_fcp  19    3d6e5eb  SIGNOFF FAIL on levels        0
