@@ -27,7 +27,8 @@ gds = "build/visor_fcp/results/asap7/visor_fcp/eco2/6_final.gds"
 start = "build/visor_fcp/results/asap7/visor_fcp/eco/6_final.odb"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
 except = ["u_control.pin_threshold*", "u_order.u_pin_tracker.empty_entries*",
-    "u_order.u_window.head_pinned*", "u_order.u_window.stage_pinned*",
+    "u_order.u_pin_tracker.enough_empty*", "u_order.u_window.head_pinned*",
+    "u_order.u_window.stage_pinned*",
     "u_order.u_window.lookup_write_data[27]*",
     "u_ring.g_node[2].u_node.stored[8]*",
     "u_ring.g_node[2].u_node.stored[9]*",
@@ -43,7 +44,7 @@ except = ["u_control.pin_threshold*", "u_order.u_pin_tracker.empty_entries*",
     "_82415_", "_82418_", "_82419_", "_86834_", "_86835_", "_86848_",
     "_86849_", "u_order.u_window.u_lookup.u_regfile_17", "place9677",
     "place10274", "place10302"]
-reason = "a functional ECO on the routed top keeps its clock tree, placement, pins and outline, except the 21 new registers on existing clock leaves and the base cells that the patch replaces or leaves without a load"
+reason = "a functional ECO on the routed top keeps its clock tree, placement, pins and outline, except the 22 new registers on existing clock leaves and the base cells that the patch replaces or leaves without a load"
 
 # MODES
 [[mode]]
