@@ -450,12 +450,111 @@ setup at SS (ps)        +1.0           -45.0 (run 33)
 hold at FF (ps)         +3.6           +4.2 (run 33)
 ======================  =============  ============
 
+Registered threshold compare (run 37)
+-------------------------------------
+
+Run 33's sign-off asked for four changes, and run 37 takes all of them.
+
+- The revision registers its threshold compare. ``enough_empty`` is now a
+  flop loaded from the count and the threshold of the next cycle, with the
+  allocation of an empty entry as the last term of its next state, and an
+  assertion ties it to ``empty_entries >= pin_threshold`` in every cycle
+  (``eco/eco2/rtl.patch``). The revision's function at its ports is
+  unchanged. The bench with coverage passes (16 of 16 runs, 100% of lines
+  and 99.7% of branches) and so do the mutants (all caught, 19 of 20 in
+  control logic, the same survivor as before). The bench fails, as it
+  must, on the assertion when the register resets to 0 and when its next
+  state leaves out the allocation term.
+- ``make top-rev-synth`` names the unnamed registers of the recoded state
+  machines after the base's (``flow/eco/name_states.py``). The search from
+  the pairing by rank found no swap with fewer differing bits. The
+  control's two registers match exactly under it, and the window's six
+  match wherever ``head_pinned`` equals ``head_hit``, as a separate
+  simulation with those registers held equal showed. Every later step and
+  sign-off now pair them by name.
+- The generator hangs each new register on the leaf of the nearest base
+  register with the same clock root. The ring's six stored bits now take
+  ``clknet_leaf_6_ring_clk``, and the 16 other registers ``clk`` leaves.
+- The primed NANDs and NORs are x2 cells, since x1p5 is on the top's
+  don't-use list.
+
+The generator finds the polarity of the new register from the revision
+itself, as the output at which the revision's tracker matches the base's
+(0 differing bits at output 0, 16,828 at output 1). Its first form read the
+kit flop's QN output as the register's value, inverted the threshold, and
+so added 27 differing sinks when the literals were primed, on a trial
+against run 34's placed top. Without learned patterns, the trials dropped
+all 121 primed literals, because the weighted values never reached the
+states in which they matter.
+
+``make top-rev-diff REV=eco2`` learned its 40 patterns again (24 minutes)
+and fails as before (pending row). With them the patch passes on the routed
+base of run 34::
+
+    cells added 319, removed 41, rewired 184, patterns learned 5
+        51 victim choice sees the entry valid below the threshold
+        42 function of 17 changed sinks (...)
+        41 next state of new register u_order.u_window.lookup_write_data[27]
+        36 victim choice sees count 0 of valid entries only
+        34 range of entry_valid seen full below the threshold
+        10 next state of new register u_order.u_pin_tracker.enough_empty
+    proof: the patched netlist is equivalent to the revision at 12104 points by ABC's cec
+    PATCH PASS
+
+The option ``--victim-patterns`` adds patterns that make each entry the
+lowest empty or reusable one below the threshold. On the placed base it
+dropped as many literals as the learned patterns alone (39 of 121), so
+``make`` does not use it.
+
+``make top-rev-gds REV=eco2 THREADS=3 ROUTE_THREADS=3`` then took the patch
+onto run 34's routed top. Registering the compare took most of the miss
+off the placement: the patch read -155.7 ps before its repair, where run 33
+read -374.9 ps, and its repair at placement reached -0.8 ps with 380 cells
+added, 7 resized and 20 swapped in threshold::
+
+    rev_patch: 429 of 429 rewired base nets left out of the base's extraction
+    rev_patch: worst setup slack -155.7 ps, hold -4.3 ps before timing repair
+    rev_patch: patch cells added 380, resized 7, threshold swapped 20, moved 0, removed 43, nets rerouted 855
+    rev_patch: 0 nets left in violation markers
+
+The first extraction after the route read -41.5 ps at SS (207 endpoints,
+-2.30 ns in all) and a top utilization of 48.1%. The threshold registers
+are off the worst paths now. They run from the entry registers through the
+primed literals into the base's allocation paths, ``ccr_data[1]`` (-41.5
+ps), ``entry_context[19][*]`` (-30.8 ps) and the cache channel's entries
+(-30.2 ps), which had 1.0 ps to spare in the base. Each primed literal is
+one cell in series on those paths.
+
+The repair on that extraction then stopped the stage::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+      'u_order.u_pin_tracker.entry_zero[27]$_SDFFE_PP0P_/QN' and net '_00665_'
+      at grid (252225, 58425): found route to 2 pins, expected 3
+
+``_00665_`` is a base net whose pins the patch changed, and its global
+route holds one pin fewer than the net. Run 33 passed the same step. Run
+37 has no final database, so it has no sign-off, count or check, and the
+fixes for the clocks, the state registers and the don't-use cells are not
+yet judged by sign-off.
+
+==================================  ==============  ==============
+figure                              run 33          run 37
+==================================  ==============  ==============
+patch cells                         290             319
+setup before the repair             -374.9 ps       -155.7 ps
+setup at placement after repair     -2.5 ps         -0.8 ps
+cells added at placement            359             380, 7 resized
+setup on the first extraction       -69.6 ps        -41.5 ps
+worst path starts at                pin_threshold   entry registers
+routed result                       -45.0 ps        stopped (RSZ-0074)
+==================================  ==============  ==============
+
 Not run
 -------
 
-- Flat timing of eco2 (``make rev-top-flat REV=eco2``), its hand-off and
-  its routed picture, since run 33's database fails sign-off.
-- A fifth ECO run with the fixes that run 33's sign-off asks for: new
-  registers on leaves of their own clock, the control's state registers
-  renamed after the revision's, ``enough_empty`` registered a cycle ahead
-  in the revision, x2 cells for the primed NANDs and NORs.
+- Sign-off, flat timing, the count, the level check, the chain trace and
+  the shift simulation of run 37, whose stage stopped in its repair on the
+  extraction.
+- The next run needs the repair on the extraction to rebuild the global
+  routes of the nets that the patch changed, and a way to win back the
+  cell that each primed literal puts on the base's allocation paths.

@@ -55,6 +55,9 @@ run   level      stage reached           WNS (ps)  TNS (ps)     hold (ps)  overf
 32    visor_fcp  eco2 ECO, stopped       -55.8                                                           16
 33    visor_fcp  eco2 ECO, sign-off      -45.0     -2,173       +4.2       0         fails  7,964        16
 34    both       make signoff, new host  +1.0      0            +3.6       0         0      7,922        17
+35    fcp_bank   eco1 ECO, leaf spacing  -142.2    -522         +4.0       0         0      4,193        18
+36    fcp_bank   eco1 ECO, local nets    -122.0    -401                    0         0                   18
+37    visor_fcp  eco2 ECO, stopped       -41.5     -2,299                                     8,067        16
 ====  =========  ======================  ========  ===========  =========  ========  =====  ===========  ======
 
 Cell areas leave out the memories (8,427 um2 in a partition, 843 um2 at the
@@ -125,6 +128,12 @@ ECO stage with that patch, and their slacks, areas and DRC counts come from
 their full ``signoff run``. Run 27 failed on setup and slew, and run 28,
 whose repair estimated the rewired base nets, is open on one clock pin.
 
+Runs 35 and 36 are the eco1 ECO stage on run 34's partition with the nets
+near the slowest clock leaf spaced, their slacks from their ``signoff run``
+(run 36's stopped after its setup and slew checks failed). Run 37 is the
+eco2 patch with the registered threshold compare on run 34's top, stopped
+by its repair on the first extraction, whose slacks and area it shows.
+
 Run 34 is ``make signoff`` at commit a6814a1 on a replaced build machine
 with an empty build folder, and its slacks are those of its top ``signoff
 run``, equal to run 16's.
@@ -145,6 +154,8 @@ base      both       25    4bcea32  SIGNOFF PASS at both levels
 base      both       34    a6814a1  SIGNOFF PASS at both levels
 eco1      fcp_bank   18    b88a9ce  SIGNOFF FAIL on equiv         136
 eco1      fcp_bank   28    f1afb29  SIGNOFF OPEN on a clock pin   152
+eco1      fcp_bank   35    a2186af  SIGNOFF FAIL, slack and slew  152
+eco1      fcp_bank   36    02e889b  stopped, slack and slew       152
 eco1      visor_fcp  19    3d6e5eb  SIGNOFF FAIL on levels        0
 eco2      fcp_bank   15    c81bcc5  the base's run                0
 eco2      visor_fcp  33    81867b9  SIGNOFF FAIL, eight checks     391

@@ -20,13 +20,13 @@ fcp_bank_eco1,core_area_um2,27376.5
 fcp_bank_eco1,die_area_um2,28130.2
 fcp_bank_eco1,excepted_endpoints,0
 fcp_bank_eco1,exceptions,4
-fcp_bank_eco1,hold_slack_ns,0.005197
+fcp_bank_eco1,hold_slack_ns,0.003989
 fcp_bank_eco1,period_ns,0.941
-fcp_bank_eco1,power_mw,41.3552
-fcp_bank_eco1,setup_slack_ns,0.037815
+fcp_bank_eco1,power_mw,41.3814
+fcp_bank_eco1,setup_slack_ns,-0.142217
 fcp_bank_eco1,synth_cells,25008
 fcp_bank_eco1,timed_endpoints,22268
-fcp_bank_eco1,wire_length_um,267320
+fcp_bank_eco1,wire_length_um,273342
 visor_fcp,bench_lookup_mlps,1062.2
 visor_fcp,bench_pin_latency_cycles,11
 visor_fcp,cell_area_um2,7921.94

@@ -28,16 +28,18 @@ reproduced both sign-off runs, and so did `make signoff` at commit a6814a1 on
 a replaced build machine with an empty build folder (run 34, all 21 steps
 passed in 225 minutes at 8 threads and 8 jobs).
 
-Neither functional ECO is signed off. The `eco1` partition (run 18) takes
-the arbiter change on run 15's routed database with 135 cells added and one
-swapped (136 of the 400 allowed), keeps the clock tree and every base cell
-in place, and passes every sign-off check but equivalence, where six
-registers stay undecided. Its top (run 19) is run 16's unchanged. For `eco2` a
-structural patch of 290 cells, proven equivalent to the revision, routes on
-the top with 391 of the 400 cells allowed (run 33, record 16), but its
-sign-off fails on setup (-45.0 ps), the new ring bits' clock, the control's
-unnamed state registers, routing, DRC and LVS. The base and `eco1` hand-offs are
-committed in `handoff/`. The release is not tagged, since `eco2` is open.
+Neither functional ECO is signed off. The `eco1` partition with the
+revision's own cones for six registers (run 28, record 15) passes 27 checks,
+equivalence among them, and is open on one clock pin at 60.011 ps against
+60 ps at TT. The next two runs (35 and 36, record 18) keep the rerouted
+nets away from that clock leaf, which then passes, but fail setup (-122.0
+ps in run 36) and slew on base nets that the patch extends to reused cells
+far away. For `eco2` the revision now registers its threshold compare, the
+generator's patch of 319 cells is proven equivalent to it, and its ECO run
+on the routed top (run 37, record 16) reads -41.5 ps of setup on its first
+extraction before its repair there stopped on a global-route error. The
+base and `eco1` hand-offs are committed in `handoff/`, the latter from run
+28's partition. The release is not tagged, since both ECOs are open.
 
 ## RTL freeze
 
@@ -126,45 +128,38 @@ partitions' clock pins within 1.5 ps (`make top-clock-report`, run 16).
   `eco1` for that reason.
 - The locked limits set `cells` to 48,000 for the partition and 36,000 for
   the top, twice the specification's estimates of 24,000 and 18,000.
-- `eco1`, partition (run 18, record 15). Its full `signoff run` fails on
-  equivalence alone. Six registers (two slice compare results of way 1 and
-  four bits of the insert queue) stay undecided, because the patch feeds
-  them from base nets that share little structure with the resynthesized
-  revision. Sign-off's own efforts, ABC's fraig at 1,000,000 conflicts and
-  ABC's cec of the register-cut views gave no answer. The next step is to
-  copy the revision's cones of these six registers into the patch, which
-  takes another run of the ECO stage (about two hours). Setup +10.2 ps, hold
-  +5.1 ps, frozen tree and placement, DRC, LVS, IR drop, bench and coverage
-  pass, and so do `make eco-count` (136 of 400), the level check, the chain
-  trace and the shift simulation.
+- `eco1`, partition (runs 28, 35 and 36, records 15 and 18). Run 28 copies
+  the revision's cones for the six registers that equivalence left
+  undecided in run 18, and its sign-off is open on one clock pin
+  (60.011 ps against 60 at TT), whose leaf gained load from the nets routed
+  again beside it. Runs 35 and 36 give those nets twice the spacing, and
+  the clock pins pass, but setup fails by 142.2 and 122.0 ps and up to 65
+  pins exceed the slew limit, on base buffers that the patch extends to
+  reused cells 130 um away. Run 28 passed these with the same repair before
+  routing, so their routed slew lies near the limit. A repair on the routed
+  extraction crashed in the router and was not kept. The next step is that
+  repair inside the ECO stage. Run 35 also keeps only +4.0 ps of hold at
+  FF. `make eco-count` gives 152 of 400 for run 28.
 - `eco1`, top (run 19). The paths at the partitions keep +333.5 ps of setup
-  and +9.6 ps of hold on the `eco1` views, so no cell changed (`make
+  and +9.6 ps of hold on run 18's `eco1` views, so no cell changed (`make
   eco-count` 0). Flat timing, the level check, the chain trace and the shift
-  simulation pass. Its full `signoff run` (22 minutes at 14 jobs) passes 28
-  checks, DRC, LVS, equivalence, frozen tree and placement, bench, mutants
-  and coverage among them, and ends `SIGNOFF FAIL`. Its level check is open
-  while the partition's sign-off fails, and its record check failed because
-  the run was made without `--record`, so `runs/signoff.csv` holds no row
-  for it.
-- `eco2` (record 16, runs 20 to 24 and 30 to 33). The searches of runs 20
-  to 24 stayed over the bound, since synthesis folded the empty-entry
-  search into each entry's victim logic. The structural patch reads the
-  base's victim logic through primed registers (valid or not enough_empty,
-  zero and valid), adds 290 cells and is proven equivalent to the revision
-  by ABC's `cec`, with the control's unnamed state registers paired by rank.
-  Its fourth ECO run on the routed top (run 33) routes with 391 counted
-  cells of the 400 allowed, and its sign-off fails. Setup misses by 45.0 ps,
-  since `enough_empty` arrives about 300 ps after the entry registers that
-  it primes. The generator hung the six new ring bits on `clk` leaves
-  instead of `ring_clk`, sign-off pairs the control's unnamed state
-  registers differently and the RTL match finds three control outputs
-  wrong, sign-off's routing check and the layout deck find thousands of
-  markers in the rerouted spine that the router did not report, five wires
-  are missing from the GDS, and the top's utilization rises to 48.12%. The
-  `eco2` bench, coverage, mutants and gate-level simulation pass in run
-  33's sign-off. The next run needs a registered `enough_empty` in the
-  revision, the new registers on leaves of their own clock and the
-  control's registers renamed after the revision's. It has no hand-off.
+  simulation pass, and its full `signoff run` passes 28 checks and fails on
+  its level check, which reads the partition's sign-off, and on its record
+  check. It was not run again on the later partitions.
+- `eco2` (record 16, runs 20 to 24, 30 to 33 and 37). The structural patch
+  reads the base's victim logic through primed registers (valid or not
+  enough_empty, zero and valid). Run 33 routed with 391 counted cells and
+  failed sign-off on eight checks. Run 37 takes its fixes. The revision
+  registers `enough_empty` a cycle ahead (bench, coverage and mutants pass
+  again), the revision's synthesis names the recoded state machines'
+  registers after the base's, the new registers hang on leaves of their own
+  clock, and the primed NANDs and NORs are x2 cells. Its patch adds 319
+  cells and is proven equivalent to the revision, and the stage reached
+  -0.8 ps at placement with 387 counted cells. On the first extraction the
+  allocation paths, which had 1.0 ps in the base, read -41.5 ps through the
+  primed literals, and the repair there stopped on RSZ-0074 (a global route
+  short of one pin on a rewired base net). Run 33's routing, DRC and LVS
+  markers have not been read. It has no hand-off.
 - The requirements leave netlists out of the repository, and the release
   commits them compressed in `handoff/` with their manifests, as the
   hand-off asks.
