@@ -113,6 +113,6 @@ record and the SPEF ``*DATE`` line). The earlier files are not on this
 machine, so we did not compare the rest of their contents. The manifest
 is committed again with the new checksums.
 
-Later commits change no input of the base's stages, as the stage keys show:
-each names only files of the revisions' flows (``eco/``, ``flow/eco/``, the
-revision rules and the partition's ECO stage for revisions).
+Later commits change no input of the base's stages. At commit 22d7a11,
+``make -n bank-eco-views top-eco-gds`` in run 34's build folder lists only
+the copy of the partition's views, and no stage.

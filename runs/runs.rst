@@ -159,6 +159,7 @@ eco1      fcp_bank   36    02e889b  stopped, slack and slew       152
 eco1      visor_fcp  19    3d6e5eb  SIGNOFF FAIL on levels        0
 eco2      fcp_bank   15    c81bcc5  the base's run                0
 eco2      visor_fcp  33    81867b9  SIGNOFF FAIL, eight checks     391
+eco2      visor_fcp  37    8979114  none, stage stopped
 ========  =========  ====  =======  ============================  ==========
 
 The base's own closure ECOs are not counted against the bound, since they
