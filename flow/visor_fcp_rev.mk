@@ -36,7 +36,7 @@ TOP_REV_DIFF_KEY = $(call top_key,$(TOP_REV_SYNTH_KEY),$(TOP_BASE_NETLIST) $(TOP
 
 TOP_REV_PATCH_KEY = $(call top_key,$(TOP_ECO_KEY) $(TOP_REV_SYNTH_KEY),$(TOP_REV_NETLIST) $(TOP_REV_ECO_TOOLS) $(TOP_REV_WORK)/diff/patterns.json)
 
-TOP_REV_ECO_KEY = $(call top_key,$(TOP_REV_PATCH_KEY),flow/visor_fcp/rev_patch.tcl flow/visor_fcp/report.tcl flow/visor_fcp/query.tcl flow/common/query.tcl constraints/visor_fcp_func.sdc)
+TOP_REV_ECO_KEY = $(call top_key,$(TOP_REV_PATCH_KEY),flow/visor_fcp/rev_patch.tcl flow/visor_fcp/rev_extract.tcl flow/visor_fcp/report.tcl flow/visor_fcp/query.tcl flow/common/query.tcl constraints/visor_fcp_func.sdc)
 TOP_REV_GDS_KEY = $(call top_key,$(TOP_REV_ECO_KEY),$(BANK_ECO_RESULTS)/6_final.gds)
 
 .PHONY: top-rev-synth top-rev-diff top-rev-patch top-rev-eco top-rev-gds
@@ -125,7 +125,8 @@ $(TOP_REV_STAMPS)/eco.$(TOP_REV_ECO_KEY): | $(TOP_REV_STAMPS)/patch.$(TOP_REV_PA
 	rm -f $(TOP_REV_RESULTS)/6_*
 	$(TOP_REV_BACKEND_ORFS) run RUN_SCRIPT=$(abspath flow/visor_fcp/rev_patch.tcl) RUN_LOG_NAME_STEM=6_0_rev_patch \
 		TOP_BASE_RESULTS=$(TOP_ECO_RESULTS) TOP_REV_PATCH=$(TOP_REV_WORK)/patch/patch.tcl \
-		TOP_REV_CHANGES=$(TOP_REV_WORK)/patch/changes.csv ROUTE_THREADS=$(ROUTE_THREADS)
+		TOP_REV_CHANGES=$(TOP_REV_WORK)/patch/changes.csv ROUTE_THREADS=$(ROUTE_THREADS) \
+		REV_EXTRACT_SCRIPT=$(abspath flow/visor_fcp/rev_extract.tcl)
 	cp $(TOP_REV_RESULTS)/6_1_fill.sdc $(TOP_REV_RESULTS)/6_final.sdc
 	$(TOP_REV_BACKEND_ORFS) do-6_report
 	$(MAKE) --no-print-directory top-rev-check REV=$(REV)

@@ -204,7 +204,7 @@ foreach net [$block getNets] {
 # nets that are new or whose pins changed since the state in pins are
 # estimated again one by one. Without that, the reports timed them with no
 # wire but their pins. The repairs estimate every net again themselves.
-proc read_parasitics {spef pins} {
+proc read_parasitics {spef pins {moved_nets {}}} {
     estimate_parasitics -placement
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
@@ -215,7 +215,7 @@ proc read_parasitics {spef pins} {
         if {[$net getSigType] ne "SIGNAL"} {
             continue
         }
-        if {[dict exists $pins $name] && [dict get $pins $name] eq [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+        if {[dict exists $pins $name] && [dict get $pins $name] eq [lsort [lmap iterm [$net getITerms] {$iterm getName}]] && $name ni $moved_nets} {
             continue
         }
         est::estimate_parasitic_net [sta::find_net $name]
@@ -271,12 +271,12 @@ report_stage rev_before
 # locked around the placer and returned to its own status after it. New
 # cells keep two sites free on either side, as in the partition's revision,
 # so that their pins stay reachable between the routed cells of the spine.
-proc legalize {start} {
+proc legalize {start {free {}}} {
     set locked {}
     set new {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {![dict exists $start $name]} {
+        if {![dict exists $start $name] || $name in $free} {
             lappend new $name
             continue
         }
@@ -425,6 +425,7 @@ proc print_changes {label result} {
         removed [llength [dict get $result removed]], nets rerouted [llength [dict get $result nets]]"
 }
 
+
 set result [changes $start $pins $frozen_cells]
 print_changes patch $result
 
@@ -516,11 +517,22 @@ route $route_args $route_log
 # The placement estimate of the new wires differs from their extraction by
 # tens of picoseconds on the tracker's paths, so the routed revision is
 # extracted and its misses are repaired there.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_rev_routed.spef
-set routed_pins [net_pins]
-read_parasitics $::env(RESULTS_DIR)/6_0_rev_routed.spef $routed_pins
+# The extraction runs on a copy of the database in a session of its own.
+# extract_parasitics rewrites every wire of the block in path order and drops
+# the router's patch shapes, which left runs 33 and 39 with Min_Area and
+# enclosure markers on nets that the stage never touched.
+proc extract {} {
+    orfs_write_db $::env(RESULTS_DIR)/6_0_rev_routed.odb
+    set ::env(REV_EXTRACT_DB) $::env(RESULTS_DIR)/6_0_rev_routed.odb
+    set ::env(REV_EXTRACT_SPEF) $::env(RESULTS_DIR)/6_0_rev_routed.spef
+    exec openroad -no_init -no_splash -threads $::env(ROUTE_THREADS) -exit $::env(REV_EXTRACT_SCRIPT) \
+        >@ stdout 2>@ stderr
+    file delete $::env(RESULTS_DIR)/6_0_rev_routed.odb
+    set routed_pins [net_pins]
+    read_parasitics $::env(RESULTS_DIR)/6_0_rev_routed.spef $routed_pins
+}
+
+extract
 report_stage rev_routed
 
 # Misses on the extraction are repaired by threshold swaps alone, which keep
@@ -573,25 +585,157 @@ proc swap_on_paths {kind step frozen_cells setup_floor} {
     return [dict size $done]
 }
 
-set swapped_setup 0
-set swapped_hold 0
-for {set round 1} {$round <= 6 && [sta::worst_slack_cmd max] < 0} {incr round} {
-    set count [swap_on_paths max 1 $frozen_cells ""]
-    incr swapped_setup $count
-    puts "rev_patch: swap round $round, $count cells faster, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps"
-    if {$count == 0} {
-        break
+proc swap_rounds {frozen_cells} {
+    set swapped_setup 0
+    set swapped_hold 0
+    for {set round 1} {$round <= 10 && [sta::worst_slack_cmd max] < 0} {incr round} {
+        set count [swap_on_paths max 1 $frozen_cells ""]
+        incr swapped_setup $count
+        puts "rev_patch: swap round $round, $count cells faster, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+        if {$count == 0} {
+            break
+        }
     }
-}
-for {set round 1} {$round <= 4 && [sta::worst_slack_cmd min] < 0} {incr round} {
-    set count [swap_on_paths min -1 $frozen_cells 30]
-    incr swapped_hold $count
-    puts "rev_patch: swap round $round, $count cells slower, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
-    if {$count == 0} {
-        break
+    for {set round 1} {$round <= 4 && [sta::worst_slack_cmd min] < 0} {incr round} {
+        set count [swap_on_paths min -1 $frozen_cells 30]
+        incr swapped_hold $count
+        puts "rev_patch: swap round $round, $count cells slower, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+        if {$count == 0} {
+            break
+        }
     }
+    puts "rev_patch: $swapped_setup threshold swaps for setup and $swapped_hold for hold on the extraction"
 }
-puts "rev_patch: $swapped_setup threshold swaps for setup and $swapped_hold for hold on the extraction"
+
+swap_rounds $frozen_cells
+report_stage rev_swapped
+
+# WEAK DRIVERS OF LONG WIRES
+# A cell of the smallest drive on a failing path whose loads all stand far
+# from it gets a buffer beside it that drives the wire instead. Where its one
+# load is a base buffer, that buffer moves next to it, and otherwise a new
+# buffer goes in. On run 39's extraction the worst paths crossed 75 um from
+# an AOI21x1 at 190 ps of slew to such a buffer, and a trial on that
+# database that moved five buffers and added one took the worst setup from
+# -19.5 to +0.2 ps. The drivers are chosen on the extraction, since the
+# placement estimate ranks them otherwise, and run 43's choice on it left out
+# two of the trial's five buffers. Each change counts against the bound, so
+# the worst paths go first while two cells of the bound stay free. The
+# changed nets are routed again and the revision extracted once more.
+set weak_gap 20000
+set weak_master BUFx6f_ASAP7_75t_SL
+
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+proc weak_candidates {start frozen_cells gap_limit} {
+    set candidates {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] != 0} {
+            continue
+        }
+        set drivers {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $drivers] != 1 || [llength $loads] == 0} {
+            continue
+        }
+        set driver [lindex $drivers 0]
+        set driver_inst [$driver getInst]
+        set driver_master [[$driver_inst getMaster] getName]
+        if {![regexp {x(1|p[0-9]+)_ASAP7} $driver_master] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $driver_master] || [dict exists $frozen_cells [$driver_inst getName]]} {
+            continue
+        }
+        set gap [tcl::mathfunc::min {*}[lmap load $loads {distance $driver_inst [$load getInst]}]]
+        if {$gap < $gap_limit} {
+            continue
+        }
+        set slack [get_property [sta::find_pin [$driver getName]] slack_max]
+        if {![string is double -strict $slack] || $slack >= 0} {
+            continue
+        }
+        set buffer [[lindex $loads 0] getInst]
+        set name [$buffer getName]
+        if {[llength $loads] == 1 && [string match BUF* [[$buffer getMaster] getName]] && [dict exists $start $name] && ![dict exists $frozen_cells $name]} {
+            lappend candidates [list $slack move $driver $name]
+        } else {
+            lappend candidates [list $slack insert $driver $net]
+        }
+    }
+    return [lsort -real -index 0 $candidates]
+}
+
+set counted [changes $start $pins $frozen_cells]
+set changes_left [expr {400 - 2 - [llength [dict get $counted added]] - [llength [dict get $counted resized]] - [llength [dict get $counted moved]]}]
+set candidates [weak_candidates $start $frozen_cells $weak_gap]
+set weak_moves {}
+set weak_buffers {}
+set weak_nets {}
+set db [ord::get_db]
+global_route -start_incremental
+foreach candidate [lrange $candidates 0 [expr {$changes_left - 1}]] {
+    lassign $candidate slack kind driver target
+    set driver_inst [$driver getInst]
+    lassign [$driver_inst getLocation] x y
+    set x [expr {$x + [[$driver_inst getMaster] getWidth]}]
+    if {$kind eq "move"} {
+        set buffer [$block findInst $target]
+        lappend weak_moves $target
+        puts "rev_patch: $target moves next to [$driver_inst getName], [format %.1f $slack] ps on the extraction"
+    } else {
+        set index [llength $weak_buffers]
+        set input [odb::dbNet_create $block weak_net_$index]
+        set buffer [odb::dbInst_create $block [$db findMaster $weak_master] weak_buffer_$index]
+        $driver disconnect
+        $driver connect $input
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $target
+        lappend weak_buffers [$buffer getName]
+        puts "rev_patch: [$buffer getName] drives [$target getName] for [$driver_inst getName], [format %.1f $slack] ps on the extraction"
+    }
+    $buffer setLocation $x $y
+    $buffer setOrient [$driver_inst getOrient]
+    $buffer setPlacementStatus PLACED
+    lappend weak_nets [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]
+}
+puts "rev_patch: [llength $weak_moves] buffers moved and [llength $weak_buffers] added beside weak drivers, of [llength $candidates] candidates and $changes_left changes allowed"
+
+# Only the moved and added buffers may move in this legalization, since
+# every other cell is routed.
+set weak_cells [concat $weak_moves $weak_buffers]
+if {[llength $weak_cells]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getName] ni $weak_cells && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -instances [get_cells $weak_cells] -left 2 -right 2
+    detailed_placement -max_displacement {600 200}
+    set_placement_padding -instances [get_cells $weak_cells] -left 0 -right 0
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    destroy_wires $weak_nets
+    global_route -end_incremental
+    route $route_args $route_log
+    extract
+    report_stage rev_weak_routed
+    swap_rounds $frozen_cells
+} else {
+    global_route -end_incremental
+}
 report_stage rev_repaired
 
 # ANTENNAS
@@ -645,7 +789,11 @@ foreach {kind reason} {
 } {
     foreach name [dict get $result $kind] {
         set plain [string map {\\ {}} $name]
-        if {![dict exists $patched $plain]} {
+        if {$kind eq "moved" && $name in $weak_moves} {
+            lappend rows "$plain,moved,moved next to its weak driver on a long wire of a path near the limit"
+        } elseif {$kind eq "added" && $name in $weak_buffers} {
+            lappend rows "$plain,added,buffer beside its weak driver on a long wire of a path near the limit"
+        } elseif {![dict exists $patched $plain]} {
             lappend rows "$plain,$kind,$reason"
         }
     }
