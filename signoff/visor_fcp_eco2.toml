@@ -43,8 +43,9 @@ except = ["u_control.pin_threshold*", "u_order.u_pin_tracker.empty_entries*",
     "_82402_", "_82406_", "_82407_", "_82410_", "_82411_", "_82414_",
     "_82415_", "_82418_", "_82419_", "_86834_", "_86835_", "_86848_",
     "_86849_", "u_order.u_window.u_lookup.u_regfile_17", "place9677",
-    "place10274", "place10302"]
-reason = "a functional ECO on the routed top keeps its clock tree, placement, pins and outline, except the 22 new registers on existing clock leaves and the base cells that the patch replaces or leaves without a load"
+    "place10274", "place10302", "place8842", "place8844", "place8847",
+    "place8851", "place8858"]
+reason = "a functional ECO on the routed top keeps its clock tree, placement, pins and outline, except the 22 new registers on existing clock leaves, the base cells that the patch replaces or leaves without a load, and the buffers that the stage moves next to their weak drivers"
 
 # MODES
 [[mode]]
