@@ -162,6 +162,13 @@ top-rev-check-case:
 	grep '^PATCH CHECK FAIL' $(TOP_REV_WORK)/check_case.log
 	@echo "top-rev-check-case: the check failed on the routed base, as it should"
 
+# PICTURE
+.PHONY: top-rev-routed-image
+top-rev-routed-image:
+	LAYOUT_ODB=$(TOP_REV_RESULTS)/6_final.odb LAYOUT_BOXES=$(TOP_REV_WORK)/6_final.boxes \
+		openroad -no_init -no_splash -threads 1 -exit flow/common/placement_boxes.tcl
+	$(PYTHON_EXE) flow/common/routed_image.py $(TOP_REV_RESULTS)/6_final.gds $(TOP_REV_WORK)/6_final.boxes $(TOP_REV_WORK)/visor_fcp_$(REV)_routed.png
+
 # COUNT OF THE REVISION
 # The instance count against the routed base, with the stage's change list.
 # The level, scan and flat timing checks of a revision are in
