@@ -338,6 +338,6 @@ made.
        written in traffic, a cache that locks at most 32 lines
      - the directed runs (case ``eco2_threshold``) pass on the ``eco2`` RTL
        and fail on the base RTL and on eleven seeded faults, and the ``eco2``
-       mutants pass, and run 39's patch of 390 counted cells passes
-       equivalence and the RTL match; open, since run 39 misses setup by
-       19.5 ps and its routing and DRC checks fail (record 19)
+       mutants pass, and ``eco2`` gives ``SIGNOFF PASS`` at the top with
+       its bench and equivalence and 397 counted cells (run 44, record 20);
+       closed

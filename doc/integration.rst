@@ -369,12 +369,10 @@ Known limitations
 The README lists everything that is open (section "What is open"). These
 points concern integration.
 
-* The hand-offs of all three revisions are built and committed. Those of
-  base and eco1 come from signed-off databases (run 34, and runs 38 and
-  40). That of eco2 comes from run 39, which is not signed off: it misses
-  setup by 19.5 ps at SS, and its routing, DRC and LVS checks find markers
-  in the spine and four wires missing from its GDS (record 19). Its top is
-  therefore not fit for tape-out.
+* The hand-offs of all three revisions are built and committed, each from
+  signed-off databases: base from run 34, eco1 from runs 38 and 40, and
+  eco2 from run 44 on the base partition. eco2's top fills its region to
+  48.14%, over the 48% of the requirements (record 20).
 * The top passes setup at sign-off by only 1.0 ps, at ``ccr_data[1]``, and
   the partition keeps +2.4 ps of hold at one memory data input (runs 15
   and 16).

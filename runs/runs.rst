@@ -61,6 +61,10 @@ run   level      stage reached           WNS (ps)  TNS (ps)     hold (ps)  overf
 38    fcp_bank   eco1 ECO, SIGNOFF PASS  +46.0     0            +4.8       0         0      4,194        19
 39    visor_fcp  eco2 ECO, sign-off      -19.5     -182                    0                8,067        19
 40    visor_fcp  eco1, SIGNOFF PASS      +1.0      0            +3.6       0         0      7,922        19
+41    visor_fcp  eco2 ECO, stopped                                                               20
+42    visor_fcp  eco2 ECO, sign-off      -9.7      -10.4        +4.2       0         0      8,067        20
+43    visor_fcp  eco2 ECO, on estimate   -15.3     -84.7                   0                             20
+44    visor_fcp  eco2 ECO, SIGNOFF PASS  +2.2      0            +4.0       0         0      8,068        20
 ====  =========  ======================  ========  ===========  =========  ========  =====  ===========  ======
 
 Cell areas leave out the memories (8,427 um2 in a partition, 843 um2 at the
@@ -144,6 +148,16 @@ Run 39 is the eco2 ECO stage with the same change and threshold swaps on
 its first extraction, and its slacks and area are the stage's after the
 swaps.
 
+Runs 41 to 44 are the eco2 ECO stage with the extraction in a session of
+its own (record 20). Run 41 stopped when its script was edited during the
+run. Run 42 moved eight buffers beside weak drivers chosen on the placement
+estimate, and its slacks come from a ``signoff run`` in a work folder of its
+own, which failed there only on its level and record checks, since that
+folder held no sign-off run of the partition. Run 43 chose on the estimate
+with new buffers too, and its slacks and area are the stage's after the
+swaps. Run 44 chose on the extraction and routed again, and its slacks,
+area and DRC count come from its full ``signoff run``.
+
 Run 34 is ``make signoff`` at commit a6814a1 on a replaced build machine
 with an empty build folder, and its slacks are those of its top ``signoff
 run``, equal to run 16's.
@@ -173,6 +187,7 @@ eco2      fcp_bank   15    c81bcc5  the base's run                0
 eco2      visor_fcp  33    81867b9  SIGNOFF FAIL, eight checks     391
 eco2      visor_fcp  37    8979114  none, stage stopped
 eco2      visor_fcp  39    3ea66a3  SIGNOFF FAIL, four open       390
+eco2      visor_fcp  44    ee93da2  SIGNOFF PASS                  397
 ========  =========  ====  =======  ============================  ==========
 
 The base's own closure ECOs are not counted against the bound, since they

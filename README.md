@@ -33,13 +33,14 @@ partition (run 38, record 19) gives `SIGNOFF PASS` with setup +46.0 ps and
 hold +4.8 ps, with 156 of the 400 cells that an ECO may add, move or
 resize. Its top (run 40), the base's routed top on run 38's views, gives
 `SIGNOFF PASS` with the base's figures, and flat timing, the level checks,
-the chain traces and the shift simulations pass. The second, `eco2`, is not
-signed off. Its run 39 (record 19) passes 22 checks, equivalence and the RTL
-match among them, and is open on setup (-19.5 ps at SS), on routing and DRC
-markers in the spine and on four wires missing from its GDS. The hand-offs
-of all three revisions are committed in `handoff/`, those of `base` and
-`eco1` from signed-off runs and that of `eco2` from run 39 as it stands.
-The release is not tagged, since `eco2` is open.
+the chain traces and the shift simulations pass. The second, `eco2`, gives
+`SIGNOFF PASS` at the top (run 44, record 20) with setup +2.2 ps and hold
++4.0 ps, with 397 of the 400 cells, on the base's partition. Flat timing, the
+chain trace and the shift simulation pass on it, and its level check fails
+on utilization alone (48.14% against 48%). The hand-offs of all three
+revisions are committed in `handoff/`, each from its signed-off runs.
+The eco2 figures come from the databases built from commit ee93da2. The
+release is tagged `v1.0`, with the open items below.
 
 ## RTL freeze
 
@@ -128,20 +129,18 @@ partitions' clock pins within 1.5 ps (`make top-clock-report`, run 16).
   `eco1` for that reason.
 - The locked limits set `cells` to 48,000 for the partition and 36,000 for
   the top, twice the specification's estimates of 24,000 and 18,000.
-- `eco2` (record 16, runs 20 to 24, 30 to 33, 37 and 39, record 19). The
-  structural patch reads the base's victim logic through primed registers,
-  and the revision registers `enough_empty` a cycle ahead. Run 39 keeps
-  long base nets' wires and repairs the first extraction by threshold swaps,
-  which need no new route and count against no bound. Its setup stays at
-  -19.5 ps on allocation paths that had 1.0 ps in the base, where the
-  primed cells add 58 ps in series, every cell of the worst path is SLVT,
-  and 10 of the 400
-  cells are left. The next step is the allocation decision a cycle earlier
-  in the revision's RTL. Its routing, DRC and LVS markers lie in the spine,
-  on wires of base nets that the router rebuilt although their pins did
-  not change, and were not traced to a router setting. Its utilization is
-  48.14% against 48%. The hand-off of `eco2` is of this run, which is not
-  signed off.
+- `eco2`'s top fills its region to 48.14% against the 48% of the
+  requirements (run 44, `make rev-top-level-check REV=eco2`). The outline is
+  frozen for an ECO, and the base's 47.89% leaves 20 um2 under 48%, while
+  the patch adds 44.8 um2 of cells net, 8.0 um2 of them in its 22
+  registers. No attempt was made to shrink the patch (record 20).
+- `eco2`'s setup passes by +2.2 ps with 397 of the 400 cells that an ECO
+  may add, move or resize. Its stage reached that only by buffers beside
+  seven weak drivers chosen on the extraction, after threshold swaps had
+  left -19.5 ps (record 20).
+- `make top-rev-diff REV=eco2`, the project's comparison of the changed
+  registers, does not converge (record 16). The structural patch does not
+  read it, and sign-off's equivalence passes on the revision.
 - `eco1`'s partition keeps +4.8 ps of hold at FF on an input's port path
   (run 38), and its worst hold between registers was not read apart from it.
 - The requirements leave netlists out of the repository, and the release
@@ -199,7 +198,7 @@ with Yices, OpenSTA and KLayout. Python 3 runs the model and the checks.
 | `make formal-bank-queue-eco1`, `-fault`, `-mutants`, `-credits` | the proof that the partition's lookup request queue holds at most five lookups in `eco1`, the same proof at a bound of four, which must fail, the proof that mutants 21 and 34 change nothing the bank reads, and the mutant check at nine and ten credits, where both must show (72 minutes) |
 | `make bank-rev-synth`, `-diff`, `-patch`, `-eco`, `-views`, `-check`, `-route-check`, `-paths`, `-routed-image` with `REV=eco1` | a revision of the partition: synthesis of its RTL copy, its changed registers against the base, the patch against the routed base, the ECO stage on run 15's database in the flow variant of the revision, its views, its function against the revision's netlist, sign-off's routing check, its worst paths and its picture |
 | `make top-eco1`, `make top-eco1-gds` | the top of `eco1`, the routed base top timed on the `eco1` partition views and merged with their GDS |
-| `make top-rev-synth`, `-diff`, `-patch`, `-eco`, `-gds`, `-check`, `-count` with `REV=eco2` | the same stages for a revision of the top, where the patch of `eco2` comes from the structural generator `flow/eco/threshold_patch.py` |
+| `make top-rev-synth`, `-diff`, `-patch`, `-eco`, `-gds`, `-check`, `-count`, `-routed-image` with `REV=eco2` | the same stages for a revision of the top and its picture, where the patch of `eco2` comes from the structural generator `flow/eco/threshold_patch.py` |
 | `make rev-bank-level-check`, `rev-top-level-check`, `rev-scan-bank`, `rev-scan-top`, `rev-top-flat` with `REV=...` | the level checks, chain traces, shift simulations and flat timing of a revision, each with its `-case` |
 | `make xcheck`, `make xcheck-fault` | the four-state reset check, and the same check on a planted fault |
 | `make bank-place`, `make top-place` | each level through detailed placement |
@@ -252,7 +251,9 @@ stage took 115 minutes at 3 route threads and its `signoff run` 24 minutes
 at 3 jobs. Run 38's `eco1` ECO stage took 45 minutes at 6 threads and its
 `signoff run` 11 minutes at 6 jobs, and run 40's top `signoff run` 22
 minutes at 9 jobs. Run 39's `eco2` ECO stage took 47 minutes at 6 threads,
-its GDS 5 and its `signoff run` 43 minutes at 6 jobs.
+its GDS 5 and its `signoff run` 43 minutes at 6 jobs. Run 44's `eco2` ECO
+stage, with its second route, took 60 minutes at 6 threads, its report,
+function check and GDS 15, and its `signoff run` 34 minutes at 8 jobs.
 
 ## Test command
 
