@@ -92,8 +92,9 @@ by their plusargs, and runs of the flow by their number in ``runs/runs.rst``.
      - A parity error in one way turns every lookup of the set into a miss,
        and the bad way is never replaced.
      - medium
-     - Parity for each way. A failing way drops out of the compare and counts
-       as invalid for inserts. A ring register injects an error.
+     - Parity for each way. A failing way drops out of the compare and an
+       insert replaces it when no way of the set is empty. A ring register
+       injects an error.
      - ``+test=parity``
      - closed, passes
    * - R8

@@ -115,9 +115,9 @@ none at start, so no credit can be lost while the engine is in reset. The
 cache must meet these obligations on its channel for this engine.
 
 * It has room for eight requests.
-* It returns one credit, with a one-cycle ``ccr_credit`` pulse, for each
-  request that it takes off its queue, and never brings the engine above
-  eight credits.
+* It returns one credit for each request that it takes off its queue, and
+  never brings the engine above eight credits. Every cycle in which
+  ``ccr_credit`` is 1 returns one credit.
 * It acknowledges each pin-and-prefetch exactly once, with the context on
   ``cca_data`` for one cycle, once the line is locked. Acknowledges may come
   in any order. A release is not acknowledged.

@@ -10,7 +10,8 @@ note states what is seen at the ports and in the registers of the top level
 from it, and every rule that such a bench checks is given here once.
 
 All core ports are sampled and driven on the rising edge of ``clk``. A transfer
-on a valid/ready port happens at an edge where both valid and ready are 1. A
+on a valid/ready port happens at an edge where both valid and ready are 1.
+Before its transfer a source may change its data or withdraw valid. A
 cycle is one period of ``clk``, and "accepted at edge n" means that the transfer
 happened at edge n.
 
@@ -145,7 +146,7 @@ Top-level ports
      - 1
      - east
      - clk
-     - one-cycle pulse returns one request credit
+     - returns one request credit in each cycle at 1
    * - ``cca_valid``
      - in
      - 1
@@ -330,7 +331,8 @@ descriptors that are in the engine or held by processing.
 * With no entry empty or at count 0, the release of descriptors stops at that
   hit until an unpin brings a count to 0. Headers are still accepted until the
   window is full or the lookup credits of a bank run out, since responses wait
-  in the top for the stalled hit (at least 14 headers are taken in that case).
+  in the top for that hit (at least 14 headers after the stalled hit are
+  taken).
 * A count never exceeds 255. A hit that would take a count past 255 waits, as
   above, until an unpin of that context arrives.
 
@@ -363,9 +365,10 @@ Context-cache channel
 
 The engine sends at most one request per cycle, and only while it holds a
 request credit. It holds eight credits when it leaves reset and receives none
-at start-up: the cache must have room for eight requests, and returns one credit
-with a one-cycle ``ccr_credit`` pulse for each request it has taken off its
-queue. A credit pulse must never bring the engine above eight credits.
+at start-up: the cache must have room for eight requests, and returns one
+credit for each request it has taken off its queue. Every cycle in which
+``ccr_credit`` is 1 returns one credit, and the credits returned must never
+bring the engine above eight.
 
 The cache acknowledges each pin-and-prefetch exactly once, with the pinned
 context on ``cca_data`` for one cycle, once the line is locked. Acknowledges
@@ -446,12 +449,13 @@ Where requests meet
        order inside the bank decides, so a bench may then only expect the key
        just inserted to hit.
    * - hit and unpin of one context in one cycle
-     - Both take effect. The count is unchanged.
+     - Both take effect. The count is unchanged. At count 255 the hit waits
+       one cycle.
    * - hit on a new context and unpin that frees an entry
      - The hit may use the freed entry only in a later cycle.
    * - acknowledge and unpin of one context in one cycle
-     - The pin table takes an acknowledge at the second edge after the edge
-       that carries it, and an unpin at the third edge after the edge that
+     - The pin table takes an acknowledge at the first edge after the edge
+       that carries it, and an unpin at the second edge after the edge that
        accepts it when the unpin queue is empty. Where both reach it at one
        edge, the acknowledge takes effect and the unpin is dropped, since the
        entry was not yet acknowledged.
@@ -513,7 +517,8 @@ leaves with its count reduced by six.
      - ``SEED``
      - read, write
      - 0x00200000
-     - 30:0 hash matrix (section "Lookup and hash"), 31 unused
+     - 30:0 hash matrix (section "Lookup and hash"), 31 stored and read
+       back, unused by the hash
    * - 2
      - ``CONTROL``
      - read, write
@@ -548,7 +553,9 @@ after each ring write, through a request and acknowledge handshake. The status
 registers (3 to 5) are copies of core counters and states that the core sends
 back the same way, one after another, without pause. A setting reaches the core
 within 1 us of the frame that writes it, unless a flush that waits for its
-drain holds it, and each status register is at most 1 us old when read.
+drain holds it, and each status register is at most 1 us old when read. After
+a ring reset a status register reads 0 until the core's next copy of it
+arrives, within 1 us of the release.
 
 Choosing a seed
 ~~~~~~~~~~~~~~~
@@ -570,7 +577,7 @@ Seed change and flush
 ~~~~~~~~~~~~~~~~~~~~~
 
 A write of ``SEED`` with a value that differs from the core's current seed
-starts a flush.
+starts a flush, even when only bit 31 differs.
 
 1. ``hdr_ready`` falls and no further insert is taken from the insert queue.
 2. Every lookup and insert already inside a bank completes.
@@ -586,10 +593,11 @@ Parity
 ~~~~~~
 
 Every way carries parity. A way with a parity error never hits, so the other
-way of the set can still hit, and an insert treats it as empty. Each read of a
-valid way with an error adds one to ``PARITY_ERRORS``. Writing 1 to
-``CONTROL.PARITY_INJECT`` makes the next insert taken from the insert queue be
-stored with an error in its way, which a bench can use to test these rules.
+way of the set can still hit, and an insert replaces it when no way of the
+set is empty. Each read of a valid way with an error adds one to
+``PARITY_ERRORS``. Writing 1 to ``CONTROL.PARITY_INJECT`` makes the next
+insert taken from the insert queue be stored with an error in its way, which a
+bench can use to test these rules.
 
 Resets
 ------

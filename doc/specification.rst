@@ -173,7 +173,8 @@ the first it reads the set and compares every way with its key. In the second
 it writes the three words of one way, chosen in this order:
 
 #. the way that holds the key (valid, parity good),
-#. else the lowest-numbered way that is invalid or fails its parity check,
+#. else the lowest-numbered invalid way,
+#. else the lowest-numbered way that fails its parity check,
 #. else the least recently used way.
 
 Lookups may take slots between the read and the write. An insert leaves the
@@ -287,8 +288,9 @@ The tracker pushes up to two requests per cycle (release, then pin) into a
 request queue of at least four entries, which is bypassed when empty to keep
 the 11-cycle latency. One request per cycle leaves through the ``ccr_*``
 output register while the credit counter is above 0. The counter is eight when
-the engine leaves reset, rises by one for each registered ``ccr_credit`` pulse
-and falls by one for each request sent. It never exceeds eight. The cache
+the engine leaves reset, rises by one in every cycle in which the registered
+``ccr_credit`` is 1 and falls by one for each request sent. It never exceeds
+eight. The cache
 grants no credits at start, so none can be lost while the engine is still in
 reset. ``cca_*`` is registered on input and then matched by the tracker.
 
@@ -370,8 +372,8 @@ Parity errors and injection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A way that fails its parity check takes no part in the compare, so the other
-way of the set can still hit. The insert path treats it as invalid, so the next
-insert into the set replaces it. Each valid way that fails on a read, by a
+way of the set can still hit. An insert into the set replaces it when no way of
+the set is empty. Each valid way that fails on a read, by a
 lookup or an insert, adds one to its bank's counter, and the top sums the four
 counters into ``PARITY_ERRORS``. A write of 1 to ``CONTROL.PARITY_INJECT``
 marks the next insert taken from the insert queue, which the bank stores with
@@ -590,11 +592,11 @@ in about 12,000 gcells under the pins (record 08).
 Power grid and IR drop
 ----------------------
 
-The partitions use M1 to M6, with straps on M5 and M6 at a 5.4 um pitch and
-their supply pins on M6. The top uses M1 to M7. Its M7 straps, 0.544 um wide
-at a 10.8 um pitch for each net, cover the whole die and join the partitions'
-M6 straps. The spine and the channel carry M5 and M6 straps at 5.4 um, as the
-partitions do. Runs 9 and 10 set the spine's M5 straps at 2.7 um, since the
+The partitions use M1 to M6, with straps on M5 at a 2.7 um pitch and on M6
+at 5.4 um, and their supply pins on M6. The top uses M1 to M7. Its M7 straps,
+0.544 um wide at a 10.8 um pitch for each net, cover the whole die and join
+the partitions' M6 straps. The spine and the channel carry M5 and M6 straps
+at 5.4 um. Runs 9 and 10 set the spine's M5 straps at 2.7 um, since the
 spine's cells draw more than twice the partitions' current density, but
 their via stacks took the horizontal tracks where the channel meets the spine
 beside the eastern partitions' corner pins, and the global route overflowed

@@ -8,11 +8,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2 follow the rows of the spine and the channel. M7 straps
 # cross the whole die and are the top's supply pins, where the chip grid above
-# feeds it. M5 and M6 straps stand at the partitions' 5.4 um pitch. Runs 9
-# and 10 set the spine's M5 straps at 2.7 um for less drop, and their via
-# stacks took so many horizontal tracks that the global route overflowed
-# where the channel meets the spine beside the eastern partitions' corner
-# pins (56 gcells in run 9, 248 after ten iterations in run 10).
+# feeds it. M5 and M6 straps stand at a 5.4 um pitch, where the partitions
+# have M5 at 2.7 um. Runs 9 and 10 set the spine's M5 straps at 2.7 um for
+# less drop, and their via stacks took so many horizontal tracks that the
+# global route overflowed where the channel meets the spine beside the
+# eastern partitions' corner pins (56 gcells in run 9, 248 after ten
+# iterations in run 10).
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
