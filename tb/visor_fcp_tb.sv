@@ -359,6 +359,9 @@ module visor_fcp_tb;
   logic [39:0] ring_received;
   bit measure_done;
 
+  // RUN LIST
+  string test_list;
+
   // CHECKS
 
   function automatic void fail(string message);
@@ -1478,7 +1481,7 @@ module visor_fcp_tb;
             fail("window of measurement never completed");
           end
           $display("%0d headers, %0d unpins, %0d pins, %0d releases, %0d passed unpinned, %0d ring frames, %0d cycles", accepted, unpins_taken, pin_total, release_total, unpinned_total, ring_frames_checked, cycle);
-          finish_run();
+          return;
         end
         default: begin
           fail($sformatf("unknown command %02h at line %0d", code, index));
@@ -1496,10 +1499,92 @@ module visor_fcp_tb;
     end
   endtask
 
-  // START
-  initial begin
+  // RUN CONTROL
+
+  function automatic void default_modes();
+    dsc_mode = 0;
+    hold_unpins = 1'b0;
+    unpin_min = 8;
+    unpin_max = 16;
+    gap_percent = 0;
+    credit_delay = 4;
+    ack_min = 4;
+    ack_max = 10;
+    reset_pulses = 1'b0;
+    hold_credits = 1'b0;
+    credit_spacing = 0;
+    lock_limit = TRACKER_ENTRIES;
+    threshold = 0;
+    threshold_before = 0;
+    threshold_settling = 1'b0;
+    measure_start = -1;
+    measure_end = -1;
+    measure_done = 1'b0;
+    spacing = 0;
+    for (int i = 0; i < BANKS; i++) begin
+      bank_accept[i] = -1000000;
+    end
+    last_insert_accept = -1000000;
+    upd_ready_strict = 1'b0;
+    meet_state = 0;
+    watch_control = 1'b0;
+    first_header_check = 1'b0;
+    first_update_check = 1'b0;
+  endfunction
+
+  task automatic read_case();
     string keys_file;
     string commands_file;
+    for (int i = 0; i < MAX_COMMANDS; i++) begin
+      commands[i] = {END, 120'd0};
+    end
+    keys_file = {"tests/cases/", test_name, "_keys.hex"};
+    commands_file = {"tests/cases/", test_name, ".hex"};
+    $readmemh(keys_file, keys);
+    $readmemh(commands_file, commands);
+    if (commands[0] == {END, 120'd0}) begin
+      $display("BENCH FAIL no commands read from %s", commands_file);
+      $finish;
+    end
+  endtask
+
+  // The ring leaves reset first, so the core's reload brings the ring's reset
+  // values.
+  task automatic release_resets();
+    repeat (3) @(posedge ring_clk);
+    #1.1;
+    ring_rst_n = 1'b1;
+    repeat (20) @(negedge clk);
+    #(period_ns * 0.23);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    @(negedge clk);
+  endtask
+
+  task automatic restart();
+    @(negedge clk);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    default_modes();
+    clear_engine_state();
+    ring_queue.delete();
+    ring_expect.delete();
+    ring_sending = 1'b0;
+    ring_output_byte = 0;
+    ring_noise = 1'b0;
+    seen_new.delete();
+    fixed_seen.delete();
+    fixed_value.delete();
+    group_hits.delete();
+    last_progress = cycle;
+    $display("both domains reset for the next test at cycle %0d", cycle);
+    release_resets();
+  endtask
+
+  // START
+  initial begin
+    string names[$];
+    int from;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -1520,7 +1605,6 @@ module visor_fcp_tb;
     ring_edges_since_release = 0;
     ring_byte = 0;
     ring_received = '0;
-    watch_control = 1'b0;
     watch_start = 0;
     watch_unpins = 0;
     watch_low = 0;
@@ -1532,21 +1616,6 @@ module visor_fcp_tb;
     header_ids = 0;
     accepted = 0;
     unpins_taken = 0;
-    dsc_mode = 0;
-    hold_unpins = 1'b0;
-    unpin_min = 8;
-    unpin_max = 16;
-    gap_percent = 0;
-    credit_delay = 4;
-    ack_min = 4;
-    ack_max = 10;
-    reset_pulses = 1'b0;
-    hold_credits = 1'b0;
-    credit_spacing = 0;
-    lock_limit = TRACKER_ENTRIES;
-    threshold = 0;
-    threshold_before = 0;
-    threshold_settling = 1'b0;
     unpinned_total = 0;
     last_credit = 0;
     pin_total = 0;
@@ -1558,50 +1627,43 @@ module visor_fcp_tb;
     latency_pins = 0;
     latency_release_pins = 0;
     verbose = $test$plusargs("verbose");
-    measure_start = -1;
-    measure_end = -1;
     ring_sending = 1'b0;
     ring_output_byte = 0;
     ring_ignore_until = 0;
     ring_noise = 1'b0;
     ring_frames_checked = 0;
-    measure_done = 1'b0;
-    spacing = 0;
     tagged_queued = 0;
     tagged_accepted = 0;
-    for (int i = 0; i < BANKS; i++) begin
-      bank_accept[i] = -1000000;
-    end
-    last_insert_accept = -1000000;
-    upd_ready_strict = 1'b0;
-    meet_state = 0;
-    first_header_check = 1'b0;
-    first_update_check = 1'b0;
+    default_modes();
     clear_engine_state();
-    for (int i = 0; i < MAX_COMMANDS; i++) begin
-      commands[i] = {END, 120'd0};
+
+    // RUN LIST
+    // A run may name several tests, separated by commas. They follow each
+    // other in one simulation, each from a reset of both domains.
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "workload";
     end
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    from = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        names.push_back(test_list.substr(from, i - 1));
+        from = i + 1;
+      end
     end
-    keys_file = {"tests/cases/", test_name, "_keys.hex"};
-    commands_file = {"tests/cases/", test_name, ".hex"};
-    $readmemh(keys_file, keys);
-    $readmemh(commands_file, commands);
-    if (commands[0] == {END, 120'd0}) begin
-      $display("BENCH FAIL no commands read from %s", commands_file);
-      $finish;
+
+    foreach (names[n]) begin
+      test_name = names[n];
+      read_case();
+      if (n > 0) begin
+        restart();
+      end
+      $display("run %s, clk period %.3f ns", test_name, period_ns);
+      if (n == 0) begin
+        release_resets();
+      end
+      play();
     end
-    $display("run %s, clk period %.3f ns", test_name, period_ns);
-    repeat (3) @(posedge ring_clk);
-    #1.1;
-    ring_rst_n = 1'b1;
-    repeat (20) @(negedge clk);
-    #(period_ns * 0.23);
-    rst_n = 1'b1;
-    release_cycle = cycle;
-    @(negedge clk);
-    play();
+    finish_run();
   end
 
 endmodule
