@@ -72,7 +72,7 @@
       "+test=inserts",
       "+test=eco1_aging",
       "+test=core_reset",
-      "+test=seed_ring_reset",
+      "+test=seed_ring_reset,seed_flush_hold",
       "+test=parity",
       "+test=stray_updates",
       "+test=count_limit",

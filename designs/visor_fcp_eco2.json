@@ -72,7 +72,7 @@
       "+test=inserts",
       "+test=update_split",
       "+test=core_reset",
-      "+test=seed_ring_reset",
+      "+test=seed_ring_reset,seed_flush_hold",
       "+test=eco2_parity",
       "+test=stray_updates",
       "+test=count_limit",

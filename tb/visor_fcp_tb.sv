@@ -57,6 +57,8 @@ module visor_fcp_tb;
   localparam int KIND_RAW = 2;
   localparam int KIND_MEET = 3;
 
+  localparam logic [20:0] MISS = 21'd0;
+
   localparam logic [1:0] PIN = 2'b01;
   localparam logic [1:0] RELEASE = 2'b10;
 
@@ -76,6 +78,7 @@ module visor_fcp_tb;
   localparam int MAX_KEYS = 8192;
   localparam int MAX_COMMANDS = 32768;
   localparam int MAX_ERRORS = 8;
+  localparam logic [31:0] DEFAULT_SEED = 32'h0020_0000;
 
   typedef struct {
     int id;
@@ -359,8 +362,14 @@ module visor_fcp_tb;
   logic [39:0] ring_received;
   bit measure_done;
 
-  // RUN LIST
+  // DIRECTED TEST STATE
   string test_list;
+  int key_count;
+  logic [31:0] key_crcs [0:MAX_KEYS-1];
+  int set_use [int];
+  bit context_used [int];
+  logic [19:0] stored_context [int];
+  logic [31:0] core_seed;
 
   // CHECKS
 
@@ -1499,6 +1508,382 @@ module visor_fcp_tb;
     end
   endtask
 
+  // DIRECTED TESTS
+  // These tests drive the ports from tasks instead of a command list, since
+  // they place resets within a clock period and wait on what the ports show.
+
+  function automatic bit directed_test(string name);
+    case (name)
+      "seed_flush_hold": return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  task automatic run_directed(string name);
+    key_count = 0;
+    set_use.delete();
+    context_used.delete();
+    stored_context.delete();
+    core_seed = DEFAULT_SEED;
+    await_ready("the reset before the test");
+    case (name)
+      "seed_flush_hold": seed_flush_hold();
+      default: fail($sformatf("no directed test %s", name));
+    endcase
+    await_quiet("the end of the test", STALL_LIMIT_CYCLES);
+    drain();
+    $display("%0d headers, %0d unpins, %0d pins, %0d releases, %0d passed unpinned, %0d ring frames, %0d cycles", accepted, unpins_taken, pin_total, release_total, unpinned_total, ring_frames_checked, cycle);
+  endtask
+
+  // KEYED HASH MODEL
+
+  function automatic logic [31:0] key_crc(logic [319:0] key);
+    logic [31:0] value;
+    logic feedback;
+    value = '0;
+    for (int i = 319; i >= 0; i--) begin
+      feedback = value[31] ^ key[i];
+      value = value << 1;
+      if (feedback) begin
+        value = value ^ 32'h04C1_1DB7;
+      end
+    end
+    return value;
+  endfunction
+
+  // Bank in bits 1:0 and set in bits 9:2
+  function automatic int table_index(logic [31:0] crc, logic [31:0] seed);
+    logic [9:0] value;
+    for (int r = 0; r < 10; r++) begin
+      value[r] = 1'b0;
+      for (int c = 0; c < 22; c++) begin
+        value[r] = value[r] ^ (seed[r - c + 21] & crc[c]);
+      end
+    end
+    return int'(value);
+  endfunction
+
+  function automatic int key_index(int key, logic [31:0] seed);
+    return table_index(key_crcs[key], seed);
+  endfunction
+
+  function automatic int seed_rank(logic [31:0] seed);
+    logic [21:0] rows [10];
+    logic [21:0] swap;
+    int rank;
+    int pivot;
+    for (int r = 0; r < 10; r++) begin
+      for (int c = 0; c < 22; c++) begin
+        rows[r][c] = seed[r - c + 21];
+      end
+    end
+    rank = 0;
+    for (int c = 21; c >= 0; c--) begin
+      pivot = -1;
+      for (int r = 9; r >= rank; r--) begin
+        if (rows[r][c]) begin
+          pivot = r;
+        end
+      end
+      if (pivot >= 0) begin
+        swap = rows[rank];
+        rows[rank] = rows[pivot];
+        rows[pivot] = swap;
+        for (int r = 0; r < 10; r++) begin
+          if (r != rank && rows[r][c]) begin
+            rows[r] = rows[r] ^ rows[rank];
+          end
+        end
+        rank++;
+      end
+    end
+    return rank;
+  endfunction
+
+  // A seed of full rank that differs from the core's
+  function automatic logic [31:0] new_seed();
+    logic [31:0] seed;
+    do begin
+      seed = {1'b0, 31'($urandom)};
+    end while (seed_rank(seed) < 10 || seed == core_seed);
+    return seed;
+  endfunction
+
+  // KEYS AND CONTEXTS
+
+  function automatic int new_key();
+    if (key_count == MAX_KEYS) begin
+      fail($sformatf("more than %0d keys", MAX_KEYS));
+      return 0;
+    end
+    for (int w = 0; w < 10; w++) begin
+      keys[key_count][32 * w +: 32] = $urandom;
+    end
+    key_crcs[key_count] = key_crc(keys[key_count]);
+    key_count++;
+    return key_count - 1;
+  endfunction
+
+  // A key of the bank (any bank at -1) in a set that holds fewer than two of
+  // the keys taken since set_use was cleared, so inserts of these keys never
+  // evict each other. A key that does not fit gives its slot back.
+  function automatic int spread_key(logic [31:0] seed, int bank);
+    int key;
+    int index;
+    while (1'b1) begin
+      key = new_key();
+      index = key_index(key, seed);
+      if ((bank < 0 || index % BANKS == bank) && (!set_use.exists(index) || set_use[index] < 2)) begin
+        set_use[index] = set_use.exists(index) ? set_use[index] + 1 : 1;
+        return key;
+      end
+      key_count--;
+    end
+    return -1;
+  endfunction
+
+  function automatic int bank_key(logic [31:0] seed, int bank);
+    int key;
+    while (1'b1) begin
+      key = new_key();
+      if (key_index(key, seed) % BANKS == bank) begin
+        return key;
+      end
+      key_count--;
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [19:0] new_context();
+    int value;
+    do begin
+      value = int'($urandom_range(20'hFFFFF, 1));
+    end while (context_used.exists(value));
+    context_used[value] = 1'b1;
+    return 20'(value);
+  endfunction
+
+  function automatic logic [20:0] hit(logic [19:0] context_id);
+    return {1'b1, context_id};
+  endfunction
+
+  // PORT TRAFFIC
+
+  function automatic void offer_header(int key, logic [20:0] outcome, bit after_insert);
+    header_t h;
+    h.id = header_ids;
+    h.key = key;
+    h.descriptor = {32'(header_ids), 32'hF0C0_0000 ^ 32'(header_ids), $urandom, $urandom};
+    h.kind = EXACT;
+    h.bank = -1;
+    h.order = -1;
+    h.after_insert = after_insert;
+    h.old_result = outcome;
+    h.new_result = outcome;
+    h.ambiguity = 0;
+    h.group = 0;
+    h.accepted = 0;
+    header_queue.push_back(h);
+    header_ids++;
+  endfunction
+
+  function automatic void offer_insert(int key, logic [19:0] context_id);
+    update_queue.push_back('{4'h1, context_id, key, -1, KIND_INSERT, -1, -1});
+  endfunction
+
+  function automatic void send_held_unpins();
+    hold_unpins = 1'b0;
+    while (held_unpins.size() != 0) begin
+      unpin_queue.push_back('{4'h2, held_unpins.pop_front(), 0, -1, KIND_UNPIN, -1, -1});
+    end
+  endfunction
+
+  function automatic void ring_write(int hop, logic [31:0] data);
+    ring_queue.push_back('{{2'b01, 6'(hop)}, data, 8, 32'd0, 32'd0, -1});
+  endfunction
+
+  // BOUNDED WAITS
+  // Every wait of a directed test ends the run with a failure once its limit
+  // has passed, naming what it waited for.
+
+  function automatic string port_state();
+    return $sformatf("hdr_ready %0b, upd_ready %0b, %0d headers inside, %0d waiting, %0d updates and %0d unpins waiting, %0d descriptors released",
+                     hdr_ready, upd_ready, window.size(), header_queue.size(), update_queue.size(), unpin_queue.size(), released);
+  endfunction
+
+  task automatic give_up_after(longint start, int limit, string what);
+    if (cycle - start > longint'(limit)) begin
+      fail($sformatf("%s: not done %0d cycles later (%s)", what, limit, port_state()));
+      finish_run();
+    end
+  endtask
+
+  task automatic await_ready(string what);
+    longint start;
+    start = cycle;
+    while (!(hdr_ready && upd_ready)) begin
+      @(negedge clk);
+      give_up_after(start, 2000, {"hdr_ready and upd_ready after ", what});
+    end
+  endtask
+
+  task automatic await_quiet(string what, int limit);
+    longint start;
+    start = cycle;
+    while (!quiet()) begin
+      @(negedge clk);
+      give_up_after(start, limit, what);
+    end
+  endtask
+
+  task automatic await_released(int count, string what, int limit);
+    longint start;
+    start = cycle;
+    while (released < count || accepted < header_ids) begin
+      @(negedge clk);
+      give_up_after(start, limit, what);
+    end
+  endtask
+
+  // Inserts of keys already spread, each with a new context
+  task automatic insert_all(int stored[$]);
+    foreach (stored[i]) begin
+      stored_context[stored[i]] = new_context();
+      offer_insert(stored[i], stored_context[stored[i]]);
+    end
+    await_quiet("inserts", 4000);
+    wait_cycles(2 * INSERT_EFFECT_CYCLES);
+  endtask
+
+  // SEED CHANGE BEHIND A STALLED HIT
+  // The stalled hit, then misses right behind it, then a seed write. Once the
+  // flush has begun, processing offers three inserts and then every unpin
+  // that it holds, back to back. The flush may end before or after the
+  // unpins are taken.
+
+  task automatic flush_behind_stall(int stalled_key, string what);
+    int misses[$];
+    int fresh[$];
+    int held;
+    int before_unpins;
+    int key;
+    bit usable;
+    logic [31:0] old_seed;
+    logic [31:0] seed;
+    longint start;
+
+    // Three misses for each bank, so that no bank runs out of lookup credits
+    // behind the stalled hit and intake stays open until the seed write.
+    for (int i = 0; i < 12; i++) begin
+      misses.push_back(bank_key(core_seed, i % BANKS));
+    end
+
+    offer_header(stalled_key, hit(stored_context[stalled_key]), 1'b0);
+    foreach (misses[i]) begin
+      offer_header(misses[i], MISS, 1'b0);
+    end
+    await_quiet({what, ": headers behind the stalled hit"}, 2000);
+    wait_cycles(100);
+    held = held_unpins.size();
+    if (window.size() != 13 || !hdr_ready) begin
+      fail($sformatf("%s: %0d headers inside and hdr_ready %0b before the seed write, where the stalled hit and 12 misses and hdr_ready 1 were due", what, window.size(), hdr_ready));
+    end
+
+    // SEED WRITE
+    old_seed = core_seed;
+    seed = new_seed();
+    $display("%s: SEED %08h written at cycle %0d, %0d descriptors held by processing", what, seed, cycle, held);
+    ring_write(1, seed);
+    start = cycle;
+    while (hdr_ready) begin
+      @(negedge clk);
+      give_up_after(start, 2000, {what, ": hdr_ready low after the SEED write"});
+    end
+    $display("%s: flush began at cycle %0d", what, cycle);
+    wait_cycles(int'(500.0 / period_ns));
+
+    // INSERTS AND UNPINS
+    // The old seed places each inserted key elsewhere, so an insert hashed
+    // under it would leave its key missing.
+    while (fresh.size() < 3) begin
+      key = new_key();
+      usable = key_index(key, seed) != key_index(key, old_seed);
+      foreach (fresh[i]) begin
+        usable = usable && key_index(fresh[i], seed) != key_index(key, seed);
+      end
+      if (usable) begin
+        fresh.push_back(key);
+      end else begin
+        key_count--;
+      end
+    end
+    foreach (fresh[i]) begin
+      stored_context[fresh[i]] = new_context();
+      offer_insert(fresh[i], stored_context[fresh[i]]);
+    end
+    before_unpins = unpins_taken;
+    send_held_unpins();
+    start = cycle;
+    while (unpins_taken - before_unpins < held || window.size() != 0 || update_queue.size() != 0 || !hdr_ready) begin
+      @(negedge clk);
+      if (cycle - start > 6000) begin
+        fail($sformatf("%s: deadlock after the SEED write, %0d of %0d unpins and %0d of 3 inserts taken after %0d cycles (%s)",
+                       what, unpins_taken - before_unpins, held, 3 - update_queue.size(), cycle - start, port_state()));
+        finish_run();
+      end
+    end
+    core_seed = seed;
+    $display("%s: every unpin and insert taken and the flush done at cycle %0d", what, cycle);
+
+    // LOOKUPS UNDER THE NEW SEED
+    wait_cycles(200);
+    foreach (fresh[i]) begin
+      offer_header(fresh[i], hit(stored_context[fresh[i]]), 1'b1);
+    end
+    offer_header(stalled_key, MISS, 1'b0);
+    foreach (misses[i]) begin
+      offer_header(misses[i], MISS, 1'b0);
+    end
+    drain();
+  endtask
+
+  task automatic seed_flush_hold();
+    int stored[$];
+    int key;
+
+    // FULL TRACKER
+    phase = 1;
+    for (int i = 0; i < 60; i++) begin
+      stored.push_back(spread_key(core_seed, -1));
+    end
+    insert_all(stored);
+    wait_cycles(200);
+    hold_unpins = 1'b1;
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      offer_header(stored[i], hit(stored_context[stored[i]]), 1'b0);
+    end
+    flush_behind_stall(stored[TRACKER_ENTRIES], "full tracker");
+    for (int i = 50; i < 60; i++) begin
+      offer_header(stored[i], MISS, 1'b0);
+    end
+    drain();
+
+    // COUNT AT ITS LIMIT
+    phase = 2;
+    set_use.delete();
+    key = spread_key(core_seed, -1);
+    stored_context[key] = new_context();
+    offer_insert(key, stored_context[key]);
+    await_quiet("insert of the counted key", 1000);
+    wait_cycles(2 * INSERT_EFFECT_CYCLES);
+    hold_unpins = 1'b1;
+    for (int i = 0; i < COUNT_LIMIT; i++) begin
+      offer_header(key, hit(stored_context[key]), 1'b0);
+    end
+    await_released(released + COUNT_LIMIT, "descriptors of the counted key", 2000);
+    flush_behind_stall(key, "count at 255");
+  endtask
+
   // RUN CONTROL
 
   function automatic void default_modes();
@@ -1634,6 +2019,8 @@ module visor_fcp_tb;
     ring_frames_checked = 0;
     tagged_queued = 0;
     tagged_accepted = 0;
+    key_count = 0;
+    core_seed = DEFAULT_SEED;
     default_modes();
     clear_engine_state();
 
@@ -1653,7 +2040,9 @@ module visor_fcp_tb;
 
     foreach (names[n]) begin
       test_name = names[n];
-      read_case();
+      if (!directed_test(test_name)) begin
+        read_case();
+      end
       if (n > 0) begin
         restart();
       end
@@ -1661,7 +2050,11 @@ module visor_fcp_tb;
       if (n == 0) begin
         release_resets();
       end
-      play();
+      if (directed_test(test_name)) begin
+        run_directed(test_name);
+      end else begin
+        play();
+      end
     end
     finish_run();
   end
