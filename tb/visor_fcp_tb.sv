@@ -346,6 +346,9 @@ module visor_fcp_tb;
   int watch_low;
   bit watch_control;
   longint watch_start;
+  // The first edge of a reset is skipped unless a run checks the ports at
+  // every edge of it.
+  bit strict_reset_edges;
 
   // RING STATE
   frame_t ring_queue[$];
@@ -792,9 +795,9 @@ module visor_fcp_tb;
 
     if (!rst_n) begin
       reset_edges++;
-      if (reset_edges >= 2) begin
+      if (reset_edges >= 2 || strict_reset_edges) begin
         if (hdr_ready || upd_ready || dsc_valid || ccr_valid) begin
-          fail($sformatf("in reset: hdr_ready %0b upd_ready %0b dsc_valid %0b ccr_valid %0b", hdr_ready, upd_ready, dsc_valid, ccr_valid));
+          fail($sformatf("in reset, edge %0d after rst_n fell: hdr_ready %0b upd_ready %0b dsc_valid %0b ccr_valid %0b", reset_edges, hdr_ready, upd_ready, dsc_valid, ccr_valid));
         end
       end
     end else begin
@@ -1080,8 +1083,8 @@ module visor_fcp_tb;
     if (!ring_rst_n) begin
       ring_reset_edges++;
       ring_edges_since_release = 0;
-      if (ring_reset_edges >= 2 && ring_out_valid) begin
-        fail("ring_out_valid high in ring reset");
+      if ((ring_reset_edges >= 2 || strict_reset_edges) && ring_out_valid) begin
+        fail($sformatf("ring_out_valid high in ring reset, ring edge %0d after ring_rst_n fell", ring_reset_edges));
       end
       ring_in_valid <= ring_noise;
       ring_in_data <= ring_noise ? 8'($urandom) : 8'd0;
@@ -1514,7 +1517,7 @@ module visor_fcp_tb;
 
   function automatic bit directed_test(string name);
     case (name)
-      "seed_flush_hold": return 1'b1;
+      "seed_flush_hold", "reset_edge": return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -1528,6 +1531,7 @@ module visor_fcp_tb;
     await_ready("the reset before the test");
     case (name)
       "seed_flush_hold": seed_flush_hold();
+      "reset_edge": reset_edge();
       default: fail($sformatf("no directed test %s", name));
     endcase
     await_quiet("the end of the test", STALL_LIMIT_CYCLES);
@@ -1691,6 +1695,10 @@ module visor_fcp_tb;
     update_queue.push_back('{4'h1, context_id, key, -1, KIND_INSERT, -1, -1});
   endfunction
 
+  function automatic void offer_update(logic [3:0] operation, logic [19:0] context_id);
+    update_queue.push_back('{operation, context_id, 0, -1, KIND_RAW, -1, -1});
+  endfunction
+
   function automatic void send_held_unpins();
     hold_unpins = 1'b0;
     while (held_unpins.size() != 0) begin
@@ -1700,6 +1708,10 @@ module visor_fcp_tb;
 
   function automatic void ring_write(int hop, logic [31:0] data);
     ring_queue.push_back('{{2'b01, 6'(hop)}, data, 8, 32'd0, 32'd0, -1});
+  endfunction
+
+  function automatic void ring_read(int hop, logic [31:0] expected, logic [31:0] mask);
+    ring_queue.push_back('{{2'b00, 6'(hop)}, 32'd0, 9, expected, mask, -1});
   endfunction
 
   // BOUNDED WAITS
@@ -1742,6 +1754,15 @@ module visor_fcp_tb;
     while (released < count || accepted < header_ids) begin
       @(negedge clk);
       give_up_after(start, limit, what);
+    end
+  endtask
+
+  task automatic await_ring(string what);
+    longint start;
+    start = cycle;
+    while (ring_queue.size() != 0 || ring_sending || ring_expect.size() != 0) begin
+      @(negedge clk);
+      give_up_after(start, 3000, what);
     end
   endtask
 
@@ -1884,6 +1905,123 @@ module visor_fcp_tb;
     flush_behind_stall(key, "count at 255");
   endtask
 
+  // RESET AT ANY PHASE OF ITS CLOCK
+  // rst_n falls between two edges of clk and ring_rst_n between two edges of
+  // ring_clk, while transfers are offered. Every edge that samples a reset
+  // low must find the ready and valid flags of that domain at 0, the first
+  // one included.
+
+  task automatic assert_core_reset(real offset_ns);
+    #(offset_ns);
+    rst_n = 1'b0;
+    clear_engine_state();
+  endtask
+
+  task automatic release_core_reset(real offset_ns);
+    @(negedge clk);
+    #(offset_ns);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    first_header_check = 1'b1;
+    first_update_check = 1'b1;
+  endtask
+
+  function automatic void offer_misses(int count);
+    int key;
+    key = new_key();
+    for (int i = 0; i < count; i++) begin
+      offer_header(key, MISS, 1'b0);
+      offer_update(4'h0, 20'd0);
+    end
+  endfunction
+
+  task automatic reset_edge();
+    int stored[$];
+    int key;
+    longint start;
+    real offset;
+    strict_reset_edges = 1'b1;
+
+    // IDLE ENGINE, BOTH PORTS OFFERED
+    phase = 1;
+    for (int n = 0; n < 8; n++) begin
+      offset = 0.1 * real'(n + 1);
+      offer_misses(200);
+      start = cycle;
+      do begin
+        @(posedge clk);
+        #0.05;
+        give_up_after(start, 1000, "a cycle with both ports offered and ready");
+      end while (!(hdr_valid && hdr_ready && upd_valid && upd_ready));
+      assert_core_reset(offset - 0.05);
+      offer_misses(200);
+      $display("rst_n fell %.0f ps after the edge of cycle %0d, both ports offered and ready", offset * 1000.0, cycle);
+      wait_cycles(4 + n);
+      release_core_reset(period_ns * (0.05 + 0.05 * real'(n)));
+      await_ready("a reset of an idle engine");
+      drain();
+    end
+
+    // TRAFFIC WITH PINS
+    phase = 2;
+    for (int n = 0; n < 4; n++) begin
+      offset = 0.15 + 0.2 * real'(n);
+      set_use.delete();
+      stored.delete();
+      for (int i = 0; i < 64; i++) begin
+        stored.push_back(spread_key(core_seed, -1));
+      end
+      insert_all(stored);
+      for (int i = 0; i < 600; i++) begin
+        key = stored[$urandom_range(63)];
+        offer_header(key, hit(stored_context[key]), 1'b0);
+      end
+      start = cycle;
+      do begin
+        @(posedge clk);
+        #(offset);
+        give_up_after(start, 2000, "a cycle with a descriptor and a request leaving");
+      end while (!(dsc_valid && ccr_valid));
+      assert_core_reset(0.0);
+      $display("rst_n fell %.0f ps after the edge of cycle %0d, dsc_valid and ccr_valid 1", offset * 1000.0, cycle);
+      offer_misses(100);
+      wait_cycles(6);
+      release_core_reset(period_ns * 0.4);
+      await_ready("a reset in traffic");
+      drain();
+    end
+
+    // RING FRAMES PASSING
+    phase = 3;
+    for (int n = 0; n < 4; n++) begin
+      offset = 0.3 + 2.4 * real'(n);
+      for (int i = 0; i < 40; i++) begin
+        ring_queue.push_back('{{2'b00, 6'(RING_LATENCY + 3)}, $urandom, 12, 32'd0, 32'd0, -1});
+      end
+      start = cycle;
+      do begin
+        @(posedge ring_clk);
+        #(offset);
+        give_up_after(start, 2000, "a ring cycle with a byte leaving");
+      end while (!ring_out_valid);
+      ring_rst_n = 1'b0;
+      ring_noise = 1'b1;
+      ring_queue.delete();
+      ring_expect.delete();
+      ring_output_byte = 0;
+      ring_sending = 1'b0;
+      $display("ring_rst_n fell %.1f ns after a ring_clk edge with a byte leaving, ring cycle %0d", offset, ring_cycle);
+      repeat (3) @(posedge ring_clk);
+      ring_noise = 1'b0;
+      repeat (2) @(posedge ring_clk);
+      #(1.7 + offset / 2.0);
+      ring_rst_n = 1'b1;
+      ring_read(0, 32'h4643_5001, 32'hFFFF_FFFF);
+      ring_read(1, DEFAULT_SEED, 32'hFFFF_FFFF);
+      await_ring("frames after a ring reset");
+    end
+  endtask
+
   // RUN CONTROL
 
   function automatic void default_modes();
@@ -1915,6 +2053,7 @@ module visor_fcp_tb;
     watch_control = 1'b0;
     first_header_check = 1'b0;
     first_update_check = 1'b0;
+    strict_reset_edges = 1'b0;
   endfunction
 
   task automatic read_case();
