@@ -71,7 +71,7 @@
       "+test=new_contexts",
       "+test=inserts",
       "+test=eco1_aging",
-      "+test=core_reset,reset_edge",
+      "+test=core_reset,reset_edge,reset_pulse",
       "+test=seed_ring_reset,seed_flush_hold",
       "+test=parity",
       "+test=stray_updates",

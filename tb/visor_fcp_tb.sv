@@ -1517,7 +1517,7 @@ module visor_fcp_tb;
 
   function automatic bit directed_test(string name);
     case (name)
-      "seed_flush_hold", "reset_edge": return 1'b1;
+      "seed_flush_hold", "reset_edge", "reset_pulse": return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -1532,6 +1532,7 @@ module visor_fcp_tb;
     case (name)
       "seed_flush_hold": seed_flush_hold();
       "reset_edge": reset_edge();
+      "reset_pulse": reset_pulse();
       default: fail($sformatf("no directed test %s", name));
     endcase
     await_quiet("the end of the test", STALL_LIMIT_CYCLES);
@@ -1697,6 +1698,16 @@ module visor_fcp_tb;
 
   function automatic void offer_update(logic [3:0] operation, logic [19:0] context_id);
     update_queue.push_back('{operation, context_id, 0, -1, KIND_RAW, -1, -1});
+  endfunction
+
+  // The next header and update go on the ports between two edges, as the
+  // drivers would put them there at the next edge.
+  function automatic void offer_at_once();
+    hdr_valid = 1'b1;
+    hdr_data = {header_queue[0].descriptor, keys[header_queue[0].key]};
+    update_offered = update_queue[0];
+    upd_valid = 1'b1;
+    upd_data = {update_offered.operation, update_offered.context_id, 320'd0};
   endfunction
 
   function automatic void send_held_unpins();
@@ -2020,6 +2031,79 @@ module visor_fcp_tb;
       ring_read(1, DEFAULT_SEED, 32'hFFFF_FFFF);
       await_ring("frames after a ring reset");
     end
+  endtask
+
+  // CORE RESET PULSE BETWEEN TWO EDGES
+  // rst_n is low for a few hundred picoseconds and no edge of clk samples it.
+  // The engine must still forget everything, so every key looked up after the
+  // pulse misses until it is inserted again.
+
+  task automatic look_up_fresh_inserts(int stored[$]);
+    insert_all(stored);
+    foreach (stored[i]) begin
+      offer_header(stored[i], hit(stored_context[stored[i]]), 1'b0);
+    end
+  endtask
+
+  task automatic reset_pulse();
+    int stored[$];
+    int key;
+    longint start;
+    real low_ns [5] = '{0.10, 0.15, 0.25, 0.35, 0.40};
+    real width_ns [5] = '{0.20, 0.50, 0.35, 0.45, 0.50};
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int i = 0; i < 8; i++) begin
+        stored.push_back(spread_key(core_seed, bank));
+      end
+    end
+    for (int n = 0; n < 5; n++) begin
+      phase = n + 1;
+      look_up_fresh_inserts(stored);
+
+      // TRAFFIC
+      dsc_mode = 1;
+      for (int i = 0; i < 400; i++) begin
+        key = stored[$urandom_range(stored.size() - 1)];
+        if ($urandom_range(3) == 0) begin
+          offer_insert(key, stored_context[key]);
+        end else begin
+          offer_header(key, hit(stored_context[key]), 1'b0);
+        end
+      end
+      start = cycle;
+      while (accepted < header_ids - 150) begin
+        @(negedge clk);
+        give_up_after(start, 2000, "traffic before the pulse");
+      end
+
+      // PULSE
+      // The parser and processing share the reset, so they withdraw what
+      // they offer at once. No edge sees rst_n low, and the port drivers
+      // would keep an offered transfer otherwise.
+      @(posedge clk);
+      #(low_ns[n]);
+      rst_n = 1'b0;
+      clear_engine_state();
+      hdr_valid = 1'b0;
+      upd_valid = 1'b0;
+      foreach (stored[i]) begin
+        offer_header(stored[i], MISS, 1'b0);
+      end
+      offer_update(4'h0, 20'd0);
+      #(width_ns[n]);
+      rst_n = 1'b1;
+      release_cycle = cycle;
+      first_header_check = 1'b1;
+      first_update_check = 1'b1;
+      dsc_mode = 0;
+      offer_at_once();
+      $display("rst_n low from %.0f to %.0f ps after the edge of cycle %0d", low_ns[n] * 1000.0, (low_ns[n] + width_ns[n]) * 1000.0, cycle);
+      await_ready("a reset pulse");
+      drain();
+    end
+    phase = 6;
+    look_up_fresh_inserts(stored);
   endtask
 
   // RUN CONTROL
