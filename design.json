@@ -76,7 +76,7 @@
       "+test=parity",
       "+test=stray_updates",
       "+test=count_limit",
-      "+test=ring"
+      "+test=ring,reset_reload"
     ]
   },
   "spec": "doc/specification.rst",

@@ -76,7 +76,7 @@
       "+test=eco2_parity",
       "+test=stray_updates",
       "+test=count_limit",
-      "+test=eco2_threshold"
+      "+test=eco2_threshold,eco2_reset_reload"
     ]
   },
   "spec": "doc/specification.rst",

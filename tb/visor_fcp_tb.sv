@@ -1517,7 +1517,7 @@ module visor_fcp_tb;
 
   function automatic bit directed_test(string name);
     case (name)
-      "seed_flush_hold", "reset_edge", "reset_pulse": return 1'b1;
+      "seed_flush_hold", "reset_edge", "reset_pulse", "reset_reload", "eco2_reset_reload": return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -1533,6 +1533,8 @@ module visor_fcp_tb;
       "seed_flush_hold": seed_flush_hold();
       "reset_edge": reset_edge();
       "reset_pulse": reset_pulse();
+      "reset_reload": reset_reload(0);
+      "eco2_reset_reload": reset_reload(48);
       default: fail($sformatf("no directed test %s", name));
     endcase
     await_quiet("the end of the test", STALL_LIMIT_CYCLES);
@@ -1756,6 +1758,15 @@ module visor_fcp_tb;
     while (!quiet()) begin
       @(negedge clk);
       give_up_after(start, limit, what);
+    end
+  endtask
+
+  task automatic await_inserts(string what);
+    longint start;
+    start = cycle;
+    while (update_queue.size() != 0) begin
+      @(negedge clk);
+      give_up_after(start, 1000, what);
     end
   endtask
 
@@ -2104,6 +2115,101 @@ module visor_fcp_tb;
     end
     phase = 6;
     look_up_fresh_inserts(stored);
+  endtask
+
+  // SECOND CORE RESET DURING THE RELOAD
+  // SEED and CONTROL are written while rst_n is low, and a second reset cuts
+  // into the reload that follows the release. After the second release the
+  // core must hash with the written seed: three keys that share one set under
+  // it leave only the two inserted last. In eco2 a threshold of 48 makes the
+  // second new context after the reset pass unpinned, which shows that the
+  // reload brought the threshold too.
+
+  task automatic reset_reload(int pin_threshold);
+    int after_release [10] = '{12, 17, 23, 26, 29, 32, 35, 2, 80, 150};
+    int low_cycles [10] = '{22, 27, 12, 22, 17, 7, 31, 2, 5, 9};
+    logic [31:0] seeds[$];
+    logic [31:0] seed;
+    int trio[$];
+    int key;
+    int index;
+    bit apart;
+
+    seeds.push_back(core_seed);
+    for (int n = 0; n < 10; n++) begin
+      phase = n + 1;
+      seed = new_seed();
+
+      // FIRST RESET WITH SETTINGS WRITTEN
+      @(negedge clk);
+      #(period_ns * 0.31);
+      rst_n = 1'b0;
+      clear_engine_state();
+      wait_cycles(4);
+      ring_write(1, seed);
+      ring_write(2, pin_threshold << 8);
+      await_ring("SEED and CONTROL written in reset");
+      wait_cycles(50);
+      #(period_ns * 0.37);
+      rst_n = 1'b1;
+
+      // SECOND RESET
+      wait_cycles(after_release[n]);
+      #(period_ns * 0.31);
+      rst_n = 1'b0;
+      wait_cycles(low_cycles[n]);
+      #(period_ns * 0.37);
+      rst_n = 1'b1;
+      release_cycle = cycle;
+      $display("SEED %08h written in reset, second reset %0d cycles after the release for %0d cycles, released at cycle %0d", seed, after_release[n], low_cycles[n], cycle);
+      await_ready("the second reset");
+      core_seed = seed;
+      threshold = pin_threshold;
+      wait_cycles(int'(2000.0 / period_ns));
+      ring_read(1, seed, 32'hFFFF_FFFF);
+      ring_read(2, pin_threshold << 8, 32'hFFFF_FFFF);
+      await_ring("SEED and CONTROL read back");
+
+      // THREE KEYS IN ONE SET
+      // The keys lie in three different sets under every earlier seed, so a
+      // core that kept one of those seeds shows no eviction.
+      trio.delete();
+      trio.push_back(new_key());
+      index = key_index(trio[0], seed);
+      while (trio.size() < 3) begin
+        key = new_key();
+        apart = key_index(key, seed) == index;
+        if (apart) begin
+          foreach (seeds[s]) begin
+            foreach (trio[t]) begin
+              if (key_index(key, seeds[s]) == key_index(trio[t], seeds[s])) begin
+                apart = 1'b0;
+              end
+            end
+          end
+        end
+        if (apart) begin
+          trio.push_back(key);
+        end else begin
+          key_count--;
+        end
+      end
+      seeds.push_back(seed);
+      hold_unpins = 1'b1;
+      foreach (trio[i]) begin
+        stored_context[trio[i]] = new_context();
+        offer_insert(trio[i], stored_context[trio[i]]);
+        await_inserts("an insert into the shared set");
+        wait_cycles(30);
+      end
+      offer_header(trio[0], MISS, 1'b1);
+      offer_header(trio[1], hit(stored_context[trio[1]]), 1'b1);
+      offer_header(trio[2], hit(stored_context[trio[2]]), 1'b1);
+      await_quiet("lookups of the shared set", 2000);
+      drain();
+      send_held_unpins();
+      drain();
+    end
   endtask
 
   // RUN CONTROL
