@@ -108,7 +108,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # RESETS
-# Both resets are asserted asynchronously and reach only their two-flop synchronisers. One core period bounds the wire to them.
+# Both resets are asserted asynchronously and reach only two-flop synchronisers, rst_n one on each clock. One core period bounds the wire to them.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -75,7 +75,7 @@ set_output_delay {*}$outside -max 4000 $ring_scan_outputs
 set_output_delay {*}$outside -min 0 $ring_scan_outputs
 
 # RESETS
-# Both resets are asserted asynchronously and reach only their two-flop synchronisers. One core period bounds the wire to them.
+# Both resets are asserted asynchronously and reach only two-flop synchronisers, rst_n one on each clock. One core period bounds the wire to them.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -580,14 +580,24 @@ A write of ``SEED`` with a value that differs from the core's current seed
 starts a flush, even when only bit 31 differs.
 
 1. ``hdr_ready`` falls and no further insert is taken from the insert queue.
-2. Every lookup and insert already inside a bank completes.
+2. Every header accepted before step 1 is looked up in its bank, and every
+   insert taken before it is written. Their responses may wait in the top for
+   a hit that waits for an unpin.
 3. Every bank clears all 256 sets, one set per cycle.
 4. The core takes the new seed and ``hdr_ready`` rises again.
 
 Headers accepted before step 1 use the old seed, and later headers and inserts
 the new one. The table is empty after a flush, so processing must insert keys
 again. Pinned contexts, counts and the window are not affected, and
-descriptors keep being released. Unpins keep being taken during the flush.
+descriptors keep being released. Unpins and acknowledges keep being taken
+during the flush, except that an insert which meets a full insert queue holds
+``upd_ready`` at 0, and the updates behind it, until the flush ends.
+
+Step 2 needs a lookup credit for each header that has not yet reached its
+bank. While a hit waits for an unpin and every credit of such a header's bank
+is held by a response behind that hit, the flush waits for the unpin. With
+more than three inserts ahead of that unpin on the update port, the engine
+then stops until a core reset.
 
 Parity
 ~~~~~~
@@ -615,7 +625,8 @@ two-flop synchronizer.
      - ``hdr_ready``, ``upd_ready``, ``dsc_valid`` and ``ccr_valid`` are 0.
        Every queue, the window, the pin table and the counters are emptied.
        ``ccr_credit`` and ``cca_valid`` are ignored.
-     - Unaffected. The ring keeps its registers and passes frames.
+     - The ring keeps its registers and passes frames. A settings reload or
+       status transfer under way is abandoned.
    * - ``rst_n`` released
      - Request credits are eight. Every bank clears its 256 sets. The ring
        sends all current settings to the core again. ``hdr_ready`` and
@@ -629,6 +640,9 @@ two-flop synchronizer.
      - 
      - A frame whose first byte arrives at the third rising edge of
        ``ring_clk`` after ``ring_rst_n`` rises, or later, is taken.
+
+A core reset pulse of any width acts in full, even one that no edge of ``clk``
+samples, and a second core reset during the reload starts the reload again.
 
 A ring reset never pushes its reset values into the core. They reach it only
 by a later ring write, or by a later core reset. A core reset alone loses every

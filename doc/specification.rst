@@ -334,15 +334,28 @@ Resets
 Each domain has its own reset port, asserted asynchronously and released
 through a two-flop synchronizer. Every other register has a synchronous reset,
 because the ASAP7 scan flops have no reset pin. The partitions take the core
-reset as a registered input from the top. What each reset does at the ports is
-in the interface note (section "Resets").
+reset as a registered input from the top, so it reaches their registers two
+edges after the top's. The top's registers therefore stay in reset for one
+edge after the synchronizer releases, which keeps even a pulse that no edge
+of ``clk`` samples over the first edge of the partitions' reset, so no
+response from before the reset is captured. A flag register clears only at
+the next edge, so ``hdr_ready``, ``upd_ready``, ``dsc_valid`` and ``ccr_valid``
+are gated with the core synchronizer's output and ``ring_out_valid`` with the
+ring's, and all five fall as the reset is asserted. What each reset does at
+the ports is in the interface note (section "Resets").
 
 A core reset alone empties every core queue, the tracker and the window, sets
 the request credits to eight, and makes every bank clear its 256 sets, one set
 per cycle. At the same time the core asks the ring domain to send ``SEED`` and
 ``CONTROL`` again, and intake waits until both the sweep and this reload have
 finished. A seed received during the reload is taken directly, since the sweep
-clears the table anyway. ``PARITY_INJECT`` is a pulse sent once, so a reload
+clears the table anyway. ``rst_n`` also resets the ring side of the reload and
+of the status transfer, through a synchronizer of its own on ``ring_clk``. A
+reload under way then ends, so the core's request after the release starts a
+new one and the core never takes the acknowledge of a reload whose words it
+dropped in reset. The status sink stays in reset until two ``ring_clk`` edges
+after the release, so it never captures a word that the core's status source
+changed while ``ring_clk`` could not see its request fall. ``PARITY_INJECT`` is a pulse sent once, so a reload
 never arms it again. Pins and counts are lost without releases, so the cache
 channel for this engine and processing are reset by the same ``rst_n``, as
 *Visor-FCP integration notes* requires.
@@ -360,9 +373,14 @@ Flush on seed change
 
 A new seed takes effect only through a flush, in the steps of the interface
 note (section "Seed change and flush"). The control stops intake and the
-insert dequeue and waits until every lookup and insert credit is back. An
-insert stays in its bank's queue until its write is granted, so with every
-insert credit back no insert is in flight. The control then pulses
+insert dequeue and waits until the intake, both hash units and the broadcast
+are empty, every lookup sent has its response captured at the top and every
+insert credit is back. An insert stays in its bank's queue until its write is
+granted, so with every insert credit back no insert is in flight. The
+broadcast counts the lookups of each bank that have no response yet. The
+drain does not wait for the lookup credits, since a response may wait in the
+top for a hit that waits for an unpin, and that unpin may stand behind an
+insert that the flush holds. The control then pulses
 ``ins_sweep`` to every bank and waits to see ``sts_sweeping`` high and then low
 from all four, since the flag reaches the top some cycles after the pulse.
 Only then does it take the new seed and open intake. Unpins, acknowledges and
@@ -650,7 +668,7 @@ Every input of the partition is free in the proof except ``lk_valid``, which
 is held low while ``sts_sweeping`` is 1 and in the cycle after an
 ``ins_sweep`` pulse. A lookup in that cycle meets the sweep in the bank while
 ``sts_sweeping`` is still 0. The top keeps the rule, because it stops intake
-and waits for its credits before the pulse (see "Flush on seed change"). The
+and waits for every response before the pulse (see "Flush on seed change"). The
 six memories and their clock gates are cut, so their read data is free in
 every cycle, which only widens what the bank can do. ``make
 formal-bank-queue-fault`` lets an insert win over a lookup in a copy of the
@@ -710,9 +728,9 @@ of them.
      - the broadcast's two insert credits for the bank. The response capture
        registers the pulse, and the broadcast spends only what its registered
        count holds.
-   * - ``ins_sweep`` only while every lookup sent has its credit back, and
-       with no ``lk_valid`` in that cycle
-     - the flush, which stops intake and waits for every credit before the
+   * - ``ins_sweep`` only while every lookup sent has its response out at
+       ``rsp_valid``, and with no ``lk_valid`` in that cycle
+     - the flush, which stops intake and waits for every response before the
        pulse (see "Flush on seed change")
 
 Both credit counts restart with the partition's reset. After that reset the

@@ -100,6 +100,7 @@ module bank_queue_eco1_properties #(
   logic [2:0] response_delay;
   logic [2:0] insert_credit_delay;
   logic [4:0] lookups_out;  // sent, less those whose credit has come back
+  logic [4:0] lookups_in_bank;  // sent, less those whose response has left
   logic [3:0] inserts_out;
 
   assign counts_reset = !rst_n || !dut.bank_rst_n;
@@ -109,11 +110,13 @@ module bank_queue_eco1_properties #(
       response_delay <= '0;
       insert_credit_delay <= '0;
       lookups_out <= '0;
+      lookups_in_bank <= '0;
       inserts_out <= '0;
     end else begin
       response_delay <= {response_delay[1:0], rsp_valid};
       insert_credit_delay <= {insert_credit_delay[1:0], rsp_insert_credit};
       lookups_out <= lookups_out + 5'(lk_valid) - 5'(response_delay[2]);
+      lookups_in_bank <= lookups_in_bank + 5'(lk_valid) - 5'(rsp_valid);
       inserts_out <= inserts_out + 4'(ins_valid) - 4'(insert_credit_delay[2]);
     end
   end
@@ -129,11 +132,12 @@ module bank_queue_eco1_properties #(
   end
 
   // SWEEP RULE
-  // The control pulses ins_sweep only once every lookup credit is back and
-  // the broadcast has sent nothing for two cycles, which is stricter than this.
+  // The control pulses ins_sweep only once the top has captured the response
+  // of every lookup sent and the broadcast has sent nothing for two cycles,
+  // which is stricter than this. Credits may still be out.
   always_comb begin
     if (ins_sweep) begin
-      assume (lookups_out == '0 && !lk_valid);
+      assume (lookups_in_bank == '0 && !lk_valid);
     end
   end
 
@@ -160,16 +164,20 @@ module bank_queue_eco1_properties #(
   logic [4:0] lookups_held;
   logic [3:0] inserts_held;
 
+  logic [4:0] lookups_inside;
+
+  assign lookups_inside = 5'(dut.lookup_valid) + 5'(dut.lookup_queue_count) + 5'(dut.read_lookup) + 5'(dut.merge_lookup) + 5'(rsp_valid);
   assign lookups_held = 5'(dut.lookup_valid) + 5'(dut.lookup_queue_count) + 5'(dut.read_lookup) + 5'(dut.merge_lookup) + 5'(rsp_valid) + 5'(response_delay[0]) + 5'(response_delay[1]) + 5'(response_delay[2]);
   assign inserts_held = 4'(dut.insert_valid) + 4'(dut.insert_queue_count) + 4'(rsp_insert_credit) + 4'(insert_credit_delay[0]) + 4'(insert_credit_delay[1]) + 4'(insert_credit_delay[2]);
 
   always_comb begin
     if (queue_cleared && !counts_reset) begin
       assert (lookups_out == lookups_held);
+      assert (lookups_in_bank == lookups_inside);
       assert (inserts_out == inserts_held);
       assert (lookups_out <= 5'(LOOKUP_CREDITS));
       assert (inserts_out <= 4'(INSERT_CREDITS));
-      assert (!(dut.sweep_request || dut.sweeping) || lookups_out == '0);
+      assert (!(dut.sweep_request || dut.sweeping) || lookups_in_bank == '0);
     end
   end
 

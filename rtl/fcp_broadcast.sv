@@ -20,6 +20,7 @@ module fcp_broadcast #(
   output logic         insert_hold,
   input  logic [3:0]   lookup_credit_return,
   input  logic [3:0]   insert_credit_return,
+  input  logic [3:0]   lookup_response,
   output logic [3:0]   lk_valid,
   output logic [319:0] lk_key,
   output logic [7:0]   lk_set,
@@ -166,6 +167,8 @@ module fcp_broadcast #(
   logic [3:0][INSERT_COUNT_BITS-1:0] insert_credits;
   logic [3:0]                        lookup_credits_home;
   logic [3:0]                        insert_credits_home;
+  logic [3:0][LOOKUP_COUNT_BITS-1:0] lookups_in_bank;
+  logic [3:0]                        bank_lookups_done;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -181,6 +184,18 @@ module fcp_broadcast #(
     end
   end
 
+  // LOOKUPS IN THE BANKS
+  // Sent lookups whose response has not yet been captured at the top.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookups_in_bank <= '0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        lookups_in_bank[bank] <= lookups_in_bank[bank] + LOOKUP_COUNT_BITS'(lookup_take[bank]) - LOOKUP_COUNT_BITS'(lookup_response[bank]);
+      end
+    end
+  end
+
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       lookup_take[bank] = lookup_send && lookup_candidate_bank == 2'(bank);
@@ -189,11 +204,14 @@ module fcp_broadcast #(
       insert_credit_available[bank] = insert_credits[bank] != '0;
       lookup_credits_home[bank] = lookup_credits[bank] == LOOKUP_COUNT_BITS'(LOOKUP_CREDITS);
       insert_credits_home[bank] = insert_credits[bank] == INSERT_COUNT_BITS'(INSERT_CREDITS);
+      bank_lookups_done[bank] = lookups_in_bank[bank] == '0;
     end
   end
 
-  // Every lookup and insert has left the banks once all credits are back.
-  assign idle = !lookup_skid_valid && !insert_skid_valid && lk_valid == '0 && ins_valid == '0 && &lookup_credits_home && &insert_credits_home;
+  // The banks hold no lookup once every response is captured, and no insert
+  // once its credits are back. The responses at the top need not have left,
+  // since the in-order stage may wait there for an unpin.
+  assign idle = !lookup_skid_valid && !insert_skid_valid && lk_valid == '0 && ins_valid == '0 && &bank_lookups_done && &insert_credits_home;
 
   // CREDIT RULES
   for (genvar bank = 0; bank < 4; bank++) begin : g_credit_rules
@@ -201,6 +219,8 @@ module fcp_broadcast #(
       else $error("fcp_broadcast: lookup credit returned above %0d", LOOKUP_CREDITS);
     assert property (@(posedge clk) disable iff (reset) !(insert_credit_return[bank] && insert_credits_home[bank]))
       else $error("fcp_broadcast: insert credit returned above %0d", INSERT_CREDITS);
+    assert property (@(posedge clk) disable iff (reset) !(lookup_response[bank] && bank_lookups_done[bank]))
+      else $error("fcp_broadcast: response from bank %0d without a lookup", bank);
   end
 
 endmodule

@@ -27,11 +27,18 @@ module fcp_control (
   localparam logic [1:0] SELECT_CONTROL = 2'd1;
 
   // RESETS
-  // The top's own registers take the synchronizer output, so the ports drop
-  // their valid and ready flags at the first edge of a reset. The banks get
-  // the reset through a register, because their ports are registered on both
-  // sides of the boundary.
-  assign reset = !rst_n_sync;
+  // The top's registers stay in reset for one edge after the synchronizer
+  // releases. A pulse that no edge samples then still holds them over the
+  // first edge of the banks' reset, which arrives two edges later through
+  // bank_rst_n and the partitions' port register, so no response from before
+  // the reset is captured.
+  logic reset_release;
+
+  always_ff @(posedge clk) begin
+    reset_release <= rst_n_sync;
+  end
+
+  assign reset = !rst_n_sync || !reset_release;
 
   always_ff @(posedge clk) begin
     bank_rst_n <= rst_n_sync;
@@ -61,6 +68,9 @@ module fcp_control (
   assign take_control = setting_valid && setting_ready && setting_select == SELECT_CONTROL;
   assign seed_changes = take_seed && state == READY && setting_value != seed;
 
+  // The drain ends once the banks hold no lookup or insert. Responses at the
+  // top may still wait for the in-order stage, which may itself wait for an
+  // unpin behind the stopped insert queue.
   assign pipeline_idle = intake_idle && lookup_hash_valid == '0 && insert_hash_valid == '0 && broadcast_idle;
 
   // A bank counts as swept once its sweeping flag was seen high and then low,

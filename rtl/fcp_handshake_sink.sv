@@ -61,4 +61,21 @@ module fcp_handshake_sink #(
     end
   end
 
+`ifndef SYNTHESIS
+  // STABLE WORD
+  // The crossing's constraint bounds the data path by one core period, so a
+  // word must have stood that long when it is captured.
+  realtime word_time;
+
+  always @(data_async) begin
+    word_time = $realtime;
+  end
+
+  always @(posedge clk) begin
+    if (!reset && capture && $realtime - word_time < 0.941ns) begin
+      $error("fcp_handshake_sink: word changed %0.3f ns before its capture", $realtime - word_time);
+    end
+  end
+`endif
+
 endmodule

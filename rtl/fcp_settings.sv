@@ -2,6 +2,7 @@
 module fcp_settings (
   input  logic        ring_clk,
   input  logic        ring_reset,
+  input  logic        ring_core_reset,
   input  logic [31:0] seed_value,
   input  logic        seed_written,
   input  logic [31:0] control_value,
@@ -56,23 +57,35 @@ module fcp_settings (
     .q   (reload_request_ring)
   );
 
-  assign reload_start = reload_request_ring && !reload_acknowledge && !reloading;
+  assign reload_start = reload_request_ring && !reload_acknowledge && !reloading && !ring_core_reset;
   assign reload_done = reloading && !pending_seed && !pending_control && settings_send_ready;
   assign settings_send_valid = pending_seed || pending_control;
   assign launch_seed = settings_send_ready && pending_seed;
   assign launch_control = settings_send_ready && !pending_seed && pending_control;
   assign settings_send_data = pending_seed ? {SELECT_SEED, seed_value} : {SELECT_CONTROL, control_value | control_pulses};
 
+  // A core reset ends the reload that runs, so the core's next request starts
+  // a new one and no acknowledge from before its reset reaches it.
+  logic crossing_reset;
+
+  assign crossing_reset = ring_reset || ring_core_reset;
+
   always_ff @(posedge ring_clk) begin
-    if (ring_reset) begin
+    if (crossing_reset) begin
       reloading <= 1'b0;
       reload_acknowledge <= 1'b0;
+    end else begin
+      reloading <= reload_start || (reloading && !reload_done);
+      reload_acknowledge <= reload_request_ring && (reload_acknowledge || reload_done);
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
       pending_seed <= 1'b0;
       pending_control <= 1'b0;
       control_pulses <= '0;
     end else begin
-      reloading <= reload_start || (reloading && !reload_done);
-      reload_acknowledge <= reload_request_ring && (reload_acknowledge || reload_done);
       pending_seed <= reload_start || seed_written || (pending_seed && !launch_seed);
       pending_control <= reload_start || control_written || (pending_control && !launch_control);
       if (control_written) begin
@@ -180,11 +193,14 @@ module fcp_settings (
   );
 
   // RING DOMAIN STATUS
+  // The sink stays in reset over a core reset, because the status source may
+  // drop its request and raise it with a new word faster than ring_clk can
+  // see the low.
   fcp_handshake_sink #(
     .WIDTH (34)
   ) u_status_sink (
     .clk           (ring_clk),
-    .reset         (ring_reset),
+    .reset         (crossing_reset),
     .request_async (status_request),
     .data_async    (status_word),
     .acknowledge   (status_acknowledge),

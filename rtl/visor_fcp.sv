@@ -51,6 +51,36 @@ module visor_fcp (
 
   assign ring_reset = !ring_rst_n_sync;
 
+  // The core reset also resets the ring side of the settings and status
+  // crossings, through a synchronizer of its own on ring_clk. It is asserted
+  // at the pin, so the ring sees a core reset too short for ring_clk to sample.
+  logic ring_core_rst_n_sync;
+  logic ring_core_reset;
+
+  fcp_reset_sync u_ring_core_reset_sync (
+    .clk        (ring_clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (ring_core_rst_n_sync)
+  );
+
+  assign ring_core_reset = !ring_core_rst_n_sync;
+
+  // PORT FLAGS IN RESET
+  // A reset lowers the synchronizer output at once, but the flag registers
+  // clear only at the next edge, so each ready and valid output is gated with
+  // its domain's synchronizer output.
+  logic hdr_ready_flag;
+  logic upd_ready_flag;
+  logic dsc_valid_flag;
+  logic ccr_valid_flag;
+  logic ring_out_valid_flag;
+
+  assign hdr_ready = hdr_ready_flag && core_rst_n_sync;
+  assign upd_ready = upd_ready_flag && core_rst_n_sync;
+  assign dsc_valid = dsc_valid_flag && core_rst_n_sync;
+  assign ccr_valid = ccr_valid_flag && core_rst_n_sync;
+  assign ring_out_valid = ring_out_valid_flag && ring_rst_n_sync;
+
   // CONTROL
   logic        settings_loaded;
   logic        setting_valid;
@@ -112,7 +142,7 @@ module visor_fcp (
     .intake_enable     (intake_enable),
     .hdr_valid         (hdr_valid),
     .hdr_data          (hdr_data),
-    .hdr_ready         (hdr_ready),
+    .hdr_ready         (hdr_ready_flag),
     .alloc_valid       (alloc_valid),
     .alloc_descriptor  (alloc_descriptor),
     .alloc_slot        (alloc_slot),
@@ -163,7 +193,7 @@ module visor_fcp (
     .update_enable     (update_enable),
     .upd_valid         (upd_valid),
     .upd_data          (upd_data),
-    .upd_ready         (upd_ready),
+    .upd_ready         (upd_ready_flag),
     .insert_enable     (intake_enable),   // inserts open and close with the intake
     .insert_hold       (insert_hold),
     .insert_valid      (insert_valid),
@@ -201,6 +231,7 @@ module visor_fcp (
   );
 
   // BROADCAST AND CREDITS
+  logic [3:0]   response_valid;
   logic [3:0]   lookup_credit_return;
   logic [3:0]   insert_credit_return;
   logic [3:0]   lk_valid;
@@ -234,6 +265,7 @@ module visor_fcp (
     .insert_hold          (insert_hold),
     .lookup_credit_return (lookup_credit_return),
     .insert_credit_return (insert_credit_return),
+    .lookup_response      (response_valid),
     .lk_valid             (lk_valid),
     .lk_key               (lk_key),
     .lk_set               (lk_set),
@@ -371,7 +403,6 @@ module visor_fcp (
   assign scan_out[15:0] = '0;
 
   // BANK RESPONSES
-  logic [3:0]       response_valid;
   logic [3:0]       response_hit;
   logic [3:0][19:0] response_context;
   logic [3:0][6:0]  response_slot;
@@ -423,12 +454,12 @@ module visor_fcp (
     .lookup_credit_return  (lookup_credit_return),
     .unpin_valid           (unpin_valid),
     .unpin_context         (unpin_context),
-    .ccr_valid             (ccr_valid),
+    .ccr_valid             (ccr_valid_flag),
     .ccr_data              (ccr_data),
     .ccr_credit            (ccr_credit),
     .cca_valid             (cca_valid),
     .cca_data              (cca_data),
-    .dsc_valid             (dsc_valid),
+    .dsc_valid             (dsc_valid_flag),
     .dsc_data              (dsc_data),
     .dsc_ready             (dsc_ready),
     .dropped_unpin         (dropped_unpin),
@@ -471,7 +502,7 @@ module visor_fcp (
     .reset                (ring_reset),
     .ring_in_valid        (ring_in_valid),
     .ring_in_data         (ring_in_data),
-    .ring_out_valid       (ring_out_valid),
+    .ring_out_valid       (ring_out_valid_flag),
     .ring_out_data        (ring_out_data),
     .seed_value           (seed_value),
     .seed_written         (seed_written),
@@ -487,6 +518,7 @@ module visor_fcp (
   fcp_settings u_settings (
     .ring_clk             (ring_clk),
     .ring_reset           (ring_reset),
+    .ring_core_reset      (ring_core_reset),
     .seed_value           (seed_value),
     .seed_written         (seed_written),
     .control_value        (control_value),

@@ -63,7 +63,7 @@ reason = "the scan inputs carry data only in shift mode and are held in function
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-reason = "each domain's reset is asserted at its pin and released through its own two-flop synchroniser"
+reason = "each reset is asserted at its pin and released through a two-flop synchroniser in each domain that it resets, rst_n in the core domain and in the ring side of the settings and status crossings, ring_rst_n in the ring domain"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -9,7 +9,7 @@
    output logic        ins_sweep,
    output logic        sweep_or_flush
  );
-@@ -148,6 +150,19 @@
+@@ -158,6 +160,19 @@
      end
    end
  
@@ -310,7 +310,7 @@
  
 --- a/rtl/visor_fcp.sv
 +++ b/rtl/visor_fcp.sv
-@@ -69,6 +69,8 @@
+@@ -99,6 +99,8 @@
    logic        update_enable;
    logic [31:0] seed;
    logic        parity_inject_armed;
@@ -319,7 +319,7 @@
    logic        ins_sweep;
    logic        sweep_or_flush;
  
-@@ -92,6 +94,8 @@
+@@ -122,6 +124,8 @@
      .update_enable       (update_enable),
      .seed                (seed),
      .parity_inject_armed (parity_inject_armed),
@@ -328,8 +328,8 @@
      .ins_sweep           (ins_sweep),
      .sweep_or_flush      (sweep_or_flush)
    );
-@@ -431,6 +435,8 @@
-     .dsc_valid             (dsc_valid),
+@@ -462,6 +466,8 @@
+     .dsc_valid             (dsc_valid_flag),
      .dsc_data              (dsc_data),
      .dsc_ready             (dsc_ready),
 +    .pin_threshold         (pin_threshold),
