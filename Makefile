@@ -236,7 +236,7 @@ clean:
 # Both levels from the committed files to GDS, their full sign-off runs and
 # the project's own checks. Only SIGNOFF PASS counts, so an OPEN run fails
 # its step here too.
-.PHONY: signoff bank-signoff top-signoff bank-clock-report
+.PHONY: signoff bank-signoff top-signoff bank-rev-signoff top-rev-signoff bank-clock-report
 
 signoff:
 	THREADS=$(THREADS) JOBS=$(JOBS) bash scripts/signoff.sh
@@ -250,6 +250,18 @@ top-signoff:
 	mkdir -p $(BUILD)/signoff
 	signoff run signoff/visor_fcp.toml -j $(JOBS) --out $(BUILD)/signoff/visor_fcp | tee $(BUILD)/signoff/visor_fcp.log
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/visor_fcp.log
+
+# A revision's run keeps a folder of its own, which its flat timing reads, and
+# the top's run needs its partition's run to have passed first.
+bank-rev-signoff: rev-name-check
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/fcp_bank_$(REV).toml -j $(JOBS) --out $(BUILD)/signoff/fcp_bank_$(REV) | tee $(BUILD)/signoff/fcp_bank_$(REV).log
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/fcp_bank_$(REV).log
+
+top-rev-signoff: rev-name-check
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/visor_fcp_$(REV).toml -j $(JOBS) --out $(BUILD)/signoff/visor_fcp_$(REV) | tee $(BUILD)/signoff/visor_fcp_$(REV).log
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/visor_fcp_$(REV).log
 
 # The partition's clock tree on its final database, with its memories
 bank-clock-report: bank-eco-views

@@ -188,3 +188,12 @@ bank-rev-routed-image:
 	LAYOUT_ODB=$(BANK_REV_RESULTS)/6_final.odb LAYOUT_BOXES=$(BANK_REV_WORK)/6_final.boxes \
 		openroad -no_init -no_splash -threads 1 -exit flow/common/placement_boxes.tcl
 	$(PYTHON_EXE) flow/common/routed_image.py $(BANK_REV_RESULTS)/6_final.gds $(BANK_REV_WORK)/6_final.boxes $(BANK_REV_WORK)/fcp_bank_$(REV)_routed.png
+
+# COUNT OF THE REVISION
+# The instance count against the routed base, with the stage's change list
+.PHONY: bank-rev-count
+
+bank-rev-count:
+	mkdir -p $(BANK_REV_WORK)
+	$(MAKE) --no-print-directory eco-count BASE_DEF=$(BANK_ECO_RESULTS)/6_final.def REV_DEF=$(BANK_REV_RESULTS)/6_final.def \
+		ECO_LIST=$(BANK_REV_RESULTS)/changes.csv | tee $(BANK_REV_WORK)/eco_count.log

@@ -1,8 +1,9 @@
 # CHECKS OF A REVISION
-# The level checks, chain traces, shift simulations and flat timing of a
-# revision run the base's rules on the revision's final databases, netlists
-# and sign-off results, each in a work folder named after the revision. The
-# top of a revision is its own flow variant, named as the revision.
+# The level checks, pin-order records, chain traces, shift simulations and
+# flat timing of a revision run the base's rules on the revision's final
+# databases, netlists and sign-off results, each in a work folder named after
+# the revision. The top of a revision is its own flow variant, named as the
+# revision.
 REV_LEVEL_WORK = $(abspath $(BUILD))/level_checks/$(REV)
 REV_SCAN_WORK = $(abspath $(BUILD))/scan_checks/$(REV)
 
@@ -22,14 +23,25 @@ REV_SCAN = $(MAKE) --no-print-directory SCAN_WORK=$(REV_SCAN_WORK) SCAN_CASES=$(
 
 .PHONY: rev-bank-level-check rev-bank-level-check-case rev-top-level-check rev-top-level-check-case
 .PHONY: rev-scan-bank rev-scan-bank-case rev-scan-top rev-scan-top-case rev-top-flat rev-name-check
+.PHONY: rev-pin-order rev-pin-order-case
 
 # The revision's RTL copy is not rebuilt here, since sign-off runs of the
 # revision may be reading it.
 rev-name-check:
 	test "$(REV)" != base
 
-rev-bank-level-check rev-bank-level-check-case rev-top-level-check rev-top-level-check-case: rev-name-check
+rev-bank-level-check rev-bank-level-check-case rev-top-level-check rev-top-level-check-case rev-pin-order-case: rev-name-check
 	$(REV_LEVEL) $(patsubst rev-%,%,$@)
+
+# The revision's record goes to its work folder, since the committed
+# doc/pin_order.rst is the base's, and every pin must stay where that record
+# puts it.
+REV_PIN_ORDER = $(REV_LEVEL_WORK)/pin_order.rst
+
+rev-pin-order: rev-name-check
+	mkdir -p $(REV_LEVEL_WORK)
+	$(REV_LEVEL) pin-order PIN_ORDER=$(REV_PIN_ORDER)
+	python3 scripts/handoff.py pins $(PIN_ORDER_BASE) $(REV_PIN_ORDER)
 
 rev-scan-bank: rev-name-check
 	$(REV_SCAN) scan-shift-bank

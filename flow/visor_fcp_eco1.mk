@@ -40,3 +40,13 @@ $(TOP_ECO1_STAMPS)/gds.$(TOP_ECO1_GDS_KEY): | $(TOP_ECO1_STAMPS)/eco.$(TOP_ECO1_
 	rm -f $(TOP_ECO1_STAMPS)/gds.*
 	$(TOP_ECO1_ORFS) GDS_ALLOW_EMPTY='fake.*' ADDITIONAL_GDS=$(BANK_ECO1_RESULTS)/6_final.gds do-gds
 	touch $@
+
+# COUNT OF THE REVISION
+# The stage keeps every cell and writes no change list, so the count against
+# the routed base runs without one.
+.PHONY: top-eco1-count
+
+top-eco1-count:
+	mkdir -p $(TOP_WORK)/rev/eco1
+	$(MAKE) --no-print-directory eco-count BASE_DEF=$(TOP_ECO_RESULTS)/6_final.def REV_DEF=$(TOP_ECO1_RESULTS)/6_final.def \
+		| tee $(TOP_WORK)/rev/eco1/eco_count.log
