@@ -76,7 +76,7 @@
       "+test=parity",
       "+test=stray_updates",
       "+test=count_limit",
-      "+test=ring,reset_reload"
+      "+test=ring,reset_reload,status_reset"
     ]
   },
   "spec": "doc/specification.rst",

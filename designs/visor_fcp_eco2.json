@@ -76,7 +76,7 @@
       "+test=eco2_parity",
       "+test=stray_updates",
       "+test=count_limit",
-      "+test=eco2_threshold,eco2_reset_reload"
+      "+test=eco2_threshold,eco2_reset_reload,status_reset"
     ]
   },
   "spec": "doc/specification.rst",

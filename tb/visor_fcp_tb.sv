@@ -70,6 +70,9 @@ module visor_fcp_tb;
   localparam int RING_LATENCY = 6;
   localparam int INSERT_EFFECT_CYCLES = 16;
   localparam int BANKS = 4;
+  localparam int STATUS_ROUND_CYCLES = 180;  // three status transfers, about 170 ns
+  localparam int STATUS_QUIET_RING_CYCLES = 4;
+  localparam int STATUS_SETTLE_RING_CYCLES = 2;
   // An unpin taken this long before a header has reached the tracker when
   // that header's hit is tracked; the interface gives no figure for it.
   localparam int UNPIN_REACH_CYCLES = 32;
@@ -1517,7 +1520,7 @@ module visor_fcp_tb;
 
   function automatic bit directed_test(string name);
     case (name)
-      "seed_flush_hold", "reset_edge", "reset_pulse", "reset_reload", "eco2_reset_reload": return 1'b1;
+      "seed_flush_hold", "reset_edge", "reset_pulse", "reset_reload", "eco2_reset_reload", "status_reset": return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -1535,6 +1538,7 @@ module visor_fcp_tb;
       "reset_pulse": reset_pulse();
       "reset_reload": reset_reload(0);
       "eco2_reset_reload": reset_reload(48);
+      "status_reset": status_reset();
       default: fail($sformatf("no directed test %s", name));
     endcase
     await_quiet("the end of the test", STALL_LIMIT_CYCLES);
@@ -2209,6 +2213,66 @@ module visor_fcp_tb;
       drain();
       send_held_unpins();
       drain();
+    end
+  endtask
+
+  // SHORT CORE RESETS OVER THE STATUS ROUND
+  // A long reset lets the status crossing fall idle, and its release just
+  // after a ring_clk edge starts the next round at the same ring_clk edge
+  // every time. A reset of 2 to 6 cycles then begins one core period later at
+  // each step, so over 180 steps it cuts every status transfer at every cycle.
+  // A word that the ring takes while it changes is seen only by the sink's
+  // own stable-word check, since a zero-delay simulation captures the new
+  // word whole. What the ports can show is checked afterwards: the status
+  // registers must read as an idle core holds them.
+
+  // Time since the last rising edge of clk, as a share of its period
+  function automatic real clk_phase();
+    real since;
+    since = $realtime - (period_ns - high_ns);
+    return (since - period_ns * $floor(since / period_ns)) / period_ns;
+  endfunction
+
+  task automatic status_reset();
+    logic [31:0] idle_state;
+    idle_state = {18'd0, 6'(TRACKER_ENTRIES), 6'd0, 1'b0, 1'b1};
+
+    for (int low = 2; low <= 6; low++) begin
+      phase = low - 1;
+      for (int start = 0; start < STATUS_ROUND_CYCLES; start++) begin
+
+        // QUIET CROSSING
+        @(negedge clk);
+        rst_n = 1'b0;
+        // A ring_clk period is 8.5 clk periods and 1.5 ps, so successive
+        // ring_clk edges alternate between the two halves of a clk cycle. The
+        // release waits for an edge in the first half. The phase then moves
+        // by only picoseconds from step to step, and each one-period step of
+        // the short reset meets the next clk cycle of the round.
+        repeat (STATUS_QUIET_RING_CYCLES) @(posedge ring_clk);
+        while (clk_phase() >= 0.5) begin
+          @(posedge ring_clk);
+        end
+        #0.3;
+        rst_n = 1'b1;
+
+        // SHORT RESET
+        #(period_ns * real'(start) + 0.2);
+        rst_n = 1'b0;
+        #(period_ns * real'(low));
+        rst_n = 1'b1;
+        repeat (STATUS_SETTLE_RING_CYCLES) @(posedge ring_clk);
+        last_progress = cycle;
+      end
+
+      // STATUS READ BACK
+      await_ready("the last short reset");
+      wait_cycles(int'(1000.0 / period_ns));
+      ring_read(3, 32'd0, 32'hFFFF_FFFF);
+      ring_read(4, 32'd0, 32'hFFFF_FFFF);
+      ring_read(5, idle_state, 32'hFFFF_FFFF);
+      await_ring("status registers after the short resets");
+      $display("%0d resets of %0d cycles over the status round, status read back at cycle %0d", STATUS_ROUND_CYCLES, low, cycle);
     end
   endtask
 
