@@ -67,8 +67,13 @@ module fcp_handshake_sink #(
   // word must have stood that long when it is captured.
   realtime word_time;
 
-  always @(data_async) begin
-    word_time = $realtime;
+  // The bench's simulator never reruns an always block whose body does not
+  // read the bus, so the time stamp waits on the bus in a loop of its own.
+  initial begin
+    forever begin
+      @(data_async);
+      word_time = $realtime;
+    end
   end
 
   always @(posedge clk) begin
