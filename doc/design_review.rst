@@ -342,3 +342,72 @@ made.
        mutants pass, and ``eco2`` gives ``SIGNOFF PASS`` at the top with
        its bench and equivalence and 397 counted cells (run 44, record 20);
        closed
+
+Faults found in the signed-off base
+-----------------------------------
+
+After the release, cases worked through the interface note at the ports of
+the signed-off base showed five faults, D1 to D5. Each was mended in the RTL
+of the base, so both revisions take the mend through their patches, and each
+has a bench test that fails on the earlier RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 17 8
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+     - status
+   * - D1
+     - A seed change while a hit waits for an unpin and processing offers
+       inserts before its unpins. The drain waited for every lookup credit,
+       the credits waited for the in-order stage, and the unpins waited
+       behind the stopped insert queue, so the engine hung.
+     - high
+     - The drain waits only until every lookup sent has its response
+       captured at the top and every insert credit is back. A flush that
+       meets a bank whose credits are all held behind the waiting hit, with
+       more than three inserts ahead of the unpin, still waits for it (stated
+       in the interface note).
+     - ``+test=seed_flush_hold``, the partition's queue proof for ``eco1``
+       under the new sweep rule
+     - mended in the RTL, bench and proof pass
+   * - D2
+     - ``hdr_ready``, ``upd_ready``, ``dsc_valid``, ``ccr_valid`` and
+       ``ring_out_valid`` were still 1 at the first edge after their reset
+       fell, since their registers clear only at that edge.
+     - medium
+     - Each flag is ANDed with its domain's synchronizer output.
+     - ``+test=reset_edge``
+     - mended in the RTL, bench passes
+   * - D3
+     - A core reset pulse that no edge samples gave the top two edges of
+       reset and the partitions two edges later, so a response from before
+       the pulse was captured after it.
+     - high
+     - The top's registers stay in reset for one edge after the synchronizer
+       releases.
+     - ``+test=reset_pulse``
+     - mended in the RTL, bench passes
+   * - D4
+     - A second core reset during the settings reload. The ring's reload ran
+       on, and the core took its acknowledge after dropping its words in
+       reset, so the core kept its old seed.
+     - high
+     - ``rst_n`` also resets the ring side's reload state, through a
+       synchronizer of its own on ``ring_clk``.
+     - ``+test=reset_reload``, ``+test=eco2_reset_reload``
+     - mended in the RTL, bench passes
+   * - D5
+     - After a core reset of a few cycles the status source raised a new
+       request before ``ring_clk`` saw the low, and the ring captured a word
+       less than one core period after it changed.
+     - medium
+     - The ring's status sink is held in reset by the same synchronizer
+       until two ``ring_clk`` edges after the release. The sink reports in
+       simulation any word captured less than 0.941 ns after it changed.
+     - ``+test=status_reset``
+     - mended in the RTL

@@ -65,6 +65,8 @@ run   level      stage reached           WNS (ps)  TNS (ps)     hold (ps)  overf
 42    visor_fcp  eco2 ECO, sign-off      -9.7      -10.4        +4.2       0         0      8,067        20
 43    visor_fcp  eco2 ECO, on estimate   -15.3     -84.7                   0                             20
 44    visor_fcp  eco2 ECO, SIGNOFF PASS  +2.2      0            +4.0       0         0      8,068        20
+45    fcp_bank   rebuilt, SIGNOFF PASS   +24.4     0            +2.4       0         0      4,175        21
+46    visor_fcp  mended RTL, sign-off    -12.6     -171.5       -0.2       0         387    7,836        21
 ====  =========  ======================  ========  ===========  =========  ========  =====  ===========  ======
 
 Cell areas leave out the memories (8,427 um2 in a partition, 843 um2 at the

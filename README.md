@@ -13,34 +13,40 @@ partition `fcp_bank` and the top `visor_fcp`, with 27 SRAM macros.
 routing, the spine between the partition columns with the window memories
 in its northern half, and the channel between the partition rows.*
 
-The base revision is signed off at both levels. The figures below come from
-the databases built from commit c81bcc5 and the runs that it names
-(record 14). The partition `fcp_bank` of run 15, its fifth ECO on run 12's
-routed database, gives `SIGNOFF PASS` (setup +24.4 ps at SS,
-hold +2.4 ps at FF). The top of run 16, rebuilt from synthesis on run 15's
-views, passes setup, hold, slew, DRC and every other check at sign-off after
-its second ECO, and its full `signoff run` gives `SIGNOFF PASS` (setup
-+1.0 ps, hold +3.6 ps). Flat timing of both levels passes in both modes,
-and so do the level checks, the chain traces, the shift simulations and the
-pin-order check on the same databases. `make signoff` from a clean clone of
-commit 4bcea32 (run 25) rebuilt both levels into the same final netlists and
-reproduced both sign-off runs, and so did `make signoff` at commit a6814a1 on
-a replaced build machine with an empty build folder (run 34, all 21 steps
-passed in 225 minutes at 8 threads and 8 jobs).
+The top's RTL was mended after the release for five faults that cases at
+the ports showed (design review D1 to D5, commits 10a8e9a and 10984c2): a
+flush that could hang, ready and valid outputs still 1 at the first edge of
+a reset, a short core reset that let a response from before it through, a
+second core reset during the settings reload, and a status word captured
+while it changed. Each has a bench test that fails on the earlier RTL. The
+mended RTL is not yet signed off at the top, and neither revision has been
+made again on it.
 
-The first functional ECO, `eco1`, is signed off at both levels. Its
-partition (run 38, record 19) gives `SIGNOFF PASS` with setup +46.0 ps and
-hold +4.8 ps, with 156 of the 400 cells that an ECO may add, move or
-resize. Its top (run 40), the base's routed top on run 38's views, gives
-`SIGNOFF PASS` with the base's figures, and flat timing, the level checks,
-the chain traces and the shift simulations pass. The second, `eco2`, gives
-`SIGNOFF PASS` at the top (run 44, record 20) with setup +2.2 ps and hold
-+4.0 ps, with 397 of the 400 cells, on the base's partition. Flat timing, the
-chain trace and the shift simulation pass on it, and its level check fails
-on utilization alone (48.14% against 48%). The hand-offs of all three
-revisions are committed in `handoff/`, each from its signed-off runs.
-The eco2 figures come from the databases built from commit ee93da2. The
-release is tagged `v1.0`, with the open items below.
+- The partition's RTL did not change. Rebuilt from an empty build folder
+  (run 45, record 21), it reproduces run 15 (`SIGNOFF PASS`, setup +24.4 ps
+  at SS, hold +2.4 ps at FF), and its `eco1` stage reproduces run 38
+  (`SIGNOFF PASS`, setup +46.0 ps, hold +4.8 ps).
+- The mended top's first layout (run 46) routed with no violation before its
+  closure ECO, which started from -52.5 ps of setup at the insert broadcast
+  register. Its `signoff run` fails on setup (-12.6 ps at SS) and hold
+  (-0.2 ps at FF), so run 46 is not signed off.
+
+The signed-off databases, the figures in the tables below and the hand-offs
+in `handoff/` are of the RTL before the mends, which the release `v1.0`
+tags (commit b6225cd). There the base revision is signed off at both levels
+(record 14): the partition of run 15 and the top of run 16, rebuilt from
+synthesis on run 15's views, give `SIGNOFF PASS` (top setup +1.0 ps, hold
++3.6 ps), and flat timing, the level checks, the chain traces, the shift
+simulations and the pin-order check pass on the same databases. `make
+signoff` at commit a6814a1 reproduced both levels on a replaced machine
+(run 34, 21 steps in 225 minutes at 8 threads and 8 jobs). `eco1` is signed
+off at both levels (runs 38 and 40, record 19), and `eco2` gives `SIGNOFF
+PASS` at the top (run 44, record 20, setup +2.2 ps, hold +4.0 ps, 397 of the
+400 cells), with its level check failing on utilization alone (48.14%
+against 48%).
+
+`make signoff` now builds and signs off all three revisions at both levels
+with their checks. It has not yet run in full.
 
 ## RTL freeze
 
@@ -63,13 +69,18 @@ reason from a report, a review or a failing test.
 | Keyed hash step: bank and set are the seed's Toeplitz matrix times `crc[21:0]` of an unseeded CRC, `SEED` resets to 0x00200000 | review case C6 (the seed did not change which keys collide) and RF1 | `make model` collision and spread tests, `make model-fault`, `+test=core_reset` phase 5 |
 | Partition outline 230.5 x 122.04 um, spine 50.92 um, channel 11.88 um | utilization of run 3d (44.7%) and run 11 (49.08%), review case C10 | level checks and the `die_area_um2` goals |
 | Tracker, in-order tracker registers and cache channel in one placement region (`TRACKER_REGION`, off since run 13 overflowed the global route) | setup of run 11 and review RF2 | routed setup of the tracker and `ccr_*` paths (run 16 without the region: +0.3 ps at `ccr_data[1]`) |
+| The flush's drain waits for the lookups inside the banks, not for the lookup credits | review D1: a seed change while a hit waits for an unpin that stands behind inserts hung the engine | `+test=seed_flush_hold`, `make formal-bank-queue-eco1` under the new sweep rule |
+| `hdr_ready`, `upd_ready`, `dsc_valid`, `ccr_valid` and `ring_out_valid` gated with their synchronizer's output | review D2: the flags were 1 at the first edge of a reset | `+test=reset_edge` |
+| The top's registers stay in reset one edge after the core synchronizer releases | review D3: a pulse that no edge samples let a response from before it through | `+test=reset_pulse` |
+| `rst_n` resets the ring side of the settings reload and of the status transfer through a synchronizer on `ring_clk` | review D4 and D5: a second core reset during the reload left the old seed, and a short core reset let the ring capture a changing status word | `+test=reset_reload`, `+test=eco2_reset_reload`, `+test=status_reset` |
 
-The partition's RTL is unchanged since the freeze.
+The partition's RTL is unchanged since the freeze. The last four rows change
+the top alone, at commit 10a8e9a.
 
 ## Targets and results
 
 Run numbers refer to `runs/runs.rst`; the figures were made on the commits
-named there.
+named there, all of them on the RTL before the mends.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -99,7 +110,21 @@ partitions' clock pins within 1.5 ps (`make top-clock-report`, run 16).
 
 ## What is open
 
-- The top passes setup at sign-off by only 1.0 ps, at the cache channel's
+- The mended top of run 46 is not signed off. Its `signoff run` misses
+  setup by 12.6 ps at SS on the tracker's early match (46 endpoints) and
+  hold by 0.2 ps at FF at `cca_data[16]`, and passes routing, DRC, LVS, IR,
+  crossings, equivalence and the bench on its netlist. Its closure ECO
+  started from -52.5 ps at the insert broadcast register, and its route
+  left 387 router markers in the spine between x = 250 and 280 um, which
+  sign-off's DRC did not report. Flat timing and the level, chain and shift
+  checks were not run on it, and `eco1` and `eco2` were not made again on
+  it (record 21).
+- A flush still waits for ever where a header that has not reached its bank
+  finds every lookup credit of that bank held by responses behind a hit
+  that waits for an unpin, and more than three inserts stand before that
+  unpin. The interface note states it. It was found by reasoning, and no
+  test runs it.
+- The top of run 16 passes setup at sign-off by only 1.0 ps, at the cache channel's
   `ccr_data[1]` from the tracker's `entry_valid[1]`, with `prefetch_slot[1]`
   and the cache channel's entries close behind. The tracker's placement
   region, which was to shorten these paths, overflowed the global route
