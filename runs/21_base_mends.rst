@@ -119,7 +119,9 @@ deck ran on 271 of the die's 1,352 windows and reported none of the
 router's 387 markers, and LVS, which traces the metal, found no short. The
 levels check failed only because the partition's run was older than a
 later edit of a bench file, and the record check because run 46's figures
-differ from run 16's (508 excepted endpoints against 500).
+differ from run 16's (508 excepted endpoints against 500). The partition's
+full run, repeated on the tree of commit 31d939f, gives ``SIGNOFF PASS``
+again with the same figures.
 
 .. code-block:: text
 
