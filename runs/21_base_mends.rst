@@ -143,9 +143,19 @@ setup TNS at SS                    0                -171.5 ps
 hold at FF                         +3.6 ps          -0.2 ps
 =================================  ===============  ===============
 
+Flat timing of run 46 with the partitions' netlists and extractions
+(``make top-flat``) fails setup with the same -12.6 ps and passes hold.
+
+.. code-block:: text
+
+   FAIL flat func slow: worst max slack -12.6 ps
+   PASS flat func fast: worst min slack 2.4 ps
+   PASS flat shift slow: worst max slack 670.9 ps
+   PASS flat shift fast: worst min slack 6.6 ps
+
 Not run
 -------
 
-Flat timing, the level, chain and shift checks were not run on run 46, and
+The level, chain and shift checks were not run on run 46, and
 neither were the ``eco1`` top and the ``eco2`` stage, since their start is
 the base top's final database.

@@ -116,7 +116,8 @@ partitions' clock pins within 1.5 ps (`make top-clock-report`, run 16).
   crossings, equivalence and the bench on its netlist. Its closure ECO
   started from -52.5 ps at the insert broadcast register, and its route
   left 387 router markers in the spine between x = 250 and 280 um, which
-  sign-off's DRC did not report. Flat timing and the level, chain and shift
+  sign-off's DRC did not report. Flat timing fails setup with the same
+  -12.6 ps and passes hold (+2.4 ps at FF). The level, chain and shift
   checks were not run on it, and `eco1` and `eco2` were not made again on
   it (record 21).
 - A flush still waits for ever where a header that has not reached its bank
