@@ -153,9 +153,30 @@ Flat timing of run 46 with the partitions' netlists and extractions
    PASS flat shift slow: worst max slack 670.9 ps
    PASS flat shift fast: worst min slack 6.6 ps
 
+The level check (``make top-level-check``) passes on run 46 with 47.43%
+utilization, against run 16's 47.89%, since its closure ECO added 290 cells
+where run 16's added 469.
+
+.. code-block:: text
+
+   PASS utilization          47.43% (cells 7937 um2, macros 843 um2, core 131031 um2 less partitions 112521 um2), limit 48.0%
+   PASS slvt_share           top 6.89% SLVT of 52674 cells (SL 3630, L 15101, R 33943), limit 32.0%
+
+The chain trace (``make scan-chains-top``) and the shift simulation
+(``make scan-shift-top``) pass on run 46's final netlist.
+
+.. code-block:: text
+
+   48 chains, 29291 flops on chains, 8663 scan flops in this netlist, 6 flops without scan, 6 synchronizer first stages on the chains
+   SCAN CHAINS PASS
+   SCAN SHIFT PASS: 48 chains, 1322 cycles
+
+The six flops without scan are the two stages of each of the three reset
+synchronizers, of which the one for ``rst_n`` on ``ring_clk`` is new.
+
 Not run
 -------
 
-The level, chain and shift checks were not run on run 46, and
+The clock-tree reports were not run on run 46, and
 neither were the ``eco1`` top and the ``eco2`` stage, since their start is
 the base top's final database.

@@ -117,9 +117,9 @@ partitions' clock pins within 1.5 ps (`make top-clock-report`, run 16).
   started from -52.5 ps at the insert broadcast register, and its route
   left 387 router markers in the spine between x = 250 and 280 um, which
   sign-off's DRC did not report. Flat timing fails setup with the same
-  -12.6 ps and passes hold (+2.4 ps at FF). The level, chain and shift
-  checks were not run on it, and `eco1` and `eco2` were not made again on
-  it (record 21).
+  -12.6 ps and passes hold (+2.4 ps at FF). The level check (47.43%
+  utilization), the chain trace and the shift simulation pass on it. `eco1`
+  and `eco2` were not made again on it (record 21).
 - A flush still waits for ever where a header that has not reached its bank
   finds every lookup credit of that bank held by responses behind a hit
   that waits for an unpin, and more than three inserts stand before that
