@@ -7,7 +7,7 @@ WIRE_FIT := $(abspath $(BUILD))/wire_fit
 WIRE_FIT_BANK_RESULTS ?= $(abspath $(BUILD))/fcp_bank/results/asap7/fcp_bank/eco
 WIRE_FIT_TOP_RESULTS ?= $(abspath $(BUILD))/visor_fcp/results/asap7/visor_fcp/base
 
-.PHONY: wire-fit wire-fit-bank wire-fit-top wire-correlation-top
+.PHONY: wire-fit wire-fit-bank wire-fit-top wire-correlation-top wire-delay-top
 
 wire-fit: wire-fit-bank wire-fit-top
 
@@ -35,3 +35,16 @@ wire-correlation-top:
 		RUN_LOG_NAME_STEM=wire_correlation CORRELATION_DB=6_final.odb CORRELATION_SDC=6_final.sdc \
 		CORRELATION_SPEF=$(WIRE_FIT_TOP_RESULTS)/6_final.spef | tee $(WIRE_FIT)/visor_fcp_correlation.txt
 	grep -c '^CORRELATION' $(WIRE_FIT)/visor_fcp_correlation.txt | grep -qx 3
+
+# Wire delay at each load of the routed top, as the global route's stage
+# estimates it and as the flow's extraction reads it
+wire-delay-top:
+	mkdir -p $(WIRE_FIT)
+	$(TOP_BACKEND_ORFS) FLOW_VARIANT=$(notdir $(WIRE_FIT_TOP_RESULTS)) run RUN_SCRIPT=$(abspath flow/common/wire_delay.tcl) \
+		RUN_LOG_NAME_STEM=wire_delay_estimate WIRE_DELAY_DB=5_1_grt.odb WIRE_DELAY_SDC=5_1_grt.sdc \
+		WIRE_DELAY_SOURCE=global_route WIRE_DELAY_OUT=$(WIRE_FIT)/visor_fcp_delay_estimate.txt
+	$(TOP_BACKEND_ORFS) FLOW_VARIANT=$(notdir $(WIRE_FIT_TOP_RESULTS)) run RUN_SCRIPT=$(abspath flow/common/wire_delay.tcl) \
+		RUN_LOG_NAME_STEM=wire_delay_extraction WIRE_DELAY_DB=6_final.odb WIRE_DELAY_SDC=6_final.sdc \
+		WIRE_DELAY_SOURCE=$(WIRE_FIT_TOP_RESULTS)/6_final.spef WIRE_DELAY_OUT=$(WIRE_FIT)/visor_fcp_delay_extraction.txt
+	python3 scripts/compare_wire_delay.py $(WIRE_FIT)/visor_fcp_delay_estimate.txt $(WIRE_FIT)/visor_fcp_delay_extraction.txt \
+		| tee $(WIRE_FIT)/visor_fcp_delay.txt

@@ -88,10 +88,12 @@ repair_timing -hold -hold_margin 8 -verbose
 # as the acknowledge registers on a late leaf of the tree. Each gets one
 # HB1xp67 at its data pin, which adds about 20 ps at FF, if its setup slack
 # at SS covers the cell's delay there. The endpoints are listed first, since
-# an insertion invalidates the timer's paths.
+# an insertion invalidates the timer's paths. Endpoints under 3 ps count too:
+# run 46's sign-off read cca_data[16] at -0.2 ps where this estimate read
+# +1.3 ps.
 set hold_cell HB1xp67_ASAP7_75t_R
 set hold_pins {}
-foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max 3 -group_path_count 500 -endpoint_path_count 1] {
     lappend hold_pins [get_full_name [$path_end pin]] [$path_end slack]
 }
 
