@@ -213,7 +213,8 @@ TOP_ECO_REPORTS := $(TOP_WORK)/reports/asap7/visor_fcp/eco
 TOP_ECO_STAMPS := $(TOP_WORK)/stamps/eco
 TOP_ECO_ORFS = $(TOP_BACKEND_ORFS) FLOW_VARIANT=eco BANK_VIEWS=$(BANK_ECO_RESULTS)
 
-TOP_ECO_KEY := $(call top_key,$(TOP_FINAL_KEY),flow/visor_fcp/eco.tcl flow/visor_fcp/report.tcl flow/visor_fcp/query.tcl flow/common/query.tcl constraints/visor_fcp_func.sdc $(BANK_ECO_RESULTS)/fcp_bank.lef $(BANK_ECO_RESULTS)/fcp_bank_slow.lib $(BANK_ECO_RESULTS)/fcp_bank_fast.lib)
+TOP_ECO_ROUTE_KEY := $(call top_key,$(TOP_FINAL_KEY),flow/visor_fcp/eco.tcl flow/visor_fcp/report.tcl flow/visor_fcp/query.tcl flow/common/query.tcl constraints/visor_fcp_func.sdc $(BANK_ECO_RESULTS)/fcp_bank.lef $(BANK_ECO_RESULTS)/fcp_bank_slow.lib $(BANK_ECO_RESULTS)/fcp_bank_fast.lib)
+TOP_ECO_KEY := $(call top_key,$(TOP_ECO_ROUTE_KEY),flow/visor_fcp/eco_swap.tcl flow/visor_fcp/rev_extract.tcl)
 TOP_ECO_GDS_KEY := $(call top_key,$(TOP_ECO_KEY),$(BANK_ECO_RESULTS)/6_final.gds)
 
 .PHONY: top-eco top-eco-gds top-eco-stamp top-eco-gds-stamp
@@ -224,17 +225,25 @@ top-eco top-eco-gds: top-synth bank-synth
 top-eco-stamp: $(TOP_ECO_STAMPS)/eco.$(TOP_ECO_KEY)
 top-eco-gds-stamp: $(TOP_ECO_STAMPS)/gds.$(TOP_ECO_GDS_KEY)
 
-# The flow's final report extracts the ECO database and writes its netlist
-# and DEF. The constraints are written by the ECO session, with the port
-# budgets counted from the routed tree.
-$(TOP_ECO_STAMPS)/eco.$(TOP_ECO_KEY): | $(TOP_STAMPS)/final.$(TOP_FINAL_KEY) $(BANK_STAMPS)/eco_lef.$(BANK_ECO_LEF_KEY) $(BANK_STAMPS)/eco_lib.$(BANK_ECO_LIB_KEY)
-	rm -f $(TOP_ECO_STAMPS)/eco.* $(TOP_ECO_STAMPS)/gds.*
+# The routed ECO database is kept as 6_1_eco.odb. The threshold swaps on its
+# extraction write 6_1_fill.odb, and the flow's final report extracts that
+# and writes its netlist and DEF. The constraints are written by the ECO
+# sessions, with the port budgets counted from the routed tree.
+$(TOP_ECO_STAMPS)/route.$(TOP_ECO_ROUTE_KEY): | $(TOP_STAMPS)/final.$(TOP_FINAL_KEY) $(BANK_STAMPS)/eco_lef.$(BANK_ECO_LEF_KEY) $(BANK_STAMPS)/eco_lib.$(BANK_ECO_LIB_KEY)
+	rm -f $(TOP_ECO_STAMPS)/route.* $(TOP_ECO_STAMPS)/eco.* $(TOP_ECO_STAMPS)/gds.*
 	rm -rf $(TOP_ECO_RESULTS)
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/visor_fcp/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 		TOP_BASE_RESULTS=$(TOP_RESULTS) ROUTE_THREADS=$(ROUTE_THREADS)
+	mv $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_eco.odb
+	mv $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_eco.sdc
+	mkdir -p $(TOP_ECO_STAMPS) && touch $@
+
+$(TOP_ECO_STAMPS)/eco.$(TOP_ECO_KEY): | $(TOP_ECO_STAMPS)/route.$(TOP_ECO_ROUTE_KEY)
+	rm -f $(TOP_ECO_STAMPS)/eco.* $(TOP_ECO_STAMPS)/gds.*
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/visor_fcp/eco_swap.tcl) RUN_LOG_NAME_STEM=6_0_eco_swap
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ECO_ORFS) do-6_report
-	mkdir -p $(TOP_ECO_STAMPS) && touch $@
+	touch $@
 
 # The window memories have no layout of their own, and the partitions come
 # from their final GDS.
