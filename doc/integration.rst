@@ -4,7 +4,7 @@ Visor-FCP integration notes
 Visor-FCP is delivered as one hardened block, ``visor_fcp``, with the four
 bank partitions ``u_bank0`` to ``u_bank3`` (the hardened ``fcp_bank``) inside
 it. The block is built on ASAP7 for 1.0625 GHz, uses the layers M1 to M7, and
-its die measures 511.92 x 255.96 um (run 16). These notes state what the chip
+its die measures 511.92 x 255.96 um (run 47). These notes state what the chip
 around the block must provide and what it receives. The ports, fields and
 registers are specified in *Visor-FCP interface*, and the design behind them
 in *Visor-FCP specification*. Runs are numbered as in the runs table
@@ -47,14 +47,14 @@ loaded with 5 fF. The chip's tree must balance the engine's insertion delay
 against the registers of the parser, of processing and of the context cache.
 
 These figures of the engine's own tree come from ``make top-clock-report``
-(run 16) and ``make bank-clock-report`` (run 15):
+(run 47) and ``make bank-clock-report`` (run 15):
 
 =======================================  ====================================
 figure                                   value
 =======================================  ====================================
-insertion at the top's registers, SS     up to 571.0 ps
-skew over the top's registers            145.5 ps at SS, 124.3 ps at FF
-arrival at the four partition clock      within 1.5 ps of each other
+insertion at the top's registers, SS     up to 453.3 ps
+skew over the top's registers            55.6 ps at SS, 38.4 ps at FF
+arrival at the four partition clock      within 2.1 ps of each other
 pins
 insertion inside a partition, SS         306.9 ps, with 71.9 ps of skew
 =======================================  ====================================
@@ -215,10 +215,11 @@ sign-off takes them as its feed points.
 ===============================  ==========================================  ===
 figure                           value                                       run
 ===============================  ==========================================  ===
-static drop, top (worst rail)    2.07% of 2.4%                               16
+static drop, top (worst rail)    2.07% of 2.4%                               47
 static drop, partition           0.347% of 0.6%                              15
-power at the workload, TT, func  213.4 mW (estimate), 184.9 mW of it in the  16
-                                 partitions and memories
+power at the workload, TT, func  213.3 mW (estimate)                         47
+the same, partitions and         184.9 mW                                    16
+memories
 ===============================  ==========================================  ===
 
 The drop along the M7 straps between two feed points grows with the square of

@@ -67,6 +67,7 @@ run   level      stage reached           WNS (ps)  TNS (ps)     hold (ps)  overf
 44    visor_fcp  eco2 ECO, SIGNOFF PASS  +2.2      0            +4.0       0         0      8,068        20
 45    fcp_bank   rebuilt, SIGNOFF PASS   +24.4     0            +2.4       0         0      4,175        21
 46    visor_fcp  mended RTL, sign-off    -12.6     -171.5       -0.2       0         387    7,836        21
+47    visor_fcp  reroute, SIGNOFF PASS   +3.4      0            +0.4       0         109    7,853        22
 ====  =========  ======================  ========  ===========  =========  ========  =====  ===========  ======
 
 Cell areas leave out the memories (8,427 um2 in a partition, 843 um2 at the
@@ -163,6 +164,15 @@ area and DRC count come from its full ``signoff run``.
 Run 34 is ``make signoff`` at commit a6814a1 on a replaced build machine
 with an empty build folder, and its slacks are those of its top ``signoff
 run``, equal to run 16's.
+
+Runs 45 to 47 are on the mended RTL (record 21 and 22). Run 45 is the
+partition rebuilt from an empty build folder, with the figures of its full
+``signoff run``. Run 46 is the top from synthesis, whose slacks, area and
+DRC count come from its full ``signoff run`` and its router. Run 47 keeps
+run 46's placement and tree and redoes its routes and closure ECO, and its
+slacks and area come from its full ``signoff run``. The DRC columns of
+runs 46 and 47 give the markers that the ECO's router held after a failed
+attempt, which sign-off's DRC did not read.
 
 Revisions
 ---------

@@ -263,9 +263,9 @@ class ThresholdPatch(ThresholdSearch):
         return kinds
 
     # any_empty becomes take_empty where it is made: its OR cell takes an
-    # enable (OA31), and so does the NOR that gives its complement, with an
-    # inverter, so that the longest search of the tracker gains at most one
-    # cell.
+    # enable (OA21 or OA31), and so does the NOR that gives its complement
+    # (OAI21, or OA31 with an inverter), so that the longest search of the
+    # tracker gains at most one cell.
     def take_empty_drivers(self):
         mask = self.mask
         any_empty = mask
@@ -286,7 +286,13 @@ class ThresholdPatch(ThresholdSearch):
                 continue
             vt = inst.master.rsplit("_", 1)[1]
             inputs = [inst.pins[pin] for pin in ("A", "B", "C") if pin in inst.pins]
-            if inst.master.startswith("OR3") and value == any_empty:
+            if inst.master.startswith("OR2") and value == any_empty:
+                master, pins, new_value = f"OA21x2_ASAP7_75t_{vt}", {"A1": inputs[0], "A2": inputs[1], "B": self.enough_net}, take_empty
+            elif inst.master.startswith("NOR2") and value == mask ^ any_empty:
+                # A single OAI21 keeps the search one cell long, and its
+                # load is a buffer or two.
+                master, pins, new_value = f"OAI21x1_ASAP7_75t_{vt}", {"A1": inputs[0], "A2": inputs[1], "B": self.enough_net}, mask ^ take_empty
+            elif inst.master.startswith("OR3") and value == any_empty:
                 master, pins, new_value = f"OA31x2_ASAP7_75t_{vt}", {"A1": inputs[0], "A2": inputs[1], "A3": inputs[2], "B1": self.enough_net}, take_empty
             elif inst.master.startswith("NOR3") and value == mask ^ any_empty:
                 # The library's OAI31 is too weak for this net, so an OA31

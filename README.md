@@ -9,7 +9,7 @@ partition `fcp_bank` and the top `visor_fcp`, with 27 SRAM macros.
 
 ![routed visor_fcp](runs/visor_fcp_routed.png)
 
-*The routed top after its ECO (run 16): the four partitions with their own
+*The routed top after its ECO (run 47): the four partitions with their own
 routing, the spine between the partition columns with the window memories
 in its northern half, and the channel between the partition rows.*
 
@@ -18,32 +18,31 @@ the ports showed (design review D1 to D5, commits 10a8e9a and 10984c2): a
 flush that could hang, ready and valid outputs still 1 at the first edge of
 a reset, a short core reset that let a response from before it through, a
 second core reset during the settings reload, and a status word captured
-while it changed. Each has a bench test that fails on the earlier RTL. The
-mended RTL is not yet signed off at the top, and neither revision has been
-made again on it.
+while it changed. Each has a bench test that fails on the earlier RTL.
 
 - The partition's RTL did not change. Rebuilt from an empty build folder
   (run 45, record 21), it reproduces run 15 (`SIGNOFF PASS`, setup +24.4 ps
   at SS, hold +2.4 ps at FF), and its `eco1` stage reproduces run 38
   (`SIGNOFF PASS`, setup +46.0 ps, hold +4.8 ps).
-- The mended top's first layout (run 46) routed with no violation before its
-  closure ECO, which started from -52.5 ps of setup at the insert broadcast
-  register. Its `signoff run` fails on setup (-12.6 ps at SS) and hold
-  (-0.2 ps at FF), so run 46 is not signed off.
+- The mended top of run 47 gives `SIGNOFF PASS` (record 22): setup +3.4 ps
+  at SS, hold +0.4 ps at FF. Its level check, chain trace and shift
+  simulation pass. Run 47 redid run 46's routes and closure ECO with the
+  global route's estimate corrected for the detailed route's longer wires
+  and with threshold swaps on the extraction after the ECO's route.
+- `eco1` and `eco2` have not yet been made again and signed off on run 47,
+  and `make signoff` has not yet run from a clean checkout on the mended
+  RTL.
 
-The signed-off databases, the figures in the tables below and the hand-offs
-in `handoff/` are of the RTL before the mends, which the release `v1.0`
-tags (commit b6225cd). There the base revision is signed off at both levels
-(record 14): the partition of run 15 and the top of run 16, rebuilt from
-synthesis on run 15's views, give `SIGNOFF PASS` (top setup +1.0 ps, hold
-+3.6 ps), and flat timing, the level checks, the chain traces, the shift
-simulations and the pin-order check pass on the same databases. `make
-signoff` at commit a6814a1 reproduced both levels on a replaced machine
-(run 34, 21 steps in 225 minutes at 8 threads and 8 jobs). `eco1` is signed
-off at both levels (runs 38 and 40, record 19), and `eco2` gives `SIGNOFF
-PASS` at the top (run 44, record 20, setup +2.2 ps, hold +4.0 ps, 397 of the
-400 cells), with its level check failing on utilization alone (48.14%
-against 48%).
+The hand-offs in `handoff/` and the figures of the revisions below are of
+the RTL before the mends, which the release `v1.0` tags (commit b6225cd).
+There the base revision is signed off at both levels (record 14): the
+partition of run 15 and the top of run 16 give `SIGNOFF PASS` (top setup
++1.0 ps, hold +3.6 ps). `make signoff` at commit a6814a1 reproduced both
+levels on a replaced machine (run 34, 21 steps in 225 minutes at 8 threads
+and 8 jobs). `eco1` is signed off at both levels (runs 38 and 40, record
+19), and `eco2` gives `SIGNOFF PASS` at the top (run 44, record 20, setup
++2.2 ps, hold +4.0 ps, 397 of the 400 cells), with its level check failing
+on utilization alone (48.14% against 48%).
 
 `make signoff` now builds and signs off all three revisions at both levels
 with their checks. It has not yet run in full.
@@ -79,55 +78,56 @@ the top alone, at commit 10a8e9a.
 
 ## Targets and results
 
-Run numbers refer to `runs/runs.rst`; the figures were made on the commits
-named there, all of them on the RTL before the mends.
+Run numbers refer to `runs/runs.rst`. The partition's figures come from
+run 15, whose RTL the mends left unchanged, and the top's from run 47 on
+the mended RTL. The bench's lookup rate and pin latency of run 5 read the
+same in run 47's sign-off.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lookup rate | at least 1,060 M lookups/s | 1,062.2 (8.4% new pins) | 5, bench `test=workload` |
 | pin latency | at most 12 cycles | 11 (12 behind a release) | 5, bench `test=latency` |
 | core clock, partition | 941 ps at SS with OCV | setup +24.4 ps, hold +2.4 ps at FF, sign-off | 15 |
-| core clock, top | 941 ps at SS with OCV | setup +1.0 ps, hold +3.6 ps at FF, sign-off; flat timing +1.0 ps and +2.4 ps | 16 |
+| core clock, top | 941 ps at SS with OCV | setup +3.4 ps, hold +0.4 ps at FF, sign-off; flat timing +3.4 ps and +2.4 ps | 47 |
 | utilization, partition | 46% | 46.41% routed | 15 |
-| utilization, top | 48% | 47.89% routed | 16 |
-| outline | 2:1, die at most 132,000 um2, partition at most 28,700 um2 | 2.0 (511.92 x 255.96 um, 131,031 um2), partition 230.5 x 122.04 um (28,130 um2) | 15, 16 |
-| channel between partition rows | at most 12 um | 11.88 um | 16 |
-| routing layers | partitions M1-M6, top M1-M7 | partition signal wires M2-M6, top M2-M7 | 15, 16 |
-| SLVT share | at most 32% | partition 12.37%, top 4.99%, whole block 10.09% | 15, 16 |
-| static IR drop | 0.6% partition, 2.4% top | partition 0.347%, top 2.07% (worst rail) | 15, 16 |
-| scan chains | at most 800 flops | partition 8 of at most 645, top 16 of at most 545 (48 traced through the partitions) | 15, 16 |
-| instances | about 24,000 per partition, 18,000 top | 29,973 placed per partition, 53,627 placed top | 15, 16 |
-| mutants | 85% and 70% | top 100% and 95%, partition 90% and 95% | 15, 16 |
-| coverage | 90% lines and branches | top 100% and 99.69%, partition 100% and 100% | 15, 16 |
+| utilization, top | 48% | 47.52% routed | 47 |
+| outline | 2:1, die at most 132,000 um2, partition at most 28,700 um2 | 2.0 (511.92 x 255.96 um, 131,031 um2), partition 230.5 x 122.04 um (28,130 um2) | 15, 47 |
+| channel between partition rows | at most 12 um | 11.88 um | 47 |
+| routing layers | partitions M1-M6, top M1-M7 | partition signal wires M2-M6, top M2-M7 | 15, 47 |
+| SLVT share | at most 32% | partition 12.37%, top 7.35%, whole block 10.84% | 15, 47 |
+| static IR drop | 0.6% partition, 2.4% top | partition 0.347%, top 2.07% (worst rail) | 15, 47 |
+| scan chains | at most 800 flops | partition 8 of at most 645, top 16 of at most 546 (48 traced through the partitions) | 15, 47 |
+| instances | about 24,000 per partition, 18,000 top | 29,973 placed per partition, 52,788 placed top | 15, 47 |
+| mutants | 85% and 70% | top 100% and 95%, partition 90% and 95% | 15, 47 |
+| coverage | 90% lines and branches | top 99.87% and 99.69%, partition 100% and 100% | 15, 47 |
 
 The scan figures come from `make scan-chains-bank` and `make scan-chains-top`
 on the final netlists, and `make scan-shift-top` shifted all 48 chains of the
 routed top. The partition's clock tree has 306.9 ps of insertion delay and
 71.9 ps of skew over registers and memories at SS (`make bank-clock-report`,
-run 15). The top's tree has up to 571.0 ps of insertion and 145.5 ps of skew
-over its registers at SS, and 124.3 ps at FF, and reaches the four
-partitions' clock pins within 1.5 ps (`make top-clock-report`, run 16).
+run 15). The top's tree has up to 453.3 ps of insertion and 55.6 ps of skew
+over its registers at SS, and 38.4 ps at FF, and reaches the four
+partitions' clock pins within 2.1 ps (`make top-clock-report`, run 47).
 
 ## What is open
 
-- The mended top of run 46 is not signed off. Its `signoff run` misses
-  setup by 12.6 ps at SS on the tracker's early match (46 endpoints) and
-  hold by 0.2 ps at FF at `cca_data[16]`, and passes routing, DRC, LVS, IR,
-  crossings, equivalence and the bench on its netlist. Its closure ECO
-  started from -52.5 ps at the insert broadcast register, and its route
-  left 387 router markers in the spine between x = 250 and 280 um, which
-  sign-off's DRC did not report. Flat timing fails setup with the same
-  -12.6 ps and passes hold (+2.4 ps at FF). The level check (47.43%
-  utilization), the chain trace and the shift simulation pass on it. `eco1`
-  and `eco2` were not made again on it (record 21).
+- `eco1` and `eco2` are not yet made again on the mended top of run 47.
+  `eco2`'s structural patch generator (`flow/eco/threshold_patch.py`) found
+  the base's `any_empty` made by a NOR2, a case that it did not handle, and
+  with that case added its proof still failed on the patched netlist (not
+  equivalent at 12,122 points after 8 learned patterns, record 22).
+- `make signoff` has not run from a clean checkout on the mended RTL.
 - A flush still waits for ever where a header that has not reached its bank
   finds every lookup credit of that bank held by responses behind a hit
   that waits for an unpin, and more than three inserts stand before that
   unpin. The interface note states it. It was found by reasoning, and no
   test runs it.
-- The top of run 16 passes setup at sign-off by only 1.0 ps, at the cache channel's
-  `ccr_data[1]` from the tracker's `entry_valid[1]`, with `prefetch_slot[1]`
-  and the cache channel's entries close behind. The tracker's placement
+- The top of run 47 passes hold at sign-off by only 0.4 ps, at the input
+  `cca_data[16]` into the cache channel's `acknowledge_context[16]`, where
+  the flow's own timing reads -10.1 ps, so the flow's port budget for hold
+  at this input is not sign-off's. Its setup passes by 3.4 ps at
+  `ccr_data[10]`, on a path from the tracker's `entry_valid` whose capture
+  clock arrives 72 ps before its launch clock. The tracker's placement
   region, which was to shorten these paths, overflowed the global route
   beside the east partitions' pins (run 13), so it is off and the cluster is
   placed by timing alone.
@@ -135,10 +135,16 @@ partitions' clock pins within 1.5 ps (`make top-clock-report`, run 16).
   (`slice2_word[78]` into way 1's slice 2), under the 5 ps that it is to keep
   inside for the difference between flat and hardened timing. Flat timing
   read the same +2.4 ps there, so it passes.
-- The fitted wire estimate still reads setup better than the extraction. On
-  run 16 the global route's estimate read +8.5 ps after its repair and the
-  flow's extraction -6.7 ps (run 14: +14.3 and -20.3). Its resistance leaves
-  out vias.
+- The global route's estimate of the top takes the fitted resistance times
+  1.4, a factor read from run 46's wire delays. Run 47's extraction reads
+  0.98 times that estimate over all loads, 0.85 on nets over 120 um and
+  1.07 on nets of 20 loads or more (`make wire-delay-top`). The partition's
+  estimate was not compared in this way.
+- The closure ECO's detailed route stops on a pin without an access point
+  (DRT-1231) in some runs. The route that runs again in the same session
+  then keeps a constant count of markers that a fresh session's DRC check
+  does not read as new (109 in run 47), and the two rounds of rerouting
+  after it change nothing and cost about 20 minutes.
 - The integration notes ask the chip grid for M8 straps every 21.6 um that
   join every M7 strap of their net. Chip integration has to confirm that its
   grid can give this.
@@ -218,7 +224,7 @@ with Yices, OpenSTA and KLayout. Python 3 runs the model and the checks.
 | `make formal-bank-queue`, `make formal-bank-queue-fault` | the proof that the partition's lookup request queue stays empty in the base design, and the same proof on an arbiter that lets inserts win |
 | `make model`, `make model-fault` | the model's self-test, collision and spread tests of the keyed hash, and the collision test on the frozen hash |
 | `make rev-rtl REV=...`, `make rev-lint REV=...` | a revision's RTL (`base`, `eco1`, `eco2`), a copy of `rtl/` with its patch from `eco/`, and its lint |
-| `make wire-fit`, `make wire-correlation-top` | the fit of the pre-route wire estimate to the routed databases of both levels, and setup of a routed top with the platform's estimate, the fit and the extraction |
+| `make wire-fit`, `make wire-correlation-top`, `make wire-delay-top` | the fit of the pre-route wire estimate to the routed databases of both levels, setup of a routed top with the platform's estimate, the fit and the extraction, and the wire delay at each load of the routed top on the global route's estimate against the extraction |
 | `make bank-paths` | the partition's ten worst setup paths at SS and hold paths at FF from its sign-off netlist and extraction |
 | `make eco-count BASE_DEF=... REV_DEF=... ECO_LIST=...`, `make eco-count-case`, `make eco-count-fault` | the count of cells that a revision adds, moves or resizes against the routed base of one level, held to 400, and its passing and failing cases |
 | `make formal-bank-queue-eco1`, `-fault`, `-mutants`, `-credits` | the proof that the partition's lookup request queue holds at most five lookups in `eco1`, the same proof at a bound of four, which must fail, the proof that mutants 21 and 34 change nothing the bank reads, and the mutant check at nine and ten credits, where both must show (72 minutes) |
@@ -230,7 +236,7 @@ with Yices, OpenSTA and KLayout. Python 3 runs the model and the checks.
 | `make bank-place`, `make top-place` | each level through detailed placement |
 | `make bank-eco-views` | the partition to GDS, its ECO, and LEF, Liberty per corner, netlist, SPEF and SDC of the ECO'd database |
 | `make top-gds` | the top to GDS on the partition's final views, before its ECO |
-| `make top-eco`, `make top-eco-gds` | slew, setup and hold repair of the routed top on its extraction, rerouted, as the variant `eco`, and its GDS. This is the top's final database for sign-off and the checks |
+| `make top-eco`, `make top-eco-gds` | slew, setup and hold repair of the routed top on its extraction, rerouted, as the variant `eco`, then threshold swaps on the extraction of the rerouted database, and its GDS. This is the top's final database for sign-off and the checks |
 | `make top-routed-image` | the layout picture of the routed top |
 | `make bank-signoff`, `make top-signoff` | the full `signoff run` of each level, failing unless `SIGNOFF PASS` |
 | `make signoff` | `scripts/signoff.sh`, 53 steps with their logs in `build/signoff_logs`, closing with `N passed, N failed`. For the base: `bank-eco-views`, `top-eco-gds`, `bank-signoff`, `top-signoff`, `bank-clock-report`, `top-clock-report`, `top-flat`, the level checks, chain traces and shift simulations of both levels with their cases, `xcheck` and `xcheck-fault`. For `eco1`: `bank-rev-views`, `top-eco1-gds`, the full `signoff run` of each level (`bank-rev-signoff`, `top-rev-signoff`, each failing unless `SIGNOFF PASS`), the `rev-` level checks, chain traces and shift simulations of both levels with their cases, `rev-top-flat`, the counts `bank-rev-count` and `top-eco1-count`, `rev-pin-order` (the top's pins against `doc/pin_order.rst`) with its case, and `bank-rev-check-case`. For `eco2`, on the base partition: `top-rev-gds`, `top-rev-signoff`, `rev-top-level-check` and `rev-scan-top` with their cases, `rev-top-flat`, `top-rev-count`, `rev-pin-order` with its case, and `top-rev-check-case`. Then `eco-count-case`, `eco-count-fault` and `handoff-pins-case`. A layout step or clock report whose earlier layout failed is reported failed without being run |
