@@ -113,6 +113,18 @@ database reads -10.1 ps there, so the flow's port budget for hold at this
 input is not sign-off's, and the ECO's hold repair worked from the wrong
 figure on it.
 
+Flat timing with the partitions' netlists and extractions (``make
+top-flat``) passes in both modes. Its worst hold at FF is the partition's
+memory input of run 15, and it does not read the +0.4 ps at ``cca_data[16]``
+as the worst.
+
+.. code-block:: text
+
+   PASS flat func slow: worst max slack 3.4 ps
+   PASS flat func fast: worst min slack 2.4 ps
+   PASS flat shift slow: worst max slack 671.7 ps
+   PASS flat shift fast: worst min slack 6.6 ps
+
 Checks on the final database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

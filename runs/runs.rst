@@ -188,6 +188,7 @@ base      fcp_bank   15    c81bcc5  SIGNOFF PASS
 base      visor_fcp  16    c81bcc5  SIGNOFF PASS
 base      both       25    4bcea32  SIGNOFF PASS at both levels
 base      both       34    a6814a1  SIGNOFF PASS at both levels
+base      visor_fcp  47    aced8c8  SIGNOFF PASS
 eco1      fcp_bank   18    b88a9ce  SIGNOFF FAIL on equiv         136
 eco1      fcp_bank   28    f1afb29  SIGNOFF OPEN on a clock pin   152
 eco1      fcp_bank   35    a2186af  SIGNOFF FAIL, slack and slew  152
