@@ -155,6 +155,27 @@ Revisions on run 47
    rev_eco: paths at the partitions: setup 345.7 ps at SS, hold 30.6 ps at FF; 0 slew and 0 capacitance violations
    rev_eco: the revision's views break nothing, so no cell changes
 
+The ``eco1`` partition's full run, repeated on the current tree, passes
+again, and so does the top's full run on the ``eco1`` database, whose
+figures are recorded in ``runs/signoff.csv``. The top's level check (47.52%),
+chain trace, shift simulation, ECO count (0 of 400) and pin order pass on
+it.
+
+.. code-block:: text
+
+   SIGNOFF PASS fcp_bank_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS visor_fcp_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The partition's ECO count of ``eco1`` is 156 of 400, as in run 38, and flat
+timing of ``eco1`` (``make rev-top-flat REV=eco1``) passes.
+
+.. code-block:: text
+
+   PASS flat func slow: worst max slack 3.4 ps
+   PASS flat func fast: worst min slack 6.5 ps
+   PASS flat shift slow: worst max slack 671.7 ps
+   PASS flat shift fast: worst min slack 8.0 ps
+
 ``eco2``'s structural patch (``make top-rev-patch REV=eco2``) did not build
 on run 47. The generator rewires the cell that makes the tracker's
 ``any_empty`` so that it takes the revision's enable, and it knew only an

@@ -194,8 +194,10 @@ eco1      fcp_bank   28    f1afb29  SIGNOFF OPEN on a clock pin   152
 eco1      fcp_bank   35    a2186af  SIGNOFF FAIL, slack and slew  152
 eco1      fcp_bank   36    02e889b  stopped, slack and slew       152
 eco1      fcp_bank   38    49b9c66  SIGNOFF PASS                  156
+eco1      fcp_bank   45    aced8c8  SIGNOFF PASS                  156
 eco1      visor_fcp  19    3d6e5eb  SIGNOFF FAIL on levels        0
 eco1      visor_fcp  40    3ea66a3  SIGNOFF PASS                  0
+eco1      visor_fcp  47    aced8c8  SIGNOFF PASS                  0
 eco2      fcp_bank   15    c81bcc5  the base's run                0
 eco2      visor_fcp  33    81867b9  SIGNOFF FAIL, eight checks     391
 eco2      visor_fcp  37    8979114  none, stage stopped

@@ -29,9 +29,10 @@ while it changed. Each has a bench test that fails on the earlier RTL.
   simulation pass. Run 47 redid run 46's routes and closure ECO with the
   global route's estimate corrected for the detailed route's longer wires
   and with threshold swaps on the extraction after the ECO's route.
-- `eco1` and `eco2` have not yet been made again and signed off on run 47,
-  and `make signoff` has not yet run from a clean checkout on the mended
-  RTL.
+- `eco1` made again on run 47 changes no cell of the top and gives
+  `SIGNOFF PASS` at both levels (setup +3.4 ps, hold +0.4 ps at the top).
+  `eco2` has not been made again on run 47, and `make signoff` has not yet
+  run from a clean checkout on the mended RTL.
 
 The hand-offs in `handoff/` and the figures of the revisions below are of
 the RTL before the mends, which the release `v1.0` tags (commit b6225cd).
@@ -111,8 +112,8 @@ partitions' clock pins within 2.1 ps (`make top-clock-report`, run 47).
 
 ## What is open
 
-- `eco1` and `eco2` are not yet made again on the mended top of run 47.
-  `eco2`'s structural patch generator (`flow/eco/threshold_patch.py`) found
+- `eco2` is not yet made again on the mended top of run 47. Its
+  structural patch generator (`flow/eco/threshold_patch.py`) found
   the base's `any_empty` made by a NOR2, a case that it did not handle, and
   with that case added its proof still failed on the patched netlist (not
   equivalent at 12,122 points after 8 learned patterns, record 22).
