@@ -72,7 +72,7 @@
       "+test=inserts",
       "+test=update_split",
       "+test=core_reset,reset_edge,reset_pulse",
-      "+test=seed_ring_reset,seed_flush_hold",
+      "+test=seed_ring_reset,seed_flush_hold,seed_flush_credits",
       "+test=parity",
       "+test=stray_updates",
       "+test=count_limit",

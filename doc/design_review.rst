@@ -368,12 +368,13 @@ has a bench test that fails on the earlier RTL.
        behind the stopped insert queue, so the engine hung.
      - high
      - The drain waits only until every lookup sent has its response
-       captured at the top and every insert credit is back. A flush that
-       meets a bank whose credits are all held behind the waiting hit, with
-       more than three inserts ahead of the unpin, still waits for it (stated
-       in the interface note).
-     - ``+test=seed_flush_hold``, the partition's queue proof for ``eco1``
-       under the new sweep rule
+       captured at the top and every insert credit is back. It does not wait
+       for a lookup that finds no credit for its bank once the banks are
+       empty, since those credits are held by responses in the top. The
+       broadcast sends no lookup from the drain's end until the sweep is
+       over, and the held lookup goes to its bank after the flush.
+     - ``+test=seed_flush_hold``, ``+test=seed_flush_credits``, the
+       partition's queue proofs under the sweep rule
      - mended in the RTL, bench and proof pass
    * - D2
      - ``hdr_ready``, ``upd_ready``, ``dsc_valid``, ``ccr_valid`` and

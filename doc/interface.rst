@@ -580,24 +580,27 @@ A write of ``SEED`` with a value that differs from the core's current seed
 starts a flush, even when only bit 31 differs.
 
 1. ``hdr_ready`` falls and no further insert is taken from the insert queue.
-2. Every header accepted before step 1 is looked up in its bank, and every
-   insert taken before it is written. Their responses may wait in the top for
-   a hit that waits for an unpin.
+2. Every insert taken before step 1 is written, and every header accepted
+   before step 1 is looked up in its bank. The one exception is a header whose
+   bank has no lookup credit left once the banks hold no lookup. Its credits
+   are then held by responses that wait in the top, for example behind a hit
+   that waits for an unpin, so that header and those behind it are looked up
+   after the flush.
 3. Every bank clears all 256 sets, one set per cycle.
 4. The core takes the new seed and ``hdr_ready`` rises again.
 
 Headers accepted before step 1 use the old seed, and later headers and inserts
-the new one. The table is empty after a flush, so processing must insert keys
-again. Pinned contexts, counts and the window are not affected, and
-descriptors keep being released. Unpins and acknowledges keep being taken
-during the flush, except that an insert which meets a full insert queue holds
-``upd_ready`` at 0, and the updates behind it, until the flush ends.
+the new one. A header held over the flush in step 2 is looked up in the
+cleared table, under the bank and set of either seed, so it misses unless its
+key has been inserted again. The table is empty after a flush, so processing
+must insert keys again. Pinned contexts, counts and the window are not
+affected, and descriptors keep being released.
 
-Step 2 needs a lookup credit for each header that has not yet reached its
-bank. While a hit waits for an unpin and every credit of such a header's bank
-is held by a response behind that hit, the flush waits for the unpin. With
-more than three inserts ahead of that unpin on the update port, the engine
-then stops until a core reset.
+The update port keeps running during the flush with one exception. An insert
+that meets a full insert queue holds ``upd_ready`` at 0, and the updates
+behind it, until the flush ends. The cache's acknowledges are taken
+throughout. The flush waits for nothing that processing or the cache sends, so it ends however long
+processing holds its descriptors and whatever it offers.
 
 Parity
 ~~~~~~

@@ -77,8 +77,11 @@ Each CRC bit is an XOR of a fixed set of key bits, so the hash is two register
 stages of XOR trees. The first reduces each 40-bit slice of the key to a
 22-bit partial CRC, which takes 176 flops in each unit. The second XORs the
 eight partial CRCs and forms each hash bit as the parity of crc[21:0] under one
-row of the matrix. The seed changes only in a flush, after both stages have
-drained, so the second stage reads the core's seed register directly. In a
+row of the matrix. The seed changes only in a flush, so the second stage reads
+the core's seed register directly. A lookup that the flush holds in the first
+stage is hashed under the new seed when it moves on, and one held in the
+second stage or the skid keeps the old seed's bank and set. The bank compares
+the whole key, so such a lookup can only miss or hit on its own key. In a
 generic Yosys synthesis of the hash unit alone the change adds 86 flops and
 about 1,300 logic cells to each unit. Inserts have their own copy of the hash,
 so they never take a slot from headers.
@@ -373,18 +376,25 @@ Flush on seed change
 
 A new seed takes effect only through a flush, in the steps of the interface
 note (section "Seed change and flush"). The control stops intake and the
-insert dequeue and waits until the intake, both hash units and the broadcast
-are empty, every lookup sent has its response captured at the top and every
-insert credit is back. An insert stays in its bank's queue until its write is
-granted, so with every insert credit back no insert is in flight. The
-broadcast counts the lookups of each bank that have no response yet. The
-drain does not wait for the lookup credits, since a response may wait in the
-top for a hit that waits for an unpin, and that unpin may stand behind an
-insert that the flush holds. The control then pulses
-``ins_sweep`` to every bank and waits to see ``sts_sweeping`` high and then low
-from all four, since the flag reaches the top some cycles after the pulse.
-Only then does it take the new seed and open intake. Unpins, acknowledges and
-the window keep running throughout.
+insert dequeue, and waits until the insert hash unit and the broadcast's
+insert skid are empty, every lookup sent has its response captured at the top
+and every insert credit is back. An insert stays in its bank's queue until its
+write is granted, so with every insert credit back no insert is in flight. The
+broadcast counts the lookups of each bank that have no response yet.
+
+On the lookup side the drain also waits for the intake, the lookup hash unit
+and the lookup skid to empty, unless the skid holds a lookup with no credit
+for its bank. With the banks empty, each missing credit is then held by a
+response in the top, which may wait in the in-order stage for an unpin behind
+an insert that the flush holds. The drain ends without that lookup, and from
+the next cycle the broadcast sends no lookup until the sweep is over. The
+held lookup and the headers behind it go to their banks after the flush.
+
+The control then pulses ``ins_sweep`` to every bank and waits to see
+``sts_sweeping`` high and then low from all four, since the flag reaches the
+top some cycles after the pulse. Only then does it take the new seed and open
+intake. The update port follows the rule of the interface note during the
+flush, and the window keeps running throughout.
 
 Parity errors and injection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -667,8 +677,9 @@ the queue is never pushed or popped.
 Every input of the partition is free in the proof except ``lk_valid``, which
 is held low while ``sts_sweeping`` is 1 and in the cycle after an
 ``ins_sweep`` pulse. A lookup in that cycle meets the sweep in the bank while
-``sts_sweeping`` is still 0. The top keeps the rule, because it stops intake
-and waits for every response before the pulse (see "Flush on seed change"). The
+``sts_sweeping`` is still 0. The top keeps the rule, because its flush sends
+no lookup from the end of its drain, when every response is in, until the
+sweep is over (see "Flush on seed change"). The
 six memories and their clock gates are cut, so their read data is free in
 every cycle, which only widens what the bank can do. ``make
 formal-bank-queue-fault`` lets an insert win over a lookup in a copy of the
@@ -730,8 +741,8 @@ of them.
        count holds.
    * - ``ins_sweep`` only while every lookup sent has its response out at
        ``rsp_valid``, and with no ``lk_valid`` in that cycle
-     - the flush, which stops intake and waits for every response before the
-       pulse (see "Flush on seed change")
+     - the flush, which sends no lookup from the end of its drain, when every
+       response is in, until the sweep is over (see "Flush on seed change")
 
 Both credit counts restart with the partition's reset. After that reset the
 sweep keeps every lookup out, so the top's own reset of its credits needs no

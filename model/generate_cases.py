@@ -230,8 +230,12 @@ class Scenario:
         word = (code << 120) | (flags << 112) | (a << 96) | (b << 64) | (c << 32) | (d << 16) | e
         self.commands.append(word)
 
-    def header(self, key, group=0, after_insert=False):
-        """Queue a header and write the outcomes that the interface allows."""
+    def header(self, key, group=0, after_insert=False, held=0):
+        """Queue a header and write the outcomes that the interface allows.
+
+        held names a flush that may find the header waiting for a lookup
+        credit, so that the header is looked up after it in the cleared table.
+        """
         index = model.bank_and_set(key, self.seed)
         if self.spaced and key in self.pending:
             raise AssertionError("a spaced lookup while an insert is unsettled")
@@ -258,6 +262,8 @@ class Scenario:
             before_hit, before_context = old_table.lookup(key, old_seed)
             if before_hit:
                 flags, old, new = MONOTONIC, result(True, before_context), MISS
+        if held and flags == EXACT and hit:
+            flags, old, new, ambiguity = MONOTONIC, now, MISS, held
         if old == new:
             flags, ambiguity = EXACT, 0
         if self.spaced:
@@ -1246,8 +1252,10 @@ def seed_ring_reset():
         s.header(key)
     s.drain()
 
-    # A stalled hit on one bank holds a flush in its drain, so the core leaves
-    # the next seed untaken across a ring reset. The seed written after the
+    # A stalled hit on one bank holds the headers behind it on that bank's
+    # credits, so the flush goes ahead without the last of them, which are
+    # looked up after it and miss. The second seed waits in the crossing
+    # during the first flush, across a ring reset. The seed written after the
     # reset must still reach the core: writing it again then starts no flush.
     s.mark(3)
     flood = s.spread_keys(60, bank=0)
@@ -1256,8 +1264,9 @@ def seed_ring_reset():
     for key in flood[:48]:
         s.header(key)
     s.wait(300)
+    s.ambiguity += 1
     for number in range(12):
-        s.header(flood[48] if number == 0 else s.random.choice(flood[:48]))
+        s.header(flood[48] if number == 0 else s.random.choice(flood[:48]), held=s.ambiguity)
     s.pause(300)
     s.ring_write(1, 0x3C6EF372, ANY_TIME)
     s.ring_write(1, 0xA54FF53A, ANY_TIME | NO_GAP)

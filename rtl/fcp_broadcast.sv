@@ -11,6 +11,8 @@ module fcp_broadcast #(
   input  logic [1:0]   lookup_bank,
   input  logic [7:0]   lookup_set,
   output logic         lookup_hold,
+  input  logic         lookup_stop,
+  output logic         lookup_waiting,
   input  logic         insert_valid,
   input  logic [319:0] insert_key,
   input  logic [19:0]  insert_context,
@@ -65,7 +67,7 @@ module fcp_broadcast #(
   assign lookup_candidate_slot = lookup_skid_valid ? lookup_skid_slot : lookup_slot;
   assign lookup_candidate_bank = lookup_skid_valid ? lookup_skid_bank : lookup_bank;
   assign lookup_candidate_set = lookup_skid_valid ? lookup_skid_set : lookup_set;
-  assign lookup_send = lookup_candidate_valid && lookup_credit_available[lookup_candidate_bank];
+  assign lookup_send = lookup_candidate_valid && lookup_credit_available[lookup_candidate_bank] && !lookup_stop;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -210,8 +212,11 @@ module fcp_broadcast #(
 
   // The banks hold no lookup once every response is captured, and no insert
   // once its credits are back. The responses at the top need not have left,
-  // since the in-order stage may wait there for an unpin.
-  assign idle = !lookup_skid_valid && !insert_skid_valid && lk_valid == '0 && ins_valid == '0 && &bank_lookups_done && &insert_credits_home;
+  // since the in-order stage may wait there for an unpin. A lookup that then
+  // waits in the skid for a credit waits on those responses, so it does not
+  // keep the broadcast from idle.
+  assign lookup_waiting = lookup_skid_valid && !lookup_credit_available[lookup_skid_bank];
+  assign idle = (!lookup_skid_valid || lookup_waiting) && !insert_skid_valid && lk_valid == '0 && ins_valid == '0 && &bank_lookups_done && &insert_credits_home;
 
   // CREDIT RULES
   for (genvar bank = 0; bank < 4; bank++) begin : g_credit_rules
@@ -222,5 +227,9 @@ module fcp_broadcast #(
     assert property (@(posedge clk) disable iff (reset) !(lookup_response[bank] && bank_lookups_done[bank]))
       else $error("fcp_broadcast: response from bank %0d without a lookup", bank);
   end
+
+  // FLUSH RULE
+  assert property (@(posedge clk) disable iff (reset) !(lookup_stop && lk_valid != '0))
+    else $error("fcp_broadcast: lookup sent to a bank while lookups are stopped");
 
 endmodule

@@ -14,11 +14,13 @@ module fcp_control (
   input  logic [1:0]  lookup_hash_valid,
   input  logic [1:0]  insert_hash_valid,
   input  logic        broadcast_idle,
+  input  logic        lookup_waiting,
   input  logic        insert_taken,
   output logic        intake_enable,
   output logic        update_enable,
   output logic [31:0] seed,
   output logic        parity_inject_armed,
+  output logic        lookup_stop,
   output logic        ins_sweep,
   output logic        sweep_or_flush
 );
@@ -70,8 +72,14 @@ module fcp_control (
 
   // The drain ends once the banks hold no lookup or insert. Responses at the
   // top may still wait for the in-order stage, which may itself wait for an
-  // unpin behind the stopped insert queue.
-  assign pipeline_idle = intake_idle && lookup_hash_valid == '0 && insert_hash_valid == '0 && broadcast_idle;
+  // unpin behind the stopped insert queue. So may a lookup that waits in the
+  // broadcast for a credit, and the headers held behind it. These are sent
+  // only after the flush, with the bank and set hashed before it.
+  assign pipeline_idle = (lookup_waiting || intake_idle && lookup_hash_valid == '0) && insert_hash_valid == '0 && broadcast_idle;
+
+  // No lookup is sent from the drain's end until the sweep is over, since a
+  // credit may come back in that time.
+  assign lookup_stop = drained || state == SWEEP;
 
   // A bank counts as swept once its sweeping flag was seen high and then low,
   // because the flag reaches the top several cycles after the sweep pulse.

@@ -83,8 +83,9 @@ module fcp_hash #(
 
   // STAGE 2 CRC AND SEED MATRIX
   // Row r of the 10 x 22 Toeplitz matrix takes seed[r - c + 21] in column c,
-  // so seed[31] is unused. The seed changes only after a flush has drained
-  // both stages, so it needs no register of its own here.
+  // so seed[31] is unused. A lookup held here through a flush is hashed
+  // under the seed of the cycle in which it leaves stage 1, so its bank and
+  // set come from one seed or the other, never from both.
   logic [CRC_BITS-1:0]  crc;
   logic [CRC_BITS-1:0]  row;
   logic [HASH_BITS-1:0] hash;

@@ -94,6 +94,8 @@ module visor_fcp (
   logic        insert_hash_stage1_valid;
   logic        insert_hash_out_valid;
   logic        broadcast_idle;
+  logic        lookup_waiting;
+  logic        lookup_stop;
   logic        insert_taken;
   logic        intake_enable;
   logic        update_enable;
@@ -117,11 +119,13 @@ module visor_fcp (
     .lookup_hash_valid   ({lookup_hash_out_valid, lookup_hash_stage1_valid}),
     .insert_hash_valid   ({insert_hash_out_valid, insert_hash_stage1_valid}),
     .broadcast_idle      (broadcast_idle),
+    .lookup_waiting      (lookup_waiting),
     .insert_taken        (insert_taken),
     .intake_enable       (intake_enable),
     .update_enable       (update_enable),
     .seed                (seed),
     .parity_inject_armed (parity_inject_armed),
+    .lookup_stop         (lookup_stop),
     .ins_sweep           (ins_sweep),
     .sweep_or_flush      (sweep_or_flush)
   );
@@ -256,6 +260,8 @@ module visor_fcp (
     .lookup_bank          (lookup_bank),
     .lookup_set           (lookup_set),
     .lookup_hold          (lookup_hold),
+    .lookup_stop          (lookup_stop),
+    .lookup_waiting       (lookup_waiting),
     .insert_valid         (insert_hash_out_valid),
     .insert_key           (hashed_insert_key),
     .insert_context       (hashed_insert_context),

@@ -1520,7 +1520,7 @@ module visor_fcp_tb;
 
   function automatic bit directed_test(string name);
     case (name)
-      "seed_flush_hold", "reset_edge", "reset_pulse", "reset_reload", "eco2_reset_reload", "status_reset": return 1'b1;
+      "seed_flush_hold", "seed_flush_credits", "reset_edge", "reset_pulse", "reset_reload", "eco2_reset_reload", "status_reset": return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -1534,6 +1534,7 @@ module visor_fcp_tb;
     await_ready("the reset before the test");
     case (name)
       "seed_flush_hold": seed_flush_hold();
+      "seed_flush_credits": seed_flush_credits();
       "reset_edge": reset_edge();
       "reset_pulse": reset_pulse();
       "reset_reload": reset_reload(0);
@@ -1929,6 +1930,196 @@ module visor_fcp_tb;
     end
     await_released(released + COUNT_LIMIT, "descriptors of the counted key", 2000);
     flush_behind_stall(key, "count at 255");
+  endtask
+
+  // SEED CHANGE WITH A BANK OUT OF CREDITS
+  // The stalled hit is followed by misses of one bank, so that the bank's
+  // eight lookup credits wait in the top behind that hit and the ninth miss
+  // waits for a credit. The seed write follows, and processing then offers
+  // inserts ahead of all 48 unpins. The insert queue may fill and hold the
+  // unpins until the flush ends, so either may finish first. Each round ends
+  // with a core reset, which also frees an engine that has stopped.
+
+  // Core reset alone. The ring keeps SEED, and the reload after the release
+  // brings it to the core.
+  task automatic reset_core(string what);
+    @(negedge clk);
+    rst_n = 1'b0;
+    clear_engine_state();
+    hdr_valid = 1'b0;
+    upd_valid = 1'b0;
+    wait_cycles(8);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    await_ready(what);
+  endtask
+
+  task automatic flush_without_credits(int inserts, int offer_ns);
+    int stored[$];
+    int misses[$];
+    int fresh[$];
+    int stalled_key;
+    int miss_bank;
+    int held;
+    int before_unpins;
+    int before_released;
+    int key;
+    bit usable;
+    bit stopped;
+    bit ready_at_write;
+    longint start;
+    longint frame_end;
+    longint flush_start;
+    longint flush_end;
+    longint unpins_done;
+    longint inserts_done;
+    logic [31:0] old_seed;
+    logic [31:0] seed;
+    string what;
+
+    what = $sformatf("%0d inserts %0d ns after the SEED frame", inserts, offer_ns);
+
+    // FULL TRACKER
+    set_use.delete();
+    for (int i = 0; i < 60; i++) begin
+      stored.push_back(spread_key(core_seed, -1));
+    end
+    insert_all(stored);
+    wait_cycles(200);
+    hold_unpins = 1'b1;
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      offer_header(stored[i], hit(stored_context[stored[i]]), 1'b0);
+    end
+    await_released(released + TRACKER_ENTRIES, {what, ": descriptors of the full tracker"}, 2000);
+
+    // STALLED HIT AND MISSES OF ONE BANK
+    // The misses avoid the stalled hit's bank, so all eight credits of
+    // their bank are free when they arrive.
+    stalled_key = stored[TRACKER_ENTRIES];
+    miss_bank = (key_index(stalled_key, core_seed) + 1 + $urandom_range(2)) % BANKS;
+    for (int i = 0; i < 10; i++) begin
+      misses.push_back(bank_key(core_seed, miss_bank));
+    end
+    before_released = released;
+    offer_header(stalled_key, hit(stored_context[stalled_key]), 1'b0);
+    foreach (misses[i]) begin
+      offer_header(misses[i], MISS, 1'b0);
+    end
+    wait_cycles(300);
+    held = held_unpins.size();
+    if (header_queue.size() != 0 || window.size() != 11 || held != TRACKER_ENTRIES) begin
+      fail($sformatf("%s: %0d headers inside, %0d waiting and %0d descriptors held before the seed write, where 11, 0 and %0d were due", what, window.size(), header_queue.size(), held, TRACKER_ENTRIES));
+    end
+
+    // SEED WRITE
+    old_seed = core_seed;
+    seed = new_seed();
+    ring_write(1, seed);
+    start = cycle;
+    while (ring_queue.size() != 0 || ring_sending) begin
+      @(negedge clk);
+      give_up_after(start, 1000, {what, ": SEED frame"});
+    end
+    frame_end = cycle;
+    ready_at_write = hdr_ready;
+    $display("%s: SEED %08h written by cycle %0d, misses in bank %0d, hdr_ready %0b", what, seed, cycle, miss_bank, hdr_ready);
+
+    // FLUSH START
+    // Fewer than 14 headers wait behind the stalled hit, so hdr_ready is
+    // still 1 here and its fall marks the start of the flush. No insert is
+    // offered before it, since an insert taken earlier would be written under
+    // the old seed and then swept.
+    flush_start = -1;
+    flush_end = -1;
+    while (cycle < frame_end + longint'(real'(offer_ns) / period_ns) || (ready_at_write && flush_start < 0)) begin
+      @(negedge clk);
+      if (flush_start < 0 && !hdr_ready) begin
+        flush_start = cycle - frame_end;
+      end
+      if (flush_start >= 0 && flush_end < 0 && hdr_ready) begin
+        flush_end = cycle - frame_end;
+      end
+      give_up_after(frame_end, int'(1000.0 / period_ns), {what, ": hdr_ready low within 1 us of the SEED frame"});
+    end
+
+    // INSERTS AND UNPINS
+    // The old seed places each inserted key elsewhere, so an insert hashed
+    // under it would leave its key missing.
+    while (fresh.size() < inserts) begin
+      key = new_key();
+      usable = key_index(key, seed) != key_index(key, old_seed);
+      foreach (fresh[i]) begin
+        usable = usable && key_index(fresh[i], seed) != key_index(key, seed);
+      end
+      if (usable) begin
+        fresh.push_back(key);
+      end else begin
+        key_count--;
+      end
+    end
+    foreach (fresh[i]) begin
+      stored_context[fresh[i]] = new_context();
+      offer_insert(fresh[i], stored_context[fresh[i]]);
+    end
+    before_unpins = unpins_taken;
+    send_held_unpins();
+
+    // WATCHDOG
+    start = cycle;
+    stopped = 1'b0;
+    unpins_done = -1;
+    inserts_done = -1;
+    while (unpins_taken - before_unpins < held || update_queue.size() != 0 || window.size() != 0 || !hdr_ready) begin
+      @(negedge clk);
+      if (flush_end < 0 && hdr_ready) begin
+        flush_end = cycle - frame_end;
+      end
+      if (unpins_done < 0 && unpins_taken - before_unpins == held) begin
+        unpins_done = cycle - frame_end;
+      end
+      if (inserts_done < 0 && update_queue.size() == 0) begin
+        inserts_done = cycle - frame_end;
+      end
+      if (cycle - start > 4000) begin
+        fail($sformatf("%s: engine stopped after the SEED write, %0d of %0d unpins and %0d of %0d inserts taken and %0d of 11 descriptors behind the full tracker released in %0d cycles (%s)",
+                       what, unpins_taken - before_unpins, held, inserts - update_queue.size(), inserts, released - before_released, cycle - start, port_state()));
+        stopped = 1'b1;
+        break;
+      end
+    end
+
+    // LOOKUPS UNDER THE NEW SEED
+    // Inserts held by the flush leave their queue only when it ends, so the
+    // lookups wait well beyond the 16 cycles of an insert taken at once.
+    if (!stopped) begin
+      $display("%s: cycles after the frame: hdr_ready low %0d to %0d, updates offered at %0d, inserts taken by %0d, unpins by %0d",
+               what, flush_start, flush_end, start - frame_end, inserts_done, unpins_done);
+      wait_cycles(200);
+      foreach (fresh[i]) begin
+        offer_header(fresh[i], hit(stored_context[fresh[i]]), 1'b1);
+      end
+      foreach (stored[i]) begin
+        offer_header(stored[i], MISS, 1'b0);
+      end
+      foreach (misses[i]) begin
+        offer_header(misses[i], MISS, 1'b0);
+      end
+      await_released(released + fresh.size() + stored.size() + misses.size(), {what, ": lookups after the flush"}, 2000);
+      drain();
+    end
+    reset_core({what, ": the core reset after the round"});
+    core_seed = seed;
+  endtask
+
+  // The rounds at 50 ns offer the updates while the banks still clear their
+  // sets, so that the inserts meet the flush even when it waits for nothing.
+  task automatic seed_flush_credits();
+    int inserts [6] = '{3, 4, 6, 3, 4, 6};
+    int offer_ns [6] = '{500, 500, 500, 50, 50, 50};
+    foreach (inserts[i]) begin
+      phase = i + 1;
+      flush_without_credits(inserts[i], offer_ns[i]);
+    end
   endtask
 
   // RESET AT ANY PHASE OF ITS CLOCK

@@ -1,15 +1,15 @@
 --- a/rtl/fcp_control.sv
 +++ b/rtl/fcp_control.sv
-@@ -19,6 +19,8 @@
+@@ -20,6 +20,8 @@
    output logic        update_enable,
    output logic [31:0] seed,
    output logic        parity_inject_armed,
 +  output logic [5:0]  pin_threshold,
 +  output logic [5:0]  pin_threshold_next,
+   output logic        lookup_stop,
    output logic        ins_sweep,
    output logic        sweep_or_flush
- );
-@@ -158,6 +160,19 @@
+@@ -166,6 +168,19 @@
      end
    end
  
@@ -310,7 +310,7 @@
  
 --- a/rtl/visor_fcp.sv
 +++ b/rtl/visor_fcp.sv
-@@ -99,6 +99,8 @@
+@@ -101,6 +101,8 @@
    logic        update_enable;
    logic [31:0] seed;
    logic        parity_inject_armed;
@@ -319,16 +319,16 @@
    logic        ins_sweep;
    logic        sweep_or_flush;
  
-@@ -122,6 +124,8 @@
+@@ -125,6 +127,8 @@
      .update_enable       (update_enable),
      .seed                (seed),
      .parity_inject_armed (parity_inject_armed),
 +    .pin_threshold       (pin_threshold),
 +    .pin_threshold_next  (pin_threshold_next),
+     .lookup_stop         (lookup_stop),
      .ins_sweep           (ins_sweep),
      .sweep_or_flush      (sweep_or_flush)
-   );
-@@ -462,6 +466,8 @@
+@@ -468,6 +472,8 @@
      .dsc_valid             (dsc_valid_flag),
      .dsc_data              (dsc_data),
      .dsc_ready             (dsc_ready),

@@ -69,7 +69,7 @@ reason from a report, a review or a failing test.
 | Keyed hash step: bank and set are the seed's Toeplitz matrix times `crc[21:0]` of an unseeded CRC, `SEED` resets to 0x00200000 | review case C6 (the seed did not change which keys collide) and RF1 | `make model` collision and spread tests, `make model-fault`, `+test=core_reset` phase 5 |
 | Partition outline 230.5 x 122.04 um, spine 50.92 um, channel 11.88 um | utilization of run 3d (44.7%) and run 11 (49.08%), review case C10 | level checks and the `die_area_um2` goals |
 | Tracker, in-order tracker registers and cache channel in one placement region (`TRACKER_REGION`, off since run 13 overflowed the global route) | setup of run 11 and review RF2 | routed setup of the tracker and `ccr_*` paths (run 16 without the region: +0.3 ps at `ccr_data[1]`) |
-| The flush's drain waits for the lookups inside the banks, not for the lookup credits | review D1: a seed change while a hit waits for an unpin that stands behind inserts hung the engine | `+test=seed_flush_hold`, `make formal-bank-queue-eco1` under the new sweep rule |
+| The flush's drain waits for the lookups inside the banks, not for the lookup credits, nor for a lookup that finds no credit once the banks are empty, and the broadcast sends no lookup from the drain's end until the sweep is over | review D1: a seed change while a hit waits for an unpin that stands behind inserts hung the engine | `+test=seed_flush_hold`, `+test=seed_flush_credits`, `make formal-bank-queue` and `make formal-bank-queue-eco1` under the sweep rule |
 | `hdr_ready`, `upd_ready`, `dsc_valid`, `ccr_valid` and `ring_out_valid` gated with their synchronizer's output | review D2: the flags were 1 at the first edge of a reset | `+test=reset_edge` |
 | The top's registers stay in reset one edge after the core synchronizer releases | review D3: a pulse that no edge samples let a response from before it through | `+test=reset_pulse` |
 | `rst_n` resets the ring side of the settings reload and of the status transfer through a synchronizer on `ring_clk` | review D4 and D5: a second core reset during the reload left the old seed, and a short core reset let the ring capture a changing status word | `+test=reset_reload`, `+test=eco2_reset_reload`, `+test=status_reset` |
@@ -118,11 +118,6 @@ partitions' clock pins within 2.1 ps (`make top-clock-report`, run 47).
   with that case added its proof still failed on the patched netlist (not
   equivalent at 12,122 points after 8 learned patterns, record 22).
 - `make signoff` has not run from a clean checkout on the mended RTL.
-- A flush still waits for ever where a header that has not reached its bank
-  finds every lookup credit of that bank held by responses behind a hit
-  that waits for an unpin, and more than three inserts stand before that
-  unpin. The interface note states it. It was found by reasoning, and no
-  test runs it.
 - The top of run 47 passes hold at sign-off by only 0.4 ps, at the input
   `cca_data[16]` into the cache channel's `acknowledge_context[16]`, where
   the flow's own timing reads -10.1 ps, so the flow's port budget for hold
