@@ -166,11 +166,14 @@ feed-points:
 REV ?= base
 REV_DIR := $(BUILD)/rev/$(REV)
 
+# The copy is built aside and replaces the old one only when its content
+# changes, since sign-off runs of both levels may read it while make signoff
+# starts another step of the same revision.
 rev-rtl:
-	rm -rf $(REV_DIR)
-	mkdir -p $(REV_DIR)
-	cp -r rtl $(REV_DIR)/rtl
-	if [ "$(REV)" != base ]; then patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(REV_DIR) < eco/$(REV)/rtl.patch; fi
+	mkdir -p $(BUILD)/rev
+	copy=$$(mktemp -d $(BUILD)/rev/.$(REV).XXXXXX) && cp -r rtl $$copy/rtl && \
+	if [ "$(REV)" != base ]; then patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $$copy < eco/$(REV)/rtl.patch; fi && \
+	if diff -r -q $$copy $(REV_DIR) > /dev/null 2>&1; then rm -rf $$copy; else rm -rf $(REV_DIR) && mv $$copy $(REV_DIR); fi
 
 rev-lint: rev-rtl
 	verilator --lint-only -Wall -Wno-DECLFILENAME scripts/lint.vlt $(KIT_SEQUENTIAL) $(MODELS) $(addprefix $(REV_DIR)/,$(RTL_FILES)) --top-module visor_fcp

@@ -51,12 +51,10 @@ top-rev-synth: top-rev-rtl top-synth
 top-rev-rtl:
 	test "$(REV)" != base
 	test -f eco/$(REV)/rtl.patch
-	rm -rf $(REV_DIR).new
-	mkdir -p $(REV_DIR).new
-	cp -r rtl $(REV_DIR).new/rtl
-	patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(REV_DIR).new < eco/$(REV)/rtl.patch > /dev/null
-	if diff -r -q $(REV_DIR).new $(REV_DIR) > /dev/null 2>&1; then rm -rf $(REV_DIR).new; \
-	else rm -rf $(REV_DIR) && mv $(REV_DIR).new $(REV_DIR); fi
+	mkdir -p $(BUILD)/rev
+	copy=$$(mktemp -d $(BUILD)/rev/.$(REV).XXXXXX) && cp -r rtl $$copy/rtl && \
+	patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $$copy < eco/$(REV)/rtl.patch > /dev/null && \
+	if diff -r -q $$copy $(REV_DIR) > /dev/null 2>&1; then rm -rf $$copy; else rm -rf $(REV_DIR) && mv $$copy $(REV_DIR); fi
 
 # The later keys hash the revision's netlist, so make reads them again once
 # it stands.
