@@ -317,12 +317,24 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     puts "ECO route round $round: wires of [llength $marker_names] nets in violation markers destroyed"
     global_route -start_incremental
+    # Reading the report as a Tcl list drops the backslashes that escape a
+    # bus bit's brackets in the database name, so they are put back.
+    set unknown 0
     foreach name $marker_names {
-        set wire [[$block findNet $name] getWire]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\[ \\\[ \] \\\]} $name]]
+        }
+        if {$net eq "NULL"} {
+            incr unknown
+            continue
+        }
+        set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
+    puts "ECO route round $round: $unknown marker nets not found in the database"
     global_route -end_incremental
     tee -append -file $route_log [list detailed_route {*}$route_args]
 }
