@@ -2,10 +2,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TOP_FLOW)/report.tcl
 
 # ROUTED ECO DATABASE
+# The hold swaps run in a second session on the database that the setup swaps
+# wrote, since OpenSTA aborted on its edge table (run 48) when the hold paths
+# were searched after nine rounds of setup swaps in one session.
+set pass [expr {[info exists ::env(ECO_SWAP_PASS)] ? $::env(ECO_SWAP_PASS) : "setup"}]
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set routed_db $::env(RESULTS_DIR)/6_1_eco.odb
-read_db $routed_db
+set setup_db $::env(RESULTS_DIR)/6_1_swap.odb
+read_db [expr {$pass eq "hold" ? $setup_db : $routed_db}]
 source $::env(LAYER_PARASITICS_FILE)
 
 # The clock tree, the partitions, the memories and their clock gates keep
@@ -32,9 +37,12 @@ foreach net [$block getNets] {
 # The routed database is extracted in a session of its own, since
 # extract_parasitics rewrites the wires of the block that it reads.
 set routed_spef $::env(RESULTS_DIR)/6_1_eco.spef
-set ::env(REV_EXTRACT_DB) $routed_db
-set ::env(REV_EXTRACT_SPEF) $routed_spef
-exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::env(TOP_FLOW)/rev_extract.tcl >@ stdout 2>@ stderr
+# Swaps keep every wire, so the hold pass reads the same extraction.
+if {$pass eq "setup"} {
+    set ::env(REV_EXTRACT_DB) $routed_db
+    set ::env(REV_EXTRACT_SPEF) $routed_spef
+    exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::env(TOP_FLOW)/rev_extract.tcl >@ stdout 2>@ stderr
+}
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $routed_spef
 }
@@ -42,7 +50,9 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-report_stage eco_routed
+if {$pass eq "setup"} {
+    report_stage eco_routed
+}
 
 # THRESHOLD SWAPS
 # The ECO's repairs saw the rerouted nets on their placement estimate, which
@@ -101,16 +111,34 @@ proc swap_on_paths {kind step frozen_cells slack_limit setup_floor skip_masters}
     return [dict size $chosen]
 }
 
-set setup_swaps 0
-for {set round 1} {$round <= 10 && [sta::worst_slack_cmd max] < 2e-12} {incr round} {
-    set count [swap_on_paths max 1 $frozen_cells 2 "" {^(ICG|DHL|DLL)}]
-    incr setup_swaps $count
-    puts "ECO swap round $round: $count cells faster, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps"
-    if {$count == 0} {
-        break
+# SETUP PASS
+if {$pass eq "setup"} {
+    set setup_swaps 0
+    for {set round 1} {$round <= 10 && [sta::worst_slack_cmd max] < 2e-12} {incr round} {
+        set count [swap_on_paths max 1 $frozen_cells 2 "" {^(ICG|DHL|DLL)}]
+        incr setup_swaps $count
+        puts "ECO swap round $round: $count cells faster, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+        if {$count == 0} {
+            break
+        }
     }
+    puts "ECO threshold swaps on the extraction: $setup_swaps for setup"
+    orfs_write_db $setup_db
+
+    # OpenSTA also crashed in run 48's hold pass, in Path::vertex on the first
+    # hold path search of a fresh session. The setup-swapped database then
+    # stands, and sign-off judges hold on it.
+    set ::env(ECO_SWAP_PASS) hold
+    if {![catch {exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::env(TOP_FLOW)/eco_swap.tcl >@ stdout 2>@ stderr} message]} {
+        exit
+    }
+    puts "ECO swap: the hold pass stopped ($message), so no hold swap was made and the setup-swapped database stands"
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit
 }
 
+# HOLD PASS
 set hold_swaps 0
 for {set round 1} {$round <= 4 && [sta::worst_slack_cmd min] < 1e-12} {incr round} {
     set count [swap_on_paths min -1 $frozen_cells 1 30 {^(SDF|DFF|ICG|DHL|DLL)}]
@@ -120,7 +148,7 @@ for {set round 1} {$round <= 4 && [sta::worst_slack_cmd min] < 1e-12} {incr roun
         break
     }
 }
-puts "ECO threshold swaps on the extraction: $setup_swaps for setup, $hold_swaps for hold"
+puts "ECO threshold swaps on the extraction: $hold_swaps for hold"
 report_stage eco_swapped
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
