@@ -68,6 +68,7 @@ run   level      stage reached           WNS (ps)  TNS (ps)     hold (ps)  overf
 45    fcp_bank   rebuilt, SIGNOFF PASS   +24.4     0            +2.4       0         0      4,175        21
 46    visor_fcp  mended RTL, sign-off    -12.6     -171.5       -0.2       0         387    7,836        21
 47    visor_fcp  reroute, SIGNOFF PASS   +3.4      0            +0.4       0         109    7,853        22
+48    visor_fcp  flush mend, sign-off    +4.9      0            +6.7       0         131    7,965        23
 ====  =========  ======================  ========  ===========  =========  ========  =====  ===========  ======
 
 Cell areas leave out the memories (8,427 um2 in a partition, 843 um2 at the
@@ -173,6 +174,12 @@ run 46's placement and tree and redoes its routes and closure ECO, and its
 slacks and area come from its full ``signoff run``. The DRC columns of
 runs 46 and 47 give the markers that the ECO's router held after a failed
 attempt, which sign-off's DRC did not read.
+
+Run 48 is the top from synthesis on the RTL of commit d372318, which mends
+the flush behind a bank out of credits (record 23). Its slacks and area come
+from its full ``signoff run``, which fails on the ``rtl`` and ``levels``
+checks, and its DRC count, like those of runs 46 and 47, from the ECO's
+router.
 
 Revisions
 ---------

@@ -9,7 +9,7 @@ partition `fcp_bank` and the top `visor_fcp`, with 27 SRAM macros.
 
 ![routed visor_fcp](runs/visor_fcp_routed.png)
 
-*The routed top after its ECO (run 47): the four partitions with their own
+*The routed top after its ECO (run 48): the four partitions with their own
 routing, the spine between the partition columns with the window memories
 in its northern half, and the channel between the partition rows.*
 
@@ -18,21 +18,30 @@ the ports showed (design review D1 to D5, commits 10a8e9a and 10984c2): a
 flush that could hang, ready and valid outputs still 1 at the first edge of
 a reset, a short core reset that let a response from before it through, a
 second core reset during the settings reload, and a status word captured
-while it changed. Each has a bench test that fails on the earlier RTL.
+while it changed. A second case of D1, a flush behind a bank whose lookup
+credits all wait in the top, was mended at commit d372318 (record 23). Each
+has a bench test that fails on the earlier RTL.
 
 - The partition's RTL did not change. Rebuilt from an empty build folder
   (run 45, record 21), it reproduces run 15 (`SIGNOFF PASS`, setup +24.4 ps
   at SS, hold +2.4 ps at FF), and its `eco1` stage reproduces run 38
   (`SIGNOFF PASS`, setup +46.0 ps, hold +4.8 ps).
-- The mended top of run 47 gives `SIGNOFF PASS` (record 22): setup +3.4 ps
-  at SS, hold +0.4 ps at FF. Its level check, chain trace and shift
-  simulation pass. Run 47 redid run 46's routes and closure ECO with the
-  global route's estimate corrected for the detailed route's longer wires
-  and with threshold swaps on the extraction after the ECO's route.
-- `eco1` made again on run 47 changes no cell of the top and gives
-  `SIGNOFF PASS` at both levels (setup +3.4 ps, hold +0.4 ps at the top).
-  `eco2` has not been made again on run 47, and `make signoff` has not yet
-  run from a clean checkout on the mended RTL.
+- The top of run 48, laid out again from synthesis on the RTL of commit
+  d372318, does not yet pass sign-off (record 23). Its slack check passes
+  (setup +4.9 ps at SS, hold +6.7 ps at FF), as do its flat timing, level
+  check, chain trace, shift simulation and clock report, but sign-off's
+  `rtl` check finds 3,206 of 8,535 registers whose next state differs from
+  the RTL, among them the broadcast's credits and the control's
+  `new_seed`, and 942 registers that it could not pair by name. The cause
+  is not yet found. Run 47's top, on the RTL before d372318, passed the same
+  check.
+- `eco1` was made again on run 48 (`make top-eco1-gds`), and its top's
+  sign-off run was started but had not finished when this was written.
+- `eco2` has not been made on run 48. Its structural patch, mended for the
+  tracker logic of run 47's base, passes its proof on run 47's base and on
+  run 48's final base (323 cells added, `make top-rev-patch REV=eco2`). Its
+  ECO stage on run 48 was stopped before it ended.
+- `make signoff` has not yet run from a clean checkout on the mended RTL.
 
 The hand-offs in `handoff/` and the figures of the revisions below are of
 the RTL before the mends, which the release `v1.0` tags (commit b6225cd).
@@ -45,8 +54,9 @@ and 8 jobs). `eco1` is signed off at both levels (runs 38 and 40, record
 +2.2 ps, hold +4.0 ps, 397 of the 400 cells), with its level check failing
 on utilization alone (48.14% against 48%).
 
-`make signoff` now builds and signs off all three revisions at both levels
-with their checks. It has not yet run in full.
+`make signoff` builds and signs off all three revisions at both levels
+with their checks, in four branches that run side by side once the
+partition is laid out. It has not yet run in full.
 
 ## RTL freeze
 
@@ -75,13 +85,14 @@ reason from a report, a review or a failing test.
 | `rst_n` resets the ring side of the settings reload and of the status transfer through a synchronizer on `ring_clk` | review D4 and D5: a second core reset during the reload left the old seed, and a short core reset let the ring capture a changing status word | `+test=reset_reload`, `+test=eco2_reset_reload`, `+test=status_reset` |
 
 The partition's RTL is unchanged since the freeze. The last four rows change
-the top alone, at commit 10a8e9a.
+the top alone, at commits 10a8e9a and d372318.
 
 ## Targets and results
 
 Run numbers refer to `runs/runs.rst`. The partition's figures come from
-run 15, whose RTL the mends left unchanged, and the top's from run 47 on
-the mended RTL. The bench's lookup rate and pin latency of run 5 read the
+run 15, whose RTL the mends left unchanged, and the top's from run 47, the
+last top to give `SIGNOFF PASS`, on the RTL before commit d372318. Run
+48's figures on the current RTL are in record 23. The bench's lookup rate and pin latency of run 5 read the
 same in run 47's sign-off.
 
 | target | specification | measured | run |
@@ -112,21 +123,25 @@ partitions' clock pins within 2.1 ps (`make top-clock-report`, run 47).
 
 ## What is open
 
-- `eco2` is not yet made again on the mended top of run 47. Its
-  structural patch generator (`flow/eco/threshold_patch.py`) found
-  the base's `any_empty` made by a NOR2, a case that it did not handle, and
-  with that case added its proof still failed on the patched netlist (not
-  equivalent at 12,122 points after 8 learned patterns, record 22).
+- `eco2` is not yet made on the top of run 48. Its structural patch
+  generator (`flow/eco/threshold_patch.py`) now handles a stall made by an
+  AO21 and victim ranges read outside the victim logic, and proves its
+  patch on run 47's base (318 cells added) and on run 48's routed base
+  before the closure ECO (323 cells). With the closure ECO's cells on top,
+  the revision may come close to the 400 cells that an ECO may change.
 - `make signoff` has not run from a clean checkout on the mended RTL.
-- The top of run 47 passes hold at sign-off by only 0.4 ps, at the input
-  `cca_data[16]` into the cache channel's `acknowledge_context[16]`, where
-  the flow's own timing reads -10.1 ps, so the flow's port budget for hold
-  at this input is not sign-off's. Its setup passes by 3.4 ps at
-  `ccr_data[10]`, on a path from the tracker's `entry_valid` whose capture
-  clock arrives 72 ps before its launch clock. The tracker's placement
-  region, which was to shorten these paths, overflowed the global route
-  beside the east partitions' pins (run 13), so it is off and the cluster is
-  placed by timing alone.
+- Run 48's top passes hold at sign-off by 6.7 ps, inside the update split's
+  key registers. Its setup passes by 4.9 ps at the enable of the descriptor
+  memory's read clock gate, which the closure ECO's estimate read as met and
+  its extraction at -21.1 ps before the threshold swaps.
+- The closure ECO's threshold swaps for hold were not made in run 48:
+  OpenSTA crashed on the first search for hold paths, in the swap session
+  and again in a fresh session on the swapped database. The stage then keeps
+  the setup-swapped database and leaves hold to sign-off. The crash was not
+  reduced to a case.
+- The tracker's placement region, which was to shorten the tracker and
+  `ccr_*` paths, overflowed the global route beside the east partitions'
+  pins (run 13), so it is off and the cluster is placed by timing alone.
 - The partition keeps +2.4 ps of hold at one memory data input
   (`slice2_word[78]` into way 1's slice 2), under the 5 ps that it is to keep
   inside for the difference between flat and hardened timing. Flat timing
@@ -138,9 +153,9 @@ partitions' clock pins within 2.1 ps (`make top-clock-report`, run 47).
   estimate was not compared in this way.
 - The closure ECO's detailed route stops on a pin without an access point
   (DRT-1231) in some runs. The route that runs again in the same session
-  then keeps a constant count of markers that a fresh session's DRC check
-  does not read as new (109 in run 47), and the two rounds of rerouting
-  after it change nothing and cost about 20 minutes.
+  then keeps a constant count of markers (109 in run 47, 131 in run 48),
+  and the two rounds of rerouting after it change nothing and cost about
+  20 minutes. Sign-off's DRC judges the result.
 - The integration notes ask the chip grid for M8 straps every 21.6 um that
   join every M7 strap of their net. Chip integration has to confirm that its
   grid can give this.
@@ -235,7 +250,7 @@ with Yices, OpenSTA and KLayout. Python 3 runs the model and the checks.
 | `make top-eco`, `make top-eco-gds` | slew, setup and hold repair of the routed top on its extraction, rerouted, as the variant `eco`, then threshold swaps on the extraction of the rerouted database, and its GDS. This is the top's final database for sign-off and the checks |
 | `make top-routed-image` | the layout picture of the routed top |
 | `make bank-signoff`, `make top-signoff` | the full `signoff run` of each level, failing unless `SIGNOFF PASS` |
-| `make signoff` | `scripts/signoff.sh`, 53 steps with their logs in `build/signoff_logs`, closing with `N passed, N failed`. For the base: `bank-eco-views`, `top-eco-gds`, `bank-signoff`, `top-signoff`, `bank-clock-report`, `top-clock-report`, `top-flat`, the level checks, chain traces and shift simulations of both levels with their cases, `xcheck` and `xcheck-fault`. For `eco1`: `bank-rev-views`, `top-eco1-gds`, the full `signoff run` of each level (`bank-rev-signoff`, `top-rev-signoff`, each failing unless `SIGNOFF PASS`), the `rev-` level checks, chain traces and shift simulations of both levels with their cases, `rev-top-flat`, the counts `bank-rev-count` and `top-eco1-count`, `rev-pin-order` (the top's pins against `doc/pin_order.rst`) with its case, and `bank-rev-check-case`. For `eco2`, on the base partition: `top-rev-gds`, `top-rev-signoff`, `rev-top-level-check` and `rev-scan-top` with their cases, `rev-top-flat`, `top-rev-count`, `rev-pin-order` with its case, and `top-rev-check-case`. Then `eco-count-case`, `eco-count-fault` and `handoff-pins-case`. A layout step or clock report whose earlier layout failed is reported failed without being run |
+| `make signoff` | `scripts/signoff.sh`, 53 steps with their logs in `build/signoff_logs`, closing with `N passed, N failed`. After the partition's layout, four branches run side by side: the partition's run and checks followed by the `eco1` partition's, the base top's run and checks, the `eco1` top and the `eco2` top, each step that reads another branch's result waiting for it. `THREADS`, `ROUTE_THREADS` and `JOBS` apply to each branch. For the base: `bank-eco-views`, `top-eco-gds`, `bank-signoff`, `top-signoff`, `bank-clock-report`, `top-clock-report`, `top-flat`, the level checks, chain traces and shift simulations of both levels with their cases, `xcheck` and `xcheck-fault`. For `eco1`: `bank-rev-views`, `top-eco1-gds`, the full `signoff run` of each level (`bank-rev-signoff`, `top-rev-signoff`, each failing unless `SIGNOFF PASS`), the `rev-` level checks, chain traces and shift simulations of both levels with their cases, `rev-top-flat`, the counts `bank-rev-count` and `top-eco1-count`, `rev-pin-order` (the top's pins against `doc/pin_order.rst`) with its case, and `bank-rev-check-case`. For `eco2`, on the base partition: `top-rev-gds`, `top-rev-signoff`, `rev-top-level-check` and `rev-scan-top` with their cases, `rev-top-flat`, `top-rev-count`, `rev-pin-order` with its case, and `top-rev-check-case`. Then `eco-count-case`, `eco-count-fault` and `handoff-pins-case`. A layout step or clock report whose earlier layout failed is reported failed without being run |
 | `make bank-level-check`, `make top-level-check` | utilization, outline, channels, SLVT share and routing layers of each routed level |
 | `make scan-chains-bank`, `make scan-chains-top` | the chain trace of each level's final netlist |
 | `make scan-shift-bank`, `make scan-shift-top` | the shift simulation of each level's final netlist |
