@@ -136,8 +136,14 @@ the same eight unnamed registers of the control's recoded state machine in
 its synthesized netlist, passed the same check. Among the points that differ
 are registers whose next state now reads the control's state through
 ``lookup_stop``, such as ``issue_valid`` and the lookup credits, but also
-registers that the change does not reach, such as ``new_seed``. We did not
-go further in this run.
+registers that the change does not reach, such as ``new_seed``. The same
+run's gate-level simulation passes all twelve bench runs, the new flush test
+included, on both the synthesized and the final netlist, so the bench sees
+no difference in behaviour. A next-state compare that cannot pair the
+recoded state registers would read differences in states that the design
+never reaches, and the next step is to keep the control's state register
+out of the recoding and synthesize again. We did not go further in this
+run.
 
 ========================  ==========  ==========
 figure                    run 47      run 48

@@ -33,8 +33,9 @@ has a bench test that fails on the earlier RTL.
   `rtl` check finds 3,206 of 8,535 registers whose next state differs from
   the RTL, among them the broadcast's credits and the control's
   `new_seed`, and 942 registers that it could not pair by name. The cause
-  is not yet found. Run 47's top, on the RTL before d372318, passed the same
-  check.
+  is not yet found. The same run's gate-level simulation passes every
+  bench run on the synthesized and the final netlist, and run 47's top, on
+  the RTL before d372318, passed the `rtl` check.
 - `eco1` was made again on run 48 (`make top-eco1-gds`), and its top's
   sign-off run was started but had not finished when this was written.
 - `eco2` has not been made on run 48. Its structural patch, mended for the
