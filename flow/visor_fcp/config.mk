@@ -39,7 +39,11 @@ export ADDITIONAL_LIBS = $(BANK_SLOW_LIB) $(WINDOW_LIB)
 export CORNER = WC
 export ASAP7_USE_VT ?= LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+
+# State machines keep their RTL encoding and names. Recoded by Yosys, the
+# control's sequence became unnamed one-hot flops, and once the broadcast read
+# that state run 48's rtl check paired none of them with the RTL's state.
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA ?= 0
 export SYNTH_MEMORY_MAX_BITS = 4096
 
