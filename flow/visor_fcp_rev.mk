@@ -67,11 +67,12 @@ top-rev-eco-stamp: $(TOP_REV_STAMPS)/eco.$(TOP_REV_ECO_KEY)
 top-rev-gds-stamp: $(TOP_REV_STAMPS)/gds.$(TOP_REV_GDS_KEY)
 
 # SYNTHESIS
-# The control's recoded state machine leaves registers without names, which
-# synthesis numbers anew in the revision. Each takes the name of the base
-# register whose next state and loads it matches, so that every later step
-# and sign-off pair them by name. Run 33 paired them by rank, and sign-off
-# found the control's outputs wrong.
+# Registers that synthesis leaves without a name, such as the copies of the
+# window's check address, are numbered anew in the revision. Each takes the
+# name of the base register whose next state and loads it matches, so that
+# every later step and sign-off pair them by name. Run 33 paired the control's
+# recoded state registers, before -nofsm, by rank, and sign-off found the
+# control's outputs wrong.
 $(TOP_REV_STAMPS)/synth.$(TOP_REV_SYNTH_KEY):
 	rm -rf $(TOP_REV_STAMPS) $(TOP_REV_RESULTS)
 	$(TOP_REV_ORFS) VERILOG_FILES='$(TOP_REV_RTL)' do-yosys-canonicalize do-yosys
@@ -159,6 +160,16 @@ top-rev-check-case:
 	! $(TOP_REV_CHECK) --base-dump $(TOP_REV_WORK)/check_case/base_netlist.txt --work $(TOP_REV_WORK)/check_case > $(TOP_REV_WORK)/check_case.log
 	grep '^PATCH CHECK FAIL' $(TOP_REV_WORK)/check_case.log
 	@echo "top-rev-check-case: the check failed on the routed base, as it should"
+
+# FROZEN LIST
+# The revision's [frozen] exceptions are its new registers and the base cells
+# that its stage removed or moved, written from the stage's change list.
+.PHONY: top-rev-frozen-list top-rev-frozen-check
+top-rev-frozen-list:
+	python3 flow/eco/frozen_except.py --changes $(TOP_REV_RESULTS)/changes.csv --config signoff/visor_fcp_$(REV).toml
+
+top-rev-frozen-check:
+	python3 flow/eco/frozen_except.py --changes $(TOP_REV_RESULTS)/changes.csv --config signoff/visor_fcp_$(REV).toml --check
 
 # PICTURE
 .PHONY: top-rev-routed-image

@@ -22,7 +22,8 @@ gds = "build/visor_fcp/results/asap7/visor_fcp/eco2/6_final.gds"
 # The clock tree and every placed cell of the routed top stay. The patch adds
 # its registers on existing clock leaves and removes the base cells that drive
 # nothing after it, all listed with their reasons in
-# build/visor_fcp/results/asap7/visor_fcp/eco2/changes.csv.
+# build/visor_fcp/results/asap7/visor_fcp/eco2/changes.csv. The except list
+# is written from that file by make top-rev-frozen-list REV=eco2.
 [frozen]
 start = "build/visor_fcp/results/asap7/visor_fcp/eco/6_final.odb"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]

@@ -49,12 +49,12 @@ def fanout_sinks(netlist, simulation, registers):
 
 
 # PAIRING
-# Registers that synthesis left without a name, the recoded state machines',
-# are paired so that their next states and everything they reach differ
-# least from the base. The search starts from the pairing by rank and swaps
-# pairs while a swap lowers the number of differing bits. Bits that the
-# revision changes by design stay, such as the window's read enables, which
-# follow head_pinned instead of head_hit.
+# Registers that synthesis left without a name, such as copies of a memory's
+# address register, are paired so that their next states and everything they
+# reach differ least from the base. The search starts from the pairing by
+# rank and swaps pairs while a swap lowers the number of differing bits. Bits
+# that the revision changes by design stay, such as the window's read enables,
+# which follow head_pinned instead of head_hit.
 def differing_bits(base_sim, base_sinks, revision, cells, base_keys, pairing, compared):
     forced = {f"reg:{revision_key}": base_sim.random(f"reg:{base_key}") for base_key, revision_key in zip(base_keys, pairing)}
     revision_sim = nl.Simulation(revision, cells, forced=forced)

@@ -243,6 +243,7 @@ with Yices, OpenSTA and KLayout. Python 3 runs the model and the checks.
 | `make bank-rev-synth`, `-diff`, `-patch`, `-eco`, `-views`, `-check`, `-route-check`, `-paths`, `-routed-image` with `REV=eco1` | a revision of the partition: synthesis of its RTL copy, its changed registers against the base, the patch against the routed base, the ECO stage on run 15's database in the flow variant of the revision, its views, its function against the revision's netlist, sign-off's routing check, its worst paths and its picture |
 | `make top-eco1`, `make top-eco1-gds` | the top of `eco1`, the routed base top timed on the `eco1` partition views and merged with their GDS |
 | `make top-rev-synth`, `-diff`, `-patch`, `-eco`, `-gds`, `-check`, `-count`, `-routed-image` with `REV=eco2` | the same stages for a revision of the top and its picture, where the patch of `eco2` comes from the structural generator `flow/eco/threshold_patch.py` |
+| `make top-rev-frozen-list REV=eco2`, `make top-rev-frozen-check REV=eco2` | the `[frozen]` exceptions of the revision's sign-off configuration written from the stage's change list (its new registers and the base cells that it removed or moved), and the check that the configuration lists them, which fails on a list of an earlier base |
 | `make rev-bank-level-check`, `rev-top-level-check`, `rev-scan-bank`, `rev-scan-top`, `rev-top-flat` with `REV=...` | the level checks, chain traces, shift simulations and flat timing of a revision, each with its `-case` |
 | `make xcheck`, `make xcheck-fault` | the four-state reset check, and the same check on a planted fault |
 | `make bank-place`, `make top-place` | each level through detailed placement |
@@ -251,7 +252,7 @@ with Yices, OpenSTA and KLayout. Python 3 runs the model and the checks.
 | `make top-eco`, `make top-eco-gds` | slew, setup and hold repair of the routed top on its extraction, rerouted, as the variant `eco`, then threshold swaps on the extraction of the rerouted database, and its GDS. This is the top's final database for sign-off and the checks |
 | `make top-routed-image` | the layout picture of the routed top |
 | `make bank-signoff`, `make top-signoff` | the full `signoff run` of each level, failing unless `SIGNOFF PASS` |
-| `make signoff` | `scripts/signoff.sh`, 53 steps with their logs in `build/signoff_logs`, closing with `N passed, N failed`. After the partition's layout, four branches run side by side: the partition's run and checks followed by the `eco1` partition's, the base top's run and checks, the `eco1` top and the `eco2` top, each step that reads another branch's result waiting for it. `THREADS`, `ROUTE_THREADS` and `JOBS` apply to each branch. For the base: `bank-eco-views`, `top-eco-gds`, `bank-signoff`, `top-signoff`, `bank-clock-report`, `top-clock-report`, `top-flat`, the level checks, chain traces and shift simulations of both levels with their cases, `xcheck` and `xcheck-fault`. For `eco1`: `bank-rev-views`, `top-eco1-gds`, the full `signoff run` of each level (`bank-rev-signoff`, `top-rev-signoff`, each failing unless `SIGNOFF PASS`), the `rev-` level checks, chain traces and shift simulations of both levels with their cases, `rev-top-flat`, the counts `bank-rev-count` and `top-eco1-count`, `rev-pin-order` (the top's pins against `doc/pin_order.rst`) with its case, and `bank-rev-check-case`. For `eco2`, on the base partition: `top-rev-gds`, `top-rev-signoff`, `rev-top-level-check` and `rev-scan-top` with their cases, `rev-top-flat`, `top-rev-count`, `rev-pin-order` with its case, and `top-rev-check-case`. Then `eco-count-case`, `eco-count-fault` and `handoff-pins-case`. A layout step or clock report whose earlier layout failed is reported failed without being run |
+| `make signoff` | `scripts/signoff.sh`, 54 steps with their logs in `build/signoff_logs`, closing with `N passed, N failed`. After the partition's layout, four branches run side by side: the partition's run and checks followed by the `eco1` partition's, the base top's run and checks, the `eco1` top and the `eco2` top, each step that reads another branch's result waiting for it. `THREADS`, `ROUTE_THREADS` and `JOBS` apply to each branch. For the base: `bank-eco-views`, `top-eco-gds`, `bank-signoff`, `top-signoff`, `bank-clock-report`, `top-clock-report`, `top-flat`, the level checks, chain traces and shift simulations of both levels with their cases, `xcheck` and `xcheck-fault`. For `eco1`: `bank-rev-views`, `top-eco1-gds`, the full `signoff run` of each level (`bank-rev-signoff`, `top-rev-signoff`, each failing unless `SIGNOFF PASS`), the `rev-` level checks, chain traces and shift simulations of both levels with their cases, `rev-top-flat`, the counts `bank-rev-count` and `top-eco1-count`, `rev-pin-order` (the top's pins against `doc/pin_order.rst`) with its case, and `bank-rev-check-case`. For `eco2`, on the base partition: `top-rev-gds`, `top-rev-signoff`, `top-rev-frozen-check` (the sign-off's frozen exceptions against the stage's change list), `rev-top-level-check` and `rev-scan-top` with their cases, `rev-top-flat`, `top-rev-count`, `rev-pin-order` with its case, and `top-rev-check-case`. Then `eco-count-case`, `eco-count-fault` and `handoff-pins-case`. A layout step or clock report whose earlier layout failed is reported failed without being run |
 | `make bank-level-check`, `make top-level-check` | utilization, outline, channels, SLVT share and routing layers of each routed level |
 | `make scan-chains-bank`, `make scan-chains-top` | the chain trace of each level's final netlist |
 | `make scan-shift-bank`, `make scan-shift-top` | the shift simulation of each level's final netlist |
