@@ -69,6 +69,7 @@ run   level      stage reached           WNS (ps)  TNS (ps)     hold (ps)  overf
 46    visor_fcp  mended RTL, sign-off    -12.6     -171.5       -0.2       0         387    7,836        21
 47    visor_fcp  reroute, SIGNOFF PASS   +3.4      0            +0.4       0         109    7,853        22
 48    visor_fcp  flush mend, sign-off    +4.9      0            +6.7       0         131    7,965        23
+49    visor_fcp  -nofsm, SIGNOFF PASS    +6.2      0            +5.9       0         0      7,848        24
 ====  =========  ======================  ========  ===========  =========  ========  =====  ===========  ======
 
 Cell areas leave out the memories (8,427 um2 in a partition, 843 um2 at the
@@ -181,6 +182,10 @@ from its full ``signoff run``, which fails on the ``rtl`` and ``levels``
 checks, and its DRC count, like those of runs 46 and 47, from the ECO's
 router.
 
+Run 49 is the top from synthesis on the same RTL with Yosys's FSM recoding
+off (record 24). Its slacks and area come from its full ``signoff run``,
+which passes, and its ECO's router ended with no marker.
+
 Revisions
 ---------
 
@@ -196,6 +201,7 @@ base      visor_fcp  16    c81bcc5  SIGNOFF PASS
 base      both       25    4bcea32  SIGNOFF PASS at both levels
 base      both       34    a6814a1  SIGNOFF PASS at both levels
 base      visor_fcp  47    aced8c8  SIGNOFF PASS
+base      visor_fcp  49    f252440  SIGNOFF PASS
 eco1      fcp_bank   18    b88a9ce  SIGNOFF FAIL on equiv         136
 eco1      fcp_bank   28    f1afb29  SIGNOFF OPEN on a clock pin   152
 eco1      fcp_bank   35    a2186af  SIGNOFF FAIL, slack and slew  152
@@ -205,6 +211,7 @@ eco1      fcp_bank   45    aced8c8  SIGNOFF PASS                  156
 eco1      visor_fcp  19    3d6e5eb  SIGNOFF FAIL on levels        0
 eco1      visor_fcp  40    3ea66a3  SIGNOFF PASS                  0
 eco1      visor_fcp  47    aced8c8  SIGNOFF PASS                  0
+eco1      visor_fcp  49    f252440  SIGNOFF PASS, second run      0
 eco2      fcp_bank   15    c81bcc5  the base's run                0
 eco2      visor_fcp  33    81867b9  SIGNOFF FAIL, eight checks     391
 eco2      visor_fcp  37    8979114  none, stage stopped

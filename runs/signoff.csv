@@ -44,19 +44,19 @@ visor_fcp,timed_endpoints,41106
 visor_fcp,wire_length_um,578461
 visor_fcp_eco1,bench_lookup_mlps,1062.2
 visor_fcp_eco1,bench_pin_latency_cycles,11
-visor_fcp_eco1,cell_area_um2,7853.08
+visor_fcp_eco1,cell_area_um2,7848.15
 visor_fcp_eco1,core_area_um2,131031
 visor_fcp_eco1,die_area_um2,131031
 visor_fcp_eco1,excepted_endpoints,508
 visor_fcp_eco1,exceptions,20
-visor_fcp_eco1,hold_slack_ns,0.000383
+visor_fcp_eco1,hold_slack_ns,0.005895
 visor_fcp_eco1,max_delays_ns,0.941
 visor_fcp_eco1,period_ns,0.941
-visor_fcp_eco1,power_mw,213.476
-visor_fcp_eco1,setup_slack_ns,0.003404
-visor_fcp_eco1,synth_cells,48993
-visor_fcp_eco1,timed_endpoints,41122
-visor_fcp_eco1,wire_length_um,576209
+visor_fcp_eco1,power_mw,213.65
+visor_fcp_eco1,setup_slack_ns,0.006172
+visor_fcp_eco1,synth_cells,48615
+visor_fcp_eco1,timed_endpoints,41106
+visor_fcp_eco1,wire_length_um,578461
 visor_fcp_eco2,bench_lookup_mlps,1062.2
 visor_fcp_eco2,bench_pin_latency_cycles,11
 visor_fcp_eco2,cell_area_um2,7966.99
