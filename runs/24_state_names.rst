@@ -124,20 +124,20 @@ to the random cycles.
    SIGNOFF PASS visor_fcp: 29 passed; not applicable: frozen, antenna,
    rebuilt, faults, record
 
-========================  ==========  ==========
-figure                    run 48      run 49
-========================  ==========  ==========
-setup at SS, sign-off     +4.9 ps     +6.2 ps
-hold at FF, sign-off      +6.7 ps     +5.9 ps
-flat timing, func         +3.7, +2.4  +6.2, +2.4
-flat timing, shift        +719.0      +640.6, +6.6
-utilization               47.58%      47.50%
-SLVT share, top / block   6.51/10.58  7.13/10.77
-clock insertion, SS       491.3 ps    467.8 ps
-register skew, SS / FF    76.3/65.1   46.2/41.9
-partition clock pins, SS  3.7 ps      0.8 ps
-sign-off verdict          FAIL        PASS
-========================  ==========  ==========
+==========================  ==============  ==============
+figure                      run 48          run 49
+==========================  ==============  ==============
+setup at SS, sign-off       +4.9 ps         +6.2 ps
+hold at FF, sign-off        +6.7 ps         +5.9 ps
+flat timing, func           +3.7, +2.4      +6.2, +2.4
+flat timing, shift          +719.0, +6.6    +640.6, +6.6
+utilization                 47.58%          47.50%
+SLVT share, top / block     6.51/10.58      7.13/10.77
+clock insertion, SS         491.3 ps        467.8 ps
+register skew, SS / FF      76.3/65.1       46.2/41.9
+partition clock pins, SS    3.7 ps          0.8 ps
+sign-off verdict            FAIL            PASS
+==========================  ==============  ==============
 
 The flat timing, level check, chain trace, shift simulation and clock
 report are ``make top-flat``, ``top-level-check``, ``scan-chains-top``,
@@ -183,7 +183,9 @@ The revision's stage (``make top-rev-gds REV=eco2``) then placed the patch
 on run 49's routed top at 4 threads and 6 for its routes. Its first route
 ended clean, and its extraction read -14.6 ps of setup, which 83
 threshold swaps did not move, and -2.9 ps of hold, with 54 of the 400
-changes left for buffers beside weak drivers. The stage moved two.
+changes left for buffers beside weak drivers. The stage moved two, and
+its second route was still running when this record was written, so its
+result is not recorded here.
 
 Not done
 --------
@@ -193,6 +195,7 @@ Not done
   REV=eco2``).
 - ``make signoff`` from a clean checkout, which is to build and sign off
   all three revisions in one run.
-- The cause of the ``rtl`` check's varying verdict, which lies in the
-  check and which we did not look into.
+- The cause of the ``rtl`` check's varying verdict, which we take to lie
+  in the check, since the same files gave both verdicts, and which we did
+  not look into.
 - The closure ECO's hold swaps, which the OpenSTA crash stopped again.
