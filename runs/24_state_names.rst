@@ -183,16 +183,30 @@ The revision's stage (``make top-rev-gds REV=eco2``) then placed the patch
 on run 49's routed top at 4 threads and 6 for its routes. Its first route
 ended clean, and its extraction read -14.6 ps of setup, which 83
 threshold swaps did not move, and -2.9 ps of hold, with 54 of the 400
-changes left for buffers beside weak drivers. The stage moved two, and
-its second route was still running when this record was written, so its
-result is not recorded here.
+changes left for buffers beside weak drivers. The stage moved two and
+routed again, clean, and its own timing then read +3.0 ps of setup at SS
+and -2.9 ps of hold at FF. The next path report crashed OpenSTA in
+``Path::vertex`` (signal 11), the crash of the closure ECO's hold pass, so
+the stage wrote no database and ``eco2`` has no layout on run 49 yet. The
+stage's reports after its last route need the same guard as the swap
+stage, a session of their own with the database written first.
+
+.. code-block:: text
+
+   rev_patch: 2 buffers moved and 0 added beside weak drivers, of 2
+   candidates and 54 changes allowed
+   rev_patch: 0 nets left in violation markers
+   setup_wns_slow   3.0
+   hold_wns_fast    -2.9
+   Signal 11 received
+   2# sta::Path::vertex(sta::StaState const*) const
 
 Not done
 --------
 
-- ``eco2``'s sign-off, checks and count on run 49, and its frozen
-  exceptions written from its stage (``make top-rev-frozen-list
-  REV=eco2``).
+- ``eco2``'s stage on run 49, which the OpenSTA crash stopped before it
+  wrote its database, and then its sign-off, checks, count and frozen
+  exceptions (``make top-rev-frozen-list REV=eco2``).
 - ``make signoff`` from a clean checkout, which is to build and sign off
   all three revisions in one run.
 - The cause of the ``rtl`` check's varying verdict, which we take to lie

@@ -41,9 +41,10 @@ has a bench test that fails on the earlier RTL.
   timing passing. Its first sign-off run failed the `rtl` check with the
   counts of run 48, and the second run on the same files passed it (record
   24).
-- `eco2` is being made again on run 49. Its structural patch now passes
-  its proof on run 49's base with 292 cells added (record 24), but the
-  revision's stage, sign-off and checks on run 49 have not finished.
+- `eco2` is not yet made on run 49. Its structural patch now passes its
+  proof on run 49's base with 292 cells added (record 24). The revision's
+  stage routed the patch clean, but OpenSTA crashed in a path report after
+  its last route, before the stage wrote its database.
 - `make signoff` has not yet run from a clean checkout on the current RTL,
   so no single run has yet built and signed off every revision at both
   levels on it.
