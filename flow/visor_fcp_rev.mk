@@ -36,7 +36,7 @@ TOP_REV_DIFF_KEY = $(call top_key,$(TOP_REV_SYNTH_KEY),$(TOP_BASE_NETLIST) $(TOP
 
 TOP_REV_PATCH_KEY = $(call top_key,$(TOP_ECO_KEY) $(TOP_REV_SYNTH_KEY),$(TOP_REV_NETLIST) $(TOP_REV_ECO_TOOLS) $(TOP_REV_WORK)/diff/patterns.json)
 
-TOP_REV_ECO_KEY = $(call top_key,$(TOP_REV_PATCH_KEY),flow/visor_fcp/rev_patch.tcl flow/visor_fcp/rev_extract.tcl flow/visor_fcp/report.tcl flow/visor_fcp/query.tcl flow/common/query.tcl constraints/visor_fcp_func.sdc)
+TOP_REV_ECO_KEY = $(call top_key,$(TOP_REV_PATCH_KEY),flow/visor_fcp/rev_patch.tcl flow/visor_fcp/rev_swaps.tcl flow/visor_fcp/rev_timing.tcl flow/visor_fcp/rev_extract.tcl flow/visor_fcp/report.tcl flow/visor_fcp/query.tcl flow/common/query.tcl constraints/visor_fcp_func.sdc)
 TOP_REV_GDS_KEY = $(call top_key,$(TOP_REV_ECO_KEY),$(BANK_ECO_RESULTS)/6_final.gds)
 
 .PHONY: top-rev-synth top-rev-diff top-rev-patch top-rev-eco top-rev-gds

@@ -105,12 +105,14 @@ eco1_top_branch() {
 
 # ECO2 TOP
 # The threshold patch on the base top's final database, with the base
-# partition, which the base's run judges.
+# partition, which the base's run judges. The sign-off configuration's frozen
+# exceptions are written from the stage's change list before its run.
 eco2_top_branch() {
     step_after eco2-top-layout top-layout make top-rev-gds REV=eco2 $layout
-    step_after eco2-top-signoff "bank-signoff eco2-top-layout" make top-rev-signoff REV=eco2 JOBS=$jobs
+    step_after eco2-top-rev-frozen-list eco2-top-layout make top-rev-frozen-list REV=eco2
+    step_after eco2-top-signoff "bank-signoff eco2-top-rev-frozen-list" make top-rev-signoff REV=eco2 JOBS=$jobs
     local target
-    for target in top-rev-frozen-check rev-top-level-check rev-top-level-check-case rev-scan-top rev-scan-top-case rev-top-flat \
+    for target in rev-top-level-check rev-top-level-check-case rev-scan-top rev-scan-top-case rev-top-flat \
             top-rev-count rev-pin-order rev-pin-order-case top-rev-check-case; do
         step "eco2-$target" make "$target" REV=eco2 THREADS=$threads
     done

@@ -40,9 +40,9 @@ export CORNER = WC
 export ASAP7_USE_VT ?= LVT RVT SLVT
 export ADDER_MAP_FILE =
 
-# State machines keep their RTL encoding and names. Recoded by Yosys, the
-# control's sequence became unnamed one-hot flops, and once the broadcast read
-# that state run 48's rtl check paired none of them with the RTL's state.
+# State machines keep their RTL encoding and names. Yosys recoded the
+# control's two-bit sequence into four one-hot flops under the same name, and
+# run 48's rtl check then failed on the registers that read the state.
 export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA ?= 0
 export SYNTH_MEMORY_MAX_BITS = 4096

@@ -36,24 +36,9 @@ proc net_pins {} {
 set start [cell_state]
 set pins [net_pins]
 
-# The memory clock gates drive their macros on signal nets, so the gates are
-# counted with the tree by their master.
-set frozen_cells [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
-        dict set frozen_cells [$inst getName] 1
-    }
-}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            dict set frozen_cells [[$iterm getInst] getName] 1
-        }
-    }
-}
+# CLOCK TREE, PARTITIONS AND MEMORIES
+source $::env(TOP_FLOW)/rev_swaps.tcl
+set frozen_cells [frozen_cells]
 
 global_route -start_incremental
 
@@ -542,71 +527,6 @@ report_stage rev_routed
 # next slower. Run 37's repair with sizing and buffers in the routed session
 # stopped on RSZ-0074 (a global route short of one pin), and so did run 39's
 # after reading the parasitics again.
-proc threshold {master step} {
-    set order {R L SL}
-    if {![regexp {^(.*)_(R|L|SL)$} $master -> stem flavor]} {
-        return ""
-    }
-    set index [expr {[lsearch $order $flavor] + $step}]
-    if {$index < 0 || $index >= [llength $order]} {
-        return ""
-    }
-    set other ${stem}_[lindex $order $index]
-    if {[[ord::get_db] findMaster $other] eq "NULL"} {
-        return ""
-    }
-    return $other
-}
-
-proc swap_on_paths {kind step frozen_cells setup_floor} {
-    set done [dict create]
-    foreach path_end [find_timing_paths -path_delay $kind -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
-        foreach pin [[$path_end path] pins] {
-            if {[get_property $pin direction] ne "output"} {
-                continue
-            }
-            set inst [sta::sta_to_db_inst [$pin instance]]
-            set name [$inst getName]
-            set master [[$inst getMaster] getName]
-            if {[dict exists $done $name] || [dict exists $frozen_cells $name] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} {
-                continue
-            }
-            if {$setup_floor ne "" && [get_property $pin slack_max] < $setup_floor} {
-                continue
-            }
-            set other [threshold $master $step]
-            if {$other eq ""} {
-                continue
-            }
-            replace_cell [$pin instance] $other
-            dict set done $name 1
-        }
-    }
-    return [dict size $done]
-}
-
-proc swap_rounds {frozen_cells} {
-    set swapped_setup 0
-    set swapped_hold 0
-    for {set round 1} {$round <= 10 && [sta::worst_slack_cmd max] < 0} {incr round} {
-        set count [swap_on_paths max 1 $frozen_cells ""]
-        incr swapped_setup $count
-        puts "rev_patch: swap round $round, $count cells faster, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps"
-        if {$count == 0} {
-            break
-        }
-    }
-    for {set round 1} {$round <= 4 && [sta::worst_slack_cmd min] < 0} {incr round} {
-        set count [swap_on_paths min -1 $frozen_cells 30]
-        incr swapped_hold $count
-        puts "rev_patch: swap round $round, $count cells slower, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
-        if {$count == 0} {
-            break
-        }
-    }
-    puts "rev_patch: $swapped_setup threshold swaps for setup and $swapped_hold for hold on the extraction"
-}
-
 swap_rounds $frozen_cells
 report_stage rev_swapped
 
@@ -730,13 +650,9 @@ if {[llength $weak_cells]} {
     destroy_wires $weak_nets
     global_route -end_incremental
     route $route_args $route_log
-    extract
-    report_stage rev_weak_routed
-    swap_rounds $frozen_cells
 } else {
     global_route -end_incremental
 }
-report_stage rev_repaired
 
 # ANTENNAS
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
@@ -814,3 +730,13 @@ global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# TIMING OF THE LAST ROUTE
+# The last route is extracted, reported and swapped in a session of its own,
+# on the database written above. In run 49's eco2 stage OpenSTA crashed in
+# Path::vertex on the first path report after the weak drivers' route, and
+# the stage then wrote no database. If that session stops, the routed
+# database stands without its last swaps, and sign-off judges it.
+if {[catch {exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::env(TOP_FLOW)/rev_timing.tcl >@ stdout 2>@ stderr} message]} {
+    puts "rev_patch: the timing session of the last route stopped ($message), so the routed database stands without its swaps"
+}
