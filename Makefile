@@ -241,29 +241,35 @@ clean:
 # its step here too.
 .PHONY: signoff bank-signoff top-signoff bank-rev-signoff top-rev-signoff bank-clock-report
 
+# RECORD names the configurations whose runs write their figures to
+# runs/signoff.csv, for a layout that moved them. Every other run compares
+# its figures with that file.
+RECORD ?=
+record = $(if $(filter $(1),$(RECORD)),--record)
+
 signoff:
-	THREADS=$(THREADS) JOBS=$(JOBS) bash scripts/signoff.sh
+	THREADS=$(THREADS) JOBS=$(JOBS) RECORD='$(RECORD)' bash scripts/signoff.sh
 
 bank-signoff:
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/fcp_bank.toml -j $(JOBS) --out $(BUILD)/signoff/fcp_bank | tee $(BUILD)/signoff/fcp_bank.log
+	signoff run signoff/fcp_bank.toml -j $(JOBS) $(call record,fcp_bank) --out $(BUILD)/signoff/fcp_bank | tee $(BUILD)/signoff/fcp_bank.log
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/fcp_bank.log
 
 top-signoff:
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/visor_fcp.toml -j $(JOBS) --out $(BUILD)/signoff/visor_fcp | tee $(BUILD)/signoff/visor_fcp.log
+	signoff run signoff/visor_fcp.toml -j $(JOBS) $(call record,visor_fcp) --out $(BUILD)/signoff/visor_fcp | tee $(BUILD)/signoff/visor_fcp.log
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/visor_fcp.log
 
 # A revision's run keeps a folder of its own, which its flat timing reads, and
 # the top's run needs its partition's run to have passed first.
 bank-rev-signoff: rev-name-check
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/fcp_bank_$(REV).toml -j $(JOBS) --out $(BUILD)/signoff/fcp_bank_$(REV) | tee $(BUILD)/signoff/fcp_bank_$(REV).log
+	signoff run signoff/fcp_bank_$(REV).toml -j $(JOBS) $(call record,fcp_bank_$(REV)) --out $(BUILD)/signoff/fcp_bank_$(REV) | tee $(BUILD)/signoff/fcp_bank_$(REV).log
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/fcp_bank_$(REV).log
 
 top-rev-signoff: rev-name-check
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/visor_fcp_$(REV).toml -j $(JOBS) --out $(BUILD)/signoff/visor_fcp_$(REV) | tee $(BUILD)/signoff/visor_fcp_$(REV).log
+	signoff run signoff/visor_fcp_$(REV).toml -j $(JOBS) $(call record,visor_fcp_$(REV)) --out $(BUILD)/signoff/visor_fcp_$(REV) | tee $(BUILD)/signoff/visor_fcp_$(REV).log
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/visor_fcp_$(REV).log
 
 # The partition's clock tree on its final database, with its memories

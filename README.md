@@ -269,7 +269,7 @@ with Yices, OpenSTA and KLayout. Python 3 runs the model and the checks.
 | `make top-eco`, `make top-eco-gds` | slew, setup and hold repair of the routed top on its extraction, rerouted, as the variant `eco`, then threshold swaps on the extraction of the rerouted database, and its GDS. This is the top's final database for sign-off and the checks |
 | `make top-routed-image` | the layout picture of the routed top |
 | `make bank-signoff`, `make top-signoff` | the full `signoff run` of each level, failing unless `SIGNOFF PASS` |
-| `make signoff` | `scripts/signoff.sh`, 54 steps with their logs in `build/signoff_logs`, closing with `N passed, N failed`. After the partition's layout, four branches run side by side: the partition's run and checks followed by the `eco1` partition's, the base top's run and checks, the `eco1` top and the `eco2` top, each step that reads another branch's result waiting for it. `THREADS`, `ROUTE_THREADS` and `JOBS` apply to each branch. For the base: `bank-eco-views`, `top-eco-gds`, `bank-signoff`, `top-signoff`, `bank-clock-report`, `top-clock-report`, `top-flat`, the level checks, chain traces and shift simulations of both levels with their cases, `xcheck` and `xcheck-fault`. For `eco1`: `bank-rev-views`, `top-eco1-gds`, the full `signoff run` of each level (`bank-rev-signoff`, `top-rev-signoff`, each failing unless `SIGNOFF PASS`), the `rev-` level checks, chain traces and shift simulations of both levels with their cases, `rev-top-flat`, the counts `bank-rev-count` and `top-eco1-count`, `rev-pin-order` (the top's pins against `doc/pin_order.rst`) with its case, and `bank-rev-check-case`. For `eco2`, on the base partition: `top-rev-gds`, `top-rev-frozen-list` (which writes the sign-off configuration's frozen exceptions from the stage's change list, so that the committed list is the one that the last run wrote), `top-rev-signoff`, `rev-top-level-check` and `rev-scan-top` with their cases, `rev-top-flat`, `top-rev-count`, `rev-pin-order` with its case, and `top-rev-check-case`. Then `eco-count-case`, `eco-count-fault` and `handoff-pins-case`. A layout step or clock report whose earlier layout failed is reported failed without being run |
+| `make signoff` | `scripts/signoff.sh`, 54 steps with their logs in `build/signoff_logs`, closing with `N passed, N failed`. After the partition's layout, four branches run side by side: the partition's run and checks followed by the `eco1` partition's, the base top's run and checks, the `eco1` top and the `eco2` top, each step that reads another branch's result waiting for it. `THREADS`, `ROUTE_THREADS` and `JOBS` apply to each branch, and `RECORD` names the configurations whose `signoff run` writes its figures to `runs/signoff.csv` (`--record`), for a layout that moved them, while every other run compares its figures with that file. For the base: `bank-eco-views`, `top-eco-gds`, `bank-signoff`, `top-signoff`, `bank-clock-report`, `top-clock-report`, `top-flat`, the level checks, chain traces and shift simulations of both levels with their cases, `xcheck` and `xcheck-fault`. For `eco1`: `bank-rev-views`, `top-eco1-gds`, the full `signoff run` of each level (`bank-rev-signoff`, `top-rev-signoff`, each failing unless `SIGNOFF PASS`), the `rev-` level checks, chain traces and shift simulations of both levels with their cases, `rev-top-flat`, the counts `bank-rev-count` and `top-eco1-count`, `rev-pin-order` (the top's pins against `doc/pin_order.rst`) with its case, and `bank-rev-check-case`. For `eco2`, on the base partition: `top-rev-gds`, `top-rev-frozen-list` (which writes the sign-off configuration's frozen exceptions from the stage's change list, so that the committed list is the one that the last run wrote), `top-rev-signoff`, `rev-top-level-check` and `rev-scan-top` with their cases, `rev-top-flat`, `top-rev-count`, `rev-pin-order` with its case, and `top-rev-check-case`. Then `eco-count-case`, `eco-count-fault` and `handoff-pins-case`. A layout step or clock report whose earlier layout failed is reported failed without being run |
 | `make bank-level-check`, `make top-level-check` | utilization, outline, channels, SLVT share and routing layers of each routed level |
 | `make scan-chains-bank`, `make scan-chains-top` | the chain trace of each level's final netlist |
 | `make scan-shift-bank`, `make scan-shift-top` | the shift simulation of each level's final netlist |
