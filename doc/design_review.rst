@@ -340,8 +340,8 @@ made.
      - the directed runs (case ``eco2_threshold``) pass on the ``eco2`` RTL
        and fail on the base RTL and on eleven seeded faults, and the ``eco2``
        mutants pass, and ``eco2`` gives ``SIGNOFF PASS`` at the top with
-       its bench and equivalence and 397 counted cells (run 44, record 20);
-       closed
+       its bench and equivalence and 346 counted cells on the mended
+       base (run 50, record 25); closed
 
 Faults found in the signed-off base
 -----------------------------------
@@ -412,3 +412,6 @@ has a bench test that fails on the earlier RTL.
        simulation any word captured less than 0.941 ns after it changed.
      - ``+test=status_reset``
      - mended in the RTL
+
+The layouts of run 50 carry all five mends, and its one ``make signoff`` run
+signs off the base, ``eco1`` and ``eco2`` at both levels (record 25).

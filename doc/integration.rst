@@ -370,13 +370,12 @@ Known limitations
 The README lists everything that is open (section "What is open"). These
 points concern integration.
 
-* The hand-offs of all three revisions are built and committed, each from
-  signed-off databases: base from run 34, eco1 from runs 38 and 40, and
-  eco2 from run 44 on the base partition. eco2's top fills its region to
-  48.14%, over the 48% of the requirements (record 20).
-* The top passes setup at sign-off by only 1.0 ps, at ``ccr_data[1]``, and
-  the partition keeps +2.4 ps of hold at one memory data input (runs 15
-  and 16).
+* The hand-offs of all three revisions are built and committed from the
+  signed-off databases of one ``make signoff`` run from a clean checkout
+  (run 50, record 25). eco2 uses the base partition.
+* The top passes setup at sign-off by 6.2 ps, from ``entry_valid[1]`` in
+  the tracker to ``ccr_data[19]``, and eco2 by 3.5 ps. The partition keeps
+  +2.4 ps of hold at one memory data input (run 50).
 * The memories are the kit's ``fakeram_256x128`` and ``fakeregfile_128x64``
   abstracts. Their cells are empty in both GDS files, so the chip must put
   real memories in their place, and every timing and power figure that

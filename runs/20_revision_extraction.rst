@@ -115,7 +115,7 @@ timing with the partitions' netlists passes with +2.2 ps of setup and
 chain trace and the shift simulation of the top pass (48 chains, 1,322
 cycles). The level check fails on utilization alone, at 48.14%. ``make
 handoff REV=eco2`` was built from this run, and ``make top-rev-routed-image
-REV=eco2`` drew ``runs/visor_fcp_eco2_routed.png``.
+REV=eco2`` drew ``runs/visor_fcp_eco2_routed_44.png``.
 
 ==============================  ============  ============  ============
 figure                          run 39        run 42        run 44

@@ -70,6 +70,9 @@ run   level      stage reached           WNS (ps)  TNS (ps)     hold (ps)  overf
 47    visor_fcp  reroute, SIGNOFF PASS   +3.4      0            +0.4       0         109    7,853        22
 48    visor_fcp  flush mend, sign-off    +4.9      0            +6.7       0         131    7,965        23
 49    visor_fcp  -nofsm, SIGNOFF PASS    +6.2      0            +5.9       0         0      7,848        24
+50a   fcp_bank   make signoff, PASS      +24.4     0            +2.4       0         0      4,175        25
+50b   visor_fcp  make signoff, PASS      +6.2      0            +5.9       0         0      7,848        25
+50c   visor_fcp  eco2 ECO, SIGNOFF PASS  +3.5      0            +5.8       0         0      7,888        25
 ====  =========  ======================  ========  ===========  =========  ========  =====  ===========  ======
 
 Cell areas leave out the memories (8,427 um2 in a partition, 843 um2 at the
@@ -186,6 +189,11 @@ Run 49 is the top from synthesis on the same RTL with Yosys's FSM recoding
 off (record 24). Its slacks and area come from its full ``signoff run``,
 which passes, and its ECO's router ended with no marker.
 
+Run 50 is ``make signoff`` from a clean clone of commit 1df7f19 with an
+empty build folder (record 25). Run 50a is its partition and 50b its top,
+which reproduce runs 45 and 49, and 50c its ``eco2`` top. Their slacks and
+areas come from the full ``signoff run`` of each, whose DRC passed.
+
 Revisions
 ---------
 
@@ -202,21 +210,26 @@ base      both       25    4bcea32  SIGNOFF PASS at both levels
 base      both       34    a6814a1  SIGNOFF PASS at both levels
 base      visor_fcp  47    aced8c8  SIGNOFF PASS
 base      visor_fcp  49    f252440  SIGNOFF PASS
+base      both       50    1df7f19  SIGNOFF PASS at both levels
 eco1      fcp_bank   18    b88a9ce  SIGNOFF FAIL on equiv         136
 eco1      fcp_bank   28    f1afb29  SIGNOFF OPEN on a clock pin   152
 eco1      fcp_bank   35    a2186af  SIGNOFF FAIL, slack and slew  152
 eco1      fcp_bank   36    02e889b  stopped, slack and slew       152
 eco1      fcp_bank   38    49b9c66  SIGNOFF PASS                  156
 eco1      fcp_bank   45    aced8c8  SIGNOFF PASS                  156
+eco1      fcp_bank   50    1df7f19  SIGNOFF PASS                  156
 eco1      visor_fcp  19    3d6e5eb  SIGNOFF FAIL on levels        0
 eco1      visor_fcp  40    3ea66a3  SIGNOFF PASS                  0
 eco1      visor_fcp  47    aced8c8  SIGNOFF PASS                  0
 eco1      visor_fcp  49    f252440  SIGNOFF PASS, second run      0
+eco1      visor_fcp  50    1df7f19  SIGNOFF PASS                  0
 eco2      fcp_bank   15    c81bcc5  the base's run                0
 eco2      visor_fcp  33    81867b9  SIGNOFF FAIL, eight checks     391
 eco2      visor_fcp  37    8979114  none, stage stopped
 eco2      visor_fcp  39    3ea66a3  SIGNOFF FAIL, four open       390
 eco2      visor_fcp  44    ee93da2  SIGNOFF PASS                  397
+eco2      fcp_bank   50    1df7f19  the base's run                0
+eco2      visor_fcp  50    1df7f19  SIGNOFF PASS                  346
 ========  =========  ====  =======  ============================  ==========
 
 The base's own closure ECOs are not counted against the bound, since they

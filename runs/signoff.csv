@@ -59,16 +59,16 @@ visor_fcp_eco1,timed_endpoints,41106
 visor_fcp_eco1,wire_length_um,578461
 visor_fcp_eco2,bench_lookup_mlps,1062.2
 visor_fcp_eco2,bench_pin_latency_cycles,11
-visor_fcp_eco2,cell_area_um2,7966.99
+visor_fcp_eco2,cell_area_um2,7887.98
 visor_fcp_eco2,core_area_um2,131031
 visor_fcp_eco2,die_area_um2,131031
-visor_fcp_eco2,excepted_endpoints,500
+visor_fcp_eco2,excepted_endpoints,508
 visor_fcp_eco2,exceptions,20
-visor_fcp_eco2,hold_slack_ns,0.003954
+visor_fcp_eco2,hold_slack_ns,0.005779
 visor_fcp_eco2,max_delays_ns,0.941
 visor_fcp_eco2,period_ns,0.941
-visor_fcp_eco2,power_mw,213.494
-visor_fcp_eco2,setup_slack_ns,0.002207
-visor_fcp_eco2,synth_cells,48721
-visor_fcp_eco2,timed_endpoints,41142
-visor_fcp_eco2,wire_length_um,603319
+visor_fcp_eco2,power_mw,213.483
+visor_fcp_eco2,setup_slack_ns,0.003475
+visor_fcp_eco2,synth_cells,49070
+visor_fcp_eco2,timed_endpoints,41196
+visor_fcp_eco2,wire_length_um,581863

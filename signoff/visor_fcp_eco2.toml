@@ -27,25 +27,74 @@ gds = "build/visor_fcp/results/asap7/visor_fcp/eco2/6_final.gds"
 [frozen]
 start = "build/visor_fcp/results/asap7/visor_fcp/eco/6_final.odb"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_control.pin_threshold*", "u_order.u_pin_tracker.empty_entries*",
-    "u_order.u_pin_tracker.enough_empty*", "u_order.u_window.head_pinned*",
-    "u_order.u_window.stage_pinned*",
+except = [
+    "u_control.pin_threshold[0]*",
+    "u_control.pin_threshold[1]*",
+    "u_control.pin_threshold[2]*",
+    "u_control.pin_threshold[3]*",
+    "u_control.pin_threshold[4]*",
+    "u_control.pin_threshold[5]*",
+    "u_order.u_pin_tracker.empty_entries[0]*",
+    "u_order.u_pin_tracker.empty_entries[1]*",
+    "u_order.u_pin_tracker.empty_entries[2]*",
+    "u_order.u_pin_tracker.empty_entries[3]*",
+    "u_order.u_pin_tracker.empty_entries[4]*",
+    "u_order.u_pin_tracker.empty_entries[5]*",
+    "u_order.u_pin_tracker.enough_empty*",
+    "u_order.u_window.head_pinned*",
     "u_order.u_window.lookup_write_data[27]*",
-    "u_ring.g_node[2].u_node.stored[8]*",
-    "u_ring.g_node[2].u_node.stored[9]*",
+    "u_order.u_window.stage_pinned*",
     "u_ring.g_node[2].u_node.stored[10]*",
     "u_ring.g_node[2].u_node.stored[11]*",
     "u_ring.g_node[2].u_node.stored[12]*",
-    "u_ring.g_node[2].u_node.stored[13]*", "_53815_", "_53816_", "_53819_",
-    "_53820_", "_53823_", "_53824_", "_53827_", "_53828_", "_53831_",
-    "_53832_", "_53835_", "_53836_", "_54203_", "_54439_", "_60078_",
-    "place10240", "place9876", "place9957", "place9884", "place9734",
-    "place9772", "place9735", "place9266", "_82396_", "_82397_", "_82401_",
-    "_82402_", "_82406_", "_82407_", "_82410_", "_82411_", "_82414_",
-    "_82415_", "_82418_", "_82419_", "_86834_", "_86835_", "_86848_",
-    "_86849_", "u_order.u_window.u_lookup.u_regfile_17", "place9677",
-    "place10274", "place10302", "place8842", "place8844", "place8847",
-    "place8851", "place8858"]
+    "u_ring.g_node[2].u_node.stored[13]*",
+    "u_ring.g_node[2].u_node.stored[8]*",
+    "u_ring.g_node[2].u_node.stored[9]*",
+    "_56288_",
+    "_56556_",
+    "_78577_",
+    "_78578_",
+    "_78581_",
+    "_78582_",
+    "_78585_",
+    "_78586_",
+    "_78589_",
+    "_78590_",
+    "_78593_",
+    "_78594_",
+    "_78597_",
+    "_78598_",
+    "_82303_",
+    "_82304_",
+    "_82308_",
+    "_82309_",
+    "_82313_",
+    "_82314_",
+    "_82317_",
+    "_82318_",
+    "_82321_",
+    "_82322_",
+    "_82325_",
+    "_82326_",
+    "_85630_",
+    "_85631_",
+    "place10121",
+    "place8582",
+    "place8596",
+    "place9272",
+    "place9273",
+    "place9275",
+    "place9276",
+    "place9585",
+    "place9586",
+    "place9587",
+    "place9590",
+    "place9591",
+    "place9828",
+    "place9982",
+    "rebuffer13895",
+    "u_order.u_window.u_lookup.u_regfile_17",
+]
 reason = "a functional ECO on the routed top keeps its clock tree, placement, pins and outline, except the 22 new registers on existing clock leaves, the base cells that the patch replaces or leaves without a load, and the buffers that the stage moves next to their weak drivers"
 
 # MODES

@@ -9,7 +9,7 @@ partition `fcp_bank` and the top `visor_fcp`, with 27 SRAM macros.
 
 ![routed visor_fcp](runs/visor_fcp_routed.png)
 
-*The routed top after its ECO (run 49): the four partitions with their own
+*The routed top after its ECO (run 49, which run 50 reproduced): the four partitions with their own
 routing, the spine between the partition columns with the window memories
 in its northern half, and the channel between the partition rows.*
 
@@ -22,47 +22,23 @@ while it changed. A second case of D1, a flush behind a bank whose lookup
 credits all wait in the top, was mended at commit d372318 (record 23). Each
 has a bench test that fails on the earlier RTL.
 
-- The partition's RTL did not change. Rebuilt from an empty build folder
-  (run 45, record 21), it reproduces run 15 (`SIGNOFF PASS`, setup +24.4 ps
-  at SS, hold +2.4 ps at FF), and its `eco1` stage reproduces run 38
-  (`SIGNOFF PASS`, setup +46.0 ps, hold +4.8 ps).
-- The top of run 49, laid out again from synthesis on the current RTL,
-  gives `SIGNOFF PASS` (record 24): setup +6.2 ps at SS and hold +5.9 ps
-  at FF, with flat timing, level check, chain trace, shift simulation and
-  clock report passing. Its synthesis keeps state machines in their RTL
-  encoding (`-nofsm`), a change made after run 48's top, with the
-  control's sequence recoded, failed sign-off's `rtl` check, which may
-  instead have come from the check itself (record 24). The partition's
-  sign-off runs were repeated on the current tree and pass at both
-  revisions.
-- `eco1` was made again on run 49 (`make top-eco1-gds`) and gives
-  `SIGNOFF PASS` at the top (setup +6.2 ps, hold +5.9 ps), with its
-  level check, chain trace, shift simulation, count, pin order and flat
-  timing passing. Its first sign-off run failed the `rtl` check with the
-  counts of run 48, and the second run on the same files passed it (record
-  24).
-- `eco2` is not yet made on run 49. Its structural patch now passes its
-  proof on run 49's base with 292 cells added (record 24). The revision's
-  stage routed the patch clean, but OpenSTA crashed in a path report after
-  its last route, before the stage wrote its database.
-- `make signoff` has not yet run from a clean checkout on the current RTL,
-  so no single run has yet built and signed off every revision at both
-  levels on it.
+The design is signed off at both levels in all three revisions by one run
+of `make signoff` from a clean clone of commit 1df7f19 with an empty build
+folder (run 50, record 25). All 54 steps passed in 4 hours 50 minutes at 8
+threads, 12 for detailed routing and 6 jobs.
 
-The hand-offs in `handoff/` and the figures of the revisions below are of
-the RTL before the mends, which the release `v1.0` tags (commit b6225cd).
-There the base revision is signed off at both levels (record 14): the
-partition of run 15 and the top of run 16 give `SIGNOFF PASS` (top setup
-+1.0 ps, hold +3.6 ps). `make signoff` at commit a6814a1 reproduced both
-levels on a replaced machine (run 34, 21 steps in 225 minutes at 8 threads
-and 8 jobs). `eco1` is signed off at both levels (runs 38 and 40, record
-19), and `eco2` gives `SIGNOFF PASS` at the top (run 44, record 20, setup
-+2.2 ps, hold +4.0 ps, 397 of the 400 cells), with its level check failing
-on utilization alone (48.14% against 48%).
+| revision | level | setup at SS | hold at FF | `signoff run` | ECO count |
+|---|---|---|---|---|---|
+| base | `fcp_bank` | +24.4 ps | +2.4 ps | SIGNOFF PASS | |
+| base | `visor_fcp` | +6.2 ps | +5.9 ps | SIGNOFF PASS | |
+| eco1 | `fcp_bank` | +46.0 ps | +4.8 ps | SIGNOFF PASS | 156 |
+| eco1 | `visor_fcp` | +6.2 ps | +5.9 ps | SIGNOFF PASS | 0 |
+| eco2 | `visor_fcp` on the base partition | +3.5 ps | +5.8 ps | SIGNOFF PASS | 346 |
 
-`make signoff` builds and signs off all three revisions at both levels
-with their checks, in four branches that run side by side once the
-partition is laid out. It has not yet run in full.
+The partition and the base top reproduce runs 45 and 49 to the recorded
+figure. `eco2` is laid out on this base for the first time in run 50, and
+its figures in `runs/signoff.csv` are the ones that run recorded. The
+hand-offs in `handoff/` are built from run 50's databases.
 
 ## RTL freeze
 
@@ -97,7 +73,7 @@ the top alone, at commits 10a8e9a and d372318.
 
 Run numbers refer to `runs/runs.rst`. The partition's figures come from
 run 15, whose RTL the mends left unchanged, and the top's from run 49 on
-the current RTL (record 24). The bench's lookup rate and pin latency of
+the current RTL (record 24), both of which run 50 reproduced. The bench's lookup rate and pin latency of
 run 5 read the same in run 49's sign-off.
 
 | target | specification | measured | run |
@@ -128,34 +104,30 @@ partitions' clock pins within 0.8 ps (`make top-clock-report`, run 49).
 
 ## What is open
 
-- `eco2` is not yet signed off on the top of run 49. Its structural patch
-  generator (`flow/eco/threshold_patch.py`) now also handles the complement
-  of `any_empty` made by an AND2 and a stall that reads the room behind an
-  OR, and proves its patch on run 49's base with 292 cells added (317 on
-  run 47's base). With the stage's own repairs on top, the revision may
-  come close to the 400 cells that an ECO may change.
-- `make signoff` has not run from a clean checkout on the mended RTL.
 - Sign-off's `rtl` check gave different verdicts on the same files. The
   first full run of `eco1` on run 49 failed it with the counts of run 48's
   failure (8,533 registers read, 812 of them without a partner, 3,206
   differing), while the base's full run, two runs with `--only rtl` and a
   second full run of `eco1` passed it, each reading 9,335 registers
-  (record 24). We did not look into the check. A failing `rtl` step with
-  these counts may be this effect.
-- Run 49's top passes setup at sign-off by 6.2 ps, from the tracker's
+  (record 24). Every run of run 50 passed it. We did not look into the
+  check. A failing `rtl` step with these counts may be this effect.
+- The top passes setup at sign-off by 6.2 ps, from the tracker's
   `entry_valid[1]` to the cache channel's `ccr_data[19]`, and hold by
   5.9 ps at FF, from the input `hdr_data[214]` into the intake's skid.
-- The closure ECO's threshold swaps for hold were not made in runs 48 and
-  49: OpenSTA crashed on the first search for hold paths, in the swap
-  session and again in a fresh session on the swapped database. The stage
-  then keeps the setup-swapped database and leaves hold to sign-off. In run
-  49 the flow's own timing of both corners read -2.8 ps of hold there, where
-  sign-off, one corner at a time, reads +5.9 ps. The crash was not reduced
-  to a case.
+  `eco2` passes setup by 3.5 ps and hold by 5.8 ps (run 50).
+- OpenSTA aborts on the first search for hold paths after the top's last
+  routes, with a segmentation fault in `Path::vertex` or an assertion in
+  its edge table. So the closure ECO's threshold swaps for hold were not
+  made in runs 48 to 50, and `eco2`'s timing session after its last route
+  stopped in run 50 before its swaps. Both stages keep the database that
+  they wrote before that session and leave hold to sign-off. The flow's own
+  timing of both corners read -2.8 ps of hold on the base and -3.2 ps on
+  `eco2`, at `acknowledge_context[14]`, where sign-off, one corner at a
+  time, reads +5.9 ps and +5.8 ps. The crash was not reduced to a case.
 - Top synthesis runs with `-nofsm` since run 49, so that the control's
   sequence keeps its RTL encoding and names (record 24). Whether run 48's
   `rtl` failure came from the recoding or from the check's varying
-  verdict below is not known.
+  verdict above is not known.
 - The tracker's placement region, which was to shorten the tracker and
   `ccr_*` paths, overflowed the global route beside the east partitions'
   pins (run 13), so it is off and the cluster is placed by timing alone.
@@ -190,18 +162,14 @@ partitions' clock pins within 0.8 ps (`make top-clock-report`, run 49).
   `eco1` for that reason.
 - The locked limits set `cells` to 48,000 for the partition and 36,000 for
   the top, twice the specification's estimates of 24,000 and 18,000.
-- `eco2`'s top fills its region to 48.14% against the 48% of the
-  requirements (run 44, `make rev-top-level-check REV=eco2`). The outline is
-  frozen for an ECO, and the base's 47.89% leaves 20 um2 under 48%, while
-  the patch adds 44.8 um2 of cells net, 8.0 um2 of them in its 22
-  registers. No attempt was made to shrink the patch (record 20).
-- `eco2`'s setup passes by +2.2 ps with 397 of the 400 cells that an ECO
-  may add, move or resize. Its stage reached that only by buffers beside
-  seven weak drivers chosen on the extraction, after threshold swaps had
-  left -19.5 ps (record 20).
+- `eco2` changes 346 of the 400 cells that an ECO may add, move or
+  resize, and fills the top's region to 47.71% against the 48% of the
+  requirements (run 50). Its stage moved two buffers beside weak drivers
+  chosen on the extraction, after 83 threshold swaps had left -14.6 ps.
 - `make top-rev-diff REV=eco2`, the project's comparison of the changed
-  registers, does not converge (record 16). The structural patch does not
-  read it, and sign-off's equivalence passes on the revision.
+  registers, does not converge (record 16) and was not run on run 49's
+  base. The structural patch does not read it, and sign-off's equivalence
+  passes on the revision.
 - `eco1`'s partition keeps +4.8 ps of hold at FF on an input's port path
   (run 38), and its worst hold between registers was not read apart from it.
 - The requirements leave netlists out of the repository, and the release
@@ -315,7 +283,11 @@ at 3 jobs. Run 38's `eco1` ECO stage took 45 minutes at 6 threads and its
 minutes at 9 jobs. Run 39's `eco2` ECO stage took 47 minutes at 6 threads,
 its GDS 5 and its `signoff run` 43 minutes at 6 jobs. Run 44's `eco2` ECO
 stage, with its second route, took 60 minutes at 6 threads, its report,
-function check and GDS 15, and its `signoff run` 34 minutes at 8 jobs.
+function check and GDS 15, and its `signoff run` 34 minutes at 8 jobs. Run 50,
+`make signoff THREADS=8 ROUTE_THREADS=12 JOBS=6` from a clean clone, took 4
+hours 50 minutes: 50 minutes for the partition to its views, 100 for the
+top to its final GDS, 78 for `eco2`'s stage with its synthesis and patch,
+and 40 for `eco2`'s `signoff run`, with the other branches beside them.
 
 ## Test command
 
